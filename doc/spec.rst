@@ -1,0 +1,682 @@
+=====================================================
+Sevillana-HCA hydrometeor classification unit: plan
+=====================================================
+
+The HCA unit sits between the moment estimator and the product formatter of the
+X-band dual-polarization radar processor. It takes one gate record a cycle,
+computes the radar moments, unwraps and filters the differential phase along
+range, stores each ray in a double-buffered ray buffer, and then walks the
+stored ray from the far gate inwards to correct attenuation and classify every
+gate. Classified gates leave for the formatter in reverse range order, far gate
+first, each carrying its gate index.
+
+Everything except the AHB host interface runs on ``clk_core`` at 80 MHz. The
+block is implemented flat as one level, ``hca``, in sky130hd with nine
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Ports and registers are given in
+the interface specification (``doc/interface.rst``). This document fixes the
+function bit by bit, so that the reference model and the RTL can be compared
+on every bit of ``fmt_data``.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Input
+     - ``hca_est_in``
+     - skid buffer, gate index, ray end, ray number, admission
+   * - Moments
+     - ``hca_moments``, ``hca_log2`` (x4), ``hca_cordic``
+     - log converters, vectoring CORDIC, Z, Zdr, rhoHV
+   * - Unwrap
+     - ``hca_unwrap``
+     - PhiDP unwrapped along range
+   * - Texture
+     - ``hca_texture`` (x2)
+     - texture of Z and of unwrapped PhiDP over 5 gates
+   * - Phase filter
+     - ``hca_phase_filter`` (x FILTER_ITERATIONS)
+     - 21-tap range FIR and replacement of outlying gates
+   * - KDP
+     - ``hca_kdp``
+     - range derivative of the filtered PhiDP over 11 gates
+   * - ZPHI forward
+     - ``hca_zphi_fwd``
+     - rain flag, reflectivity term, rain segment, per-ray ZPHI constants
+   * - Ray buffer
+     - ``hca_ray_buffer``, ``hca_secded_enc``, ``hca_secded_dec``, ``hca_sram`` (x6)
+     - two halves of three SRAMs, (32,26) SEC-DED words, half control
+   * - ZPHI backward
+     - ``hca_zphi_bwd``
+     - reflectivity integral, specific attenuation, PIA, corrected Z and Zdr
+   * - Classifier
+     - ``hca_classifier``, ``hca_sram`` (x3)
+     - feature quantization, table reads, class sums, argmax
+   * - Output
+     - ``hca_fmt_out``
+     - output record and skid buffer
+   * - Host
+     - ``hca_ahb_slave``, ``hca_regs``, ``hca_cdc_*``, ``hca_sync``, ``hca_reset_sync``
+     - AHB-Lite slave, registers, configuration commit, table access, status
+   * - Clock gates
+     - ``hca_clock_gate``
+     - wrapper of ``sky130_fd_sc_hd__sdlclkp``, opened by ``scan_en``
+
+FILTER_ITERATIONS (2 to 4) sets the number of phase-filter iterations. It is the
+block's sizing parameter and does not change throughput.
+
+Number formats
+==============
+
+All arithmetic is on two's complement integers. ``>>`` on a signed value is an
+arithmetic shift (rounds towards minus infinity). ``sat_n(x)`` clamps a signed
+value to ``[-2^(n-1), 2^(n-1)-1]``, and ``usat_n(x)`` clamps to ``[0, 2^n-1]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Unit of one LSB
+   * - Z, corrected Z
+     - signed 12 bits
+     - 1/16 dB (dBZ)
+   * - Zdr, corrected Zdr
+     - signed 10 bits
+     - 1/16 dB
+   * - rhoHV
+     - unsigned 8 bits
+     - 1/256 (255 stands for 1.0)
+   * - PHI (wrapped phase)
+     - unsigned 12 bits
+     - 1/4096 of a circle (0.0879 degrees)
+   * - PhiDP, unwrapped and filtered
+     - signed 16 bits
+     - 1/4096 of a circle
+   * - KDP
+     - signed 12 bits
+     - 1/16 PHI LSB per gate, one-way
+   * - texture of Z, of PhiDP
+     - unsigned 9 bits
+     - 1/16 dB, PHI LSB
+   * - reflectivity term T
+     - unsigned 16 bits
+     - linear, Za^b on the scale below
+   * - PIA
+     - unsigned 12 bits
+     - 1/16 dB
+   * - log values (``LOG2``)
+     - unsigned 13 bits
+     - 1/256 of an octave
+
+Common functions
+----------------
+
+``LOG2(x, W)`` for an unsigned ``W``-bit ``x`` (``W`` at most 27) is a
+piecewise-linear logarithm with a 16-entry correction:
+
+- if ``x = 0`` the result is 0
+- otherwise ``k`` is the position of the most significant one (0 to W-1), and
+  ``f`` is the 8 bits that follow it, ``f = ((x << (31 - k)) >> 23) & 255``
+  computed on 32 bits, so that bits below bit 0 read as zero
+- the result is ``(k << 8) + f + CORR[f >> 4]``
+
+with ``CORR = {3, 9, 14, 17, 20, 21, 22, 22, 21, 20, 18, 16, 13, 10, 6, 2}``,
+which is ``round(256 * (log2(1 + (i + 0.5)/16) - (i + 0.5)/16))``.
+
+``EXP2(e, M)`` for a non-negative ``e`` in 1/256 octave is the inverse
+piecewise-linear step without correction, saturated to ``M`` bits:
+``n = e >> 8``, ``f = e & 255``; if ``n >= M`` the result is ``2^M - 1``,
+otherwise it is ``usat_M(((256 + f) << n) >> 8)``. A negative ``e`` gives 0.
+
+``DB(L) = (L * 771) >> 12`` turns a ``LOG2`` value into 1/16 dB
+(10 log10 2 = 3.0103 dB per octave, times 16/256, times 4096, is 770.6).
+
+Data flow
+=========
+
+Input and gate index
+--------------------
+
+A gate is accepted on a cycle with ``est_valid`` and ``est_ready`` both high.
+The first gate after reset, and the first after a ray's last gate, has gate
+index 0, and each further gate of the ray takes the next index. A ray ends
+with the gate that carries ``est_last``, or with its 512th gate (index 511),
+whichever comes first. After a 512th gate without ``est_last`` the next gate
+starts a new ray. Each ray takes the ray number (0 to 3, counting rays modulo
+4 from reset) and the active configuration bank when its first gate is
+accepted, and keeps both to its last output. Rays alternate between the
+ray-buffer halves, ray number 0 and 2 in half A, 1 and 3 in half B.
+
+The input data fields are ``PH = est_data[23:0]`` and ``PV = est_data[47:24]``
+(unsigned powers), ``RE = est_data[71:48]`` and ``IM = est_data[95:72]``
+(signed covariance). ``r = g + 1`` for gate index ``g``. A gate is data-valid
+(``dv = 1``) when ``PH`` and ``PV`` are both non-zero.
+
+Moments
+-------
+
+::
+
+   LH = LOG2(PH, 24)    LV = LOG2(PV, 24)    LR = LOG2(r, 10)
+   (M, PHI) = CORDIC(RE, IM)                  LM = LOG2(M, 26)
+
+   Z   = sat_12(DB(LH) + 2 * DB(LR) + Z_CAL)
+   Zdr = sat_10(DB(LH) - DB(LV) + ZDR_CAL)
+
+rhoHV is a log-domain ratio. With ``d = ((LH + LV) >> 1) - (LM - 184)``
+computed as a signed value (184 is 256 log2 of the CORDIC gain 1.64676):
+
+- if ``M = 0`` then ``rho = 0``
+- else if ``d <= 0`` then ``rho = 255``
+- else, with ``n = d >> 8`` and ``f = d & 255``, ``rho = 0`` if ``n >= 9``,
+  otherwise ``rho = min(255, (512 - f) >> (n + 1))``.
+
+``Z_CAL`` (signed 12 bits) and ``ZDR_CAL`` (signed 8 bits) are configuration
+fields.
+
+CORDIC
+------
+
+The vectoring CORDIC runs 20 iterations on 27-bit signed ``x`` and ``y`` and a
+20-bit angle ``z`` (2^20 per circle, arithmetic modulo 2^20):
+
+- pre-rotation: if ``RE < 0`` then ``x = -RE``, ``y = -IM``, ``z = 2^19``;
+  otherwise ``x = RE``, ``y = IM``, ``z = 0`` (both sign-extended to 27 bits)
+- iteration ``i`` = 0 to 19: if ``y >= 0`` then ``x' = x + (y >> i)``,
+  ``y' = y - (x >> i)``, ``z' = z + ATAN[i]``; else ``x' = x - (y >> i)``,
+  ``y' = y + (x >> i)``, ``z' = z - ATAN[i]``
+- ``M = x`` after iteration 19 (``usat_26``), and
+  ``PHI = ((z + 128) >> 8) & 4095`` on the unsigned 20-bit ``z``
+
+``ATAN[i] = round(atan(2^-i) * 2^20 / (2 pi))`` = {131072, 77376, 40884, 20753,
+10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0}.
+
+The RTL runs two iterations a pipeline stage.
+
+Unwrap
+------
+
+PhiDP is unwrapped along range against a running reference ``ref``
+(signed 16 bits). For gate 0 of a ray, ``PHIU = PHI`` and ``ref = PHI``. For
+every later gate:
+
+::
+
+   delta = (PHI - ref) & 4095;  if delta >= 2048: delta = delta - 4096
+   PHIU  = sat_16(ref + delta)
+   ref   = PHIU   if rho >= UNWRAP_RHO, else unchanged
+
+so noisy gates do not move the reference. ``UNWRAP_RHO`` (8 bits) is a
+configuration field.
+
+Windows along range
+-------------------
+
+Texture, phase filter and KDP work on windows of gates around a centre gate
+``g``. A tap at offset ``j`` belongs to the window when it holds a valid gate
+whose index is exactly ``g + j``. Because a ray's gates always stand
+contiguously in the pipeline, this excludes empty slots, the other rays'
+gates, and positions beyond either end of the ray. Each filter states below
+what stands in for an excluded tap.
+
+Texture
+-------
+
+Over the 5-gate window ``j = -2 .. 2`` around ``g``, with ``X_j`` the tap value
+and ``X_j = X_0`` for an excluded tap:
+
+::
+
+   texZ   = usat_9((|Z_-2 - Z_0| + |Z_-1 - Z_0| + |Z_1 - Z_0| + |Z_2 - Z_0|) >> 2)
+   texPhi = usat_9(( same sum on PHIU ) >> 2)
+
+Phase filter
+------------
+
+Each iteration ``k`` (0 to FILTER_ITERATIONS-1) takes PhiDP ``P`` (``PHIU`` for
+the first) and gives the next. The 21-tap symmetric FIR has the coefficients
+``h[|j|]`` = {24, 21, 20, 18, 16, 13, 11, 8, 5, 3, 1} for ``|j|`` = 0 to 10,
+which sum to 256 (a cos^2 window). An excluded tap takes the centre value:
+
+::
+
+   s_j = P(g + j) if tap j is in the window, else P(g)
+   y   = (sum over j = -10..10 of h[|j|] * s_j + 128) >> 8
+   P'(g) = y     if |P(g) - y| > FILTER_THR[k]
+   P'(g) = P(g)  otherwise
+
+``FILTER_THR[0..3]`` (12 bits each) are configuration fields. The final output
+is ``PHIF``.
+
+KDP
+---
+
+Over the 11-gate window ``j = -5 .. 5`` of ``PHIF``, an excluded tap takes the
+value of the tap next to it towards the centre (``s_0 = PHIF(g)``,
+``s_j = s_(j-1)`` for an excluded ``j > 0`` and ``s_j = s_(j+1)`` for an
+excluded ``j < 0``):
+
+::
+
+   KR  = sum over j = 1..5 of j * (s_j - s_-j)
+   KDP = sat_12((KR * 75) >> 10)
+
+The least-squares slope is ``KR / 110`` PHI LSB per gate, and ``75/1024``
+approximates ``8/110``, which gives one-way KDP in 1/16 PHI LSB per gate.
+
+Rain and reflectivity term
+--------------------------
+
+::
+
+   rain = dv and Z >= RAIN_Z and rho >= RAIN_RHO
+   p    = (Z * ZPHI_B) >> 6            (signed)
+   T    = rain ? EXP2(p, 16) : 0
+
+``T`` approximates ``Za^b``: with ``ZPHI_B = round(340.2 b)`` the exponent is
+``0.1 b Z log2 10`` octaves. ``RAIN_Z`` (signed 12), ``RAIN_RHO`` (8) and
+``ZPHI_B`` (10) are configuration fields.
+
+Gate record
+-----------
+
+The 78-bit record written to the ray buffer for each gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11:0
+     - Z
+   * - 21:12
+     - Zdr
+   * - 29:22
+     - rhoHV
+   * - 41:30
+     - KDP
+   * - 50:42
+     - texZ
+   * - 59:51
+     - texPhi
+   * - 75:60
+     - T
+   * - 76
+     - rain
+   * - 77
+     - dv
+
+Word ``w`` (0 to 2) of the record is bits ``26w+25 : 26w``, stored at address
+``g`` of SRAM ``w`` of the ray's half.
+
+SEC-DED code
+------------
+
+Every word is stored as a (32,26) Hsiao codeword, built as the SEC-DED
+reference document, "Project: A SEC-DED Encoder and Decoder", section
+"One Source for Every Matrix", builds its (72,64) code, scaled to six check
+rows. The column of position ``j`` is a 6-bit number whose bit ``i`` is the
+entry in row ``i``:
+
+- positions 0 to 19: the 20 weight-3 columns in dictionary order of their row
+  triples ({0,1,2}, {0,1,3}, ... {3,4,5}): 7, 11, 19, 35, 13, 21, 37, 25, 41, 49,
+  14, 22, 38, 26, 42, 50, 28, 44, 52, 56
+- positions 20 to 25: the six cyclic rotations of the weight-5 column with ones
+  in rows 0 to 4: 31, 62, 61, 59, 55, 47
+- positions 26 to 31: the check columns 1, 2, 4, 8, 16, 32
+
+Data bit ``b`` is codeword bit ``b``, and check bit ``t`` (codeword bit
+``26 + t``) is the XOR of the data bits whose column has a one in row ``t``.
+The data masks are ``0x3d003ff``, ``0x3b0fc0f``, ``0x3771c71``,
+``0x2fb6592``, ``0x1fdaaa4`` and ``0x3eed348``. Every row holds 16 ones.
+
+The decoder forms the 6-bit syndrome, raises one match line for each column
+equal to it, flips the data bit whose line rose, and gives
+``corrected = OR of the match lines`` and, in the no-match form,
+``uncorrectable = (syndrome != 0) and not corrected``. On an uncorrectable word
+the data bits pass through as read.
+
+Error injection (interface specification, ``INJECT``) XORs the chosen masks into
+the three codewords of one chosen gate index as they are written, for every ray
+that runs under the configuration in which injection was committed.
+
+ZPHI forward pass
+-----------------
+
+While a ray is written, the unit keeps ``r0`` and ``r1``, the first and last
+gate index with ``rain = 1``, the filtered phase ``PHIF`` at each, and
+``I0``, the sum of ``T`` over the ray (``usat_25``). When the ray's last record
+has been written it derives the ray's ZPHI constants:
+
+::
+
+   dPhi = rain seen ? max(0, PHIF(r1) - PHIF(r0)) : 0
+   PIAT = min(4095, (dPhi * ZPHI_ALPHA) >> 8)               total PIA, 1/16 dB
+   E    = (PIAT * ZPHI_B) >> 6                              0.1 b PIA log2 10
+   CM   = n >= 24 ? 2^24 - 1 : min(2^24 - 1, ((256 + f) << n) - 256)
+                                                            n = E >> 8, f = E & 255
+   LC   = LOG2(CM, 24)                                      log2(C) + 8 octaves
+   ATT  = rain seen and CM != 0 and I0 != 0
+
+``CM`` is ``C = 10^(0.1 b alpha dPhi) - 1`` times 256. ``ZPHI_ALPHA`` (8 bits,
+``round(360 alpha)`` for alpha in dB per degree) is a configuration field.
+
+ZPHI backward pass
+------------------
+
+The backward pass reads the ray from its last gate down to gate 0. With
+``I(L) = 0`` and ``S(L) = 0`` for a ray of ``L`` gates, each gate ``g`` gives:
+
+::
+
+   I(g) = usat_25(I(g+1) + T(g))                             reflectivity integral from g out
+   if ATT and T(g) != 0:
+       LI = LOG2(I(g), 25)
+       CI = EXP2(LI + LC - 2048, 26)                         C * I(g)
+       LD = LOG2(usat_27(I0 + CI), 27)
+       A  = EXP2(LOG2(T(g), 16) + LC - LD + ZPHI_KA, 20)     specific attenuation term, 1/4096 dB
+   else:
+       A  = 0
+   S(g)   = usat_28(S(g+1) + A)
+   PIA(g) = ATT ? max(0, (PIAT << 8) - S(g)) >> 8 : 0
+   Zc(g)  = sat_12(Z(g) + PIA(g))
+   Zdrc(g) = sat_10(Zdr(g) + ((PIA(g) * ZDR_FRAC) >> 8))
+
+The exponent sums are signed, and EXP2 of a negative value is 0. ``ZPHI_KA``
+(12 bits) is ``round(256 log2(69.49 / b))``, the two-way scale ``10/(b ln 10)``
+in 1/16 dB with the extra 8 fraction bits of ``A``. ``ZDR_FRAC`` (8 bits) is the
+fraction of PIA applied to Zdr, in 1/256.
+
+``S(g)`` is twice the integral of the specific attenuation from ``g`` to the
+far end of the rain segment, so ``PIA(g) = alpha dPhi - S(g)``, clamped at zero.
+A gate beyond the rain cell gets the full ``PIAT``, and a gate before it gets
+none (up to the rounding of the log steps).
+
+The base revision uses a gate with an uncorrectable word as read, and flags it
+in the output record only.
+
+Classifier
+----------
+
+Six features address three membership-table SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feature
+     - Value
+     - Table, port
+   * - 0
+     - Zc (signed 12)
+     - table 0, port 0
+   * - 1
+     - Zdrc (signed 10)
+     - table 0, port 1
+   * - 2
+     - rhoHV (unsigned 8)
+     - table 1, port 0
+   * - 3
+     - KDP (signed 12)
+     - table 1, port 1
+   * - 4
+     - texZ (unsigned 9)
+     - table 2, port 0
+   * - 5
+     - texPhi (unsigned 9)
+     - table 2, port 1
+
+Feature ``f`` is quantized to an 8-bit table index with its configured offset
+and shift:
+
+::
+
+   q_f = min(255, max(0, (value_f - QUANT_OFFSET[f]) >> QUANT_SHIFT[f]))
+
+on 17-bit signed arithmetic (``QUANT_OFFSET`` signed 16 bits, ``QUANT_SHIFT``
+0 to 15). Feature ``2t`` reads table ``t`` at word ``q``, and feature ``2t+1``
+at word ``256 + q``. A table word holds eight 4-bit memberships, class ``c`` in
+bits ``4c+3 : 4c``.
+
+::
+
+   sum_c = sum over f of WEIGHT[f][c] * m_f[c]              11 bits
+   best  = the class with the largest sum_c, the lowest c on a tie
+   class = 15 (unknown) if dv = 0 or sum_best < UNKNOWN_MIN, else best
+
+The eight classes are 0 ground clutter, 1 biological scatterers, 2 drizzle,
+3 rain, 4 heavy rain, 5 rain and hail, 6 graupel, 7 wet snow. Class 15 is
+unknown. The forced-unknown input of the class stage is driven by ``dv = 0``
+in the base revision.
+
+Output record
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``fmt_data``
+     - Field
+   * - 3:0
+     - class
+   * - 12:4
+     - gate index
+   * - 24:13
+     - corrected Z
+   * - 34:25
+     - corrected Zdr
+   * - 42:35
+     - rhoHV
+   * - 54:43
+     - KDP
+   * - 66:55
+     - PIA
+   * - 74:67
+     - confidence, ``sum_best[10:3]``
+   * - 75
+     - a word of the gate was corrected
+   * - 76
+     - a word of the gate was uncorrectable
+   * - 77
+     - rain
+   * - 79:78
+     - ray number
+
+``fmt_last`` is high with gate 0, the ray's last output.
+
+Pipeline and flow control
+=========================
+
+Forward pass
+------------
+
+The forward pass is a chain of pipeline slots from the input register to the
+ray-buffer write stage. Each slot holds one gate or is empty, and carries the
+gate's index, bank, ray number, and whether its ray has ended (its last gate
+has been accepted). Slots advance by ray:
+
+- a slot whose gate belongs to the ray still entering (its last gate not yet
+  accepted) advances only on a cycle that accepts a gate
+- every other slot advances every cycle, and the slot behind it becomes empty
+  when it does not advance at the same time
+
+A ray still entering therefore always stands contiguously at the head of the
+pipeline, and an ``est_valid`` gap inside a ray leaves every window intact.
+Empty slots appear only between rays, and a ray that ends drains to the ray
+buffer without waiting for the next one (review findings R1 and case 1 of the
+second review).
+
+Ray-buffer halves
+-----------------
+
+A half is free, written, or being read. The write stage writes a ray's
+records into its half at address ``g``. A half may be written again only when
+every record of the ray that it holds has been read, and the far gate of that
+ray has passed every backward stage that takes the ray's ZPHI constants. When a
+record reaches the write stage and its half is not yet free, the whole forward
+pass holds and ``est_ready`` falls in the same cycle, so no unread record is
+ever overwritten (R3).
+
+To keep such holds out of rays, the first gate of a ray is admitted only when
+its half will be free by the time that gate can reach the write stage, as far
+as the unit can tell without back-pressure. The estimator then sees the wait
+between rays. Under output back-pressure the write-stage hold still applies
+inside a ray.
+
+The ZPHI constants of a ray are derived in the four cycles after its last
+record is written and kept with the half. The backward pass starts a ray when
+its constants are ready and the previous ray has been read.
+
+Backward pass and classifier
+----------------------------
+
+The backward pass reads one gate a cycle, far gate first. Every SRAM read word
+is captured on the first rising edge after the read, because read data arrives
+after the falling edge. The backward stages that use a ray's ZPHI constants
+take them when the ray's far gate passes and keep them until the next ray's far
+gate. Configuration fields used after the forward pass are taken from the
+ray's bank, which stays unchanged while any gate of the ray is in flight
+(see configuration below).
+
+Output back-pressure stops the backward pass and the classifier together.
+While stopped, the SRAM reads in flight are repeated each cycle, so every read
+word is still captured on its first rising edge. The output stage is a
+two-entry skid buffer, so the stall is registered and ``fmt_ready`` reaches no
+SRAM pin combinationally.
+
+Latency and throughput
+======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Cycles
+   * - input, moments (CORDIC dominates), unwrap
+     - 18
+   * - texture (2 gates of look-ahead)
+     - 3
+   * - phase filter, per iteration (10 gates of look-ahead, 3 stages)
+     - 13
+   * - KDP (5 gates of look-ahead), rain, encode, write
+     - 9
+   * - ZPHI constants after the last write
+     - 4
+   * - backward pass: read, capture, decode, accumulate, A, PIA, correction
+     - 16
+   * - classifier: quantize, table read, capture, sums, argmax, output register
+     - 8
+   * - total with 3 iterations (4 iterations)
+     - 97 (110)
+
+The figures are the budget. The bench measures the implementation.
+
+- Latency: from the handshake of a ray's last input gate to the handshake of
+  its first output gate, at most 128 cycles with ``fmt_ready`` held high.
+- Gap: between two rays, ``est_ready`` is low for at most 16 cycles while
+  ``est_valid`` is high.
+- Stall: inside a ray, ``est_ready`` is never low while ``est_valid`` is high.
+
+All three hold for every sequence of rays of equal length, for any length from
+1 to 512 gates, with ``fmt_ready`` high. Outputs leave in ray order through one
+port, so when a ray is ``D`` gates shorter than the ray before it, its first
+gate cannot leave before the previous ray's last gate. Its latency then grows
+by up to ``D`` cycles, to at most ``128 + D``, and the next ray's wait for a free
+half grows by up to ``D`` cycles, to at most ``16 + D`` (R2). No design with one
+in-order output avoids this.
+
+Configuration
+=============
+
+The host programs configuration fields in the hclk domain and commits them.
+The core keeps two banks of committed configuration. Each ray takes the active
+bank when its first gate is accepted and uses it to its last output, so a ray
+always runs under one configuration from end to end (R5).
+
+A commit copies the host registers into the inactive bank and makes it active.
+It waits until no ray in flight, from the input register to the output
+register, uses the inactive bank, so a second commit cannot overwrite the bank
+of a ray still running (case 3 of the second review). The host sees the commit
+as pending until it completes.
+
+After ``rst_core_n`` the core holds no configuration. ``est_ready`` stays low
+until the first commit completes, and the status shows it (case 5 of the second
+review). The unit accepts rays only while the active configuration's ``RUN`` bit
+is set.
+
+Clocks, resets and crossings
+============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (func / shift)
+     - Domain
+   * - ``clk_core``
+     - 12.5 ns / 50 ns
+     - everything except the host interface
+   * - ``hclk``
+     - 20 ns / 50 ns
+     - AHB slave, registers, host side of the crossings
+
+The clocks are asynchronous. Every crossing is a four-phase request and
+acknowledge whose reset value means not acknowledged, and carries data held
+stable from request to acknowledge. Three crossings run from host to core
+(commit, table access, command) and one from core to host (status). Each
+request and acknowledge passes a two-flop synchronizer (``hca_sync``).
+
+Resets
+------
+
+- ``rst_core_n`` resets the core asynchronously and is released synchronously
+  to ``clk_core`` by ``hca_reset_sync``. The SRAM address, data and control
+  registers take no asynchronous reset: the macros are deselected through a
+  synchronized reset, so a reset in mid-access cannot change an address or
+  data pin inside the macro's setup window while a write is enabled (case 4 of
+  the second review). A reset in mid-write damages at most the addressed word.
+- ``hresetn`` resets the host interface directly, since AMBA releases it
+  synchronously to ``hclk``, so a transfer in the first cycle after release is
+  taken (R6).
+- Each reset reaches its partner's half of every handshake through a
+  synchronizer, as a synchronous clear. A pending access then ends with an
+  AHB ERROR, and held data is taken only on a completed handshake, so either
+  domain can be reset alone in mid-traffic (R7).
+
+While ``rst_core_n`` is low, the unit accepts no gate, offers no output, and
+answers host accesses that need the core with ERROR. A core reset clears the
+committed configuration, the ray buffer state and the pipelines. While
+``hresetn`` is low the core goes on with its committed configuration, and the
+host registers return to their reset values. Each reset must last at least
+three ``hclk`` periods (60 ns), so that the partner domain's synchronizer
+sees it. The resets may come alone or together, at any time.
+
+Modes and scan
+--------------
+
+In ``func`` mode ``test_mode`` and ``scan_en`` are 0. In ``shift`` mode both
+are 1 and both clocks run at 20 MHz. Full scan uses eight chains, seven on
+``clk_core`` and one on ``hclk`` (``scan_in[7]`` to ``scan_out[7]``), so no
+chain crosses a domain. The chains are stitched by location after placement.
+Every clock gate opens on ``scan_en``, ``test_mode`` bypasses the reset
+synchronizers, and every SRAM is deselected while ``scan_en`` is high, so that
+shifting cannot write the tables.
+
+ECO provisions
+==============
+
+The functional ECO withholds a gate with an uncorrectable word from both
+attenuation accumulators, forces the unknown class, and sets a sticky status
+bit. The base revision prepares for it:
+
+- the per-gate uncorrectable flag travels from the decoder to the accumulator
+  inputs, the class stage and the output record
+- both accumulators take registered addends (``T`` and ``A``)
+- the class stage has a forced-unknown input
+- the status word has reserved bits, and a clear-sticky command crosses to the
+  core
+- spare cells stand beside the ray-buffer read path and the status logic
