@@ -163,7 +163,8 @@ Moments
 ::
 
    LH = LOG2(PH, 24)    LV = LOG2(PV, 24)    LR = LOG2(r, 10)
-   (M, PHI) = CORDIC(RE, IM)                  LM = LOG2(M, 26)
+   (M, PHI, SH) = CORDIC(RE, IM)
+   LM = (M = 0) ? 0 : LOG2(M, 18) + (SH << 8)
 
    Z   = sat_12(DB(LH) + 2 * DB(LR) + Z_CAL)
    Zdr = sat_10(DB(LH) - DB(LV) + ZDR_CAL)
@@ -182,21 +183,33 @@ fields.
 CORDIC
 ------
 
-The vectoring CORDIC runs 20 iterations on 27-bit signed ``x`` and ``y`` and a
-20-bit angle ``z`` (2^20 per circle, arithmetic modulo 2^20):
+The covariance is first normalized, so that the CORDIC works on 16
+significant bits whatever the signal level:
 
-- pre-rotation: if ``RE < 0`` then ``x = -RE``, ``y = -IM``, ``z = 2^19``;
-  otherwise ``x = RE``, ``y = IM``, ``z = 0`` (both sign-extended to 27 bits)
-- iteration ``i`` = 0 to 19: if ``y >= 0`` then ``x' = x + (y >> i)``,
+- ``u = |RE| | |IM|`` (bitwise OR of the magnitudes, 24 bits unsigned, with
+  ``|-2^23| = 2^23``), ``k`` the position of its most significant one (0 when
+  ``u = 0``), and ``SH = max(0, k - 14)``
+- ``xn = RE >> SH`` and ``yn = IM >> SH`` (arithmetic shifts), which lie in
+  ``[-2^15, 2^15)``
+
+The vectoring CORDIC then runs 16 iterations on 18-bit signed ``x`` and ``y``
+and a 16-bit angle ``z`` (2^16 per circle, arithmetic modulo 2^16):
+
+- pre-rotation: if ``xn < 0`` then ``x = -xn``, ``y = -yn``, ``z = 2^15``;
+  otherwise ``x = xn``, ``y = yn``, ``z = 0`` (both sign-extended to 18 bits)
+- iteration ``i`` = 0 to 15: if ``y >= 0`` then ``x' = x + (y >> i)``,
   ``y' = y - (x >> i)``, ``z' = z + ATAN[i]``; else ``x' = x - (y >> i)``,
   ``y' = y + (x >> i)``, ``z' = z - ATAN[i]``
-- ``M = x`` after iteration 19 (``usat_26``), and
-  ``PHI = ((z + 128) >> 8) & 4095`` on the unsigned 20-bit ``z``
+- ``M = x`` after iteration 15 (``usat_18``), and
+  ``PHI = ((z + 8) >> 4) & 4095`` on the unsigned 16-bit ``z``
 
-``ATAN[i] = round(atan(2^-i) * 2^20 / (2 pi))`` = {131072, 77376, 40884, 20753,
-10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0}.
+``ATAN[i] = round(atan(2^-i) * 2^16 / (2 pi))`` = {8192, 4836, 2555, 1297, 651,
+326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0}.
 
-The RTL runs two iterations a pipeline stage.
+The plan's first estimate had 20 iterations on the full 24-bit input. With the
+input normalized to 16 bits, iterations beyond the sixteenth shift ``y`` to
+nothing and add no accuracy, and the narrower adders save more than a third of
+the moment unit's cells. The RTL runs two iterations a pipeline stage.
 
 Unwrap
 ------
@@ -518,8 +531,9 @@ records into its half at address ``g``. A half may be written again only when
 every record of the ray that it holds has been read, and the far gate of that
 ray has passed every backward stage that takes the ray's ZPHI constants. When a
 record reaches the write stage and its half is not yet free, the whole forward
-pass holds and ``est_ready`` falls in the same cycle, so no unread record is
-ever overwritten (R3).
+pass holds and ``est_ready`` falls on the next edge, while the input skid
+buffer takes any gate accepted meanwhile, so no unread record is ever
+overwritten (R3).
 
 To keep such holds out of rays, the first gate of a ray is admitted only when
 its half will be free by the time that gate can reach the write stage, as far
@@ -680,3 +694,80 @@ bit. The base revision prepares for it:
 - the status word has reserved bits, and a clear-sticky command crosses to the
   core
 - spare cells stand beside the ray-buffer read path and the status logic
+
+Floorplan
+=========
+
+The nine macros fill most of the outline, so the logic lives in the bands and
+streets between them. Each macro is 683.1 x 416.54 um (0.2845 mm2), 2.561 mm2
+for all nine.
+
+The macros stand in three rows of three, never rotated, because their wide
+faces carry the met4 pins of both ports. Port 0 uses the bottom face and the
+west side face (``addr0[8:2]``, ``csb0``, ``web0``, ``clk0`` in met3). Port 1
+uses the top face and the east side face (``addr1[6:2]``, ``csb1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row (south to north)
+     - Macros
+     - Used faces
+   * - S
+     - ray buffer half A (words 0, 1, 2 from west to east)
+     - port 0 down into the south band
+   * - M
+     - ray buffer half B
+     - port 0 up into the middle street (mirrored about X)
+   * - N
+     - membership tables 0, 1, 2
+     - port 0 down into the middle street, port 1 up into the north band
+
+Rows S and M stand back to back with a gap that carries only the tie wires of
+the unused ports and power. The used side faces are turned, by mirroring about
+Y where needed, towards a vertical street or a 30 um edge channel, so that
+every side-face pin has room for its driver (R8).
+
+The heights of the bands follow the logic that each must hold:
+
+- the south band holds the input, the moments and the forward pass, which
+  starts under the estimator pins and runs east, about half of the logic
+- the middle street holds the half-B port, the backward pass and the
+  classifier with its six table ports and the output towards the east edge,
+  about a third of the logic together with most macro pins
+- the north band holds the AHB logic and the table ports that face it
+
+With 95, 10, 130 and 55 um for the south band, the S/M gap, the middle street
+and the north band, and 95 um for each vertical street, the core is about
+2,300 x 1,540 um. The starting utilization, the synthesized standard-cell area
+over the core area less the macro footprints, is 46%. The exact outline is set
+from the measured cell area at RTL freeze (runs/), keeping the die's aspect
+ratio at 1.5.
+
+Pins: the estimator bus on the west half of the south edge, ``clk_core`` and
+``rst_core_n`` at the west end of the south edge, the test ports on the east
+half of the south edge, the formatter bus on the east edge, and the AHB bus
+with ``hclk`` and ``hresetn`` on the north edge.
+
+Clock tree
+==========
+
+``clk_core`` enters at the southwest corner, far from most sinks. A trunk of
+large clock buffers on met3 and met4, at double width and spacing, runs from
+the pin to the west vertical street at the height of the gap between rows S and
+M, and the balanced tree starts there. That root keeps the longest path near
+3.8 mm, against 4.3 mm for a root in the middle street (R9). The SRAM clock pins
+hang on the register tree, so that each capture register sees its SRAM's clock
+within 100 ps. The limits are 3.5 ns of insertion delay and 0.6 ns of skew at
+the slow corner over every sink, SRAM clock pins included, measured by the
+project's own script.
+
+Power grid
+==========
+
+Signals use met1 to met4. The grid has met1 rails, met4 straps over the bands
+and streets, and met5 straps across the whole block that join the SRAMs' met4
+supply rings. The block's supply pins are its met5 straps, fed at both ends at
+the west and east edges where the chip grid continues, and the static IR
+analysis feeds the grid at those points only. Static drop is at most 3% on each
+rail, counting 5 mW for each SRAM.

@@ -39,10 +39,6 @@ package hca_pkg;
   localparam slot_t SLOT_EMPTY = '0;
 
   // GATE RECORD
-  localparam int RECORD_BITS = 78;
-  localparam int WORD_BITS = 26;
-  localparam int CODE_BITS = 32;
-
   typedef struct packed {
     logic        dv;
     logic        rain;

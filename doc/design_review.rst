@@ -1,0 +1,156 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. Each fault below was
+shown with a failing case. The plan (``doc/spec.rst``) carries every fix. The
+last column names the test or run that covers the case; "open" means that it
+has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The forward pass moved only when a gate entered, so a ray followed by
+       idle input never reached the ray buffer. Moving every cycle instead
+       would punch holes into the 21-tap windows at every ``est_valid`` gap.
+     - high
+     - Slots of the entering ray move on accepted gates; slots of ended rays
+       move every cycle. Empty slots stand only between rays and lie outside
+       every window.
+     - bench runs ``gaps`` (single ray then idle input, gaps inside rays)
+   * - R2
+     - Ray of 512 gates followed by rays of 1 gate: the short ray's first
+       output waits for the long ray's last, 95 + 511 cycles after its input.
+       No in-order design meets 128 cycles here.
+     - high
+     - Latency, gap and stall limits are specified for equal-length rays of 1
+       to 512 gates. For a decrease of D gates the specification bounds
+       latency by 128 + D and the gap by 16 + D.
+     - bench runs ``workload`` (FIGURE lines) and ``lengths``
+   * - R3
+     - Under output back-pressure at a ray boundary, ray k+2 overwrote gate 0
+       of half A while ray k's nearest gates were still unread, and they left
+       later with valid codewords.
+     - high
+     - A half is written again only after its ray is fully read; the write
+       stage holds the forward pass and ``est_ready`` otherwise.
+     - bench run ``backpressure``; RTL assertion in the ray buffer
+   * - R4
+     - S(r) accumulated from the far gate was applied directly, so a gate
+       beyond a rain cell got no correction and a gate before it the full
+       8 dB.
+     - medium
+     - PIA(r) = alpha dPhi - S(r), clamped at zero.
+     - model and bench run ``workload`` (rain cells before, inside and beyond)
+   * - R5
+     - One configuration copy served two rays in flight, so any commit split a
+       ray, and one ray's ZPHI constants replaced another's early.
+     - medium
+     - Two banks; each ray takes a bank at its first gate and keeps it to its
+       last output; a commit waits until its bank is unused. ZPHI constants
+       are held per half and latched at the far gate.
+     - bench run ``commit``
+   * - R6
+     - With a synchronized ``hresetn`` the slave stayed idle two more edges
+       while ``hreadyout`` read 1, so a write in the first cycle after release
+       was lost with OKAY.
+     - medium
+     - The AHB interface takes ``hresetn`` directly; only the copy to the core
+       is synchronized.
+     - bench run ``resets``
+   * - R7
+     - ``rst_core_n`` during a table write: a toggle handshake answered OKAY
+       for a write that never happened, or a reset toggle looked like a
+       commit.
+     - medium
+     - Four-phase handshakes with "not acknowledged" as reset value; partner
+       resets arrive synchronized as clears that end a pending access with
+       ERROR; held data is taken only on a completed handshake; resets last
+       at least three ``hclk`` periods.
+     - bench run ``resets``
+   * - R8
+     - The west column's ``addr0[8:2]`` and the east table's ``addr1[6:2]``
+       stood in met3 on side faces turned to the block edge, with no room for
+       their drivers.
+     - high
+     - Orientations turn every used side face to a street or to a 30 um edge
+       channel.
+     - placement report: SRAM pin drivers and slews
+   * - R9
+     - A trunk ending in the middle street made the longest clock path
+       4.3 mm, about 0.25 ns more than needed against 3.5 ns of insertion.
+     - medium
+     - The tree's root sits in the west street at the height of the gap
+       between rows S and M.
+     - placed clock-root estimate; clock tree run with the insertion and
+       skew script
+   * - R10
+     - The middle street held about 11,200 cells in 0.23 mm2 together with most
+       macro pins and buses, while the south band ran at 45%.
+     - medium
+     - Bands of about 95, 130 and 55 um; density reported by region at
+       placement.
+     - placement report: density and congestion by region
+
+Second review
+=============
+
+A second pass over the plan found five more cases. They were settled as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A pause early in a ray, while the previous ray still drained, put empty
+       slots between the gates of the entering ray, or made the previous ray
+       wait for the next one.
+     - high
+     - Slots advance by ray (see R1): the entering ray moves only on accepted
+       gates, so it stays contiguous, and ended rays drain every cycle.
+     - bench run ``gaps``
+   * - S2
+     - A half's parameter set was replaced while the previous ray's last
+       gates were still in the backward pass and classifier.
+     - medium
+     - Parameters come from the ray's bank, which no commit can change while
+       the ray is in flight. ZPHI constants are latched by each stage at the
+       far gate, and a half is not written again before that gate has passed.
+     - bench runs ``commit`` and ``lengths``
+   * - S3
+     - A second commit overwrote the bank that gates still in the forward
+       pass used.
+     - medium
+     - A commit waits until no ray in flight uses the target bank;
+       ``STATUS.COMMIT_PENDING`` shows the wait, and a further commit gets
+       ERROR.
+     - bench run ``commit``
+   * - S4
+     - An asynchronous core reset changed SRAM address and data pins inside
+       the macro's setup window with write enabled, corrupting a table word
+       other than the one being written.
+     - medium
+     - SRAM address, data and control registers take no asynchronous reset;
+       the macros are deselected through the synchronized reset.
+     - bench run ``resets`` (table read-back after a reset in mid-write)
+   * - S5
+     - After ``rst_core_n`` alone the host read back values that the core no
+       longer used.
+     - medium
+     - A core reset clears the committed configuration; ``est_ready`` stays
+       low until a new commit completes; ``STATUS.CONFIGURED`` shows it.
+     - bench run ``resets``
