@@ -128,7 +128,13 @@ The slave takes 32-bit transfers (``hsize = 2``) to word-aligned addresses.
 A transfer with another size, to an unaligned or unmapped address, or a write
 to a read-only register, gets an ERROR response and changes nothing. IDLE and
 BUSY transfers get an OKAY response with no wait state. Register accesses take
-no wait state. Table accesses hold ``hreadyout`` low until the core answers.
+no wait state, except a write to ``COMMAND`` while a commit is pending or the
+core is in reset, which takes one, because its response depends on the write
+data. Table accesses hold ``hreadyout`` low until the core answers.
+
+Every AHB output leaves a register. The address phase is decoded before those
+registers, since a slave without wait states cannot register its inputs first.
+The decode fits the 10 ns input budget.
 ERROR is the two-cycle AHB-Lite response.
 
 Register map
@@ -314,8 +320,10 @@ the core answers, at most 24 ``hclk`` cycles.
 
 - A table write writes the whole word. A read after a write of the same word
   returns the written value.
-- If ``rst_core_n`` asserts during a table access, the access ends with ERROR.
-  A write may then have changed at most the addressed word.
+- If ``rst_core_n`` asserts during a table access, the access ends with ERROR
+  and a write may have changed at most the addressed word. If the core had
+  already acknowledged the access, it ends with OKAY and the access took
+  place.
 - If ``hresetn`` asserts during a table access, the core completes or drops
   the access and the host sees nothing of it.
 

@@ -97,7 +97,7 @@ module hca_classifier (
   hca_pkg::cfg_t      in_cfg;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [16:0] feature [6];
-  logic [7:0]         quant [6];
+  logic [7:0]         quantized [6];
   pass_t              in_pass;
 
   assign in_cfg = cfg[corr_bank];
@@ -114,7 +114,7 @@ module hca_classifier (
 
     assign difference = feature[f] - 17'($signed(in_cfg.quant_offset[f]));
     assign scaled = difference >>> in_cfg.quant_shift[f];
-    assign quant[f] = scaled[16] ? 8'd0 : ((scaled[15:8] != '0) ? 8'hff : scaled[7:0]);
+    assign quantized[f] = scaled[16] ? 8'd0 : ((scaled[15:8] != '0) ? 8'hff : scaled[7:0]);
   end
 
   always_comb begin
@@ -136,49 +136,49 @@ module hca_classifier (
   // TABLE ADDRESS STAGE
   // Port 0 also carries the host's table access, which comes only while the
   // unit is stopped and idle.
-  logic        q_valid;
-  logic        q_host;
-  logic        q_host_read;
-  logic [1:0]  q_sel;
-  pass_t       q_pass;
-  logic        q_clock;
+  logic        address_valid;
+  logic        address_host;
+  logic        address_host_read;
+  logic [1:0]  address_sel;
+  pass_t       address_pass;
+  logic        address_pass_clock;
   logic        address_clock;
   logic        wdata_clock;
-  logic [8:0]  q_addr0 [3];
-  logic [7:0]  q_addr1 [3];
-  logic [2:0]  q_csb0;
-  logic [2:0]  q_csb1;
-  logic [2:0]  q_web0;
-  logic [31:0] q_wdata;
+  logic [8:0]  fresh_addr0 [3];
+  logic [7:0]  fresh_addr1 [3];
+  logic [2:0]  fresh_csb0;
+  logic [2:0]  fresh_csb1;
+  logic [2:0]  fresh_web0;
+  logic [31:0] table_din;
   logic        fresh;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      q_valid <= 1'b0;
-      q_host <= 1'b0;
-      q_host_read <= 1'b0;
-      q_sel <= '0;
+      address_valid <= 1'b0;
+      address_host <= 1'b0;
+      address_host_read <= 1'b0;
+      address_sel <= '0;
     end else begin
-      q_host <= table_req;
+      address_host <= table_req;
       if (adv) begin
-        q_valid <= corr_valid;
+        address_valid <= corr_valid;
       end
       if (table_req) begin
-        q_host_read <= !table_we;
-        q_sel <= table_sel;
+        address_host_read <= !table_we;
+        address_sel <= table_sel;
       end
     end
   end
 
-  hca_clock_gate u_q_gate (
+  hca_clock_gate u_address_pass_gate (
     .clk     (clk),
     .enable  (adv && corr_valid),
     .scan_en (scan_en),
-    .gclk    (q_clock)
+    .gclk    (address_pass_clock)
   );
 
-  always_ff @(posedge q_clock) begin
-    q_pass <= in_pass;
+  always_ff @(posedge address_pass_clock) begin
+    address_pass <= in_pass;
   end
 
   hca_clock_gate u_address_gate (
@@ -196,7 +196,7 @@ module hca_classifier (
   );
 
   always_ff @(posedge wdata_clock) begin
-    q_wdata <= table_wdata;
+    table_din <= table_wdata;
   end
 
   // The selects and write enables are cleared synchronously and take no
@@ -207,26 +207,26 @@ module hca_classifier (
     logic [7:0] addr1_q;
 
     always_ff @(posedge address_clock) begin
-      addr0_q <= table_req ? table_word : {1'b0, quant[2*t]};
-      addr1_q <= quant[2*t+1];
+      addr0_q <= table_req ? table_word : {1'b0, quantized[2*t]};
+      addr1_q <= quantized[2*t+1];
     end
 
-    assign q_addr0[t] = addr0_q;
-    assign q_addr1[t] = addr1_q;
+    assign fresh_addr0[t] = addr0_q;
+    assign fresh_addr1[t] = addr1_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        q_csb0[t] <= 1'b1;
-        q_csb1[t] <= 1'b1;
-        q_web0[t] <= 1'b1;
+        fresh_csb0[t] <= 1'b1;
+        fresh_csb1[t] <= 1'b1;
+        fresh_web0[t] <= 1'b1;
       end else if (table_req) begin
-        q_csb0[t] <= (table_sel != 2'(t));
-        q_csb1[t] <= 1'b1;
-        q_web0[t] <= !(table_we && (table_sel == 2'(t)));
+        fresh_csb0[t] <= (table_sel != 2'(t));
+        fresh_csb1[t] <= 1'b1;
+        fresh_web0[t] <= !(table_we && (table_sel == 2'(t)));
       end else if (adv) begin
-        q_csb0[t] <= !corr_valid;
-        q_csb1[t] <= !corr_valid;
-        q_web0[t] <= 1'b1;
+        fresh_csb0[t] <= !corr_valid;
+        fresh_csb1[t] <= !corr_valid;
+        fresh_web0[t] <= 1'b1;
       end
     end
   end
@@ -235,16 +235,16 @@ module hca_classifier (
   // MACRO STAGE
   // Under a stall the pins present the read that the macros latched last, so
   // it is repeated and still captured on the first rising edge after it.
-  logic        m_valid;
-  logic        m_host;
-  logic        m_host_read;
-  logic [1:0]  m_sel;
-  pass_t       m_pass;
-  logic        m_clock;
-  logic [8:0]  m_addr0 [3];
-  logic [7:0]  m_addr1 [3];
-  logic [2:0]  m_csb0;
-  logic [2:0]  m_csb1;
+  logic        macro_valid;
+  logic        macro_host;
+  logic        macro_host_read;
+  logic [1:0]  macro_sel;
+  pass_t       macro_pass;
+  logic        macro_clock;
+  logic [8:0]  held_addr0 [3];
+  logic [7:0]  held_addr1 [3];
+  logic [2:0]  held_csb0;
+  logic [2:0]  held_csb1;
   logic [8:0]  pin_addr0 [3];
   logic [7:0]  pin_addr1 [3];
   logic [2:0]  pin_csb0;
@@ -252,49 +252,49 @@ module hca_classifier (
   logic [31:0] dout0 [3];
   logic [31:0] dout1 [3];
 
-  assign fresh = adv || q_host;
+  assign fresh = adv || address_host;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m_valid <= 1'b0;
-      m_host <= 1'b0;
-      m_host_read <= 1'b0;
-      m_sel <= '0;
+      macro_valid <= 1'b0;
+      macro_host <= 1'b0;
+      macro_host_read <= 1'b0;
+      macro_sel <= '0;
     end else begin
-      m_host <= q_host;
+      macro_host <= address_host;
       if (adv) begin
-        m_valid <= q_valid;
+        macro_valid <= address_valid;
       end
-      if (q_host) begin
-        m_host_read <= q_host_read;
-        m_sel <= q_sel;
+      if (address_host) begin
+        macro_host_read <= address_host_read;
+        macro_sel <= address_sel;
       end
     end
   end
 
-  hca_clock_gate u_m_gate (
+  hca_clock_gate u_macro_gate (
     .clk     (clk),
-    .enable  (adv && q_valid),
+    .enable  (adv && address_valid),
     .scan_en (scan_en),
-    .gclk    (m_clock)
+    .gclk    (macro_clock)
   );
 
-  always_ff @(posedge m_clock) begin
-    m_pass <= q_pass;
+  always_ff @(posedge macro_clock) begin
+    macro_pass <= address_pass;
   end
 
   /* verilator lint_off SYNCASYNCNET */
   for (genvar t = 0; t < 3; t++) begin : g_pin
-    assign pin_addr0[t] = fresh ? q_addr0[t] : m_addr0[t];
-    assign pin_addr1[t] = fresh ? q_addr1[t] : m_addr1[t];
-    assign pin_csb0[t] = fresh ? q_csb0[t] : m_csb0[t];
-    assign pin_csb1[t] = fresh ? q_csb1[t] : m_csb1[t];
+    assign pin_addr0[t] = fresh ? fresh_addr0[t] : held_addr0[t];
+    assign pin_addr1[t] = fresh ? fresh_addr1[t] : held_addr1[t];
+    assign pin_csb0[t] = fresh ? fresh_csb0[t] : held_csb0[t];
+    assign pin_csb1[t] = fresh ? fresh_csb1[t] : held_csb1[t];
 
     always_ff @(posedge clk) begin
-      m_addr0[t] <= pin_addr0[t];
-      m_addr1[t] <= pin_addr1[t];
-      m_csb0[t] <= !rst_n || pin_csb0[t];
-      m_csb1[t] <= !rst_n || pin_csb1[t];
+      held_addr0[t] <= pin_addr0[t];
+      held_addr1[t] <= pin_addr1[t];
+      held_csb0[t] <= !rst_n || pin_csb0[t];
+      held_csb1[t] <= !rst_n || pin_csb1[t];
     end
   end
   /* verilator lint_on SYNCASYNCNET */
@@ -304,10 +304,10 @@ module hca_classifier (
     .clk     (clk),
     .scan_en (scan_en),
     .csb0    (pin_csb0[0]),
-    .web0    (q_web0[0]),
+    .web0    (fresh_web0[0]),
     .wmask0  (4'hf),
     .addr0   (pin_addr0[0]),
-    .din0    (q_wdata),
+    .din0    (table_din),
     .dout0   (dout0[0]),
     .csb1    (pin_csb1[0]),
     .addr1   ({1'b1, pin_addr1[0]}),
@@ -318,10 +318,10 @@ module hca_classifier (
     .clk     (clk),
     .scan_en (scan_en),
     .csb0    (pin_csb0[1]),
-    .web0    (q_web0[1]),
+    .web0    (fresh_web0[1]),
     .wmask0  (4'hf),
     .addr0   (pin_addr0[1]),
-    .din0    (q_wdata),
+    .din0    (table_din),
     .dout0   (dout0[1]),
     .csb1    (pin_csb1[1]),
     .addr1   ({1'b1, pin_addr1[1]}),
@@ -332,10 +332,10 @@ module hca_classifier (
     .clk     (clk),
     .scan_en (scan_en),
     .csb0    (pin_csb0[2]),
-    .web0    (q_web0[2]),
+    .web0    (fresh_web0[2]),
     .wmask0  (4'hf),
     .addr0   (pin_addr0[2]),
-    .din0    (q_wdata),
+    .din0    (table_din),
     .dout0   (dout0[2]),
     .csb1    (pin_csb1[2]),
     .addr1   ({1'b1, pin_addr1[2]}),
@@ -343,38 +343,38 @@ module hca_classifier (
   );
 
   // CAPTURE
-  logic        c_valid;
-  logic [1:0]  c_sel;
-  pass_t       c_pass;
-  logic        c_clock;
+  logic        capture_valid;
+  logic [1:0]  capture_sel;
+  pass_t       capture_pass;
+  logic        capture_clock;
   logic [31:0] capture0 [3];
   logic [31:0] capture1 [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c_valid <= 1'b0;
-      c_sel <= '0;
+      capture_valid <= 1'b0;
+      capture_sel <= '0;
       table_ack <= 1'b0;
     end else begin
-      table_ack <= m_host;
+      table_ack <= macro_host;
       if (adv) begin
-        c_valid <= m_valid;
+        capture_valid <= macro_valid;
       end
-      if (m_host) begin
-        c_sel <= m_sel;
+      if (macro_host) begin
+        capture_sel <= macro_sel;
       end
     end
   end
 
-  hca_clock_gate u_c_gate (
+  hca_clock_gate u_capture_gate (
     .clk     (clk),
-    .enable  (adv && m_valid),
+    .enable  (adv && macro_valid),
     .scan_en (scan_en),
-    .gclk    (c_clock)
+    .gclk    (capture_clock)
   );
 
-  always_ff @(posedge c_clock) begin
-    c_pass <= m_pass;
+  always_ff @(posedge capture_clock) begin
+    capture_pass <= macro_pass;
   end
 
   for (genvar t = 0; t < 3; t++) begin : g_capture
@@ -385,14 +385,14 @@ module hca_classifier (
 
     hca_clock_gate u_capture0_gate (
       .clk     (clk),
-      .enable  ((adv && m_valid) || (m_host && m_host_read && (m_sel == 2'(t)))),
+      .enable  ((adv && macro_valid) || (macro_host && macro_host_read && (macro_sel == 2'(t)))),
       .scan_en (scan_en),
       .gclk    (capture0_clock)
     );
 
     hca_clock_gate u_capture1_gate (
       .clk     (clk),
-      .enable  (adv && m_valid),
+      .enable  (adv && macro_valid),
       .scan_en (scan_en),
       .gclk    (capture1_clock)
     );
@@ -409,77 +409,77 @@ module hca_classifier (
     assign capture1[t] = capture1_q;
   end
 
-  assign table_rdata = capture0[c_sel];
+  assign table_rdata = capture0[capture_sel];
 
   // WEIGHTED PAIRS
   // The two features of one table are weighted and summed per class.
   /* verilator lint_off UNUSEDSIGNAL */
-  hca_pkg::cfg_t c_cfg;
+  hca_pkg::cfg_t capture_cfg;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic          p_valid;
-  pass_t         p_pass;
-  logic [8:0]    p_pair [3][8];
-  logic          p_clock;
+  logic          pair_valid;
+  pass_t         pair_pass;
+  logic [8:0]    pair_sum [3][8];
+  logic          pair_clock;
 
-  assign c_cfg = cfg[c_pass.bank];
+  assign capture_cfg = cfg[capture_pass.bank];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p_valid <= 1'b0;
+      pair_valid <= 1'b0;
     end else if (adv) begin
-      p_valid <= c_valid;
+      pair_valid <= capture_valid;
     end
   end
 
-  hca_clock_gate u_p_gate (
+  hca_clock_gate u_pair_gate (
     .clk     (clk),
-    .enable  (adv && c_valid),
+    .enable  (adv && capture_valid),
     .scan_en (scan_en),
-    .gclk    (p_clock)
+    .gclk    (pair_clock)
   );
 
-  always_ff @(posedge p_clock) begin
-    p_pass <= c_pass;
+  always_ff @(posedge pair_clock) begin
+    pair_pass <= capture_pass;
     for (int t = 0; t < 3; t++) begin
       for (int c = 0; c < 8; c++) begin
-        p_pair[t][c] <= weighted_pair(c_cfg.weight[2*t][4*c +: 4], capture0[t][4*c +: 4],
-          c_cfg.weight[2*t+1][4*c +: 4], capture1[t][4*c +: 4]);
+        pair_sum[t][c] <= weighted_pair(capture_cfg.weight[2*t][4*c +: 4], capture0[t][4*c +: 4],
+          capture_cfg.weight[2*t+1][4*c +: 4], capture1[t][4*c +: 4]);
       end
     end
   end
 
   // CLASS SUMS
-  logic        s_valid;
-  pass_t       s_pass;
-  logic [10:0] s_sum [8];
-  logic        s_clock;
+  logic        sums_valid;
+  pass_t       sums_pass;
+  logic [10:0] class_sum [8];
+  logic        sums_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s_valid <= 1'b0;
+      sums_valid <= 1'b0;
     end else if (adv) begin
-      s_valid <= p_valid;
+      sums_valid <= pair_valid;
     end
   end
 
-  hca_clock_gate u_s_gate (
+  hca_clock_gate u_sums_gate (
     .clk     (clk),
-    .enable  (adv && p_valid),
+    .enable  (adv && pair_valid),
     .scan_en (scan_en),
-    .gclk    (s_clock)
+    .gclk    (sums_clock)
   );
 
-  always_ff @(posedge s_clock) begin
-    s_pass <= p_pass;
+  always_ff @(posedge sums_clock) begin
+    sums_pass <= pair_pass;
     for (int c = 0; c < 8; c++) begin
-      s_sum[c] <= 11'(p_pair[0][c]) + 11'(p_pair[1][c]) + 11'(p_pair[2][c]);
+      class_sum[c] <= 11'(pair_sum[0][c]) + 11'(pair_sum[1][c]) + 11'(pair_sum[2][c]);
     end
   end
 
   // ARGMAX AND UNKNOWN CLASS
   // A tree of three compare steps; the left (lower) class wins a tie.
   /* verilator lint_off UNUSEDSIGNAL */
-  hca_pkg::cfg_t s_cfg;
+  hca_pkg::cfg_t sums_cfg;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [10:0]   round1_sum [4];
   logic [2:0]    round1_class [4];
@@ -489,17 +489,17 @@ module hca_classifier (
   logic [2:0]    best;
   logic          force_unknown;
   hca_pkg::out_t class_next;
-  logic          o_clock;
+  logic          class_clock;
 
-  assign s_cfg = cfg[s_pass.bank];
+  assign sums_cfg = cfg[sums_pass.bank];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      if (s_sum[2*k] >= s_sum[2*k+1]) begin
-        round1_sum[k] = s_sum[2*k];
+      if (class_sum[2*k] >= class_sum[2*k+1]) begin
+        round1_sum[k] = class_sum[2*k];
         round1_class[k] = 3'(2*k);
       end else begin
-        round1_sum[k] = s_sum[2*k+1];
+        round1_sum[k] = class_sum[2*k+1];
         round1_class[k] = 3'(2*k+1);
       end
     end
@@ -521,21 +521,21 @@ module hca_classifier (
     end
   end
 
-  assign force_unknown = !s_pass.dv;
+  assign force_unknown = !sums_pass.dv;
 
   always_comb begin
-    class_next.ray = s_pass.ray;
-    class_next.rain = s_pass.rain;
-    class_next.uncorrectable = s_pass.uncorrectable;
-    class_next.corrected = s_pass.corrected;
+    class_next.ray = sums_pass.ray;
+    class_next.rain = sums_pass.rain;
+    class_next.uncorrectable = sums_pass.uncorrectable;
+    class_next.corrected = sums_pass.corrected;
     class_next.confidence = best_sum[10:3];
-    class_next.pia = s_pass.pia;
-    class_next.kdp = s_pass.kdp;
-    class_next.rho = s_pass.rho;
-    class_next.zdr = s_pass.zdr;
-    class_next.z = s_pass.z;
-    class_next.index = s_pass.index;
-    class_next.class_code = (force_unknown || (best_sum < s_cfg.unknown_min)) ? hca_pkg::CLASS_UNKNOWN
+    class_next.pia = sums_pass.pia;
+    class_next.kdp = sums_pass.kdp;
+    class_next.rho = sums_pass.rho;
+    class_next.zdr = sums_pass.zdr;
+    class_next.z = sums_pass.z;
+    class_next.index = sums_pass.index;
+    class_next.class_code = (force_unknown || (best_sum < sums_cfg.unknown_min)) ? hca_pkg::CLASS_UNKNOWN
       : {1'b0, best};
   end
 
@@ -543,27 +543,27 @@ module hca_classifier (
     if (!rst_n) begin
       class_valid <= 1'b0;
     end else if (adv) begin
-      class_valid <= s_valid;
+      class_valid <= sums_valid;
     end
   end
 
-  hca_clock_gate u_o_gate (
+  hca_clock_gate u_class_gate (
     .clk     (clk),
-    .enable  (adv && s_valid),
+    .enable  (adv && sums_valid),
     .scan_en (scan_en),
-    .gclk    (o_clock)
+    .gclk    (class_clock)
   );
 
-  always_ff @(posedge o_clock) begin
+  always_ff @(posedge class_clock) begin
     class_gate <= class_next;
-    class_last <= s_pass.last;
-    class_bank <= s_pass.bank;
+    class_last <= sums_pass.last;
+    class_bank <= sums_pass.bank;
   end
 
-  assign busy = q_valid || m_valid || c_valid || p_valid || s_valid || class_valid;
+  assign busy = address_valid || macro_valid || capture_valid || pair_valid || sums_valid || class_valid;
 
   // CHECKS
   host_while_idle: assert property (@(posedge clk) disable iff (!rst_n)
-    !table_req || (adv && !corr_valid && !q_valid && !m_valid));
+    !table_req || (adv && !corr_valid && !address_valid && !macro_valid));
 
 endmodule

@@ -31,19 +31,22 @@ module hca_fmt_out (
 
   // The head entry drives the port. adv is low while both entries are full,
   // so a record offered under adv always finds room.
-  entry_t head;
-  entry_t spare;
-  entry_t incoming;
-  logic   head_valid;
-  logic   spare_valid;
-  logic   head_valid_next;
-  logic   spare_valid_next;
-  logic   push;
-  logic   pop;
-  logic   head_load;
-  logic   spare_load;
-  logic   head_clock;
-  logic   spare_clock;
+  entry_t        incoming;
+  entry_t        spare;
+  entry_t        next_head;
+  hca_pkg::out_t head_gate;
+  logic          head_bank;
+  logic          head_last;
+  logic          head_valid;
+  logic          spare_valid;
+  logic          head_valid_next;
+  logic          spare_valid_next;
+  logic          push;
+  logic          pop;
+  logic          head_load;
+  logic          spare_load;
+  logic          head_clock;
+  logic          spare_clock;
 
   assign incoming = '{last: class_last, bank: class_bank, gate: class_gate};
   assign push = adv && class_valid;
@@ -90,8 +93,20 @@ module hca_fmt_out (
     .gclk    (spare_clock)
   );
 
+  assign next_head = spare_valid ? spare : incoming;
+
   always_ff @(posedge head_clock) begin
-    head <= spare_valid ? spare : incoming;
+    head_gate <= next_head.gate;
+    head_bank <= next_head.bank;
+  end
+
+  // fmt_last is a control output, so it is reset.
+  always_ff @(posedge head_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      head_last <= 1'b0;
+    end else begin
+      head_last <= next_head.last;
+    end
   end
 
   always_ff @(posedge spare_clock) begin
@@ -99,8 +114,8 @@ module hca_fmt_out (
   end
 
   assign fmt_valid = head_valid;
-  assign fmt_data = head.gate;
-  assign fmt_last = head.last;
+  assign fmt_data = head_gate;
+  assign fmt_last = head_last;
 
   // RAY ACCOUNTING
   always_ff @(posedge clk or negedge rst_n) begin
@@ -108,8 +123,8 @@ module hca_fmt_out (
       ray_done <= 1'b0;
       ray_done_bank <= 1'b0;
     end else begin
-      ray_done <= pop && head.last;
-      ray_done_bank <= head.bank;
+      ray_done <= pop && head_last;
+      ray_done_bank <= head_bank;
     end
   end
 

@@ -2,7 +2,7 @@
 package hca_pkg;
 
   // SIZING
-  localparam int FILTER_ITERATIONS_DEFAULT = 3;
+  localparam int FILTER_ITERATIONS_DEFAULT = 2;
 
   // CONFIGURATION BANK
   typedef struct packed {

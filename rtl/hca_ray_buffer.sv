@@ -194,31 +194,31 @@ module hca_ray_buffer (
   // READ SEQUENCER
   // Rays are read in order, far gate first, one address a cycle. A ray starts
   // in the cycle its constants arrive when the previous ray has been issued.
-  logic       seq_active;
-  logic       seq_half;
-  logic [8:0] seq_index;
+  logic       sequencer_active;
+  logic       sequencer_half;
+  logic [8:0] sequencer_index;
   logic       issue;
   logic [8:0] issue_index;
 
-  assign issue = seq_active || ready[seq_half];
-  assign issue_index = seq_active ? seq_index : last_index[seq_half];
+  assign issue = sequencer_active || ready[sequencer_half];
+  assign issue_index = sequencer_active ? sequencer_index : last_index[sequencer_half];
 
   for (genvar h = 0; h < 2; h++) begin : g_start
-    assign start[h] = adv && !seq_active && ready[h] && (seq_half == 1'(h));
+    assign start[h] = adv && !sequencer_active && ready[h] && (sequencer_half == 1'(h));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seq_active <= 1'b0;
-      seq_half <= 1'b0;
-      seq_index <= '0;
+      sequencer_active <= 1'b0;
+      sequencer_half <= 1'b0;
+      sequencer_index <= '0;
     end else if (adv && issue) begin
       if (issue_index == 9'd0) begin
-        seq_active <= 1'b0;
-        seq_half <= !seq_half;
+        sequencer_active <= 1'b0;
+        sequencer_half <= !sequencer_half;
       end else begin
-        seq_active <= 1'b1;
-        seq_index <= issue_index - 9'd1;
+        sequencer_active <= 1'b1;
+        sequencer_index <= issue_index - 9'd1;
       end
     end
   end
@@ -227,62 +227,62 @@ module hca_ray_buffer (
   // Under a stall the pins present the address that the macro latched last,
   // so the read in flight is repeated and its word is still captured on the
   // first rising edge after it.
-  logic       ra_valid;
-  logic       ra_half;
-  logic       ra_far;
-  logic [8:0] ra_index;
-  logic [1:0] ra_sel;
-  logic       m_valid;
-  logic       m_half;
-  logic       m_far;
-  logic [8:0] m_index;
-  logic [1:0] m_sel;
+  logic       address_valid;
+  logic       address_half;
+  logic       address_far;
+  logic [8:0] address_index;
+  logic [1:0] address_sel;
+  logic       macro_valid;
+  logic       macro_half;
+  logic       macro_far;
+  logic [8:0] macro_index;
+  logic [1:0] macro_sel;
   logic [8:0] read_addr;
   logic [1:0] read_sel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ra_valid <= 1'b0;
-      ra_half <= 1'b0;
-      ra_far <= 1'b0;
-      m_valid <= 1'b0;
-      m_half <= 1'b0;
-      m_far <= 1'b0;
+      address_valid <= 1'b0;
+      address_half <= 1'b0;
+      address_far <= 1'b0;
+      macro_valid <= 1'b0;
+      macro_half <= 1'b0;
+      macro_far <= 1'b0;
     end else if (adv) begin
-      ra_valid <= issue;
-      ra_half <= seq_half;
-      ra_far <= !seq_active;
-      m_valid <= ra_valid;
-      m_half <= ra_half;
-      m_far <= ra_far;
+      address_valid <= issue;
+      address_half <= sequencer_half;
+      address_far <= !sequencer_active;
+      macro_valid <= address_valid;
+      macro_half <= address_half;
+      macro_far <= address_far;
     end
   end
 
   always_ff @(posedge clk) begin
     if (adv) begin
-      ra_index <= issue_index;
-      m_index <= ra_index;
+      address_index <= issue_index;
+      macro_index <= address_index;
     end
   end
 
-  assign read_addr = adv ? ra_index : m_index;
+  assign read_addr = adv ? address_index : macro_index;
 
   /* verilator lint_off SYNCASYNCNET */
   for (genvar h = 0; h < 2; h++) begin : g_read_select
-    assign read_sel[h] = adv ? ra_sel[h] : m_sel[h];
+    assign read_sel[h] = adv ? address_sel[h] : macro_sel[h];
 
     always_ff @(posedge clk) begin
-      ra_sel[h] <= rst_n && (adv ? (issue && (seq_half == 1'(h))) : ra_sel[h]);
-      m_sel[h] <= rst_n && read_sel[h];
+      address_sel[h] <= rst_n && (adv ? (issue && (sequencer_half == 1'(h))) : address_sel[h]);
+      macro_sel[h] <= rst_n && read_sel[h];
     end
   end
   /* verilator lint_on SYNCASYNCNET */
 
   // MACROS AND CAPTURE
-  logic        c_valid;
-  logic        c_half;
-  logic        c_far;
-  logic [8:0]  c_index;
+  logic        capture_valid;
+  logic        capture_half;
+  logic        capture_far;
+  logic [8:0]  capture_index;
   logic [31:0] capture [2][3];
   logic [1:0]  sram_csb;
   logic [1:0]  sram_web;
@@ -295,7 +295,7 @@ module hca_ray_buffer (
     assign sram_csb[h] = !(wr_sel_q[h] || read_sel[h]);
     assign sram_web[h] = !wr_sel_q[h];
     assign sram_addr[h] = wr_sel_q[h] ? wr_addr_q : read_addr;
-    assign capture_enable = adv && m_valid && (m_half == 1'(h));
+    assign capture_enable = adv && macro_valid && (macro_half == 1'(h));
 
     for (genvar w = 0; w < 3; w++) begin : g_word
       logic        capture_clock;
@@ -405,100 +405,102 @@ module hca_ray_buffer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c_valid <= 1'b0;
-      c_half <= 1'b0;
-      c_far <= 1'b0;
+      capture_valid <= 1'b0;
+      capture_half <= 1'b0;
+      capture_far <= 1'b0;
     end else if (adv) begin
-      c_valid <= m_valid;
-      c_half <= m_half;
-      c_far <= m_far;
+      capture_valid <= macro_valid;
+      capture_half <= macro_half;
+      capture_far <= macro_far;
     end
   end
 
   always_ff @(posedge clk) begin
     if (adv) begin
-      c_index <= m_index;
+      capture_index <= macro_index;
     end
   end
 
   // DECODE
-  logic [77:0] decoded;
+  logic [77:0] decoded_bits;
   logic [2:0]  word_corrected;
   logic [2:0]  word_uncorrectable;
 
   for (genvar w = 0; w < 3; w++) begin : g_decode
     hca_secded_dec u_dec (
-      .code          (capture[c_half][w]),
-      .data          (decoded[26*w +: 26]),
+      .code          (capture[capture_half][w]),
+      .data          (decoded_bits[26*w +: 26]),
       .corrected     (word_corrected[w]),
       .uncorrectable (word_uncorrectable[w])
     );
   end
 
-  logic             d_valid;
-  logic             d_half;
-  logic             d_far;
-  logic [8:0]       d_index;
-  hca_pkg::record_t d_record;
-  logic             d_corrected;
-  logic             d_uncorrectable;
+  logic             decoded_valid;
+  logic             decoded_half;
+  logic             decoded_far;
+  logic [8:0]       decoded_index;
+  hca_pkg::record_t decoded_record;
+  logic             decoded_corrected;
+  logic             decoded_uncorrectable;
   logic             decode_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      d_valid <= 1'b0;
-      d_half <= 1'b0;
-      d_far <= 1'b0;
+      decoded_valid <= 1'b0;
+      decoded_half <= 1'b0;
+      decoded_far <= 1'b0;
     end else if (adv) begin
-      d_valid <= c_valid;
-      d_half <= c_half;
-      d_far <= c_far;
+      decoded_valid <= capture_valid;
+      decoded_half <= capture_half;
+      decoded_far <= capture_far;
     end
   end
 
   hca_clock_gate u_decode_gate (
     .clk     (clk),
-    .enable  (adv && c_valid),
+    .enable  (adv && capture_valid),
     .scan_en (scan_en),
     .gclk    (decode_clock)
   );
 
   always_ff @(posedge decode_clock) begin
-    d_index <= c_index;
-    d_record <= decoded;
-    d_corrected <= |word_corrected;
-    d_uncorrectable <= |word_uncorrectable;
+    decoded_index <= capture_index;
+    decoded_record <= decoded_bits;
+    decoded_corrected <= |word_corrected;
+    decoded_uncorrectable <= |word_uncorrectable;
   end
 
   // DELIVERY
   // A half is free once its gate 0 has left here. Its far gate left earlier
   // and took the ray's constants with it.
   for (genvar h = 0; h < 2; h++) begin : g_done
-    assign done[h] = adv && d_valid && (d_index == 9'd0) && (d_half == 1'(h));
+    assign done[h] = adv && decoded_valid && (decoded_index == 9'd0) && (decoded_half == 1'(h));
   end
 
-  assign read_valid = d_valid;
-  assign read_record = d_record;
-  assign read_index = d_index;
-  assign read_last = (d_index == 9'd0);
-  assign read_far = d_far;
-  assign read_bank = ray_bank[d_half];
-  assign read_ray = ray_number[d_half];
-  assign read_corrected = d_corrected;
-  assign read_uncorrectable = d_uncorrectable;
-  assign read_zphi = ray_zphi[d_half];
+  assign read_valid = decoded_valid;
+  assign read_record = decoded_record;
+  assign read_index = decoded_index;
+  assign read_last = (decoded_index == 9'd0);
+  assign read_far = decoded_far;
+  assign read_bank = ray_bank[decoded_half];
+  assign read_ray = ray_number[decoded_half];
+  assign read_corrected = decoded_corrected;
+  assign read_uncorrectable = decoded_uncorrectable;
+  assign read_zphi = ray_zphi[decoded_half];
 
-  assign ecc_corrected_event = adv && d_valid && d_corrected;
+  assign ecc_corrected_event = adv && decoded_valid && decoded_corrected;
 
   // ADMISSION PREDICTOR
   // release_wait counts the cycles until the first gate of the next ray in a
-  // half may be admitted, so that it reaches the write stage no earlier than
-  // the half is free. The forward depth cancels out: the ray's last gate and
-  // the next first gate both take it from the head slot to the write stage.
-  // A ray of L gates that leaves the head slot in cycle e frees its half in
-  // cycle e + L + ZPHI_LATENCY + 2 + depth + 3, or L cycles after the previous
-  // ray's release when the read of that ray is still running. Stalls and
-  // holds delay every pending release by one cycle each, so the counts pause.
+  // half may be admitted so that it reaches the write stage no earlier than
+  // the half is free. A ray of L gates whose last gate enters the head slot
+  // in cycle e is written in cycle e + 1 + depth and frees its half
+  // ZPHI_LATENCY + L + 4 cycles later. An admitted first gate reaches the
+  // write stage 3 + depth cycles after admit, so the forward depth cancels
+  // and the next ray of the half may start from cycle e + L + ZPHI_LATENCY + 2,
+  // or L cycles after the other half's release while that read still runs.
+  // A stall or a hold delays every pending release by a cycle, so the counts
+  // pause then.
   logic        ray_end_q;
   logic        end_half;
   logic [9:0]  end_length;
@@ -568,8 +570,8 @@ module hca_ray_buffer (
     end
   end
 
-  assign busy = (state[0] != HALF_FREE) || (state[1] != HALF_FREE) || seq_active
-    || ra_valid || m_valid || c_valid || d_valid;
+  assign busy = (state[0] != HALF_FREE) || (state[1] != HALF_FREE) || sequencer_active
+    || address_valid || macro_valid || capture_valid || decoded_valid;
 
   // CHECKS
   // Every write finds in its half exactly the records of its own ray written
@@ -581,7 +583,7 @@ module hca_ray_buffer (
       if (!rst_n) begin
         unread[h] <= '0;
       end else begin
-        unread[h] <= unread[h] + 10'(take[h]) - 10'(adv && d_valid && (d_half == 1'(h)));
+        unread[h] <= unread[h] + 10'(take[h]) - 10'(adv && decoded_valid && (decoded_half == 1'(h)));
       end
     end
 

@@ -84,113 +84,113 @@ module hca_zphi_bwd (
   // gate enters, so a stage keeps its ray's constants until the next far gate.
 
   // T ADDEND
-  gate_t            ta_gate;
-  logic             ta_valid;
-  logic             ta_far;
-  logic [15:0]      ta_t;
-  hca_pkg::zphi_t   ta_zphi;
-  logic             ta_clock;
-  logic             ta_zphi_clock;
+  gate_t            term_gate;
+  logic             term_valid;
+  logic             term_far;
+  logic [15:0]      term_t;
+  hca_pkg::zphi_t   term_zphi;
+  logic             term_clock;
+  logic             term_zphi_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ta_valid <= 1'b0;
-      ta_far <= 1'b0;
+      term_valid <= 1'b0;
+      term_far <= 1'b0;
     end else if (adv) begin
-      ta_valid <= read_valid;
-      ta_far <= read_far;
+      term_valid <= read_valid;
+      term_far <= read_far;
     end
   end
 
-  hca_clock_gate u_ta_gate (
+  hca_clock_gate u_term_gate (
     .clk     (clk),
     .enable  (adv && read_valid),
     .scan_en (scan_en),
-    .gclk    (ta_clock)
+    .gclk    (term_clock)
   );
 
-  always_ff @(posedge ta_clock) begin
-    ta_gate.index <= read_index;
-    ta_gate.last <= read_last;
-    ta_gate.bank <= read_bank;
-    ta_gate.ray <= read_ray;
-    ta_gate.corrected <= read_corrected;
-    ta_gate.uncorrectable <= read_uncorrectable;
-    ta_gate.dv <= read_record.dv;
-    ta_gate.rain <= read_record.rain;
-    ta_gate.z <= read_record.z;
-    ta_gate.zdr <= read_record.zdr;
-    ta_gate.rho <= read_record.rho;
-    ta_gate.kdp <= read_record.kdp;
-    ta_gate.tex_z <= read_record.tex_z;
-    ta_gate.tex_phi <= read_record.tex_phi;
-    ta_t <= read_record.t;
+  always_ff @(posedge term_clock) begin
+    term_gate.index <= read_index;
+    term_gate.last <= read_last;
+    term_gate.bank <= read_bank;
+    term_gate.ray <= read_ray;
+    term_gate.corrected <= read_corrected;
+    term_gate.uncorrectable <= read_uncorrectable;
+    term_gate.dv <= read_record.dv;
+    term_gate.rain <= read_record.rain;
+    term_gate.z <= read_record.z;
+    term_gate.zdr <= read_record.zdr;
+    term_gate.rho <= read_record.rho;
+    term_gate.kdp <= read_record.kdp;
+    term_gate.tex_z <= read_record.tex_z;
+    term_gate.tex_phi <= read_record.tex_phi;
+    term_t <= read_record.t;
   end
 
-  hca_clock_gate u_ta_zphi_gate (
+  hca_clock_gate u_term_zphi_gate (
     .clk     (clk),
     .enable  (adv && read_valid && read_far),
     .scan_en (scan_en),
-    .gclk    (ta_zphi_clock)
+    .gclk    (term_zphi_clock)
   );
 
-  always_ff @(posedge ta_zphi_clock) begin
-    ta_zphi <= read_zphi;
+  always_ff @(posedge term_zphi_clock) begin
+    term_zphi <= read_zphi;
   end
 
   // REFLECTIVITY INTEGRAL
-  gate_t            i_gate;
-  logic             i_valid;
-  logic             i_far;
+  gate_t            integral_gate;
+  logic             integral_valid;
+  logic             integral_far;
   logic [24:0]      integral;
   logic [25:0]      integral_sum;
   logic [12:0]      t_log;
-  logic [12:0]      i_t_log;
-  logic             i_t_nonzero;
-  hca_pkg::zphi_t   i_zphi;
-  logic             i_clock;
-  logic             i_zphi_clock;
+  logic [12:0]      integral_t_log;
+  logic             integral_t_nonzero;
+  hca_pkg::zphi_t   integral_zphi;
+  logic             integral_clock;
+  logic             integral_zphi_clock;
 
-  assign integral_sum = (ta_far ? 26'd0 : 26'(integral)) + 26'(ta_t);
+  assign integral_sum = (term_far ? 26'd0 : 26'(integral)) + 26'(term_t);
 
   hca_log2 #(.WIDTH(16)) u_log_t (
-    .x   (ta_t),
+    .x   (term_t),
     .log (t_log)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      i_valid <= 1'b0;
-      i_far <= 1'b0;
+      integral_valid <= 1'b0;
+      integral_far <= 1'b0;
     end else if (adv) begin
-      i_valid <= ta_valid;
-      i_far <= ta_far;
+      integral_valid <= term_valid;
+      integral_far <= term_far;
     end
   end
 
-  hca_clock_gate u_i_gate (
+  hca_clock_gate u_integral_gate (
     .clk     (clk),
-    .enable  (adv && ta_valid),
+    .enable  (adv && term_valid),
     .scan_en (scan_en),
-    .gclk    (i_clock)
+    .gclk    (integral_clock)
   );
 
-  always_ff @(posedge i_clock) begin
-    i_gate <= ta_gate;
+  always_ff @(posedge integral_clock) begin
+    integral_gate <= term_gate;
     integral <= integral_sum[25] ? 25'h1ffffff : integral_sum[24:0];
-    i_t_log <= t_log;
-    i_t_nonzero <= (ta_t != 16'd0);
+    integral_t_log <= t_log;
+    integral_t_nonzero <= (term_t != 16'd0);
   end
 
-  hca_clock_gate u_i_zphi_gate (
+  hca_clock_gate u_integral_zphi_gate (
     .clk     (clk),
-    .enable  (adv && ta_valid && ta_far),
+    .enable  (adv && term_valid && term_far),
     .scan_en (scan_en),
-    .gclk    (i_zphi_clock)
+    .gclk    (integral_zphi_clock)
   );
 
-  always_ff @(posedge i_zphi_clock) begin
-    i_zphi <= ta_zphi;
+  always_ff @(posedge integral_zphi_clock) begin
+    integral_zphi <= term_zphi;
   end
 
   // LOG OF THE INTEGRAL
@@ -215,34 +215,34 @@ module hca_zphi_bwd (
       li_valid <= 1'b0;
       li_far <= 1'b0;
     end else if (adv) begin
-      li_valid <= i_valid;
-      li_far <= i_far;
+      li_valid <= integral_valid;
+      li_far <= integral_far;
     end
   end
 
   hca_clock_gate u_li_gate (
     .clk     (clk),
-    .enable  (adv && i_valid),
+    .enable  (adv && integral_valid),
     .scan_en (scan_en),
     .gclk    (li_clock)
   );
 
   always_ff @(posedge li_clock) begin
-    li_gate <= i_gate;
+    li_gate <= integral_gate;
     li_log <= integral_log;
-    li_t_log <= i_t_log;
-    li_t_nonzero <= i_t_nonzero;
+    li_t_log <= integral_t_log;
+    li_t_nonzero <= integral_t_nonzero;
   end
 
   hca_clock_gate u_li_zphi_gate (
     .clk     (clk),
-    .enable  (adv && i_valid && i_far),
+    .enable  (adv && integral_valid && integral_far),
     .scan_en (scan_en),
     .gclk    (li_zphi_clock)
   );
 
   always_ff @(posedge li_zphi_clock) begin
-    li_zphi <= i_zphi;
+    li_zphi <= integral_zphi;
   end
 
   // C TIMES THE INTEGRAL
@@ -451,39 +451,39 @@ module hca_zphi_bwd (
   // S is held as PIAT * 256 - S, from which PIA follows with no further
   // subtraction. S only grows, so the value stays at -1 once it turns
   // negative, and without attenuation it starts there.
-  gate_t              r_gate;
-  logic               r_valid;
+  gate_t              rest_gate;
+  logic               rest_valid;
   logic signed [20:0] rest;
   logic signed [20:0] rest_start;
   logic signed [20:0] rest_next;
-  logic               r_clock;
+  logic               rest_clock;
 
   assign rest_start = a_tail.att ? $signed({1'b0, a_tail.piat, 8'd0}) : -21'sd1;
   assign rest_next = (a_far ? rest_start : rest) - $signed({1'b0, a_value});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      r_valid <= 1'b0;
+      rest_valid <= 1'b0;
     end else if (adv) begin
-      r_valid <= a_valid;
+      rest_valid <= a_valid;
     end
   end
 
-  hca_clock_gate u_r_gate (
+  hca_clock_gate u_rest_gate (
     .clk     (clk),
     .enable  (adv && a_valid),
     .scan_en (scan_en),
-    .gclk    (r_clock)
+    .gclk    (rest_clock)
   );
 
-  always_ff @(posedge r_clock) begin
-    r_gate <= a_gate;
+  always_ff @(posedge rest_clock) begin
+    rest_gate <= a_gate;
     rest <= rest_next[20] ? -21'sd1 : rest_next;
   end
 
   // PIA AND CORRECTED Z
   /* verilator lint_off UNUSEDSIGNAL */
-  hca_pkg::cfg_t      r_cfg;
+  hca_pkg::cfg_t      rest_cfg;
   logic [19:0]        zdr_product;
   /* verilator lint_on UNUSEDSIGNAL */
   // The corrected Z replaces the gate's Z from here on.
@@ -498,28 +498,28 @@ module hca_zphi_bwd (
   logic [11:0]        zc_zdr_term;
   logic               zc_clock;
 
-  assign r_cfg = cfg[r_gate.bank];
+  assign rest_cfg = cfg[rest_gate.bank];
   assign pia = rest[20] ? 12'd0 : 12'(rest[19:8]);
-  assign z_sum = 14'($signed(r_gate.z)) + $signed({2'b00, pia});
-  assign zdr_product = 20'(pia) * 20'(r_cfg.zdr_frac);
+  assign z_sum = 14'($signed(rest_gate.z)) + $signed({2'b00, pia});
+  assign zdr_product = 20'(pia) * 20'(rest_cfg.zdr_frac);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       zc_valid <= 1'b0;
     end else if (adv) begin
-      zc_valid <= r_valid;
+      zc_valid <= rest_valid;
     end
   end
 
   hca_clock_gate u_zc_gate (
     .clk     (clk),
-    .enable  (adv && r_valid),
+    .enable  (adv && rest_valid),
     .scan_en (scan_en),
     .gclk    (zc_clock)
   );
 
   always_ff @(posedge zc_clock) begin
-    zc_gate <= r_gate;
+    zc_gate <= rest_gate;
     zc_pia <= pia;
     zc_zdr_term <= zdr_product[19:8];
     if (z_sum > 14'sd2047) begin
@@ -587,7 +587,7 @@ module hca_zphi_bwd (
     corr_bank <= zc_gate.bank;
   end
 
-  assign busy = ta_valid || i_valid || li_valid || ci_valid || sum_valid || ld_valid || a_valid
-    || r_valid || zc_valid || corr_valid;
+  assign busy = term_valid || integral_valid || li_valid || ci_valid || sum_valid || ld_valid || a_valid
+    || rest_valid || zc_valid || corr_valid;
 
 endmodule
