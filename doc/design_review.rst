@@ -25,7 +25,7 @@ has not run yet.
      - Slots of the entering ray move on accepted gates; slots of ended rays
        move every cycle. Empty slots stand only between rays and lie outside
        every window.
-     - bench runs ``gaps`` (single ray then idle input, gaps inside rays)
+     - bench run ``lengths`` (single rays then idle input, gaps inside rays)
    * - R2
      - Ray of 512 gates followed by rays of 1 gate: the short ray's first
        output waits for the long ray's last, 95 + 511 cycles after its input.
@@ -122,7 +122,7 @@ follows.
      - high
      - Slots advance by ray (see R1): the entering ray moves only on accepted
        gates, so it stays contiguous, and ended rays drain every cycle.
-     - bench run ``gaps``
+     - bench run ``lengths``
    * - S2
      - A half's parameter set was replaced while the previous ray's last
        gates were still in the backward pass and classifier.

@@ -67,7 +67,8 @@ Units
      - wrapper of ``sky130_fd_sc_hd__sdlclkp``, opened by ``scan_en``
 
 FILTER_ITERATIONS (2 to 4) sets the number of phase-filter iterations. It is the
-block's sizing parameter and does not change throughput.
+block's sizing parameter and does not change throughput. It is 2, the value
+whose synthesized cell count lies nearest the planned 38,000 (runs/).
 
 Number formats
 ==============
@@ -408,7 +409,10 @@ fraction of PIA applied to Zdr, in 1/256.
 ``S(g)`` is twice the integral of the specific attenuation from ``g`` to the
 far end of the rain segment, so ``PIA(g) = alpha dPhi - S(g)``, clamped at zero.
 A gate beyond the rain cell gets the full ``PIAT``, and a gate before it gets
-none (up to the rounding of the log steps).
+almost none. Because ``I(g)`` includes the gate's own term, the sum takes the
+upper end of each gate's interval, which leaves part of ``PIAT`` before a very
+short cell (51 of 157 for a cell of three gates, traced by hand in the model's
+self-test) and under 1/16 of it for cells of 40 gates and more.
 
 The base revision uses a gate with an uncorrectable word as read, and flags it
 in the output record only.
@@ -570,10 +574,12 @@ Latency and throughput
 
    * - Section
      - Cycles
-   * - input, moments (CORDIC dominates), unwrap
-     - 18
+   * - input skid buffer and head slot
+     - 2
+   * - moments (CORDIC dominates) and unwrap
+     - 13
    * - texture (2 gates of look-ahead)
-     - 3
+     - 4
    * - phase filter, per iteration (10 gates of look-ahead, 3 stages)
      - 13
    * - KDP (5 gates of look-ahead), rain, encode, write
@@ -581,13 +587,14 @@ Latency and throughput
    * - ZPHI constants after the last write
      - 4
    * - backward pass: read, capture, decode, accumulate, A, PIA, correction
-     - 16
+     - 13
    * - classifier: quantize, table read, capture, sums, argmax, output register
-     - 8
-   * - total with 3 iterations (4 iterations)
-     - 97 (110)
+     - 7
+   * - total with 2 iterations (3, 4)
+     - 78 (91, 104)
 
-The figures are the budget. The bench measures the implementation.
+The section figures are those of the RTL. The bench measures the whole path
+at the ports (79 cycles with two iterations, bench run ``workload``).
 
 - Latency: from the handshake of a ray's last input gate to the handshake of
   its first output gate, at most 128 cycles with ``fmt_ready`` held high.
