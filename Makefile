@@ -1,0 +1,109 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN_JSON ?= design.json
+BUILD := build/hca
+NUM_CORES := 8
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export HCA_BUILD := $(abspath $(BUILD))
+
+OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+TIMED := /usr/bin/time -f '%C: %e s'
+RTL := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+KIT := $(BUILD)/kit/$(SRAM).lef $(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib
+
+.PHONY: synth floorplan place check-floorplan FORCE
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/pdn.odb
+place: $(BUILD)/placed.odb
+check-floorplan: $(BUILD)/placed.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+
+# CONTENT STAMPS
+# A stamp changes only when the checksum of one of its inputs does, so a stage runs again after a
+# change of content and not after a touch.
+$(BUILD)/stamps/%.md5: FORCE
+	@mkdir -p $(@D) $(BUILD)/logs
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# KIT COPIES
+# The SRAM's 0.04 ns transition limit on addr0, addr1 and wmask0 stops repair at the slow corner, so
+# the flow reads a copy without it and the SDC sets the limit. The LEF copy gives each input pin a
+# gate area, which the kit's lacks, so that the router can see antenna ratios into the macro.
+$(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed '/^ *max_transition *: *0\.04 *;/d' $< > $@
+
+$(BUILD)/kit/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef
+	mkdir -p $(@D)
+	sed -e '/^NAMESCASESENSITIVE/d' -e 's/^VERSION 5\.4 ;/VERSION 5.7 ;/' -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
+# SYNTHESIS
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(HCA_BUILD)/orfs DESIGN_JSON=$(abspath $(DESIGN_JSON)) NUM_CORES=$(NUM_CORES)
+ORFS_RESULTS := $(HCA_BUILD)/orfs/results/sky130hd/hca/base
+
+$(BUILD)/stamps/synth.md5: $(RTL) $(DESIGN_JSON) flow/config.mk constraints/hca.sdc $(KIT)
+
+$(BUILD)/synth.v: $(BUILD)/stamps/synth.md5
+	$(ORFS) clean_synth
+	$(TIMED) $(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	grep -A40 'Chip area' $(HCA_BUILD)/orfs/reports/sky130hd/hca/base/synth_stat.txt | head -3
+
+# FLOORPLAN AND POWER GRID
+$(BUILD)/stamps/floorplan.md5: flow/floorplan.tcl $(BUILD)/synth.v $(KIT)
+
+$(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan.md5
+	$(TIMED) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log
+
+$(BUILD)/stamps/pdn.md5: flow/pdn.tcl $(BUILD)/floorplan.odb
+
+$(BUILD)/pdn.odb: $(BUILD)/stamps/pdn.md5
+	$(TIMED) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/pdn.log
+
+# PLACEMENT
+$(BUILD)/stamps/place.md5: flow/place.tcl flow/libraries.tcl flow/pins.tcl flow/scan.tcl flow/reports.tcl constraints/hca.sdc $(BUILD)/pdn.odb
+
+$(BUILD)/placed.odb: $(BUILD)/stamps/place.md5
+	$(TIMED) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/placed.def $(BUILD)/reports/place.png $(BUILD)/reports/place_congestion.rpt
+
+# OWN CHECKS
+SIGNOFF := signoff run signoff/hca.toml -j $(NUM_CORES)
+MODEL_OBJ := $(BUILD)/model_selftest
+
+.PHONY: model-test bench function early check-floorplan-fault ci
+
+model-test:
+	mkdir -p $(BUILD)/logs
+	verilator --binary --timing -Wno-fatal -j $(NUM_CORES) --top-module hca_model_selftest -Mdir $(MODEL_OBJ) \
+	  rtl/hca_pkg.sv model/hca_model_pkg.sv model/hca_model_selftest.sv > $(BUILD)/logs/model_selftest_build.log 2>&1
+	$(MODEL_OBJ)/Vhca_model_selftest | tail -3
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+
+early: $(BUILD)/placed.odb
+	$(SIGNOFF) --early $(BUILD)/placed.odb --out build/signoff/early
+
+# The check must fail on a database with a macro turned and a pin on the wrong edge.
+check-floorplan-fault: $(BUILD)/placed.odb
+	$(OPENROAD) tests/cases/floorplan_rotated_macro.tcl > $(BUILD)/logs/floorplan_fault_build.log 2>&1
+	if CHECK_DB=$(BUILD)/bad_placed.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_fault.log 2>&1; then \
+	  echo "check_floorplan passed a bad database"; exit 1; fi
+	grep -c '^FAIL' $(BUILD)/logs/check_floorplan_fault.log
+
+ci: model-test function place early check-floorplan check-floorplan-fault

@@ -1,0 +1,235 @@
+set build $::env(HCA_BUILD)
+set started [clock seconds]
+proc elapsed {step} {
+  global started
+  puts [format "place: %s done after %d s" $step [expr {[clock seconds] - $started}]]
+}
+set flow [file dirname [file normalize [info script]]]
+read_db $build/pdn.odb
+set block [ord::get_db_block]
+
+# TIMING SETUP
+# scan_en stays free in the flow, so that shift paths are repaired with the rest.
+source $flow/libraries.tcl
+set ::hca_scan_enable_free 1
+read_sdc $flow/../constraints/hca.sdc
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+set ::env(MIN_ROUTING_LAYER) met1
+set ::env(MAX_ROUTING_LAYER) met4
+set ::env(MIN_CLK_ROUTING_LAYER) met3
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# GLOBAL PLACEMENT
+# conb_1 beside some cells breaks npc.2, so it keeps one site clear on either side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set density 0.55
+global_placement -skip_io -density $density
+elapsed "first global placement"
+
+# SCAN
+source $flow/scan.tcl
+
+# PINS
+source $flow/pins.tcl
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks -corner_avoidance 20
+
+# Synthesis buffers go, since the placer buffers by distance, and every port gets its own buffer.
+# buffer_ports passes over test_mode, which is under case analysis.
+remove_buffers
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net test_mode -buffer_name input_test_mode
+# Timing-driven placement took 25 minutes at this size and moved the worst slack little, so the
+# placer runs on wire length alone and repair follows it.
+global_placement -density $density
+elapsed "second global placement"
+
+# REPAIR
+repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
+estimate_parasitics -placement
+repair_design
+elapsed "repair"
+
+# SPARE CELLS
+# Two clusters serve a later functional change: one beside the ray-buffer read path and one beside
+# the status register. Gates and ties are dont_touch with inputs tied. Spare flops stay free, since
+# a dont_touch flop stops the clock tree builder, and join the clock net of their neighbours.
+proc register_stage {start_pins} {
+  set found {}
+  set seen {}
+  set pending $start_pins
+  while {[llength $pending]} {
+    set next {}
+    foreach iterm $pending {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal] || [[$load getMTerm] getSigType] ne "SIGNAL"} continue
+        set inst [$load getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[[$inst getMaster] isSequential]} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} { lappend next $output }
+        }
+      }
+    }
+    set pending $next
+  }
+  return [dict values $found]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc clear_of_macros {block x y} {
+  set keep [ord::microns_to_dbu 12.0]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $keep}]
+    set x2 [expr {[$box xMax] + $keep}]
+    set y1 [expr {[$box yMin] - $keep}]
+    set y2 [expr {[$box yMax] + $keep}]
+    if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} continue
+    set moves [list [list [expr {$x1 - $x}] 0] [list [expr {$x2 - $x}] 0] [list 0 [expr {$y1 - $y}]] [list 0 [expr {$y2 - $y}]]]
+    set best [lindex [lsort -integer -index 2 [lmap move $moves {list {*}$move [expr {abs([lindex $move 0]) + abs([lindex $move 1])}]}]] 0]
+    set x [expr {$x + [lindex $best 0]}]
+    set y [expr {$y + [lindex $best 1]}]
+  }
+  return [list $x $y]
+}
+
+set read_outputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match "*u_ray_buffer*" [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[string match "dout0*" [[$iterm getMTerm] getName]]} { lappend read_outputs $iterm }
+  }
+}
+set capture_registers [register_stage $read_outputs]
+set capture_outputs {}
+foreach inst $capture_registers {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { lappend capture_outputs $iterm }
+  }
+}
+set read_neighbours [register_stage $capture_outputs]
+
+set status_pattern "*status*"
+set status_neighbours {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [string match $status_pattern [$inst getName]]} {
+    lappend status_neighbours $inst
+  }
+}
+
+set spare_gates {
+  sky130_fd_sc_hd__nand2_2 4
+  sky130_fd_sc_hd__nor2_2 4
+  sky130_fd_sc_hd__inv_2 4
+  sky130_fd_sc_hd__and2_2 2
+  sky130_fd_sc_hd__or2_2 2
+  sky130_fd_sc_hd__a21oi_2 2
+  sky130_fd_sc_hd__o21ai_2 2
+  sky130_fd_sc_hd__mux2_2 2
+  sky130_fd_sc_hd__xor2_2 2
+}
+set spare_flop sky130_fd_sc_hd__sdfrtp_2
+set spare_flops 4
+set db [ord::get_db]
+set spare_clusters {}
+
+foreach {cluster neighbours} [list read_path $read_neighbours status $status_neighbours] {
+  if {![llength $neighbours]} {
+    error "place: no registers found beside the $cluster spare cluster"
+  }
+  set xs {}
+  set ys {}
+  set clocks {}
+  foreach inst $neighbours {
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+        dict incr clocks [[$iterm getNet] getName]
+      }
+    }
+  }
+  lassign [clear_of_macros $block [median $xs] [median $ys]] x y
+  set clock_net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $clocks] 0]]
+
+  set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] spare_${cluster}_tie]
+  set low [odb::dbNet_create $block spare_${cluster}_low]
+  set high [odb::dbNet_create $block spare_${cluster}_high]
+  [$tie findITerm LO] connect $low
+  [$tie findITerm HI] connect $high
+  set cells [list $tie]
+  set index 0
+  foreach {master count} [concat $spare_gates [list $spare_flop $spare_flops]] {
+    for {set copy 0} {$copy < $count} {incr copy} {
+      set name [string map {sky130_fd_sc_hd__ ""} $master]
+      set inst [odb::dbInst_create $block [$db findMaster $master] spare_${cluster}_${name}_$copy]
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] eq "CLOCK"} {
+          $iterm connect $clock_net
+        } elseif {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+          $iterm connect [expr {[$mterm getName] eq "RESET_B" ? $high : $low}]
+        }
+      }
+      lappend cells $inst
+    }
+  }
+
+  set column 0
+  set row 0
+  foreach inst $cells {
+    $inst setLocation [expr {$x + $column * [ord::microns_to_dbu 6.0]}] [expr {$y + $row * [ord::microns_to_dbu 2.72]}]
+    $inst setPlacementStatus PLACED
+    if {[incr column] == 6} {
+      set column 0
+      incr row
+    }
+  }
+  dict set spare_clusters $cluster $cells
+  puts [format "place: %d spare cells for %s at (%.1f, %.1f) um beside %d registers, clock %s" \
+    [llength $cells] $cluster [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $neighbours] [$clock_net getName]]
+}
+global_connect
+dict for {cluster cells} $spare_clusters {
+  foreach inst $cells {
+    if {[$inst getMaster] ne [$db findMaster $spare_flop]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  [$block findNet spare_${cluster}_low] setDoNotTouch 1
+  [$block findNet spare_${cluster}_high] setDoNotTouch 1
+}
+
+write_db $build/global_placed.odb
+
+# DETAILED PLACEMENT
+# Legalizing moves the repair buffers that landed over macros, so the slews are repaired once
+# more and the new buffers legalized. A buffer in the middle of a macro lies up to 350 um from the
+# nearest row, beyond the default search window.
+set displacement {600 400}
+detailed_placement -max_displacement $displacement
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement $displacement
+optimize_mirroring
+check_placement -verbose
+elapsed "detailed placement"
+
+write_db $build/placed.odb
+write_def $build/placed.def
+
+# REPORTS
+source $flow/reports.tcl
