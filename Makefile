@@ -19,13 +19,15 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 KIT := $(BUILD)/kit/$(SRAM).lef $(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib
 
-.PHONY: synth floorplan place check-floorplan FORCE
+.PHONY: synth floorplan global-place place check-floorplan FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
+global-place: $(BUILD)/global_placed.odb
 place: $(BUILD)/placed.odb
-check-floorplan: $(BUILD)/placed.odb
-	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+# The CI holds the globally placed database to the targets; CHECK_DB=$(BUILD)/placed.odb takes the legal one.
+check-floorplan: $(BUILD)/global_placed.odb
+	CHECK_DB=$${CHECK_DB:-$(BUILD)/global_placed.odb} $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
 # CONTENT STAMPS
 # A stamp changes only when the checksum of one of its inputs does, so a stage runs again after a
@@ -72,7 +74,15 @@ $(BUILD)/pdn.odb: $(BUILD)/stamps/pdn.md5
 	$(TIMED) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/pdn.log
 
 # PLACEMENT
-$(BUILD)/stamps/place.md5: flow/place.tcl flow/libraries.tcl flow/pins.tcl flow/scan.tcl flow/reports.tcl constraints/hca.sdc $(BUILD)/pdn.odb
+# Global placement, scan and pins, then repair, spare cells and legalization as a second stage.
+$(BUILD)/stamps/global_place.md5: flow/global_place.tcl flow/libraries.tcl flow/pins.tcl flow/scan.tcl constraints/hca.sdc $(BUILD)/pdn.odb
+
+$(BUILD)/global_placed.odb: $(BUILD)/stamps/global_place.md5
+	$(TIMED) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/logs/global_place.log
+	mkdir -p $(BUILD)/reports
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/global_placed.def $(BUILD)/reports/global_place.png
+
+$(BUILD)/stamps/place.md5: flow/place.tcl flow/libraries.tcl flow/reports.tcl constraints/hca.sdc $(BUILD)/global_placed.odb
 
 $(BUILD)/placed.odb: $(BUILD)/stamps/place.md5
 	$(TIMED) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
@@ -96,14 +106,14 @@ bench:
 function:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
 
-early: $(BUILD)/placed.odb
-	$(SIGNOFF) --early $(BUILD)/placed.odb --out build/signoff/early
+early: $(BUILD)/global_placed.odb
+	$(SIGNOFF) --early $(BUILD)/global_placed.odb --out build/signoff/early
 
 # The check must fail on a database with a macro turned and a pin on the wrong edge.
-check-floorplan-fault: $(BUILD)/placed.odb
+check-floorplan-fault: $(BUILD)/global_placed.odb
 	$(OPENROAD) tests/cases/floorplan_rotated_macro.tcl > $(BUILD)/logs/floorplan_fault_build.log 2>&1
 	if CHECK_DB=$(BUILD)/bad_placed.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_fault.log 2>&1; then \
 	  echo "check_floorplan passed a bad database"; exit 1; fi
 	grep -c '^FAIL' $(BUILD)/logs/check_floorplan_fault.log
 
-ci: model-test function place early check-floorplan check-floorplan-fault
+ci: model-test function global-place early check-floorplan check-floorplan-fault

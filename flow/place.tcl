@@ -5,7 +5,7 @@ proc elapsed {step} {
   puts [format "place: %s done after %d s" $step [expr {[clock seconds] - $started}]]
 }
 set flow [file dirname [file normalize [info script]]]
-read_db $build/pdn.odb
+read_db $build/global_placed.odb
 set block [ord::get_db_block]
 
 # TIMING SETUP
@@ -19,34 +19,17 @@ set ::env(MAX_ROUTING_LAYER) met4
 set ::env(MIN_CLK_ROUTING_LAYER) met3
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
-# GLOBAL PLACEMENT
-# conb_1 beside some cells breaks npc.2, so it keeps one site clear on either side.
+# The placement padding of the tie cells is not kept in the database.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set density 0.55
-global_placement -skip_io -density $density
-elapsed "first global placement"
-
-# SCAN
-source $flow/scan.tcl
-
-# PINS
-source $flow/pins.tcl
-place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks -corner_avoidance 20
-
-# Synthesis buffers go, since the placer buffers by distance, and every port gets its own buffer.
-# buffer_ports passes over test_mode, which is under case analysis.
-remove_buffers
-buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
-insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net test_mode -buffer_name input_test_mode
-# Timing-driven placement took 25 minutes at this size and moved the worst slack little, so the
-# placer runs on wire length alone and repair follows it.
-global_placement -density $density
-elapsed "second global placement"
 
 # REPAIR
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
 estimate_parasitics -placement
+# scan_en reaches every scan flop, over 11,000 pins, and repair_design spent over 20 minutes on
+# it alone. It is timed only in shift mode, at 50 ns, and gets its own buffer tree with the clock
+# tree, so placement repair leaves it alone.
+set_dont_touch [get_nets scan_en]
 repair_design
 elapsed "repair"
 
@@ -212,8 +195,6 @@ dict for {cluster cells} $spare_clusters {
   [$block findNet spare_${cluster}_low] setDoNotTouch 1
   [$block findNet spare_${cluster}_high] setDoNotTouch 1
 }
-
-write_db $build/global_placed.odb
 
 # DETAILED PLACEMENT
 # Legalizing moves the repair buffers that landed over macros, so the slews are repaired once

@@ -24,14 +24,14 @@ proc clock_port {iterm} {
 }
 
 # SCAN FLOPS
-# Each flop is replaced by the scan flop of the same kind and drive (dfrtp_1 by sdfrtp_1), under
-# its own name, with SCE on scan_en.
+# Each flop is replaced by the scan flop of the same kind and drive (dfrtp_1 by sdfrtp_1, edfxtp_1
+# by sedfxtp_1), under its own name, with SCE on scan_en.
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^sky130_fd_sc_hd__(df[a-z]+)_(\d)$} $master -> kind drive]} continue
+  if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+)_(\d)$} $master -> kind drive]} continue
   if {[string index $kind end] eq "n"} {
     error "scan: [$inst getName] is a falling-edge flop, which no rising-edge chain takes"
   }

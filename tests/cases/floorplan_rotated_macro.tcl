@@ -1,5 +1,5 @@
 # Turns the middle table from R0 to R180 and moves est_data[0] to the north edge.
-read_db $::env(HCA_BUILD)/placed.odb
+read_db $::env(HCA_BUILD)/global_placed.odb
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[string match "*u_table1*" [$inst getName]] && [[$inst getMaster] isBlock]} {

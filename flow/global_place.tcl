@@ -1,0 +1,47 @@
+set build $::env(HCA_BUILD)
+set started [clock seconds]
+proc elapsed {step} {
+  global started
+  puts [format "place: %s done after %d s" $step [expr {[clock seconds] - $started}]]
+}
+set flow [file dirname [file normalize [info script]]]
+read_db $build/pdn.odb
+set block [ord::get_db_block]
+
+# TIMING SETUP
+# scan_en stays free in the flow, so that shift paths are repaired with the rest.
+source $flow/libraries.tcl
+set ::hca_scan_enable_free 1
+read_sdc $flow/../constraints/hca.sdc
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+set ::env(MIN_ROUTING_LAYER) met1
+set ::env(MAX_ROUTING_LAYER) met4
+set ::env(MIN_CLK_ROUTING_LAYER) met3
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# GLOBAL PLACEMENT
+# conb_1 beside some cells breaks npc.2, so it keeps one site clear on either side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set density 0.55
+global_placement -skip_io -density $density
+elapsed "first global placement"
+
+# SCAN
+source $flow/scan.tcl
+
+# PINS
+source $flow/pins.tcl
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks -corner_avoidance 20
+
+# Synthesis buffers go, since the placer buffers by distance, and every port gets its own buffer.
+# buffer_ports passes over test_mode, which is under case analysis.
+remove_buffers
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net test_mode -buffer_name input_test_mode
+# Timing-driven placement took 25 minutes at this size and moved the worst slack little, so the
+# placer runs on wire length alone and repair follows it.
+global_placement -density $density
+elapsed "second global placement"
+
+write_db $build/global_placed.odb
+write_def $build/global_placed.def

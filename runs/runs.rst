@@ -1,0 +1,72 @@
+====
+Runs
+====
+
+One row for each run of the flow. Records of the runs that decided something
+are beside this file. Slack is at the slow corner with ideal clocks unless the
+row says otherwise; a dash means the run did not reach the stage that gives
+the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS clk_core / hclk (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Std-cell area (mm2)
+     - Record
+   * - synthesis, 3 iterations
+     - 6107018 (RTL of e298ae7)
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.539
+     - synth_trial.rst
+   * - synthesis, 2 iterations
+     - 6107018
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.480
+     - synth_trial.rst
+   * - placement 1, timing-driven
+     - 497cd72
+     - repair after global placement; DPL-0036 in legalization
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - place_run1.rst
+   * - placement 2, wire-length placement
+     - d0b30a5
+     - repair after global placement; stopped after 18 minutes in ``repair_design``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - place.rst
+   * - CI path to global placement
+     - this commit
+     - global placement with scan and pins; ``signoff --early`` PARTIAL with 5 of 5 checks passed; floorplan check passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.480 synthesized, 46.17% starting utilization
+     - place.rst
