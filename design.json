@@ -52,7 +52,8 @@
       "+test=host",
       "+test=ecc",
       "+test=resets",
-      "+test=reset_cycles"
+      "+test=reset_cycles",
+      "+test=scan"
     ]
   },
   "spec": "doc/spec.rst",

@@ -21,8 +21,8 @@ Coverage and mutants
      - 18 of 20 caught, 1 proved equivalent and replaced
      - 14
 
-The draw over all modules is caught at exactly its bar, so any survivor added
-by a change of the RTL fails the check. Each survivor below needs a better test.
+The draw over all modules was caught at exactly its bar. Each survivor got a
+better test, and the second run below gives the result.
 
 .. list-table::
    :header-rows: 1
@@ -58,3 +58,45 @@ by a change of the RTL fails the check. Each survivor below needs a better test.
    * - 110
      - ``hca_config``: a table access is issued while a commit copies
      - no run starts a table access in the few cycles of a commit's copy
+
+Second run
+==========
+
+``signoff run signoff/hca.toml --only lock,design,bench,mutants -j 4`` after
+the bench gained a ``scan`` run, rain cells with a small ``ZPHI_B``, STATUS
+polling during short rays, and table accesses right after commits. The bench
+passed 13 of 13 items (runs together 25 s), and mutants 28 of 30 over all
+modules and 19 of 20 in control logic (378 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Verdict
+     - Note
+   * - 27
+     - caught by ``test=commit``
+     - eight rays reach ``PIAT > 0`` with ``PIAT * ZPHI_B < 64``
+   * - 24
+     - set aside by signoff as a scan-mode change
+     - the ``scan`` run holds the tables intact across 3,000 shift cycles with a
+       table write on the bus, and fails when ``scan_en`` is held low
+   * - 109
+     - set aside by signoff as a read that no output uses
+     -
+   * - 2
+     - survived
+     - pauses at each of gates 1 to 64 of a ray with rain, and behind short rays,
+       gave no difference at the ports
+   * - 19
+     - survived
+     - 6,271 STATUS reads with gates in flight never saw IDLE early, so another
+       stage's busy term covers the KDP stage whenever it holds a gate; not
+       proved
+   * - 110
+     - survived
+     - table accesses 0 to 3 hclk after commits gave no difference; the
+       interface leaves the order of a commit and a table access free, so a
+       port-level test may not insist on one
+
+Survivors 2, 19 and 110 stay listed as weaknesses of the bench.

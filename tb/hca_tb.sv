@@ -436,6 +436,8 @@ module hca_tb;
   longint  fmt_low_cycle = 0;
 
   // ZPHI PROFILE CHECKS
+  bit      zphi_probe = 1'b0;
+  int      zphi_corner_rays = 0;
   int      pia_rays = 0;
   int      pia_cell_rays = 0;
   int      pia_before_worst = 0;   // per mille of PIAT
@@ -615,6 +617,25 @@ module hca_tb;
     end
     cfg_floor = r.options[chosen].cfg;
     check_pia(r, cfg_list[r.options[chosen].cfg]);
+    if (zphi_probe)
+      probe_zphi(r, cfg_list[r.options[chosen].cfg]);
+  endfunction
+
+  // PIAT does not depend on ZPHI_B, so the model under ZPHI_B = 265 gives it as
+  // the PIA of a far gate beyond the rain. A ray counts when it has rain, a
+  // PIAT above 0 and PIAT * ZPHI_B below 64, so that CM and ATT are 0.
+  function automatic void probe_zphi(ray_c r, model_cfg_t c);
+    model_cfg_t shadow;
+    bit [79:0] records[$];
+    int piat;
+    shadow = c;
+    shadow.zphi_b = 265;
+    model.process_ray(shadow, r.gates, r.number, ITERATIONS, records);
+    if (records.size() == 0 || records[0][77])
+      return;
+    piat = int'(records[0][66:55]);
+    if (piat > 0 && piat * c.zphi_b < 64)
+      zphi_corner_rays++;
   endfunction
 
   // PIA along the ray, checked on the output itself: zero without rain, never
@@ -749,6 +770,10 @@ module hca_tb;
     return {24'(im), 24'(re), 24'(int'(pv)), 24'(int'(ph))};
   endfunction
 
+  real     span_low = 15.0;    // PhiDP rise across the cell, degrees
+  real     span_high = 70.0;
+  bit      cell_first = 1'b0;  // rain cell from gate 0, no clutter
+
   function automatic void make_weather(int length, ref bit [95:0] gates[$]);
     real offset;
     real span;
@@ -759,13 +784,18 @@ module hca_tb;
     int  width;
     int  clutter;
     offset = 360.0 * uniform();
-    span = 15.0 + 55.0 * uniform();
+    span = span_low + (span_high - span_low) * uniform();
     peak = 35.0 + 20.0 * uniform();
     floor_db = -5.0 + 10.0 * uniform();
     light = chance(50) ? 10.0 + 8.0 * uniform() : -100.0;
     centre = length * pick(30, 70) / 100;
     width = length > 100 ? pick(18, 45) : (length > 8 ? length / 6 + 1 : 1);
     clutter = length > 40 ? pick(0, 30) : 0;
+    if (cell_first) begin
+      centre = pick(0, 4);
+      width = pick(8, 24);
+      clutter = 0;
+    end
     for (int g = 0; g < length; g++) begin
       real x;
       real cell_dbz;
@@ -834,7 +864,8 @@ module hca_tb;
         gates.push_back(random_gate());
   endfunction
 
-  function automatic void add_ray(int length, int profile, int idle_before, int gap_percent, bit mark_last);
+  function automatic void add_ray(int length, int profile, int idle_before, int gap_percent, bit mark_last,
+                                  int pause_at = -1, int pause_length = 0);
     bit [95:0] gates[$];
     feed_t entry;
     make_gates(length, profile, gates);
@@ -842,6 +873,8 @@ module hca_tb;
       entry.data = gates[g];
       entry.last = mark_last && g == length - 1;
       entry.idle = g == 0 ? idle_before : (gap_percent > 0 && chance(gap_percent) ? pick(1, 4) : 0);
+      if (g == pause_at)
+        entry.idle = pause_length;
       feed.push_back(entry);
     end
   endfunction
@@ -881,6 +914,24 @@ module hca_tb;
     endcase
   endfunction
 
+  // GATES IN FLIGHT
+  // The unit is empty when every accepted gate has left as a record. The time
+  // at which it was last seen empty bounds what STATUS.IDLE may show.
+  longint      gates_in = 0;
+  longint      records_out = 0;
+  real         empty_ns = 0.0;
+  int          idle_checked = 0;
+
+  // SHIFT MODE
+  // While shifting, and until the resets that follow it, the ports carry no
+  // function, so the protocol checks stand down.
+  bit          shifting = 1'b0;
+  bit          chains_seen = 1'b0;
+
+  always @(posedge clk_core or posedge hclk)
+    if (scan_en && scan_out !== 8'h00)
+      chains_seen = 1'b1;
+
   // CORE-SIDE MONITOR
   bit          settled = 1'b0;
   longint      stuck_cycles = 0;
@@ -897,19 +948,24 @@ module hca_tb;
         else if (perf_on)
           window_stall++;
         stuck_cycles++;
-        if (stuck_cycles == 30000 && !expect_stop)
+        if (stuck_cycles == 30000 && !expect_stop && !shifting)
           miss("est_ready low for 30000 cycles while a gate is offered");
       end else
         stuck_cycles = 0;
       if (est_valid && est_ready) begin
         offer_taken = 1'b1;
+        gates_in++;
         accept_gate(est_data, est_last);
       end
       if (fmt_valid && fmt_ready && fmt_data[75])
         last_corrected_cycle = core_cycle;
-      if (fmt_valid && fmt_ready)
+      if (fmt_valid && fmt_ready) begin
+        records_out++;
         take_record(fmt_data, fmt_last);
+      end
     end
+    if (!rst_core_n || gates_in == records_out)
+      empty_ns = $realtime;
   end
 
   // PORT PROTOCOLS
@@ -918,27 +974,27 @@ module hca_tb;
   core_reset_quiet: assert property (@(posedge clk_core) !rst_core_n && core_cycle > 2 |-> !est_ready && !fmt_valid)
     else miss("est_ready or fmt_valid high while rst_core_n is low");
 
-  record_held: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  record_held: assert property (@(posedge clk_core) disable iff (!rst_core_n || shifting)
                                 fmt_valid && !fmt_ready |=> fmt_valid && $stable(fmt_data) && $stable(fmt_last))
     else miss("record withdrawn or changed before it was taken");
 
-  last_at_gate_zero: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  last_at_gate_zero: assert property (@(posedge clk_core) disable iff (!rst_core_n || shifting)
                                       fmt_valid |-> fmt_last == (fmt_data[12:4] == 9'd0))
     else miss($sformatf("fmt_last %0d with gate index %0d", fmt_last, fmt_data[12:4]));
 
-  core_known: assert property (@(posedge clk_core) disable iff (!rst_core_n || !settled)
+  core_known: assert property (@(posedge clk_core) disable iff (!rst_core_n || !settled || shifting)
                                !$isunknown({est_ready, fmt_valid}) && (!fmt_valid || !$isunknown({fmt_data, fmt_last})))
     else miss("unknown est_ready, fmt_valid or offered record after reset");
 
-  host_known: assert property (@(posedge hclk) disable iff (!hresetn || !host_settled)
+  host_known: assert property (@(posedge hclk) disable iff (!hresetn || !host_settled || shifting)
                                !$isunknown({hreadyout, hresp}))
     else miss("hreadyout or hresp unknown after reset");
 
-  error_second_cycle: assert property (@(posedge hclk) disable iff (!hresetn)
+  error_second_cycle: assert property (@(posedge hclk) disable iff (!hresetn || shifting)
                                        hresp && !hreadyout |=> hresp && hreadyout)
     else miss("first ERROR cycle not followed by the second");
 
-  error_first_cycle: assert property (@(posedge hclk) disable iff (!hresetn)
+  error_first_cycle: assert property (@(posedge hclk) disable iff (!hresetn || shifting)
                                       hresp && hreadyout |-> $past(hresp && !hreadyout))
     else miss("ERROR response without its first cycle");
 
@@ -959,6 +1015,8 @@ module hca_tb;
     offer_taken = 1'b0;
     rays_started = 0;
     rays_done = 0;
+    gates_in = 0;
+    records_out = 0;
     cfg_known = -1;
     cfg_pending = -1;
     cfg_floor = cfg_list.size();
@@ -1005,7 +1063,7 @@ module hca_tb;
       if (data_phase) begin
         if (hreadyout)
           data_phase = 1'b0;
-      end else if (host_settled && (!hreadyout || hresp))
+      end else if (host_settled && !shifting && (!hreadyout || hresp))
         miss($sformatf("slave answers hreadyout %0d hresp %0d outside a data phase", hreadyout, hresp));
       if (hready && hsel && htrans[1])
         data_phase = 1'b1;
@@ -1258,8 +1316,18 @@ module hca_tb;
           reg_check(i);
     endtask
 
+    // IDLE may read 1 only if the unit was empty at some time in the last
+    // STATUS_DELAY hclk cycles, with margin for the registers at both ends.
     task status_read(output logic [31:0] status);
+      real busy_ns;
       reg_read(R_STATUS, status);
+      busy_ns = $realtime - empty_ns;
+      if (!shifting && !status[S_CORE_RESET] && busy_ns > (STATUS_DELAY + 2) * host_period + 4.0 * core_period) begin
+        idle_checked++;
+        if (status[S_IDLE])
+          miss($sformatf("STATUS.IDLE reads 1 with gates in flight for the last %0.1f ns (%0d accepted, %0d left)",
+                         busy_ns, gates_in, records_out));
+      end
       if ((status & ~STATUS_USED) != 0)
         miss($sformatf("STATUS 0x%08h has reserved bits set", status));
       if (status[S_CORE_RESET] && status[23:8] != 0)
@@ -1346,10 +1414,16 @@ module hca_tb;
     endtask
 
     // TABLES
+    // An access that met gates in flight over its whole length must be refused.
     task table_data_access(bit write, int table_index, int word, logic [31:0] data, int wanted,
                            output logic [31:0] rdata, output int result);
       int waits;
+      real start_ns;
+      start_ns = $realtime;
       ahb_transfer(write, 14'(R_TABLE_DATA * 4), data, rdata, result, waits);
+      if (result == OKAY && empty_ns < start_ns && !shifting)
+        miss($sformatf("table %0d word %0d %s taken while gates were in flight (%0d accepted, %0d left)",
+                       table_index, word, write ? "write" : "read", gates_in, records_out));
       if (wanted >= 0 && result != wanted)
         miss($sformatf("table %0d word %0d %s: %s, expected %s", table_index, word, write ? "write" : "read",
                        result_name(result), result_name(wanted)));
@@ -1595,6 +1669,29 @@ module hca_tb;
       perf_stop(what);
     endtask
 
+    // A ray of one to four gates can stand in a single stage with every other
+    // stage empty, so STATUS is polled back to back while such rays pass.
+    task idle_polls(int count);
+      logic [31:0] status;
+      bit polling;
+      int checks_before;
+      checks_before = idle_checked;
+      polling = 1'b1;
+      fork
+        begin
+          for (int i = 0; i < count; i++)
+            add_ray(pick(1, 4), PROFILE_MIXED, pick(90, 160), 0, 1'b1);
+          drain();
+          polling = 1'b0;
+        end
+        while (polling)
+          status_read(status);
+      join
+      note($sformatf("%0d STATUS reads with gates in flight across the whole status delay", idle_checked - checks_before));
+      if (idle_checked - checks_before < count * 4)
+        miss($sformatf("only %0d STATUS reads fell inside short rays", idle_checked - checks_before));
+    endtask
+
     task test_lengths();
       feed_t entry;
       bit [95:0] gates[$];
@@ -1626,10 +1723,26 @@ module hca_tb;
       sweep(1, 1, PROFILE_MIXED, "single ray of 1 gate");
       sweep(1, 37, PROFILE_WEATHER, "single ray of 37 gates");
       sweep(1, 512, PROFILE_WEATHER, "single ray of 512 gates");
+      idle_polls(40);
 
       // est_valid gaps inside rays
       sweep(16, 64, PROFILE_MIXED, "rays of 64 gates with est_valid gaps", 30);
       sweep(6, 300, PROFILE_WEATHER, "rays of 300 gates with est_valid gaps", 10);
+
+      // One pause at each of the first gates, so that every slot up to the
+      // second phase filter holds the first gate of a waiting ray once. Gate 0
+      // is rain, so that a gate taken twice would move the ZPHI constants.
+      perf_start();
+      cell_first = 1'b1;
+      for (int p = 1; p <= 64; p++)
+        add_ray(72, PROFILE_WEATHER, 0, 0, 1'b1, p, 1 + p % 5);
+      for (int p = 20; p <= 44; p++) begin
+        add_ray(pick(1, 3), PROFILE_MIXED, 0, 0, 1'b1);
+        add_ray(60, PROFILE_WEATHER, pick(0, 40), 0, 1'b1, p, pick(1, 8));
+      end
+      drain();
+      cell_first = 1'b0;
+      perf_stop("rays with rain from gate 0 and one pause at each of gates 1 to 64");
 
       // a long ray followed by shorter ones
       perf_start();
@@ -1799,7 +1912,52 @@ module hca_tb;
       traffic_on = 1'b0;
       sink_mode = SINK_ALWAYS;
       check_quiet("commits");
+
+      // A ray of one to three gates can stand in a single stage, so commits
+      // meet such rays at every stage. The second commit needs the ray's bank.
+      for (int k = 0; k < 40; k++) begin
+        longint accepted;
+        accepted = gates_in;
+        add_ray(pick(1, 3), PROFILE_MIXED, 0, 0, 1'b1);
+        while (gates_in == accepted)
+          @(posedge clk_core);
+        repeat (k) @(posedge clk_core);
+        set_reg(R_WEIGHT + k % 6, rnd());
+        commit_start(OKAY, 1'b0, result);
+        commit_wait(4000, cycles);
+        set_reg(R_WEIGHT + (k + 3) % 6, rnd());
+        commit_start(OKAY, 1'b0, result);
+        commit_wait(4000, cycles);
+        drain();
+      end
+      check_quiet("commits meeting short rays");
+
+      // rain with CM = 0, where no correction applies
+      zphi_probe = 1'b1;
+      zphi_corner(0, 101, 15.0, 70.0);
+      cell_first = 1'b1;
+      zphi_corner(3, 8, 3.0, 30.0);
+      zphi_corner(20, 2, 12.0, 40.0);
+      cell_first = 1'b0;
+      zphi_probe = 1'b0;
+      note($sformatf("%0d rays with rain, PIAT above 0 and PIAT * ZPHI_B below 64", zphi_corner_rays));
+      if (zphi_corner_rays < 6)
+        miss($sformatf("only %0d rays reached PIAT * ZPHI_B below 64 with PIAT above 0", zphi_corner_rays));
+      program_defaults();
+      commit();
+      check_quiet("ZPHI corners");
       note($sformatf("%0d commits, %0d rays of %0d could take either of two banks", cfg_list.size(), rays_ambiguous, rays_checked));
+    endtask
+
+    task zphi_corner(int b, int alpha, real low, real high);
+      set_reg(R_ZPHI0, {8'd0, 8'(alpha), 6'd0, 10'(b)});
+      commit();
+      span_low = low;
+      span_high = high;
+      send_rays(5, 160, PROFILE_WEATHER);
+      drain();
+      span_low = 15.0;
+      span_high = 70.0;
     endtask
 
     // HOST INTERFACE
@@ -1886,6 +2044,34 @@ module hca_tb;
       note($sformatf("commit with no traffic seen complete after %0d hclk cycles", cycles));
       check_committed();
 
+      // Table accesses on the heels of a commit, so that some meet its copy.
+      // Where the commit changes RUN, either order of the two is allowed, and
+      // a ray then checks the bank that the commit wrote.
+      for (int k = 0; k < 24; k++) begin
+        int t;
+        int w;
+        bit run;
+        t = k % 3;
+        w = pick(0, 511);
+        run = k % 4 == 1;
+        set_reg(R_CTRL, 32'(run));
+        set_reg(R_UNKNOWN, 32'(pick(0, 300)));
+        set_reg(R_WEIGHT + k % 6, rnd());
+        set_reg(R_TABLE_ADDR, (32'(t) << 12) | 32'(w));
+        commit_start(OKAY, 1'b0, result);
+        hclk_wait((k / 2) % 4);
+        table_data_access(k % 2 == 0, t, w, rnd(), k % 4 == 0 || k % 4 == 3 ? OKAY : -1, value, result);
+        commit_wait(COMMIT_LIMIT + 2, cycles);
+        check_committed();
+        if (run) begin
+          add_ray(30, PROFILE_WEATHER, 0, 0, 1'b1);
+          drain();
+        end else begin
+          hclk_wait(STATUS_DELAY + 4);
+          table_read_check(t, w);
+        end
+      end
+
       // table access with a random pattern, read back
       for (int k = 0; k < 40; k++)
         table_write(pick(0, 2), pick(0, 511), rnd());
@@ -1918,6 +2104,27 @@ module hca_tb;
       hclk_wait(STATUS_DELAY + 4);
       table_read_check(1, 17);
       table_read_check(2, 300);
+
+      // table accesses that meet a ray of one to three gates at every stage,
+      // behind a commit that clears RUN
+      for (int k = 0; k < 40; k++) begin
+        longint accepted;
+        set_reg(R_CTRL, 32'd1);
+        commit();
+        set_reg(R_TABLE_ADDR, (32'(k % 3) << 12) | 32'(400 + k));
+        accepted = gates_in;
+        add_ray(pick(1, 3), PROFILE_MIXED, 0, 0, 1'b1);
+        while (gates_in == accepted)
+          @(posedge clk_core);
+        repeat (k) @(posedge clk_core);
+        set_reg(R_CTRL, 32'd0);
+        commit_start(OKAY, 1'b0, result);
+        commit_wait(4000, cycles);
+        table_data_access(1'b1, k % 3, 400 + k, rnd(), -1, value, result);
+        drain();
+        hclk_wait(STATUS_DELAY + 4);
+        table_read_check(k % 3, 400 + k);
+      end
 
       // the two COMMAND bits
       clear_sticky();
@@ -2376,6 +2583,103 @@ module hca_tb;
       check_quiet("reset cycles");
       note($sformatf("%0d resets in crossings, %0d rays checked", count, rays_checked));
     endtask
+
+    // SHIFT MODE
+    // A transfer that nothing is expected of: the slave may answer anything
+    // while the chains shift.
+    task shift_transfer(bit write, logic [13:0] address, logic [31:0] wdata, output string outcome);
+      int waits;
+      @(negedge hclk);
+      hsel = 1'b1;
+      htrans = 2'b10;
+      haddr = address;
+      hwrite = write;
+      hsize = 3'd2;
+      waits = 0;
+      do begin
+        @(posedge hclk);
+        waits++;
+      end while (!hready && waits < 40);
+      @(negedge hclk);
+      hwdata = wdata;
+      hsel = 1'b0;
+      htrans = 2'b00;
+      haddr = 14'h0;
+      waits = 0;
+      do begin
+        @(posedge hclk);
+        waits++;
+      end while (!hreadyout && waits < 60);
+      outcome = !hreadyout ? "no answer" : (hresp ? "ERROR" : $sformatf("OKAY after %0d hclk cycles", waits));
+    endtask
+
+    task shift_enter();
+      shifting = 1'b1;
+      chains_seen = 1'b0;
+      @(negedge clk_core);
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      scan_in = 8'hFF;
+    endtask
+
+    task shift_leave();
+      @(negedge clk_core);
+      scan_en = 1'b0;
+      scan_in = 8'h00;
+      @(negedge clk_core);
+      test_mode = 1'b0;
+    endtask
+
+    // Shift leaves the flops scrambled (the chains in a netlist, the opened
+    // clock gates in RTL), so both resets follow.
+    task restart_after_shift();
+      core_reset_assert();
+      host_reset_assert(1'b0);
+      #(RESET_MIN_NS);
+      shifting = 1'b0;
+      bring_up(1'b0, 1'b0);
+    endtask
+
+    task test_scan();
+      logic [31:0] old_word;
+      string outcome;
+      bring_up();
+      sink_mode = SINK_ALWAYS;
+      send_rays(3, 150, PROFILE_WEATHER);
+      check_quiet("before shift");
+
+      // shift with the unit idle and a table write on the bus
+      set_reg(R_CTRL, 32'd0);
+      commit();
+      hclk_wait(STATUS_DELAY + 4);
+      old_word = model.table_mem[1][77];
+      set_reg(R_TABLE_ADDR, (32'd1 << 12) | 32'd77);
+      sink_mode = SINK_NEVER;
+      shift_enter();
+      fork
+        repeat (3000) @(posedge clk_core);
+        begin
+          hclk_wait(40);
+          shift_transfer(1'b1, 14'(R_TABLE_DATA * 4), ~old_word, outcome);
+        end
+      join
+      shift_leave();
+      note(chains_seen ? "scan_out moved during shift, so the chains are stitched" :
+                         "scan_out stayed low during shift, so no chain is stitched");
+      note($sformatf("table write during shift ended %s", outcome));
+      sink_mode = SINK_ALWAYS;
+      restart_after_shift();
+
+      // tables and traffic after shift
+      for (int t = 0; t < 3; t++)
+        for (int w = t; w < 512; w += 3)
+          table_read_check(t, w);
+      table_read_check(1, 77);
+      set_reg(R_CTRL, 32'd1);
+      commit();
+      send_rays(4, 200, PROFILE_WEATHER);
+      check_quiet("after shift");
+    endtask
   endclass
 
   bench_c bench;
@@ -2406,6 +2710,7 @@ module hca_tb;
       "ecc": bench.test_ecc();
       "resets": bench.test_resets();
       "reset_cycles": bench.test_reset_cycles();
+      "scan": bench.test_scan();
       default: miss($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("%0d rays and %0d records checked against the model", rays_checked, records_checked));
