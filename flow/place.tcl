@@ -26,10 +26,18 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
 estimate_parasitics -placement
-# scan_en reaches every scan flop, over 11,000 pins, and repair_design spent over 20 minutes on
-# it alone. It is timed only in shift mode, at 50 ns, and gets its own buffer tree with the clock
-# tree, so placement repair leaves it alone.
-set_dont_touch [get_nets scan_en]
+# scan_en reaches over 11,000 scan flops behind its port buffer. It is timed only in shift mode,
+# at 50 ns, and gets a buffer tree of its own with the clock tree, so repair leaves it alone.
+set scan_enable_net ""
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm SCE]
+  if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+    set scan_enable_net [$pin getNet]
+    break
+  }
+}
+$scan_enable_net setDoNotTouch 1
+puts "place: [$scan_enable_net getName] (scan_en, [llength [$scan_enable_net getITerms]] pins) left to the clock-tree stage"
 repair_design
 elapsed "repair"
 

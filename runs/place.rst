@@ -16,18 +16,33 @@ progress report in 18 minutes::
     Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
             0 |     +0.0% |       0 |       0 |             0 |     62587
 
-A trial with ``scan_en`` marked dont_touch went through the first 79,000 of
+On the netlist used to develop the flow scripts (not the design's), a trial with
+``scan_en`` marked dont_touch went through the first 79,000 of
 83,361 nets in about two minutes and then slowed to about 1,000 nets in four
 minutes::
 
         79000 |     +1.1% |    1413 |    2051 |          1478 |      4361
         82000 |     +1.7% |    2382 |    3167 |          2476 |      1361
 
-So ``scan_en``, with over 11,000 scan-flop loads after scan insertion, stops
-the repair at its start, and a few thousand nets near the end of the order
-take most of the remaining time. Those nets were not identified in this
-session. ``flow/place.tcl`` now leaves ``scan_en`` to a buffer tree of its own,
-to be built with the clock tree.
+Two of the nets were found by listing the nets of over 200 pins in the globally
+placed database of the real design: the scan-enable net behind its port buffer
+(``net155``, 11,482 pins) and the synchronized core reset (1,123 pins). On the
+development netlist, the reset was repaired as a chain of 30 buffers by slew alone,
+which left a recovery path of 14.4 ns against 12.4 ns of required time.
+
+Three restarts of ``flow/place.tcl`` on the real design, each stopped after
+two to five minutes with no progress line from ``repair_design``:
+
+- ``set_max_fanout 24`` on the design, to make repair build trees
+- the same, with ``set_dont_touch`` on the ``scan_en`` port net, which does not
+  reach ``net155`` behind the port buffer
+- ``set_dont_touch`` on ``net155`` itself, found from a scan flop's ``SCE`` pin,
+  without the fanout limit
+
+The cause is therefore not the scan-enable net alone, and was not found in
+this session. The next step is to time ``repair_design`` on the nets of the
+largest fanout one at a time (``repair_net``), and to give the reset and scan
+enable buffer trees of their own before repair.
 
 Global placement, CI path
 =========================
