@@ -83,7 +83,7 @@ has not run yet.
      - high
      - Orientations turn every used side face to a street or to a 30 um edge
        channel.
-     - placement report: SRAM pin drivers and slews
+     - placement report: SRAM pin drivers and slews (open, placement not legal yet)
    * - R9
      - A trunk ending in the middle street made the longest clock path
        4.3 mm, about 0.25 ns more than needed against 3.5 ns of insertion.
@@ -91,14 +91,14 @@ has not run yet.
      - The tree's root sits in the west street at the height of the gap
        between rows S and M.
      - placed clock-root estimate; clock tree run with the insertion and
-       skew script
+       skew script (both open)
    * - R10
      - The middle street held about 11,200 cells in 0.23 mm2 together with most
        macro pins and buses, while the south band ran at 45%.
      - medium
      - Bands of about 95, 130 and 55 um; density reported by region at
        placement.
-     - placement report: density and congestion by region
+     - placement report: density and congestion by region (open)
 
 Second review
 =============

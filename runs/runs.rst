@@ -53,6 +53,7 @@ the figure.
    * - placement 2, wire-length placement
      - d0b30a5
      - repair after global placement; stopped after 18 minutes in ``repair_design``
+       with no progress line
      - -
      - -
      - -
@@ -69,4 +70,28 @@ the figure.
      - -
      - -
      - 0.480 synthesized, 46.17% starting utilization
+     - place.rst
+   * - placement 3 to 5, repair restarts
+     - f9779ea and the two before it
+     - repair after global placement; each stopped or still without a progress line
+       after two to five minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - place.rst
+   * - CI path from a clean clone, empty HOME
+     - 436bf82
+     - ``bash .ci/run`` passed in 7.5 minutes: model self-test, lock (N/A
+       outside the project), design, bench, mutants (262 s), synthesis,
+       floorplan, grid, global placement, ``--early``, floorplan check and its
+       fault case
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.480
      - place.rst

@@ -11,8 +11,8 @@ clock holds the configuration, the tables and the status.
 
 The block is implemented flat in sky130hd at 80 MHz, with nine
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros. It is **not signed off**: the
-design has been taken through placement, and clock tree, routing, GDS and the
-full sign-off run have not been done yet.
+design has been taken through global placement; legal placement with repair,
+clock tree, routing, GDS and the full sign-off run have not been done yet.
 
 ![Globally placed block: macros grey, cells blue, blockages hatched](runs/global_place.png)
 
@@ -20,14 +20,15 @@ full sign-off run have not been done yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 80 MHz (12.5 ns) at ss, 1.60 V, 100 C | placed WNS PLACED_WNS ns (ideal clocks) | runs/place.rst, PLACE_COMMIT |
+| Clock | 80 MHz (12.5 ns) at ss, 1.60 V, 100 C | not measured: placement repair did not finish | runs/place.rst, f9779ea |
 | Cells | about 38,000 (planned) | 62,410 synthesized at FILTER_ITERATIONS = 2 | runs/synth_trial.rst, 6107018 |
-| Starting utilization | 46% | PLACED_UTIL | runs/place.rst, PLACE_COMMIT |
+| Starting utilization | 46% | 46.17% | runs/place.rst, 436bf82 |
+| Die aspect ratio | 1.49 to 1.51 | 1.5000 (2350.14 x 1566.72 um) | runs/place.rst, 436bf82 |
 | Ray latency | at most 128 cycles | 79 cycles | bench `workload`, 497cd72 |
 | Gap between rays | at most 16 cycles | 7 cycles | bench `workload`, 497cd72 |
 | Stalls inside rays | 0 | 0 | bench `workload`, 497cd72 |
 | Coverage | 90% of lines and branches | PASS | runs/mutants.rst, 497cd72 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | runs/mutants.rst, 497cd72 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | runs/mutants.rst, 8ec3940 |
 | Setup and hold, every mode and corner | no negative slack | not run | |
 | Insertion delay, skew | at most 3.5 ns, 0.6 ns | not run (no clock tree yet) | |
 | Static IR drop | at most 3% per rail | not run | |
@@ -68,13 +69,22 @@ macro and a moved pin.
 
 ## Open items
 
+- Placement repair (`repair_design` in `flow/place.tcl`) gives no progress for
+  minutes on the full design, so no legal placement and no placed timing exist
+  yet (runs/place.rst). The reset and scan-enable nets, of 1,123 and 11,482
+  pins, need buffer trees of their own.
+- The 56 enable flip-flops (`edfxtp`) that synthesis maps are not replaced by
+  scan flops, so they stand outside the eight chains.
 - Clock tree, routing, GDS, the full sign-off run in both modes and the
   project's own scripts for scan shift, four-state reset, insertion delay and
-  skew have not been written or run.
+  skew have not been written or run. Gate-level simulation, equivalence and
+  crossings have not run.
 - The synthesized cell count is 1.6 times the planned 38,000, at the smallest
   number of filter iterations. The standard-cell area, 0.48 mm2, is close to
   the plan's 0.45 mm2.
 - The latency and gap limits hold for rays of equal length. For a ray D gates
   shorter than the one before it, the specification bounds latency by 128 + D
   and the gap by 16 + D, and the bench checks those bounds.
-- Mutant survivors are listed in runs/mutants.rst.
+- Three mutants survive the bench (runs/mutants.rst).
+- ORFS synthesis reruns when `design.json` changes, bench entries included,
+  because its stamp covers the whole file.
