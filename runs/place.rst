@@ -30,14 +30,19 @@ placed database of the real design: the scan-enable net behind its port buffer
 development netlist, the reset was repaired as a chain of 30 buffers by slew alone,
 which left a recovery path of 14.4 ns against 12.4 ns of required time.
 
-Three restarts of ``flow/place.tcl`` on the real design, each stopped after
-two to five minutes with no progress line from ``repair_design``:
+Three restarts of ``flow/place.tcl`` on the real design, each stopped by hand
+after two to five minutes with no progress line from ``repair_design``:
 
 - ``set_max_fanout 24`` on the design, to make repair build trees
 - the same, with ``set_dont_touch`` on the ``scan_en`` port net, which does not
   reach ``net155`` behind the port buffer
 - ``set_dont_touch`` on ``net155`` itself, found from a scan flop's ``SCE`` pin,
   without the fanout limit
+
+A fourth restart with ``repair_design -buffer_gain 4`` stopped at once::
+
+    [WARNING RSZ-0149] -buffer_gain is deprecated
+    [ERROR EST-0104] inconsistent parasitics state
 
 The cause is therefore not the scan-enable net alone, and was not found in
 this session. The next step is to time ``repair_design`` on the nets of the
