@@ -44,8 +44,13 @@ A fourth restart with ``repair_design -buffer_gain 4`` stopped at once::
     [WARNING RSZ-0149] -buffer_gain is deprecated
     [ERROR EST-0104] inconsistent parasitics state
 
-The cause is therefore not the scan-enable net alone, and was not found in
-this session. The next step is to time ``repair_design`` on the nets of the
+A stack trace of the stalled process (gdb, two and three minutes into
+``repair_design``) showed it inside ``rsz::RepairDesign::repairNet``, in
+``est::EstimateParasitics::updateParasitics`` and
+``sta::ReduceToPiElmore::reduceElmoreDfs``, that is re-estimating and reducing
+the wire parasitics of one large net after each buffer. It did so with
+``scan_en`` held at 0 by case analysis as well. Which net it repairs was not
+found in this session. The next step is to time ``repair_design`` on the nets of the
 largest fanout one at a time (``repair_net``), and to give the reset and scan
 enable buffer trees of their own before repair.
 

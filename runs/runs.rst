@@ -95,3 +95,14 @@ the figure.
      - -
      - 0.480
      - place.rst
+   * - CI path from a clean clone, empty HOME, nine-run bench
+     - d9967c6
+     - ``bash .ci/run`` exited 0: bench 13 of 13 items (33 s), mutants passed,
+       global placement, ``--early`` and floorplan checks as above
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.480
+     - place.rst
