@@ -281,7 +281,7 @@ if {$tied_outputs == 8} {
   }
   set loose {}
   foreach inst [$block getInsts] {
-    if {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] isSequential] && [regexp {__s?df} [[$inst getMaster] getName]]
+    if {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] isSequential] && [regexp {__s?e?df} [[$inst getMaster] getName]]
         && ![dict exists $::chained [$inst getName]] && ![string match "spare_*" [$inst getName]]} {
       lappend loose [$inst getName]
     }

@@ -73,8 +73,6 @@ macro and a moved pin.
   minutes on the full design, so no legal placement and no placed timing exist
   yet (runs/place.rst). The reset and scan-enable nets, of 1,123 and 11,482
   pins, need buffer trees of their own.
-- The 56 enable flip-flops (`edfxtp`) that synthesis maps are not replaced by
-  scan flops, so they stand outside the eight chains.
 - Clock tree, routing, GDS, the full sign-off run in both modes and the
   project's own scripts for scan shift, four-state reset, insertion delay and
   skew have not been written or run. Gate-level simulation, equivalence and
