@@ -75,14 +75,14 @@ $(BUILD)/pdn.odb: $(BUILD)/stamps/pdn.md5
 
 # PLACEMENT
 # Global placement, scan and pins, then repair, spare cells and legalization as a second stage.
-$(BUILD)/stamps/global_place.md5: flow/global_place.tcl flow/libraries.tcl flow/pins.tcl flow/scan.tcl constraints/hca.sdc $(BUILD)/pdn.odb
+$(BUILD)/stamps/global_place.md5: flow/global_place.tcl flow/setup.tcl flow/libraries.tcl flow/pins.tcl flow/scan.tcl constraints/hca.sdc $(BUILD)/pdn.odb
 
 $(BUILD)/global_placed.odb: $(BUILD)/stamps/global_place.md5
 	$(TIMED) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/logs/global_place.log
 	mkdir -p $(BUILD)/reports
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/global_placed.def $(BUILD)/reports/global_place.png
 
-$(BUILD)/stamps/place.md5: flow/place.tcl flow/libraries.tcl flow/reports.tcl constraints/hca.sdc $(BUILD)/global_placed.odb
+$(BUILD)/stamps/place.md5: flow/place.tcl flow/setup.tcl flow/libraries.tcl flow/reports.tcl constraints/hca.sdc $(BUILD)/global_placed.odb
 
 $(BUILD)/placed.odb: $(BUILD)/stamps/place.md5
 	$(TIMED) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log

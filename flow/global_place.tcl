@@ -8,20 +8,9 @@ set flow [file dirname [file normalize [info script]]]
 read_db $build/pdn.odb
 set block [ord::get_db_block]
 
-# TIMING SETUP
-# scan_en stays free in the flow, so that shift paths are repaired with the rest.
-source $flow/libraries.tcl
-set ::hca_scan_enable_free 1
-read_sdc $flow/../constraints/hca.sdc
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
-set ::env(MIN_ROUTING_LAYER) met1
-set ::env(MAX_ROUTING_LAYER) met4
-set ::env(MIN_CLK_ROUTING_LAYER) met3
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source $flow/setup.tcl
 
 # GLOBAL PLACEMENT
-# conb_1 beside some cells breaks npc.2, so it keeps one site clear on either side.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set density 0.55
 global_placement -skip_io -density $density
 elapsed "first global placement"

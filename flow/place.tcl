@@ -8,19 +8,7 @@ set flow [file dirname [file normalize [info script]]]
 read_db $build/global_placed.odb
 set block [ord::get_db_block]
 
-# TIMING SETUP
-# scan_en stays free in the flow, so that shift paths are repaired with the rest.
-source $flow/libraries.tcl
-set ::hca_scan_enable_free 1
-read_sdc $flow/../constraints/hca.sdc
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
-set ::env(MIN_ROUTING_LAYER) met1
-set ::env(MAX_ROUTING_LAYER) met4
-set ::env(MIN_CLK_ROUTING_LAYER) met3
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-
-# The placement padding of the tie cells is not kept in the database.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source $flow/setup.tcl
 
 # REPAIR
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
