@@ -44,13 +44,17 @@ and the sky130A kit with `sky130_sram_macros` under `$PDK_ROOT`. Only a
 
 ## Test command
 
-    bash .ci/run
+    make ci
 
-It runs `make ci`: the model's self-test, `signoff run signoff/hca.toml --only
-lock,design,bench,mutants`, synthesis, floorplan, power grid and placement,
-`signoff run --early` on the placed database, and `scripts/check_floorplan.tcl`
-on the placed database and, to show that it fails, on a database with a turned
-macro and a moved pin.
+CI calls it through `.ci/run`, which first installs the Debian packages that
+the Makefile calls and checks that the machine's tools are present. It runs the
+model's self-test, `signoff run signoff/hca.toml --only
+lock,design,bench,mutants`, synthesis, floorplan, power grid and global
+placement with scan, `signoff run --early` on the globally placed database, and
+`scripts/check_floorplan.tcl` on that database and, to show that it fails, on a
+copy with a turned macro and a moved pin. From a clean clone it took 7.5
+minutes (runs/runs.rst). `make place` adds repair and legalization, which do not
+finish yet (runs/place.rst).
 
 ## Layout of the repository
 
