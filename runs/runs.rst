@@ -106,3 +106,15 @@ the figure.
      - -
      - 0.480
      - place.rst
+   * - CI path from a clean clone, empty HOME, shared timing setup
+     - 07343a2
+     - ``bash .ci/run`` exited 0 in 7 minutes 10 s: bench 13 of 13 items (37 s),
+       mutants passed (236 s), ``--early`` 4 passed and lock not applicable
+       outside the project, floorplan check passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.480
+     - place.rst
