@@ -25,7 +25,7 @@ name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
 reason = "the SRAM Liberty's 0.04 ns transition limit on address and mask pins is met by no kit cell; the SDC's max transition holds them instead"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the RTL's flops after the first global placement and are stitched into eight chains by location"
