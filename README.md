@@ -73,6 +73,9 @@ finish yet (runs/place.rst).
 
 ## Open items
 
+Each unmet target of the project's own scripts stands in `signoff/pending`.
+
+
 - Placement repair (`repair_design` in `flow/place.tcl`) gives no progress for
   minutes on the full design, so no legal placement and no placed timing exist
   yet (runs/place.rst). The reset and scan-enable nets, of 1,123 and 11,482
