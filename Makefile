@@ -98,7 +98,7 @@ model-test:
 	mkdir -p $(BUILD)/logs
 	verilator --binary --timing -Wno-fatal -j $(NUM_CORES) --top-module hca_model_selftest -Mdir $(MODEL_OBJ) \
 	  rtl/hca_pkg.sv model/hca_model_pkg.sv model/hca_model_selftest.sv > $(BUILD)/logs/model_selftest_build.log 2>&1
-	$(MODEL_OBJ)/Vhca_model_selftest | tail -4
+	$(MODEL_OBJ)/Vhca_model_selftest | grep "MODEL SELFTEST PASS"
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench

@@ -118,3 +118,15 @@ the figure.
      - -
      - 0.480
      - place.rst
+   * - CI path from a clean clone, empty HOME, with signoff/pending
+     - ce946ec
+     - ``bash .ci/run`` exited 0 in 6 minutes 53 s: model self-test passed,
+       bench 13 of 13 items (32 s), mutants passed (227 s), ``--early`` passed,
+       floorplan check passed and its fault case failed as intended
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.480
+     - place.rst

@@ -52,8 +52,8 @@ model's self-test, `signoff run signoff/hca.toml --only
 lock,design,bench,mutants`, synthesis, floorplan, power grid and global
 placement with scan, `signoff run --early` on the globally placed database, and
 `scripts/check_floorplan.tcl` on that database and, to show that it fails, on a
-copy with a turned macro and a moved pin. From a clean clone it took 7.5
-minutes (runs/runs.rst). `make place` adds repair and legalization, which do not
+copy with a turned macro and a moved pin. From a clean clone it took 6 min 53 s
+(runs/runs.rst, ce946ec). `make place` adds repair and legalization, which do not
 finish yet (runs/place.rst).
 
 ## Layout of the repository
