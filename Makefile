@@ -82,11 +82,35 @@ $(BUILD)/global_placed.odb: $(BUILD)/stamps/global_place.md5
 	mkdir -p $(BUILD)/reports
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/global_placed.def $(BUILD)/reports/global_place.png
 
-$(BUILD)/stamps/place.md5: flow/place.tcl flow/setup.tcl flow/libraries.tcl flow/reports.tcl constraints/hca.sdc $(BUILD)/global_placed.odb
+$(BUILD)/stamps/place.md5: flow/place.tcl flow/fanout.tcl flow/setup.tcl flow/libraries.tcl flow/reports.tcl flow/routing_layers.tcl constraints/hca.sdc $(BUILD)/global_placed.odb
 
 $(BUILD)/placed.odb: $(BUILD)/stamps/place.md5
 	$(TIMED) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/placed.def $(BUILD)/reports/place.png $(BUILD)/reports/place_congestion.rpt
+
+# CLOCK TREE, ROUTING AND GDS
+$(BUILD)/stamps/cts.md5: flow/cts.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/placed.odb
+
+$(BUILD)/cts.odb: $(BUILD)/stamps/cts.md5
+	$(TIMED) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
+
+$(BUILD)/stamps/route.md5: flow/route.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/cts.odb
+
+$(BUILD)/final.odb: $(BUILD)/stamps/route.md5
+	HCA_ROUTE_THREADS=$(NUM_CORES) $(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
+
+# The flow's stream-out reads the DEF from its results folder, where its layer map expects it.
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	mkdir -p $(ORFS_RESULTS)
+	cp $(BUILD)/final.def $(ORFS_RESULTS)/6_final.def
+	$(TIMED) $(ORFS) do-gds
+	cp $(ORFS_RESULTS)/6_final.gds $@
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final.def $(BUILD)/reports/final.png
+
+.PHONY: cts route gds
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 # OWN CHECKS
 SIGNOFF := signoff run signoff/hca.toml -j $(NUM_CORES)
@@ -117,3 +141,5 @@ check-floorplan-fault: $(BUILD)/global_placed.odb
 	grep -c '^FAIL' $(BUILD)/logs/check_floorplan_fault.log
 
 ci: model-test function global-place early check-floorplan check-floorplan-fault
+
+include flow/own_checks.mk

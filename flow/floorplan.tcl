@@ -145,6 +145,42 @@ foreach inst [$block getInsts] {
 # side faces are reached from above the rows, so a wider halo would only cost rows. The S/M gap
 # takes no cells, only the tie wires of the unused ports and power.
 set halo 2.0
+
+# The rows through each S/M gap are cut at the column's halo before the taps go in, or tapcell
+# fills the gap with taps that the blockage below then covers.
+set gap_bottom [ord::microns_to_dbu [expr {$row_s + $macro_height}]]
+set gap_top [ord::microns_to_dbu $row_m]
+set cuts [lmap x $column_x {list [ord::microns_to_dbu [expr {$x - $halo}]] [ord::microns_to_dbu [expr {$x + $macro_width + $halo}]]}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $gap_bottom || [$box yMin] >= $gap_top} continue
+  set site [$row getSite]
+  set step [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set left [$box xMin]
+  set right [$box xMax]
+  set origin $left
+  odb::dbRow_destroy $row
+  set pieces {}
+  foreach cut $cuts {
+    lassign $cut cut_left cut_right
+    lappend pieces [list $left [expr {$origin + (($cut_left - $origin) / $step) * $step}]]
+    set left [expr {$origin + (($cut_right - $origin + $step - 1) / $step) * $step}]
+  }
+  lappend pieces [list $left $right]
+  set index 0
+  foreach piece $pieces {
+    lassign $piece x1 x2
+    set sites [expr {($x2 - $x1) / $step}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$index $site $x1 $y $orient HORIZONTAL $sites $step
+    }
+    incr index
+  }
+}
+
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 foreach x $column_x {

@@ -13,21 +13,13 @@ source $flow/setup.tcl
 # REPAIR
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
+source $flow/fanout.tcl
+elapsed "fanout trees"
 estimate_parasitics -placement
-# scan_en reaches over 11,000 scan flops behind its port buffer. It is timed only in shift mode,
-# at 50 ns, and gets a buffer tree of its own with the clock tree, so repair leaves it alone.
-set scan_enable_net ""
-foreach inst [$block getInsts] {
-  set pin [$inst findITerm SCE]
-  if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
-    set scan_enable_net [$pin getNet]
-    break
-  }
-}
-$scan_enable_net setDoNotTouch 1
-puts "place: [$scan_enable_net getName] (scan_en, [llength [$scan_enable_net getITerms]] pins) left to the clock-tree stage"
 repair_design
 elapsed "repair"
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+elapsed "setup repair"
 
 # SPARE CELLS
 # Two clusters serve a later functional change: one beside the ray-buffer read path and one beside
@@ -64,24 +56,6 @@ proc register_stage {start_pins} {
 proc median {values} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
-
-proc clear_of_macros {block x y} {
-  set keep [ord::microns_to_dbu 12.0]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set x1 [expr {[$box xMin] - $keep}]
-    set x2 [expr {[$box xMax] + $keep}]
-    set y1 [expr {[$box yMin] - $keep}]
-    set y2 [expr {[$box yMax] + $keep}]
-    if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} continue
-    set moves [list [list [expr {$x1 - $x}] 0] [list [expr {$x2 - $x}] 0] [list 0 [expr {$y1 - $y}]] [list 0 [expr {$y2 - $y}]]]
-    set best [lindex [lsort -integer -index 2 [lmap move $moves {list {*}$move [expr {abs([lindex $move 0]) + abs([lindex $move 1])}]}]] 0]
-    set x [expr {$x + [lindex $best 0]}]
-    set y [expr {$y + [lindex $best 1]}]
-  }
-  return [list $x $y]
 }
 
 set read_outputs {}
@@ -193,13 +167,14 @@ dict for {cluster cells} $spare_clusters {
 }
 
 # DETAILED PLACEMENT
-# Legalizing moves the repair buffers that landed over macros, so the slews are repaired once
-# more and the new buffers legalized. A buffer in the middle of a macro lies up to 350 um from the
+# Legalizing moves the repair buffers that landed over macros, so slews and setup are repaired
+# once more and the new buffers legalized. A buffer in the middle of a macro lies up to 350 um from the
 # nearest row, beyond the default search window.
 set displacement {600 400}
 detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
 detailed_placement -max_displacement $displacement
 optimize_mirroring
 check_placement -verbose

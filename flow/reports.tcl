@@ -98,11 +98,7 @@ foreach inst [$report_block getInsts] {
 # ROUTING CONGESTION
 # Global routing with the adjustments of the routing stage. Each overflowing gcell of the
 # congestion report is counted in the region that holds its centre.
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+source $flow/routing_layers.tcl
 set congestion_file $report_folder/${report_stage}_congestion.rpt
 # Ten rounds of rip-up serve for the estimate, since an overflowing design routes for much longer.
 global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $congestion_file

@@ -130,3 +130,14 @@ the figure.
      - -
      - 0.480
      - place.rst
+   * - placement 6, fanout trees and setup repair
+     - this commit
+     - legal placement, ``check_placement`` clean; global route for the region
+       report only
+     - -0.004 / -0.017
+     - -0.004 / -0.017
+     - not repaired
+     - 123,302 (separate ``-verbose`` route, 10 rounds)
+     - -
+     - 0.650 (62.6%)
+     - place_trees.rst

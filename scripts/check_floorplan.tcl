@@ -238,28 +238,44 @@ proc tied {net} {
   return 0
 }
 
-# Follows one chain; returns its flops' clock ports, or an error text.
-proc chain {block index} {
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-  set ports {}
-  set steps 0
-  while {$net ne "NULL" && [incr steps] < 100000} {
+# Follows one chain through the buffers that repair puts on its links; returns its flops'
+# clock ports, or an error text.
+proc next_link {net index} {
+  set pending [list $net]
+  set found {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
     foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$index\]"} { return $ports }
+      if {[$bterm getName] eq "scan_out\[$index\]"} { lappend found port }
     }
-    set next "NULL"
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD"} {
-        lappend ports [clock_port [$inst findITerm CLK]]
-        dict set ::chained [$inst getName] 1
-        set next [[$inst findITerm Q] getNet]
-      } elseif {$pin eq "A" && [regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]] && $next eq "NULL"} {
-        set next [[$inst findITerm X] getNet]
+        lappend found $inst
+      } elseif {$pin eq "A" && [regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} { lappend pending $output }
       }
     }
-    set net $next
+  }
+  return $found
+}
+
+proc chain {block index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set ports {}
+  while {$net ne "NULL" && [llength $ports] < 100000} {
+    set found [next_link $net $index]
+    if {[llength $found] != 1} {
+      return "broken after [llength $ports] flops ([llength $found] next links)"
+    }
+    set inst [lindex $found 0]
+    if {$inst eq "port"} { return $ports }
+    lappend ports [clock_port [$inst findITerm CLK]]
+    dict set ::chained [$inst getName] 1
+    set net [[$inst findITerm Q] getNet]
   }
   return "broken after [llength $ports] flops"
 }

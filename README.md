@@ -11,16 +11,18 @@ clock holds the configuration, the tables and the status.
 
 The block is implemented flat in sky130hd at 80 MHz, with nine
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros. It is **not signed off**: the
-design has been taken through global placement; legal placement with repair,
-clock tree, routing, GDS and the full sign-off run have not been done yet.
+design has been taken through legal placement with repair, where global
+routing overflows badly (runs/place_trees.rst); clock tree, routing, GDS and
+the full sign-off run have not been done yet.
 
-![Globally placed block: macros grey, cells blue, blockages hatched](runs/global_place.png)
+![Legally placed block: macros grey, cells blue, global-route overflow red](runs/place.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 80 MHz (12.5 ns) at ss, 1.60 V, 100 C | not measured: placement repair did not finish | runs/place.rst, f9779ea |
+| Clock | 80 MHz (12.5 ns) at ss, 1.60 V, 100 C | placed, ideal clocks: WNS -0.004 ns clk_core, -0.017 ns hclk | runs/place_trees.rst, placement 6 |
+| Global routing | no overflow | 123,302 at placement | runs/place_trees.rst, placement 6 |
 | Cells | about 38,000 (planned) | 62,410 synthesized at FILTER_ITERATIONS = 2 | runs/synth_trial.rst, 6107018 |
 | Starting utilization | 46% | 46.17% | runs/place.rst, 436bf82 |
 | Die aspect ratio | 1.49 to 1.51 | 1.5000 (2350.14 x 1566.72 um) | runs/place.rst, 436bf82 |
@@ -53,8 +55,8 @@ lock,design,bench,mutants`, synthesis, floorplan, power grid and global
 placement with scan, `signoff run --early` on the globally placed database, and
 `scripts/check_floorplan.tcl` on that database and, to show that it fails, on a
 copy with a turned macro and a moved pin. From a clean clone it took 6 min 53 s
-(runs/runs.rst, ce946ec). `make place` adds repair and legalization, which do not
-finish yet (runs/place.rst).
+(runs/runs.rst, ce946ec). `make place` adds fanout trees, repair and
+legalization (about 7 minutes).
 
 ## Layout of the repository
 
@@ -76,10 +78,10 @@ finish yet (runs/place.rst).
 Each unmet target of the project's own scripts stands in `signoff/pending`.
 
 
-- Placement repair (`repair_design` in `flow/place.tcl`) gives no progress for
-  minutes on the full design, so no legal placement and no placed timing exist
-  yet (runs/place.rst). The reset and scan-enable nets, of 1,123 and 11,482
-  pins, need buffer trees of their own.
+- Global routing of the legal placement overflows on 123,302 gcell edges,
+  mostly on met1 and met2: the cells fill 62.6% of the channels, the only area
+  that signals may use, and the demand is about the whole capacity
+  (runs/place_trees.rst).
 - Clock tree, routing, GDS, the full sign-off run in both modes and the
   project's own scripts for scan shift, four-state reset, insertion delay and
   skew have not been written or run. Gate-level simulation, equivalence and
