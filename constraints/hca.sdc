@@ -133,6 +133,11 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_edge -max $other_input_delay [get_ports {test_mode scan_en}]
 set_input_delay {*}$host_edge -min 0.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$host_edge -max $other_input_delay -add_delay [get_ports scan_en]
+# With scan_en free in the flow, its functional-mode setup paths would be repaired although neither
+# sign-off mode has them (func holds it at 0, shift runs at 50 ns), so the flow leaves their setup out.
+if {$mode eq "func" && [info exists ::hca_scan_enable_free] && $::hca_scan_enable_free} {
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # CROSSINGS
 # Every crossing between the clocks is a four-phase handshake with held data behind a synchronizer,

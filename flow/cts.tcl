@@ -12,8 +12,8 @@ set db [ord::get_db]
 source $flow/setup.tcl
 
 # TRUNK
-# clk_core enters at the southwest corner. Three large buffers carry it up the west edge channel
-# and along the S/M gap to the root in the west street, where the balanced tree starts.
+# clk_core enters at the southwest corner. A large buffer beside the pin drives the trunk to the
+# root in the west street at the height of the S/M gap, where the balanced tree starts.
 set south_row {}
 set middle_row {}
 foreach inst [$block getInsts] {
@@ -29,7 +29,6 @@ set west_macro [lindex $south_row 0]
 set centre_macro [lindex $south_row 1]
 set core [$block getCoreArea]
 set gap_y [expr {([$west_macro yMax] + [[lindex $middle_row 0] yMin]) / 2}]
-set channel_x [expr {([$core xMin] + [$west_macro xMin]) / 2}]
 set street_x [expr {([$west_macro xMax] + [$centre_macro xMin]) / 2}]
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -43,8 +42,7 @@ foreach iterm [$port_net getITerms] {
 }
 set trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set trunk_places [list \
-  clk_core_trunk_0 $pin_x [expr {[$core yMin] + [ord::microns_to_dbu 20.0]}] \
-  clk_core_trunk_1 $channel_x $gap_y \
+  clk_core_trunk $pin_x [expr {[$core yMin] + [ord::microns_to_dbu 20.0]}] \
   clk_core_root $street_x $gap_y]
 set input_net $port_net
 set trunk_nets [list $port_net]
