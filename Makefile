@@ -5,6 +5,7 @@ SHELL := bash
 DESIGN_JSON ?= design.json
 BUILD := build/hca
 NUM_CORES := 8
+ROUTE_CORES := 12
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 export PDK_ROOT ?= /opt/pdk
@@ -96,8 +97,13 @@ $(BUILD)/cts.odb: $(BUILD)/stamps/cts.md5
 
 $(BUILD)/stamps/route.md5: flow/route.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/cts.odb
 
-$(BUILD)/final.odb: $(BUILD)/stamps/route.md5
-	HCA_ROUTE_THREADS=$(NUM_CORES) $(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
+$(BUILD)/routed.odb: $(BUILD)/stamps/route.md5
+	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
+
+$(BUILD)/stamps/finish.md5: flow/finish.tcl $(BUILD)/routed.odb
+
+$(BUILD)/final.odb: $(BUILD)/stamps/finish.md5
+	$(TIMED) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log
 
 # The flow's stream-out reads the DEF from its results folder, where its layer map expects it.
 $(BUILD)/final.gds: $(BUILD)/final.odb
@@ -143,3 +149,14 @@ check-floorplan-fault: $(BUILD)/global_placed.odb
 ci: model-test function global-place early check-floorplan check-floorplan-fault
 
 include flow/own_checks.mk
+
+# FULL SIGN-OFF
+# The sign-off command and the project's own checks all run, and the target fails if any of them did.
+OWN_CHECKS := scan-flush scan-flush-fault reset-x reset-x-fault clock-tree clock-tree-fault utilization utilization-fault
+
+.PHONY: signoff
+signoff: $(BUILD)/final.gds
+	status=0; \
+	$(SIGNOFF) --record --out build/signoff/hca || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status

@@ -83,22 +83,29 @@ has not run yet.
      - high
      - Orientations turn every used side face to a street or to a 30 um edge
        channel.
-     - placement report: SRAM pin drivers and slews (open, placement not legal yet)
+     - placement report: SRAM pin drivers and slews (runs/place_trees.rst).
+       Every pin meets the SDC's 0.75 ns transition, the farthest driver
+       lies 1,041 um away, and none meets the Liberty's 0.04 ns
    * - R9
      - A trunk ending in the middle street made the longest clock path
        4.3 mm, about 0.25 ns more than needed against 3.5 ns of insertion.
      - medium
      - The tree's root sits in the west street at the height of the gap
        between rows S and M.
-     - placed clock-root estimate; clock tree run with the insertion and
-       skew script (both open)
+     - placed clock-root estimate: longest path 3,858 um against 4,343 um
+       from the middle street (runs/place_trees.rst). The first tree misses
+       both limits, 7.71 ns of insertion and 1.65 ns of skew, because each
+       clock gate's registers spread over the die (runs/cts.rst; open)
    * - R10
      - The middle street held about 11,200 cells in 0.23 mm2 together with most
        macro pins and buses, while the south band ran at 45%.
      - medium
      - Bands of about 95, 130 and 55 um; density reported by region at
        placement.
-     - placement report: density and congestion by region (open)
+     - placement report: density and congestion by region
+       (runs/place_trees.rst). The middle street runs at 72.6% and the
+       south band at 63.2%, and global routing overflows in every region,
+       so the channels as planned are too small for this netlist (open)
 
 Second review
 =============

@@ -47,7 +47,7 @@ set trunk_places [list \
 set input_net $port_net
 set trunk_nets [list $port_net]
 foreach {name x y} $trunk_places {
-  set buffer [odb::dbInst_create $block $trunk_master $name]
+  set buffer [odb::dbInst_create $block $trunk_master ${name}_buffer]
   [$buffer findITerm A] connect $input_net
   if {$name eq "clk_core_root"} {
     set output_net $root_net
@@ -74,7 +74,9 @@ foreach net $trunk_nets {
 set_wire_rc -clock -layer met4
 # The builder's dummy loads find no master among the two corners' libraries (CTS-0118), so
 # the tree is balanced without them.
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+# Only the trunk keeps a non-default rule: global routing dropped the builder's rules on 2,031
+# tree nets to relieve congestion and took over 30 minutes doing so.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 elapsed "clock tree"

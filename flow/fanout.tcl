@@ -27,7 +27,7 @@ proc build_fanout_tree {block net} {
     foreach group [location_groups $loads $limit] {
       set name fanout_${base}_${level}_$index
       set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block ${name}_out]
       [$buffer findITerm X] connect $output
       set xs 0
       set ys 0

@@ -138,7 +138,7 @@ foreach chain $chains index {0 1 2 3 4 5 6 7} {
   }
   if {[llength [$previous getBTerms]]} {
     set feed [odb::dbNet_create $block scan_out_${index}_feed]
-    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] scan_out_${index}_feed]
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] scan_out_${index}_buffer]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect $feed
     set previous $feed

@@ -29,3 +29,62 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the RTL's flops after the first global placement and are stitched into eight chains by location"
+
+# htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY), so htrans[0] is not read.
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite: a slave answers BUSY as IDLE, so only htrans[1] decides whether a transfer starts"
+
+# CROSSINGS
+# Every transfer between hclk and clk_core is a four-phase handshake: the request and the
+# acknowledge each pass a two-flop synchronizer, and the data beside them is held from the request
+# until the acknowledge returns.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_commit.req", "u_regs.u_command.req", "u_regs.u_access.req", "u_regs.u_status.req",
+  "u_config.u_commit.ack", "u_config.u_command.ack", "u_config.u_access.ack", "u_config.u_status.ack"]
+reason = "four-phase handshake request and acknowledge, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.g_register[*].g_stored.value_q"]
+to = ["u_config.cfg", "u_config.table_sel", "u_config.table_word"]
+reason = "configuration registers, held while a commit request is open and taken in clk_core once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_write", "u_regs.access_wdata"]
+to = ["u_config.table_we", "u_config.table_wdata"]
+reason = "table access command and write data, held while the access request is open"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.access_rdata", "u_config.access_error"]
+to = ["u_ahb_slave.hrdata", "u_regs.answer_error_q"]
+reason = "table read answer, held in clk_core while the access acknowledge is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.status_word"]
+to = ["u_regs.status_q"]
+reason = "status snapshot, held in clk_core while the status acknowledge is high"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync.meta_q", "u_reset_sync.sync_q"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "test_mode selects the raw core reset around the synchronizer, so that scan controls it directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_config.core_ready", "u_regs.host_ready"]
+reason = "each domain's out-of-reset flag, synchronized into the other domain to clear its handshake"
