@@ -349,11 +349,18 @@ Data bit ``b`` is codeword bit ``b``, and check bit ``t`` (codeword bit
 The data masks are ``0x3d003ff``, ``0x3b0fc0f``, ``0x3771c71``,
 ``0x2fb6592``, ``0x1fdaaa4`` and ``0x3eed348``. Every row holds 16 ones.
 
-The decoder forms the 6-bit syndrome, raises one match line for each column
-equal to it, flips the data bit whose line rose, and gives
-``corrected = OR of the match lines`` and, in the no-match form,
-``uncorrectable = (syndrome != 0) and not corrected``. On an uncorrectable word
-the data bits pass through as read.
+The decoder forms the 6-bit syndrome, raises one match line for each data
+column equal to it, and flips the data bit whose line rose. A word is corrected
+when its syndrome equals one of the 32 columns, and uncorrectable when the
+syndrome is nonzero and equals none of them (the no-match form). On an
+uncorrectable word the data bits pass through as read.
+
+The 32 columns are exactly the odd-weight 6-bit values, so a syndrome equals a
+column when its weight is odd. Because every column has odd weight, that parity
+is the XOR of all 32 codeword bits. The decoder therefore computes
+``corrected = XOR of the codeword`` and
+``uncorrectable = (syndrome != 0) and not corrected``, which is shallower than
+an OR over the match lines behind the syndrome.
 
 Error injection (interface specification, ``INJECT``) XORs the chosen masks into
 the three codewords of one chosen gate index as they are written, for every ray

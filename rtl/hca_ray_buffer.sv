@@ -281,6 +281,7 @@ module hca_ray_buffer (
   // MACROS AND CAPTURE
   logic        capture_valid;
   logic        capture_half;
+  logic [2:0]  word_half;              // copies of capture_half, one for each word
   logic        capture_far;
   logic [8:0]  capture_index;
   logic [31:0] capture [2][3];
@@ -406,12 +407,35 @@ module hca_ray_buffer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
-      capture_half <= 1'b0;
       capture_far <= 1'b0;
     end else if (adv) begin
       capture_valid <= macro_valid;
-      capture_half <= macro_half;
       capture_far <= macro_far;
+    end
+  end
+
+  // HALF SELECT
+  // The multiplexers of each word take the half from a copy of their own, and
+  // the delivery stage from capture_half, so no select net spans the three
+  // words ahead of the decoders. The copies are kept because synthesis merges
+  // equal registers.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_half <= 1'b0;
+    end else if (adv) begin
+      capture_half <= macro_half;
+    end
+  end
+
+  for (genvar w = 0; w < 3; w++) begin : g_word_half
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word_half[w] <= 1'b0;
+      end else if (adv) begin
+        word_half[w] <= macro_half;
+      end
     end
   end
 
@@ -428,7 +452,7 @@ module hca_ray_buffer (
 
   for (genvar w = 0; w < 3; w++) begin : g_decode
     hca_secded_dec u_dec (
-      .code          (capture[capture_half][w]),
+      .code          (capture[word_half[w]][w]),
       .data          (decoded_bits[26*w +: 26]),
       .corrected     (word_corrected[w]),
       .uncorrectable (word_uncorrectable[w])

@@ -14,7 +14,8 @@ module hca_secded_dec (
   };
 
   logic [5:0]  syndrome;
-  logic [31:0] match;
+  logic [25:0] match;
+  logic        parity;
 
   // SYNDROME
   always_comb begin
@@ -29,13 +30,15 @@ module hca_secded_dec (
     assign match[b] = (syndrome == COLUMN[b]);
   end
 
-  for (genvar t = 0; t < 6; t++) begin : g_check_match
-    assign match[26 + t] = (syndrome == 6'(1 << t));
-  end
-
   // CORRECTION
-  assign data = code[25:0] ^ match[25:0];
-  assign corrected = |match;
-  assign uncorrectable = (syndrome != '0) && !corrected;
+  assign data = code[25:0] ^ match;
+
+  // FLAGS
+  // The 32 columns are exactly the odd-weight syndromes, so the syndrome equals
+  // a column exactly when the codeword parity is odd. The flags take that
+  // parity, which is shallower than an OR of match lines behind the syndrome.
+  assign parity = ^code;
+  assign corrected = parity;
+  assign uncorrectable = (syndrome != '0) && !parity;
 
 endmodule
