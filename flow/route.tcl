@@ -33,7 +33,7 @@ write_db $build/global_routed.odb
 
 # DETAILED ROUTING
 set_thread_count $::env(HCA_ROUTE_THREADS)
-detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+detailed_route -output_drc $build/reports/route_drc.rpt \
   -droute_end_iter 3 -verbose 1
 elapsed "detailed routing"
 write_db $build/routed.odb

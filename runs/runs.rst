@@ -141,3 +141,14 @@ the figure.
      - -
      - 0.650 (62.6%)
      - place_trees.rst
+   * - clock tree 1
+     - a059bd8
+     - clock tree, setup and hold repair at both corners on placement
+       parasitics; legal
+     - -1.504 / 0.028
+     - -19.562 (both clocks)
+     - 0.087 / 0.099
+     - 188,734 (route stage, 5 rounds, after the tree and 4,544 hold buffers)
+     - -
+     - 0.728 (70.1%)
+     - cts.rst

@@ -22,7 +22,7 @@ the full sign-off run have not been done yet.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock | 80 MHz (12.5 ns) at ss, 1.60 V, 100 C | placed, ideal clocks: WNS -0.004 ns clk_core, -0.017 ns hclk | runs/place_trees.rst, placement 6 |
-| Global routing | no overflow | 123,302 at placement | runs/place_trees.rst, placement 6 |
+| Global routing | no overflow | 123,302 at placement, 188,734 after the clock tree | runs/place_trees.rst, runs/cts.rst |
 | Cells | about 38,000 (planned) | 62,410 synthesized at FILTER_ITERATIONS = 2 | runs/synth_trial.rst, 6107018 |
 | Starting utilization | 46% | 46.17% | runs/place.rst, 436bf82 |
 | Die aspect ratio | 1.49 to 1.51 | 1.5000 (2350.14 x 1566.72 um) | runs/place.rst, 436bf82 |
@@ -32,7 +32,7 @@ the full sign-off run have not been done yet.
 | Coverage | 90% of lines and branches | PASS | runs/mutants.rst, 497cd72 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | runs/mutants.rst, 8ec3940 |
 | Setup and hold, every mode and corner | no negative slack | not run | |
-| Insertion delay, skew | at most 3.5 ns, 0.6 ns | not run (no clock tree yet) | |
+| Insertion delay, skew | at most 3.5 ns, 0.6 ns | 7.710 ns, 1.651 ns (first tree, placement parasitics) | runs/cts.rst, clock tree 1 |
 | Static IR drop | at most 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
