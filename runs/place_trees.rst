@@ -88,3 +88,18 @@ Liberty's 0.04 ns. ``place_clock_root.rpt``::
     root middle_street  at (1175.1, 1020.7) um: trunk 2179 um, farthest sink 2163 um, longest path 4343 um
 
 Not run here: hold (the placement stage repairs setup only), the fast corner.
+
+Routability-driven global placement
+===================================
+
+A trial on the same netlist and floorplan (commit 5dd5b6c) with
+``-routability_driven`` on the second global placement, the rest of the
+placement stage unchanged, came out worse in every respect::
+
+    middle_street                    10 953 2340 1088     299887     237197   24962    79.1%      1388      4846
+    other                                                      0          0       0     0.0%     16526     28293
+    clk_core setup WNS -4.293 ns, TNS -35.668 ns, 22 failing endpoints (slow corner, ideal clocks)
+
+The placer's own estimate had 72% of its tiles overflowing throughout, so its
+cell inflation only moved cells into the middle street. The trial is not in
+the flow.

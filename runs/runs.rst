@@ -152,3 +152,15 @@ the figure.
      - -
      - 0.728 (70.1%)
      - cts.rst
+   * - CI path from a clean clone, empty HOME, three threads
+     - 9122428
+     - ``bash .ci/run`` exited 0 in 11 minutes 38 s: model self-test, bench
+       13 of 13 items, mutants, global placement, ``--early`` and the
+       floorplan check passed, its fault case failed as intended
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.480
+     - place_trees.rst
