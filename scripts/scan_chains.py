@@ -144,7 +144,11 @@ def main():
         plusargs.append(f"+length{index}={len(flops)}")
         plusargs.append(f"+inverted{index}={int(inverted)}")
 
-    unplaced = sorted(scan_flops - placed.keys())
+    # The ECO spare flops of the placement stage (spare_*) stay off the chains, with tied inputs.
+    spares = {name for name in scan_flops if name.startswith("spare_")}
+    unplaced = sorted(scan_flops - spares - placed.keys())
+    if spares:
+        print(f"scan_chains: {len(spares)} spare flops left off the chains")
     if unplaced:
         print(f"scan_chains: {len(unplaced)} scan flops on no chain, first {unplaced[0]}")
         failures += 1
