@@ -97,6 +97,7 @@ elapsed "hold repair"
 detailed_placement -max_displacement {600 400}
 optimize_mirroring
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 write_db $build/cts.odb

@@ -178,6 +178,7 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100
 detailed_placement -max_displacement $displacement
 optimize_mirroring
 check_placement -verbose
+global_connect
 elapsed "detailed placement"
 
 write_db $build/placed.odb

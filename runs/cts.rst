@@ -59,3 +59,13 @@ The first tree also showed functional-mode setup paths from ``scan_en`` to
 the hclk registers at -3.7 ns, because the flow leaves ``scan_en`` free and
 its port budget follows the 7.3 ns mean arrival of ``clk_core``. The flow's
 SDC now leaves their setup out; sign-off holds ``scan_en`` at 0 in func mode.
+
+The same stage at 9122428, after the ray-buffer change of 5dd5b6c, gave
+(``make clock-tree CHECK_DB=build/hca/cts.odb``)::
+
+    clock_tree: insertion delay 8.772 ns at u_zphi_bwd.term_zphi[33]$_DFF_P_/CLK (at most 3.5 ns)
+    clock_tree: skew 2.214 ns (at most 0.6 ns), latest minus earliest late arrival of the rising edge at ss_100C_1v60
+
+and setup slack -2.077 ns on clk_core (``u_classifier.capture_pass[60]`` to
+``pair_sum[2][61]``), hold 0.083 ns. The ray-buffer path no longer appears
+among the worst.

@@ -164,3 +164,14 @@ the figure.
      - -
      - 0.480
      - place_trees.rst
+   * - routing 1
+     - 9122428
+     - global routing with congestion left; three detailed passes, the fourth
+       stopped; no routed database
+     - -4.85 (global-route parasitics)
+     - -
+     - -0.79
+     - 197,835
+     - 906,885 (router, after three passes)
+     - 0.737 (70.97% at the clock tree)
+     - route.rst
