@@ -175,3 +175,15 @@ the figure.
      - 906,885 (router, after three passes)
      - 0.737 (70.97% at the clock tree)
      - route.rst
+   * - CI path from a clean clone, empty HOME
+     - 74a7b68
+     - ``bash .ci/run`` exited 0 in 6 minutes 38 s: model self-test, bench,
+       mutants, global placement, ``--early`` and the floorplan check passed,
+       its fault case failed as intended
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.477
+     - route.rst
