@@ -12,6 +12,10 @@ included): synthesis, placement and the clock tree as before, then
     met4            118630         94342           79.53%             1 /  6 / 23492
     Total           634533        694229          109.41%            20 / 19 / 197835
 
+runs/cts.png shows the clock-tree database with the overflowing gcells of this
+global route in red (made by ``scripts/layout_picture.py`` from a DEF of
+``build/hca/cts.odb`` and ``build/hca/reports/route_congestion.rpt``).
+
 The clock tree and its 4,500 hold buffers raised the overflow from 123,302 at
 placement to 197,835. On global-route parasitics the worst slacks were::
 

@@ -62,7 +62,7 @@ the figure.
      - -
      - place.rst
    * - CI path to global placement
-     - this commit
+     - 436bf82
      - global placement with scan and pins; ``signoff --early`` PARTIAL with 5 of 5 checks passed; floorplan check passed
      - -
      - -
@@ -131,7 +131,7 @@ the figure.
      - 0.480
      - place.rst
    * - placement 6, fanout trees and setup repair
-     - this commit
+     - 7a36311
      - legal placement, ``check_placement`` clean; global route for the region
        report only
      - -0.004 / -0.017

@@ -24,8 +24,8 @@ misses its insertion-delay and skew limits (runs/cts.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 80 MHz (12.5 ns) at ss, 1.60 V, 100 C | placed, ideal clocks: WNS -0.004 ns clk_core, -0.017 ns hclk | runs/place_trees.rst, placement 6 |
-| Global routing | no overflow | 123,302 at placement, 197,835 after the clock tree | runs/place_trees.rst, runs/route.rst |
+| Clock | 80 MHz (12.5 ns) at ss, 1.60 V, 100 C | placed, ideal clocks: WNS -0.004 ns clk_core, -0.017 ns hclk | runs/place_trees.rst, placement 6, 7a36311 |
+| Global routing | no overflow | 123,302 at placement (7a36311), 197,835 after the clock tree (9122428) | runs/place_trees.rst, runs/route.rst |
 | Detailed routing | no violation | 906,885 after three passes | runs/route.rst, 9122428 |
 | Cells | about 38,000 (planned) | 61,366 synthesized at FILTER_ITERATIONS = 2 | runs/route.rst, 9122428 |
 | Starting utilization | 46% | 45.92% | runs/route.rst, 9122428 |
@@ -35,10 +35,10 @@ misses its insertion-delay and skew limits (runs/cts.rst).
 | Stalls inside rays | 0 | 0 | bench `workload`, 497cd72 |
 | Coverage | 90% of lines and branches | PASS | runs/mutants.rst, 497cd72 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | runs/mutants.rst, 8ec3940 |
-| Setup and hold, every mode and corner | no negative slack | not run in sign-off; after the clock tree -2.077 ns setup, 0.083 ns hold (placement parasitics, both corners) | runs/cts.rst, 9122428 |
+| Setup and hold, every mode and corner | no negative slack | not run in sign-off (no routed database); after the clock tree -2.077 ns setup, 0.083 ns hold (placement parasitics, both corners) | runs/cts.rst, 9122428 |
 | Insertion delay, skew | at most 3.5 ns, 0.6 ns | 8.772 ns, 2.214 ns (placement parasitics) | runs/cts.rst, 9122428 |
-| Static IR drop | at most 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run; 1,102 nets over the antenna ratio at global routing | runs/route.rst |
+| Static IR drop | at most 3% per rail | not run: no routed database | runs/route.rst, 9122428 |
+| DRC, LVS, antennas | clean | not run: no GDS; 1,102 nets over the antenna ratio at global routing | runs/route.rst, 9122428 |
 | Crossings, equivalence, structure | pass | pass on the clock-tree database | runs/route.rst, 9122428 |
 | Scan flush, four-state reset | pass | pass on the clock-tree netlist | runs/route.rst, 9122428 |
 
