@@ -17,7 +17,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # whole block, over the macros, and end on the west and east edges.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+# The met4 straps and their via stacks to the rails take met2 and met4 tracks that the channels
+# need, so they stand at twice the kit's usual pitch. The met5 straps above carry the current.
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 54.28 -offset 27.14
 add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}

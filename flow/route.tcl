@@ -33,7 +33,9 @@ write_db $build/global_routed.odb
 
 # DETAILED ROUTING
 set_thread_count $::env(HCA_ROUTE_THREADS)
+# While global routing overflows, each pass of the detailed router takes half an hour and removes
+# a tenth of the violations, so the stage stops after its first two passes (iterations 0 and 1).
 detailed_route -output_drc $build/reports/route_drc.rpt \
-  -droute_end_iter 3 -verbose 1
+  -droute_end_iter 1 -verbose 1
 elapsed "detailed routing"
 write_db $build/routed.odb
