@@ -451,7 +451,7 @@ module hca_classifier (
   // CLASS SUMS
   logic        sums_valid;
   pass_t       sums_pass;
-  logic [10:0] class_sum [8];
+  logic [7:0][10:0] class_sum;
   logic        sums_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -340,7 +340,7 @@ module hca_zphi_fwd (
   end
 
   // KDP ALIGNMENT
-  kdp_aligned: assert property (@(posedge clk) kdp_ctl == align_ctl);
+  kdp_aligned: assert property (@(posedge clk) disable iff (!rst_n) kdp_ctl == align_ctl);
 
   assign busy = product_ctl.valid || term_ctl.valid || align_ctl.valid || write_ctl.valid
     || span_valid || exponent_valid || scale_valid;

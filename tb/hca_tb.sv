@@ -128,6 +128,8 @@ module hca_tb;
   always @(hsel) #0.001 pin_hsel = hsel;
   always @(hwrite) #0.001 pin_hwrite = hwrite;
   always @(hready_hold or hreadyout) #0.001 pin_hready = hready_hold ? 1'b0 : hreadyout;
+  // An hreadyout that powers up high never changes, so the pin is also sampled once at the start.
+  initial #0.001 pin_hready = hready_hold ? 1'b0 : hreadyout;
   always @(haddr) #0.001 pin_haddr = haddr;
   always @(hsize) #0.001 pin_hsize = hsize;
   always @(htrans) #0.001 pin_htrans = htrans;
