@@ -134,7 +134,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 early: $(BUILD)/global_placed.odb
 	$(SIGNOFF) --early $(BUILD)/global_placed.odb --out build/signoff/early

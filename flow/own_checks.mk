@@ -39,10 +39,13 @@ reset-x-fault:
 CHECK_OPENROAD := openroad -no_init -threads 4 -exit
 
 .PHONY: clock-tree clock-tree-fault utilization utilization-fault
+# The final tree is timed on the slow corner's parasitics that the sign-off run extracted.
+CLOCK_SPEF ?= build/signoff/hca/parasitics/ss_100C_1v60.spef
 
 clock-tree:
 	mkdir -p $(OWN_LOGS)
-	CHECK_DB=$${CHECK_DB:-$(BUILD)/final.odb} $(CHECK_OPENROAD) scripts/clock_tree.tcl 2>&1 | tee $(OWN_LOGS)/clock_tree.log
+	CHECK_DB=$${CHECK_DB:-$(BUILD)/final.odb} CHECK_SPEF=$${CHECK_SPEF-$(CLOCK_SPEF)} \
+	  $(CHECK_OPENROAD) scripts/clock_tree.tcl 2>&1 | tee $(OWN_LOGS)/clock_tree.log
 
 # Four delay cells in front of one SRAM clock pin must take the skew past its limit. The faulted
 # database has nets that no SPEF holds, so it is timed on placement parasitics.

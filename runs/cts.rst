@@ -69,3 +69,63 @@ The same stage at 9122428, after the ray-buffer change of 5dd5b6c, gave
 and setup slack -2.077 ns on clk_core (``u_classifier.capture_pass[60]`` to
 ``pair_sum[2][61]``), hold 0.083 ns. The ray-buffer path no longer appears
 among the worst.
+
+Trial: clock gates beside the root
+==================================
+
+On the placement of 9122428, a copy of ``flow/cts.tcl`` moved all 153 clock
+gates into a block 88 um wide around the root buffer before the tree was
+built, so that each gated tree would start where the root does rather than at
+its enable logic. ``make clock-tree`` on the result::
+
+    clock_tree: insertion delay 8.817 ns at u_config.access_error$_DFF_P_/CLK (at most 3.5 ns)
+    clock_tree: earliest sink 6.145 ns at u_zphi_fwd.u_align.data[86]$_DFF_P_/CLK
+    clock_tree: skew 2.672 ns (at most 0.6 ns), latest minus earliest late arrival of the rising edge at ss_100C_1v60
+
+Hold repair needed 2,392 buffers instead of 4,544, but setup fell to -7.366 ns
+(TNS -355.9 ns), since legalizing the gates into the full street moved its
+cells by up to hundreds of microns. The traced clock path of one register
+shows why the delay did not fall::
+
+    0.512    0.554 ^ clk_core_trunk_buffer/X (sky130_fd_sc_hd__clkbuf_16)
+    0.581    1.135 ^ clk_core_root_buffer/X (sky130_fd_sc_hd__clkbuf_16)
+    ...      four delay buffers, 1.35 ns
+    1.511    5.915 ^ g_filter[1].u_phase_filter.g_lead[10].u_slot.u_clock_gate.u_cell/GCLK (sky130_fd_sc_hd__sdlclkp_2)
+    0.990    6.905 ^ clkbuf_0_g_filter[1].u_phase_filter.g_lead[10].u_slot.gclk/X (sky130_fd_sc_hd__clkbuf_16)
+
+The builder puts a gated tree's first buffer at the centre of its loads, so a
+gate at the root drives a long wire (0.211 pF, 1.65 ns slew), and it still
+pads the branches to match. Each ``clkbuf_16`` level costs 0.45 to 0.6 ns at
+the slow corner, so the 3.5 ns limit leaves room for about six levels from the
+pin. The trial is not in the flow.
+
+Trial: balanced levels
+======================
+
+The same placement with ``clock_tree_synthesis -balance_levels`` added gave
+the same tree to the picosecond (8.772 ns insertion, 2.214 ns skew, 5,508
+hold cells after repair), so the option is not in the flow.
+
+Trial: clock gate copies at placement
+=====================================
+
+The first copy trial failed to legalize after the tree, so the second cut
+each gate's registers into groups of at most 48 within 300 um before repair
+at placement (a script beside ``flow/place.tcl``, on the netlist of d34e46b).
+Placement legalized the 1,244 copies of 133 gates, and setup came out at
+-0.000 ns, but the copies, their enable buffers and repair took the placed
+standard-cell area from 614,676 to 649,156 um2 (63.0% to 66.5% of the core
+less the macros), and the overflow that the placement stage counts rose in
+every band. The tree builder still added over 500 delay buffers, hold repair
+found 2,720 endpoints (6,264 without copies) and inserted 2,197 buffers, and
+the first legalization after the tree then failed::
+
+    [INFO DPL-0034] Detailed placement failed on the following 123 instances:
+    [INFO DPL-0035]  delaybuf_518_clk_core
+    [ERROR DPL-0036] Detailed placement failed.
+
+The copies make the tree's leaves local, but the builder still balances the
+gated trees against the root branches with delay buffers, and the channels
+have no room left for them. The trial is not in the flow. A tree that meets
+3.5 ns needs the gates' registers placed together, and room in the channels
+that this outline does not give.

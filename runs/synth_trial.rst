@@ -55,3 +55,70 @@ What drove the size, from per-unit synthesis of each module alone:
 
 The three-iteration count was taken before the last edits of the backward
 units, so the difference between the rows is not exactly one iteration.
+
+Mapping trial at commit e6991a5
+===============================
+
+Global routing overflowed at placement (runs/place_trees.rst), so we
+synthesized the same RTL with six ABC settings, each in a work folder of its
+own, and took the three most promising through ``flow/floorplan.tcl`` to
+``flow/place.tcl`` unchanged. Standard-cell area is the chip area less the
+nine SRAMs (2,560,843 um2). Slack is clk_core's after the placement stage's
+last repair (slow corner, ideal clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ABC script
+     - Adder map
+     - Yosys's own ABC
+     - Cells
+     - Std-cell area (um2)
+     - Placed WNS (ns)
+   * - area (``ABC_AREA = 1``)
+     - none
+     - left out (``-noabc``)
+     - 61,375
+     - 479,613
+     - -0.004 (runs/place_trees.rst)
+   * - area
+     - none
+     - kept
+     - 53,561
+     - 447,127
+     - -0.211
+   * - area
+     - kit's full adders
+     - kept
+     - 40,687
+     - 437,325
+     - -9.244, stopped after repair
+   * - area
+     - kit's full adders
+     - left out
+     - 42,403
+     - 444,453
+     - not placed
+   * - speed (stock)
+     - kit's full adders
+     - kept
+     - 35,466
+     - 439,173
+     - not placed
+   * - speed
+     - none
+     - kept
+     - 49,852
+     - 486,061
+     - -6.204
+
+With the adder map the CORDIC stages ripple through the kit's full adders
+(``u_moments.u_cordic.g_stage[6].u_slot.data[77]`` was the worst endpoint,
+-10.0 ns before repair), so every mapping with it misses the clock by far. The
+second row keeps the clock within a quarter of a nanosecond and takes 13% of
+the cells and 7% of the area away. On the smaller core that its area gives
+(die 2,329.90 x 1,553.12 um at 46%), the overflow that the placement stage's
+global route counts by region fell from 33,715 to 31,466, of which 25,197 and
+23,523 lie over the macros. The flow now uses the second row (commit d34e46b).
+The stock script's 35,466 cells are closest to the plan's 38,000, but its
+adders cost the clock.

@@ -1,5 +1,6 @@
 """Draws the placed block: cells in blue, macros in grey, placement blockages hatched, and the
-gcells that global routing left overflowing in red."""
+gcells that global routing left overflowing in red. With --routes, a routed DEF is drawn as its
+met1 to met4 wires instead of cells, and the markers are the detailed router's violations."""
 import os
 import re
 import sys
@@ -9,9 +10,10 @@ import klayout.lay as lay
 
 CELLS, BLOCKAGES, MACROS, OVERFLOW = 200, 201, 202, 203
 COLOURS = {CELLS: 0x3070FF, BLOCKAGES: 0xFF8000, MACROS: 0x606060, OVERFLOW: 0xFF0000}
+WIRES = {"met1": 0x3070FF, "met2": 0x30C060, "met3": 0xE0C030, "met4": 0xC050C0}
 
 
-def main(def_file, image, lefs, congestion=None):
+def main(def_file, image, lefs, congestion=None, routes=False):
     options = db.LoadLayoutOptions()
     lefdef = options.lefdef_config
     lefdef.lef_files = lefs
@@ -33,10 +35,10 @@ def main(def_file, image, lefs, congestion=None):
             cell.shapes(macro).insert(cell.shapes(outline))
             cell.shapes(outline).clear()
 
-    # Overflowing gcells from the congestion report
+    # Overflowing gcells from the congestion report, or the router's violations
     if congestion and os.path.exists(congestion):
         overflow = layout.layer(OVERFLOW, 0)
-        box = re.compile(r"bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)")
+        box = re.compile(r"bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)")
         with open(congestion) as report:
             for line in report:
                 found = box.search(line)
@@ -50,6 +52,12 @@ def main(def_file, image, lefs, congestion=None):
     while not layers.at_end():
         properties = layers.current().dup()
         colour = COLOURS.get(properties.source_layer)
+        if routes:
+            name = properties.source_name
+            if properties.source_layer == CELLS:
+                colour = None
+            elif name in WIRES:
+                colour = WIRES[name]
         properties.visible = colour is not None
         if colour is not None:
             properties.fill_color = colour
@@ -65,7 +73,9 @@ if __name__ == "__main__":
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "sky130hd", "lef")
     # KLayout reads relative LEF paths from the DEF's folder, so they are made absolute.
     build = os.path.abspath(os.environ.get("HCA_BUILD", "build/hca"))
-    main(sys.argv[1], sys.argv[2],
+    routes = "--routes" in sys.argv
+    arguments = [argument for argument in sys.argv if argument != "--routes"]
+    main(arguments[1], arguments[2],
          [f"{platform}/sky130_fd_sc_hd.tlef", f"{platform}/sky130_fd_sc_hd_merged.lef",
           f"{build}/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"],
-         sys.argv[3] if len(sys.argv) > 3 else None)
+         arguments[3] if len(arguments) > 3 else None, routes)
