@@ -118,6 +118,17 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
+# HAND-OFF VIEWS
+# Abstract, constraints, netlist, and a timing model and extracted parasitics for each corner.
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEWS := $(BUILD)/views
+
+$(VIEWS)/hca_%.lib: $(BUILD)/final.odb flow/views.tcl constraints/hca.sdc
+	HCA_CORNER=$* $(TIMED) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
+
+.PHONY: views
+views: $(BUILD)/final.gds $(foreach corner,$(CORNERS),$(VIEWS)/hca_$(corner).lib)
+
 # OWN CHECKS
 SIGNOFF := signoff run signoff/hca.toml -j $(NUM_CORES)
 MODEL_OBJ := $(BUILD)/model_selftest

@@ -187,3 +187,73 @@ the figure.
      - -
      - 0.477
      - route.rst
+   * - mapping trial, Yosys's ABC kept (area script, no adder map)
+     - e6991a5 (flow of d34e46b)
+     - placement
+     - -0.211 / -
+     - -16.7
+     - -
+     - -
+     - -
+     - 0.447 synthesized
+     - synth_trial.rst
+   * - mapping trial, kit's adder map
+     - e6991a5
+     - repair after placement, stopped
+     - -9.244 / -
+     - -5,142
+     - -
+     - -
+     - -
+     - 0.437 synthesized
+     - synth_trial.rst
+   * - mapping trial, speed script, no adder map
+     - e6991a5
+     - placement
+     - -6.204 / -
+     - -3,297
+     - -
+     - -
+     - -
+     - 0.486 synthesized
+     - synth_trial.rst
+   * - clock gates beside the root
+     - placement of 9122428
+     - clock tree
+     - -7.366 / 1.152 (placement parasitics)
+     - -355.9
+     - 0.028
+     - -
+     - -
+     - -
+     - cts.rst
+   * - clock tree with balanced levels
+     - placement of 9122428
+     - clock tree
+     - -2.077 / 1.063 (placement parasitics)
+     - -52.4
+     - 0.083
+     - -
+     - -
+     - -
+     - cts.rst
+   * - clock gate copies at placement
+     - placement of d34e46b
+     - legalization after the tree failed (DPL-0036)
+     - -0.000 / - (placed)
+     - -15.0
+     - -
+     - -
+     - -
+     - 0.649 placed
+     - cts.rst
+   * - ``make signoff`` 1, clean clone
+     - d34e46b
+     - GDS and the full sign-off run (SIGNOFF FAIL, 9 checks)
+     - -3.885 / - (sign-off, ss, extracted)
+     - -540.8
+     - -0.711 (ss), -0.230 (ff)
+     - 174,230
+     - 625,875 (router), 159,006 (deck)
+     - 0.688 (70.47%)
+     - signoff.rst
