@@ -257,3 +257,24 @@ the figure.
      - 625,875 (router), 159,006 (deck)
      - 0.688 (70.47%)
      - signoff.rst
+   * - CI path from a clean clone, empty HOME
+     - 47b9ea2
+     - ``bash .ci/run`` exited 0 in 7 min 38 s beside a ``make signoff`` run;
+       coverage now part of it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - signoff.rst
+   * - ``make signoff`` 2, clean clone
+     - 9822b57
+     - GDS and the full sign-off run (SIGNOFF FAIL, 7 checks)
+     - -7.693 / - (sign-off, ss, extracted)
+     - -917
+     - -0.493 (ss), -0.254 (ff)
+     - 187,813
+     - 874,470 (router), 177,720 (deck)
+     - 0.681 (70.67%)
+     - signoff.rst

@@ -106,3 +106,95 @@ A probe also found that the KDP alignment assertion fired in an RTL run from a
 random start, before reset, since it had no reset condition. It is disabled in
 reset now (35b119d). The sign-off bench runs the RTL from a zero start only, so
 no check had seen it.
+
+Run 2, 9822b57
+==============
+
+``make signoff`` took 7,394 s (2 h 3 min) and exited with an error. Routing
+took 3,738 s of it and the sign-off command about 45 minutes, most of it the
+DRC deck (2,612 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 1, d34e46b
+     - Run 2, 9822b57
+   * - synthesized cells (Yosys)
+     - 53,561
+     - 53,226
+   * - placed WNS, ideal clocks
+     - -0.572 ns
+     - -0.537 ns
+   * - setup after the tree (placement parasitics)
+     - -1.197 ns
+     - -3.527 ns
+   * - global-route overflow
+     - 174,230
+     - 187,813
+   * - router violations after passes 0 and 1
+     - 820,565, 625,875
+     - 1,090,940, 874,470
+   * - sign-off setup, ss, func
+     - -3.885 ns, 561 endpoints
+     - -7.693 ns, 706 endpoints
+   * - sign-off hold, ss / tt / ff
+     - -0.711 / -0.430 / -0.230 ns
+     - -0.493 / -0.360 / -0.254 ns
+   * - DRC deck
+     - 159,006 in 21 rules
+     - 177,720 in 23 rules
+   * - LVS shorts, SRAM-edge faults
+     - 1,819, 420,274
+     - 1,692, 451,300
+   * - antenna nets
+     - 743
+     - 798
+   * - static IR drop VDD / VSS
+     - passed
+     - 0.58% / 0.49%
+   * - power (workload)
+     - 159 mW
+     - 163.15 mW
+   * - insertion delay, skew (own script, ss)
+     - 7.857 ns, 1.831 ns (placement parasitics)
+     - 8.379 ns, 2.827 ns (extracted SPEF)
+   * - utilization, start / final
+     - 45.81% / 70.47%
+     - 46.14% / 70.67%
+
+The verdict::
+
+    SIGNOFF FAIL hca (not signed off): 21 passed; failed: routing, antenna,
+    drc, lvs, slack, clocks, electrical
+
+``gatesim`` now passes 18 of 18 items and ``rtl`` 7 of 7, so the fixes of
+35b119d did what was asked of them. The other failures are those of run 1,
+and all follow from the unfinished routing: global routing overflows in every
+band and over the macros (runs/final.png shows the router's violations in
+red, many of them where routes cross the western SRAMs), the router is
+stopped with shorts on every layer, LVS finds those shorts and the wires that
+touch the SRAMs' internal metal, and the extracted parasitics of a shorted
+layout give the slack, slew and capacitance figures. The setup path at ss
+runs from ``u_moments.u_magnitude_slot.ctl[2]`` to
+``u_moments.u_calibrate_slot.data[15]``, launched 0.7 ns late and captured
+early by the clock tree.
+
+The small RTL change of 35b119d moved the placement enough to make routing
+worse (overflow 187,813 against 174,230), which shows how far past its
+capacity the channel is: the result swings with noise.
+
+A probe on the clock-tree database of this run put obstructions on met1 to
+met4 over every macro before global routing. The overflow stayed at 189,275
+(187,813 without), so routes across the macros are not what overflows; the
+channels are.
+
+The project's own checks: scan flush through 11,311 flops on eight chains
+passed, the four-state reset simulation passed, utilization passed (46.14% at
+the start), and the clock-tree check failed at 8.379 ns of insertion delay and
+2.827 ns of skew on the extracted slow-corner SPEF. Each fault case failed as
+it must.
+
+What was not run: ``levels`` (no hardened block), ``faults`` (no project
+fault is listed), ``lock`` (the clone lies outside the project folder), and
+``record``, which the run renews (runs/signoff.csv is this run's).

@@ -10,37 +10,47 @@ classes through three membership-table SRAMs. An AHB-Lite slave on its own
 clock holds the configuration, the tables and the status.
 
 The block is implemented flat in sky130hd at 80 MHz, with nine
-`sky130_sram_2kbyte_1rw1r_32x512_8` macros. It is **not signed off**. The
-design has been taken through placement, clock tree and detailed routing once, but
-the logic does not fit the channels between the macros: global routing
-overflows on met1 to met3 and the detailed router still had about 900,000
-violations after three passes, so no routed database or GDS has been kept and
-the full sign-off run has not been made (runs/route.rst). The clock tree
-misses its insertion-delay and skew limits (runs/cts.rst).
+`sky130_sram_2kbyte_1rw1r_32x512_8` macros. It is **not signed off**. RTL
+freeze is declared at commit 35b119d (runs/freeze.rst). `make signoff` has
+been run from a clean checkout to GDS and through the whole sign-off run in
+both modes at the three corners (runs/signoff.rst), and the routed, streamed
+block fails routing, DRC, LVS, antennas, timing, clocks and electrical limits.
+All of these follow from one cause. The logic does not fit the channels
+between the macros, the only area where signals may run, so global routing
+overflows and the detailed router is left with shorts. The clock tree misses its insertion-delay and skew
+limits for a related reason (runs/cts.rst).
 
-![Legally placed block: macros grey, cells blue, global-route overflow red](runs/place.png)
+![Routed block: met1 blue, met2 green, met3 yellow, met4 magenta, SRAMs grey, router violations red](runs/final.png)
 
 ## Targets and results
 
+Figures are from the second `make signoff` run (commit 9822b57, RTL of
+35b119d) unless the row says otherwise.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 80 MHz (12.5 ns) at ss, 1.60 V, 100 C | placed, ideal clocks: WNS -0.004 ns clk_core, -0.017 ns hclk | runs/place_trees.rst, placement 6, 7a36311 |
-| Global routing | no overflow | 123,302 at placement (7a36311), 197,835 after the clock tree (9122428) | runs/place_trees.rst, runs/route.rst |
-| Detailed routing | no violation | 906,885 after three passes | runs/route.rst, 9122428 |
-| Cells | about 38,000 (planned) | 61,366 synthesized at FILTER_ITERATIONS = 2 | runs/route.rst, 9122428 |
-| Starting utilization | 46% | 45.92% | runs/route.rst, 9122428 |
-| Die aspect ratio | 1.49 to 1.51 | 1.5000 (2350.14 x 1566.72 um) | runs/place.rst, 436bf82 |
-| Ray latency | at most 128 cycles | 79 cycles | bench `workload`, 497cd72 |
-| Gap between rays | at most 16 cycles | 7 cycles | bench `workload`, 497cd72 |
-| Stalls inside rays | 0 | 0 | bench `workload`, 497cd72 |
-| Coverage | 90% of lines and branches | PASS | runs/mutants.rst, 497cd72 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | runs/mutants.rst, 8ec3940 |
-| Setup and hold, every mode and corner | no negative slack | not run in sign-off (no routed database); after the clock tree -2.077 ns setup, 0.083 ns hold (placement parasitics, both corners) | runs/cts.rst, 9122428 |
-| Insertion delay, skew | at most 3.5 ns, 0.6 ns | 8.772 ns, 2.214 ns (placement parasitics) | runs/cts.rst, 9122428 |
-| Static IR drop | at most 3% per rail | not run: no routed database | runs/route.rst, 9122428 |
-| DRC, LVS, antennas | clean | not run: no GDS; 1,102 nets over the antenna ratio at global routing | runs/route.rst, 9122428 |
-| Crossings, equivalence, structure | pass | pass on the clock-tree database | runs/route.rst, 9122428 |
-| Scan flush, four-state reset | pass | pass on the clock-tree netlist | runs/route.rst, 9122428 |
+| Setup, every mode and corner | no negative slack | -7.693 ns at ss in func, 706 endpoints (extracted from a layout with shorts) | runs/signoff.rst, 9822b57 |
+| Hold, every mode and corner | no negative slack | -0.493 ns at ss, -0.360 ns at tt, -0.254 ns at ff | runs/signoff.rst, 9822b57 |
+| Insertion delay, skew (clk_core, ss) | at most 3.5 ns, 0.6 ns | 8.379 ns, 2.827 ns (own script, extracted SPEF) | runs/signoff.rst, 9822b57 |
+| Port skew, clock slew | sign-off limits | port skew 0.966 ns against 0.5 ns; clock slew 987 ps against 150 ps at tt | runs/signoff.rst, 9822b57 |
+| Slew, capacitance | Liberty and SDC limits | slew over on 6,471 pins at ss, capacitance over on 57 | runs/signoff.rst, 9822b57 |
+| Global routing | no overflow | 187,813 overflowing gcell edges | runs/signoff.rst, 9822b57 |
+| Detailed routing | no violation | 874,470 after two passes (stopped) | runs/signoff.rst, 9822b57 |
+| DRC, LVS, antennas | clean | DRC 177,720 in 23 rules; LVS 1,692 shorts; 798 antenna nets | runs/signoff.rst, 9822b57 |
+| Static IR drop | at most 3% per rail | 0.58% VDD, 0.49% VSS (SRAM power estimated) | runs/signoff.rst, 9822b57 |
+| Power | (figure only) | 163.15 mW on the workload | runs/signoff.rst, 9822b57 |
+| Cells | about 38,000 (planned) | 53,226 synthesized | runs/freeze.rst, 9822b57 |
+| Starting utilization | 46% | 46.14% | runs/signoff.rst, 9822b57 |
+| Final utilization | (figure only) | 70.67% (72.20% with taps) | runs/signoff.rst, 9822b57 |
+| Die aspect ratio | 1.49 to 1.51 | 1.5001 (2,325.76 x 1,550.40 um) | runs/freeze.rst, 9822b57 |
+| Ray latency | at most 128 cycles | 79 cycles | bench `workload`, 9822b57 |
+| Gap between rays | at most 16 cycles | 7 cycles | bench `workload`, 9822b57 |
+| Stalls inside rays | 0 | 0 | bench `workload`, 9822b57 |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.8% of branches | runs/freeze.rst, 35b119d |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | runs/freeze.rst, 35b119d |
+| Gate-level bench | passes from three random starts and all ones | 18 of 18 (synthesized and final netlists) | runs/signoff.rst, 9822b57 |
+| Crossings, equivalence, structure, RTL match | pass | pass (crossings, equiv, structure, rtl) | runs/signoff.rst, 9822b57 |
+| Scan flush, four-state reset | pass | pass (11,311 flops on 8 chains; 5 outputs known after reset) | runs/signoff.rst, 9822b57 |
 
 ## Tools
 
@@ -57,20 +67,25 @@ and the sky130A kit with `sky130_sram_macros` under `$PDK_ROOT`. Only a
 CI calls it through `.ci/run`, which first installs the Debian packages that
 the Makefile calls and checks that the machine's tools are present. It runs the
 model's self-test, `signoff run signoff/hca.toml --only
-lock,design,bench,mutants`, synthesis, floorplan, power grid and global
-placement with scan, `signoff run --early` on the globally placed database, and
-`scripts/check_floorplan.tcl` on that database and, to show that it fails, on a
-copy with a turned macro and a moved pin. From a clean clone it took 6 min 53 s
-at eight threads and 11 min 38 s at three (runs/runs.rst, ce946ec and 9122428).
+lock,design,bench,mutants,coverage` (coverage since RTL freeze), synthesis,
+floorplan, power grid and global placement with scan, `signoff run --early` on
+the globally placed database, and `scripts/check_floorplan.tcl` on that
+database and, to show that it fails, on a copy with a turned macro and a moved
+pin. From a clean clone with an empty HOME it took 7 min 38 s at 47b9ea2, with a
+`make signoff` run beside it (runs/runs.rst).
 
-`make place`, `make cts`, `make route` and `make gds` run the later stages
-(about 7 and 3 minutes for the first two; routing stopped after 100 minutes at this congestion, and `make gds` has not run yet). `make signoff` rebuilds
-the block to GDS and runs `signoff run signoff/hca.toml --record` and the
-project's own checks: the scan flush through all eight chains and the
-four-state reset simulation on `build/hca/final.v`, the clock insertion-delay
-and skew script, and the utilization script, each with the fault case that it
-must fail on. It fails if any of them fails. It has not been run yet, since
-routing has not finished.
+`make place`, `make cts`, `make route`, `make gds` and `make views` run the
+later stages. `make signoff` rebuilds the block from a clean checkout to GDS
+and runs `signoff run signoff/hca.toml --record` and the project's own checks:
+the scan flush through all eight chains and the four-state reset simulation on
+`build/hca/final.v`, the clock insertion-delay and skew script on the sign-off
+run's slow-corner SPEF, and the utilization script, each with the fault case
+that it must fail on. It fails if any of them fails. At 9822b57 it took
+2 h 3 min on eight threads (twelve for detailed routing), of which about
+an hour was routing and 45 minutes the sign-off command.
+`make views` writes the hand-off views into `build/hca/views`: the abstract
+LEF, the SDC, the netlist, and a Liberty timing model and extracted SPEF for
+each of the three corners, each corner in a session of its own.
 
 ## Layout of the repository
 
@@ -89,30 +104,35 @@ routing has not finished.
 
 ## Open items
 
-Each unmet target of the project's own scripts stands in `signoff/pending`.
+Each miss stands in `signoff/pending`, the sign-off command's under keys
+`hca:CHECK` and the project's own scripts' under keys without a colon.
 
-
-- The channels are too small for this netlist. Global routing overflows on
-  123,302 gcell edges at placement and 197,835 after the clock tree, mostly on
-  met1 to met3: the cells fill 62.6% of the channels at placement, the only
-  area that signals may use, and the demand exceeds the capacity. Lower
-  layer adjustments and routability-driven placement did not help
-  (runs/place_trees.rst). The detailed router still had 906,885 violations
-  after three passes, 85% of them shorts, and the fourth pass was stopped
-  (runs/route.rst).
-- The clock tree misses both limits (7.7 ns of insertion delay against 3.5 ns,
-  1.65 ns of skew against 0.6 ns) because the registers behind each clock gate
-  lie all over the die (runs/cts.rst).
+- The channels are too small for this netlist. At 46% starting utilization
+  the cells fill 63.2% of the channels after placement and
+  70.7% at the end, and signals may use met1 to met4 only, which the
+  SRAMs block. Global routing overflows on 187,813 gcell edges, mostly on
+  met1 and met2, and the detailed router is stopped after two passes with
+  874,470 violations, so routing, DRC, LVS and the timing on extracted
+  parasitics all fail (runs/signoff.rst). Three attempts did not close it:
+  lower layer adjustments, routability-driven placement
+  (runs/place_trees.rst), and a smaller mapping with the met4 straps at twice
+  the pitch (runs/synth_trial.rst, runs/signoff.rst). Obstructions over the
+  macros left the overflow as it was, so it does not come from routes across
+  them. A routable block needs a smaller netlist or a larger core than the
+  46% outline gives.
+- The clock tree misses both limits because the registers behind each clock
+  gate lie along the channels, far apart. Gates at the root, balanced levels
+  and gate copies were tried (runs/cts.rst).
 - Diode insertion is left out of routing, since its legalization failed in the
   full rows, so antenna violations remain.
-- RTL freeze is not declared. The runs call for a smaller netlist, nearer the
-  planned 38,000 cells, or for registers of each clock gate kept together.
-- The synthesized cell count is 1.6 times the planned 38,000, at the smallest
-  number of filter iterations. The standard-cell area, 0.48 mm2, is close to
-  the plan's 0.45 mm2.
+- The synthesized cell count is 1.4 times the planned 38,000, at the smallest
+  number of filter iterations.
 - The latency and gap limits hold for rays of equal length. For a ray D gates
   shorter than the one before it, the specification bounds latency by 128 + D
   and the gap by 16 + D, and the bench checks those bounds.
 - Three mutants survive the bench (runs/mutants.rst).
+- The sign-off bench runs the RTL from a zero start only. The KDP alignment
+  assertion fired from a random start until 35b119d, and the other
+  assertions have not been run from one.
 - ORFS synthesis reruns when `design.json` changes, bench entries included,
   because its stamp covers the whole file.
