@@ -95,7 +95,9 @@ has not run yet.
      - placed clock-root estimate: longest path 3,858 um against 4,343 um
        from the middle street (runs/place_trees.rst). The first tree misses
        both limits, 7.71 ns of insertion and 1.65 ns of skew, because each
-       clock gate's registers spread over the die (runs/cts.rst; open)
+       clock gate's registers spread over the die (runs/cts.rst). On the
+       routed block of 9822b57 they are 8.38 ns and 2.83 ns (runs/signoff.rst;
+       open)
    * - R10
      - The middle street held about 11,200 cells in 0.23 mm2 together with most
        macro pins and buses, while the south band ran at 45%.
@@ -105,7 +107,9 @@ has not run yet.
      - placement report: density and congestion by region
        (runs/place_trees.rst). The middle street runs at 72.6% and the
        south band at 63.2%, and global routing overflows in every region,
-       so the channels as planned are too small for this netlist (open)
+       so the channels as planned are too small for this netlist. The routed
+       block of 9822b57 still overflows on 187,813 gcell edges and fails
+       routing, DRC and LVS (runs/signoff.rst; open)
 
 Second review
 =============

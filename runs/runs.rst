@@ -278,3 +278,15 @@ the figure.
      - 874,470 (router), 177,720 (deck)
      - 0.681 (70.67%)
      - signoff.rst
+   * - CI path from a clean clone, empty HOME
+     - edc636c
+     - ``bash .ci/run`` exited 0 in 7 min 45 s (model self-test, bench,
+       coverage, mutants, global placement, ``--early``, floorplan check and
+       its fault case)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - signoff.rst

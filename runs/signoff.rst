@@ -198,3 +198,14 @@ it must.
 What was not run: ``levels`` (no hardened block), ``faults`` (no project
 fault is listed), ``lock`` (the clone lies outside the project folder), and
 ``record``, which the run renews (runs/signoff.csv is this run's).
+
+Hand-off views
+==============
+
+``make views`` in the clone of run 2, after the Makefile gained the target
+(47b9ea2, no stage input changed), wrote the abstract LEF (2,325.76 x 1,550.40
+um), the SDC, the netlist, and a timing model and SPEF for each corner in
+2 min 58 s. The platform's extraction rules have a single RC corner, so the
+three SPEF files hold the same parasitics and only the timing models differ.
+The views come from a layout that fails routing, so they serve integration
+trials only.

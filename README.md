@@ -72,7 +72,7 @@ floorplan, power grid and global placement with scan, `signoff run --early` on
 the globally placed database, and `scripts/check_floorplan.tcl` on that
 database and, to show that it fails, on a copy with a turned macro and a moved
 pin. From a clean clone with an empty HOME it took 7 min 38 s at 47b9ea2, with a
-`make signoff` run beside it (runs/runs.rst).
+`make signoff` run beside it, and 7 min 45 s at edc636c (runs/runs.rst).
 
 `make place`, `make cts`, `make route`, `make gds` and `make views` run the
 later stages. `make signoff` rebuilds the block from a clean checkout to GDS
@@ -85,7 +85,9 @@ that it must fail on. It fails if any of them fails. At 9822b57 it took
 an hour was routing and 45 minutes the sign-off command.
 `make views` writes the hand-off views into `build/hca/views`: the abstract
 LEF, the SDC, the netlist, and a Liberty timing model and extracted SPEF for
-each of the three corners, each corner in a session of its own.
+each of the three corners, each corner in a session of its own. On the
+database of 9822b57 it took 2 min 58 s. The platform's extraction rules have a
+single RC corner, so the three SPEF files hold the same parasitics.
 
 ## Layout of the repository
 
