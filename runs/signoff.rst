@@ -102,8 +102,8 @@ for 50 cycles); utilization was 45.81% at the start and 70.47% at the end
 and 1.831 ns of skew (placement parasitics, since this commit did not yet give
 it the extracted SPEF). Each fault case failed as it must.
 
-A probe also found that the KDP alignment assertion fired in an RTL run from a
-random start, before reset, since it had no reset condition. It is disabled in
+An RTL run of the bench from a random start showed that the KDP alignment
+assertion fired before reset, since it had no reset condition. It is disabled in
 reset now (35b119d). The sign-off bench runs the RTL from a zero start only, so
 no check had seen it.
 
