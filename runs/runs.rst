@@ -290,3 +290,13 @@ the figure.
      - -
      - -
      - signoff.rst
+   * - CI path from a clean clone, empty HOME
+     - 583b30e
+     - ``bash .ci/run`` exited 0 in 7 min 52 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - signoff.rst
