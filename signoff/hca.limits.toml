@@ -119,3 +119,8 @@ max = 16
 [[goal]]
 figure = "bench_ray_stall_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+min = 3570000
+max = 3642000
