@@ -100,3 +100,70 @@ modules and 19 of 20 in control logic (378 s).
        port-level test may not insist on one
 
 Survivors 2, 19 and 110 stay listed as weaknesses of the bench.
+
+Third run
+=========
+
+``signoff run signoff/hca.toml --only lock,design,bench,mutants -j 4`` on
+``936fe20`` with one addition to the ``host`` run. A one-gate ray holds its
+record at the output while a commit that sets RUN waits for the ray's bank.
+A table write starts on a fixed hclk edge, and the record is released 0 to 23
+core cycles after that edge, so that in one case the commit's copy falls in the
+cycle that would issue the write. The run then reads every written word back.
+
+The bench passed 13 of 13 items, and mutants stayed at 28 of 30 over all
+modules and 19 of 20 in control logic (738 s). The lock check failed because
+the locked copies of the limits files carry a die-area goal that the project's
+copies do not have yet.
+
+::
+
+   PASS  bench        13 of 13 items passed, 147 s
+           note: the runs took 56 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 738 s
+           note: survivor 2 (all): rtl/hca_slot.sv:29: g_filter[0].u_phase_filter.u_result.up_move stuck at 1 as the condition of 'if (up_move) begin', in the logic of g_filter[0].u_phase_filter.u_result.next_ctl
+           note: survivor 19 (all): rtl/hca_kdp.sv:254: u_kdp.busy stuck at 0
+           note: survivor 110 (control): rtl/hca_config.sv:265: '!commit_copy' stuck at 1, in the logic of u_config.access_issue
+
+We applied each survivor by hand to a copy of the RTL and compared the ports
+in all nine runs against the unchanged RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Verdict
+     - Note
+   * - 2
+     - survived
+     - while the input pauses with gate 0 in the first filter's adder stages,
+       the result slot takes a copy of gate 0. The copy reaches the write stage
+       one accepted gate ahead of gate 0 and writes the same record to the same
+       address, so no record changes. The assertion ``no_overwrite`` in
+       ``hca_ray_buffer`` fails on it in the ``lengths``, ``commit``,
+       ``resets`` and ``reset_cycles`` runs, but mutants are simulated without
+       assertions. At the ports, ``resets`` and ``reset_cycles`` showed only
+       one more write-stage hold cycle under output back-pressure, which the
+       plan allows
+   * - 19
+     - survived
+     - no port differed in any run. STATUS.IDLE and the table-access gate also
+       need every started ray to have left, and every gate in the KDP unit
+       belongs to such a ray
+   * - 110
+     - survived
+     - the new case is reached: with the mutant, the write whose record is
+       released 10 core cycles after the edge is taken, where the RTL refuses
+       it after the commit has set RUN. Either order of a commit and a table
+       access is allowed, so the bench accepts both outcomes
+
+Checkers bound into ``hca_slot``, ``hca_kdp`` and ``hca_config`` caught all
+three mutants in the RTL copy. The design check refuses them ("7 places where
+the bench reaches inside the design"), and the mutant runs simulate a flattened
+netlist in which such binds would attach to nothing, so they were not kept.
+
+Run one after another on the same machine, the nine runs took 48 s with the
+change and 50 s without it, both over the 40 s that the bench aims at. The
+``host`` run grew from 95,135 to 99,860 core cycles.
+
+Survivors 2, 19 and 110 stay listed as weaknesses of the bench.

@@ -1968,6 +1968,7 @@ module hca_tb;
       int result;
       int waits;
       int cycles;
+      int taken;
       bring_up(1'b0, 1'b0);
 
       // identity, reset values and read/write of every register
@@ -2127,6 +2128,61 @@ module hca_tb;
         hclk_wait(STATUS_DELAY + 4);
         table_read_check(k % 3, 400 + k);
       end
+
+      // Table accesses that meet a commit's copy. A ray of one gate keeps its
+      // bank in use until its record is taken, and a commit that needs that
+      // bank copies a few core cycles later. The record is held at the output
+      // and released k core cycles after a fixed hclk edge, and the access
+      // starts two hclk cycles after that edge, so that for some k the copy
+      // falls in the cycle where the access would be issued. The commit sets
+      // RUN, and either order of the two is allowed at the ports, so the access
+      // may be taken or refused.
+      taken = 0;
+      for (int k = 0; k < 24; k++) begin
+        longint accepted;
+        set_reg(R_CTRL, 32'd1);
+        commit();
+        sink_mode = SINK_NEVER;
+        expect_stop = 1'b1;
+        accepted = gates_in;
+        add_ray(1, PROFILE_MIXED, 0, 0, 1'b1);
+        while (gates_in == accepted)
+          @(posedge clk_core);
+        set_reg(R_CTRL, 32'd0);
+        commit();
+        set_reg(R_CTRL, 32'd1);
+        set_reg(R_TABLE_ADDR, (32'(k % 3) << 12) | 32'(450 + k));
+        commit_start(OKAY, 1'b0, result);
+        while (!fmt_valid)
+          @(posedge clk_core);
+
+        // Eight core periods make five host periods, so starting on the same
+        // hclk edge of that pattern every time lets k alone set the distance.
+        @(posedge hclk);
+        while ($realtime - 100.0 * $floor($realtime / 100.0) >= host_period)
+          @(posedge hclk);
+        fork
+          begin
+            hclk_wait(2);
+            table_data_access(1'b1, k % 3, 450 + k, rnd(), -1, value, result);
+          end
+          begin
+            repeat (k) @(posedge clk_core);
+            sink_mode = SINK_ALWAYS;
+          end
+        join
+        if (result == OKAY)
+          taken++;
+        commit_wait(4000, cycles);
+        expect_stop = 1'b0;
+        drain();
+      end
+      note($sformatf("%0d of 24 table writes behind a held commit were taken", taken));
+      set_reg(R_CTRL, 32'd0);
+      commit();
+      hclk_wait(STATUS_DELAY + 4);
+      for (int k = 0; k < 24; k++)
+        table_read_check(k % 3, 450 + k);
 
       // the two COMMAND bits
       clear_sticky();
