@@ -258,8 +258,10 @@ STATUS
      - ``ECC_CORRECTED``
      - sticky: a word was corrected since the last clear
    * - 13
-     - reserved
-     - reads 0
+     - ``ECC_WITHHELD``
+     - ``hca``: reserved, reads 0. ``hca_eco``: sticky, a gate with an
+       uncorrectable word was withheld from attenuation correction since the
+       last clear
    * - 15:14
      - reserved
      - read 0
@@ -271,6 +273,14 @@ Bits 8 to 23 are a snapshot of the core's status word, carried by the status
 crossing. The host side requests a snapshot continuously, so a change in the
 core shows in ``STATUS`` within 16 ``hclk`` cycles. While the core is in reset
 bits 8 to 23 read 0.
+
+The two revisions differ only in bit 13. In ``hca_eco`` the core sets
+``ECC_WITHHELD`` on the ``clk_core`` edge on which a gate with an uncorrectable
+word enters the backward pass, the edge on which ``ECC_CORRECTED`` sets for a
+corrected gate. That edge comes before the gate's record is offered on
+``fmt_data``, so a ``STATUS`` read that starts 16 ``hclk`` cycles or more after
+the record is taken reads the bit as 1, unless a ``CLEAR_STICKY`` write was
+taken while the gate was in flight or after.
 
 Configuration commit
 ====================
@@ -294,9 +304,9 @@ handshake completes.
   the copy or drops it, but never takes a partial copy. ``ACTIVE_BANK`` shows
   which.
 
-``COMMAND.CLEAR_STICKY`` clears ``ECC_CORRECTED`` (and the reserved sticky bit)
-through the command crossing. It gets OKAY at once. A second clear while the
-first is in flight is merged with it.
+``COMMAND.CLEAR_STICKY`` clears ``ECC_CORRECTED`` and ``ECC_WITHHELD`` together
+through the command crossing, in one ``clk_core`` cycle. It gets OKAY at once.
+A second clear while the first is in flight is merged with it.
 
 When both bits are written as 1 in one transfer, both take place.
 
@@ -342,6 +352,17 @@ which the output record reports in bits 75 and 76. ``STATUS.ECC_CORRECTED``
 sets when a corrected word is read by the backward pass. Injection takes effect
 only through a commit, so it never meets a write half way through a gate.
 
+A gate with an uncorrectable word is treated differently by the two revisions:
+
+- ``hca`` uses the gate as read. Only bit 76 of its record shows the error,
+  and ``STATUS.ECC_WITHHELD`` stays 0.
+- ``hca_eco`` withholds the gate's term from the reflectivity and attenuation
+  integrals of the backward pass, gives the gate class 15 (unknown) in bits 3:0
+  of its record, and sets ``STATUS.ECC_WITHHELD``. Bits 75 and 76 and the
+  confidence are as in ``hca``. The corrected Z, Zdr and PIA of the gate and of
+  the gates of its ray nearer the radar follow the equations of the plan,
+  section ECO provisions.
+
 Requests that meet
 ==================
 
@@ -362,6 +383,11 @@ Requests that meet
      - injection is part of the bank, so it applies to the whole gate or not at all
    * - clear-sticky and a new corrected word in the same cycle
      - the word wins: the bit reads 1 afterwards
+   * - clear-sticky and a gate with an uncorrectable word entering the
+       backward pass in the same cycle
+     - ``hca_eco``: the gate wins, ``ECC_WITHHELD`` reads 1 afterwards, and
+       ``ECC_CORRECTED`` is cleared unless the gate also has a corrected word.
+       ``hca``: only the clear takes place
    * - access during ``rst_core_n``
      - register reads and writes are taken as usual; table accesses and
        commits get ERROR
@@ -385,7 +411,7 @@ Reset behaviour
      - What goes on
    * - ``rst_core_n`` alone
      - pipelines, ray buffer state, banks, ray number, status snapshot,
-       ``ECC_CORRECTED``
+       ``ECC_CORRECTED``, ``ECC_WITHHELD``
      - host registers keep their values; ``est_ready`` stays low until a
        commit completes; SRAM contents stay
    * - ``hresetn`` alone

@@ -697,17 +697,136 @@ shifting cannot write the tables.
 ECO provisions
 ==============
 
-The functional ECO withholds a gate with an uncorrectable word from both
-attenuation accumulators, forces the unknown class, and sets a sticky status
-bit. The base revision prepares for it:
+The unit is delivered in two revisions. The base revision, ``hca``, is the
+design described in the sections above. The ECO revision, ``hca_eco``, is the
+base with one functional change, made on the routed base database with the
+macros, pins and clock tree left as they are. Its RTL is the base RTL with the
+patches in ``eco/`` applied to a copy. The two revisions differ only in how
+they treat a gate with an uncorrectable word, and only in the backward pass,
+the class stage and ``STATUS`` bit 13.
 
-- the per-gate uncorrectable flag travels from the decoder to the accumulator
-  inputs, the class stage and the output record
+Uncorrectable gates
+-------------------
+
+A gate is uncorrectable when any of its three words decodes as uncorrectable
+(SEC-DED code above) as the backward pass reads it. Each gate is read once, so
+the flag ``U(g)`` is fixed per gate, and it is bit 76 of the gate's output
+record in both revisions. The forward pass works on the records before they
+are encoded, so ``I0``, ``PIAT``, ``LC``, ``ATT`` and the other ZPHI constants of
+the ray are the same in both revisions.
+
+In ``hca`` the gate is used as read, and ``U(g)`` shows only in its output
+record.
+
+In ``hca_eco`` the gate is withheld from attenuation correction. The backward
+pass takes
+
+::
+
+   T'(g) = U(g) ? 0 : T(g)
+
+in place of ``T(g)`` in every equation of the ZPHI backward pass, both in the
+sum for ``I(g)`` and in the condition ``T(g) != 0`` that gives ``A``. For a
+withheld gate this gives:
+
+- ``I(g) = I(g+1)``, so its term is left out of the reflectivity integral
+- ``A = 0``, so ``S(g) = S(g+1)`` and its term is left out of the attenuation
+  integral
+- ``PIA(g)``, ``Zc(g)`` and ``Zdrc(g)`` from ``S(g+1)`` by the usual equations,
+  with ``Z(g)`` and ``Zdr(g)`` as read
+
+A withheld far gate gives ``I = 0`` and ``S = 0``. Gates between a withheld gate
+and the radar see ``I`` and ``S`` without its term, so their ``PIA``, ``Zc`` and
+``Zdrc`` may differ from those of ``hca``. Gates beyond it are the same. When
+``ATT`` is 0, every ``A`` and ``PIA`` is 0 in both revisions and the corrected
+values do not differ.
+
+The class stage forces the unknown class for a withheld gate:
+
+::
+
+   class = 15 (unknown) if dv = 0 or U(g) = 1 or sum_best < UNKNOWN_MIN, else best
+
+The table addresses, the class sums and the confidence ``sum_best[10:3]`` are
+formed from the values as read, as in ``hca``.
+
+Output record
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``fmt_data`` for a gate with ``U(g) = 1``
+     - ``hca``
+     - ``hca_eco``
+   * - 3:0, class
+     - from the sums, 15 if ``dv = 0`` or below ``UNKNOWN_MIN``
+     - 15
+   * - 24:13, 34:25, 66:55, corrected Z and Zdr, PIA
+     - with ``T(g)`` as read
+     - with ``T'(g) = 0``
+   * - 74:67, confidence
+     - ``sum_best[10:3]``
+     - ``sum_best[10:3]``
+   * - 75, 76
+     - corrected and uncorrectable flags
+     - corrected and uncorrectable flags
+   * - other fields
+     - as read
+     - as read
+
+Gates with ``U(g) = 0`` keep the base fields, except the corrected values of
+gates nearer the radar than a withheld gate of the same ray, as above. The
+order, timing and number of records are the same in both revisions.
+
+Sticky status bit
+-----------------
+
+``STATUS`` bit 13 is ``ECC_WITHHELD`` (interface specification, ``STATUS``).
+In ``hca`` it is reserved and reads 0. In ``hca_eco`` the core sets it on the
+``clk_core`` edge on which a gate with ``U(g) = 1`` moves from the ray buffer's
+decode register into the first backward stage, the edge on which
+``ECC_CORRECTED`` sets for a corrected gate. The gate still has the ten
+backward stages and the classifier ahead of it, so the bit is set before its
+record is offered on ``fmt_data``. The status crossing carries the bit like
+every other core status bit, and it shows in ``STATUS`` within 16 ``hclk``
+cycles of that edge.
+
+``COMMAND.CLEAR_STICKY`` clears ``ECC_CORRECTED`` and ``ECC_WITHHELD`` together
+in one ``clk_core`` cycle. A withheld gate in that cycle wins, so the bit stays
+1. ``rst_core_n`` clears the bit, and ``hresetn`` does not.
+
+Implementation
+--------------
+
+The base revision carries what the ECO needs, so that the change fits the
+spare cells beside the ray-buffer read path and the status logic:
+
+- ``U(g)`` travels with the gate from the decoder to the addend registers of
+  both accumulators, to the class stage and to the output record
 - both accumulators take registered addends (``T`` and ``A``)
-- the class stage has a forced-unknown input
-- the status word has reserved bits, and a clear-sticky command crosses to the
-  core
-- spare cells stand beside the ray-buffer read path and the status logic
+- the class stage has a forced-unknown input, driven by ``dv = 0`` in ``hca``
+- the core keeps a sticky bit for ``STATUS`` bit 13 whose set input is tied
+  low in ``hca``, cleared by the clear-sticky command and carried by the
+  status snapshot
+
+The ECO then changes three modules. It adds no pipeline stage and no flop,
+because the sticky bit and both of its snapshot bits already exist in ``hca``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change
+   * - ``hca_zphi_bwd``
+     - the registered ``T`` addend is masked with ``U(g)`` in front of the
+       integral adder, and the masked value gives ``T(g) != 0``, so the
+       registered ``A`` addend of the gate is 0
+   * - ``hca_classifier``
+     - ``U(g)`` is ORed into the forced-unknown input
+   * - ``hca``
+     - the sticky bit's set input takes ``U(g)`` as the gate leaves the ray
+       buffer, the condition that sets ``ECC_CORRECTED``
 
 Floorplan
 =========

@@ -126,6 +126,7 @@ package hca_model_pkg;
 
   class hca_model;
     bit [31:0] table_mem[3][512];
+    bit        eco_revision;       // hca_eco: gates with an uncorrectable word are withheld
 
     // RAY UNDER PROCESSING
     model_cfg_t config_in_use;
@@ -189,7 +190,8 @@ package hca_model_pkg;
     int         ray_corrected_words;
     int         ray_uncorrectable_words;
 
-    function new();
+    function new(bit eco = 1'b0);
+      eco_revision = eco;
       foreach (table_mem[t, w])
         table_mem[t][w] = 32'h0;
       config_in_use = model_cfg_reset();
@@ -584,6 +586,8 @@ package hca_model_pkg;
     endfunction
 
     // ZPHI BACKWARD
+    // In hca_eco a withheld gate enters both integrals with T = 0, while its Z and Zdr
+    // are still corrected as read.
     function void correct_attenuation();
       int integral;
       int attenuation_sum;
@@ -600,6 +604,8 @@ package hca_model_pkg;
       attenuation_sum = 0;
       for (int g = ray_length - 1; g >= 0; g--) begin
         t_value = int'(gate_record_read[g][75:60]);
+        if (gate_withheld(g))
+          t_value = 0;
         z_read = int'($signed(gate_record_read[g][11:0]));
         zdr_read = int'($signed(gate_record_read[g][21:12]));
 
@@ -670,7 +676,7 @@ package hca_model_pkg;
         sum = class_sum[best];
 
         // confidence is kept from sum_best even when the class is forced to unknown
-        if (!gate_record_read[g][77] || sum < config_in_use.unknown_min)
+        if (!gate_record_read[g][77] || gate_withheld(g) || sum < config_in_use.unknown_min)
           gate_class[g] = CLASS_UNKNOWN;
         else
           gate_class[g] = best;
@@ -734,6 +740,15 @@ package hca_model_pkg;
 
     function bit ray_any_uncorrectable();
       return ray_uncorrectable_words != 0;
+    endfunction
+
+    function bit gate_withheld(int g);
+      return eco_revision && gate_uncorrectable[g];
+    endfunction
+
+    // ECC_WITHHELD sets for this ray
+    function bit ray_any_withheld();
+      return eco_revision && ray_uncorrectable_words != 0;
     endfunction
 
     static function int absolute(int value);

@@ -49,6 +49,7 @@ module hca_model_selftest;
   endfunction
 
   hca_model model;
+  hca_model eco_model;
   model_cfg_t cfg;
   bit [95:0] gates[$];
   bit [79:0] records[$];
@@ -67,6 +68,22 @@ module hca_model_selftest;
   int iterations;
   int coefficient_sum;
   bit [95:0] single[$];
+
+  // the six-gate cell of the backward pass above, one gate flagged uncorrectable
+  function automatic void six_gate_cell(hca_model m, int flagged);
+    m.config_in_use = model_cfg_reset();
+    m.ray_length = 6;
+    m.gate_rain[0:5] = '{0, 0, 1, 1, 1, 0};
+    m.gate_t[0:5] = '{0, 0, 1000, 2000, 3000, 0};
+    m.gate_phase_filtered[0:5] = '{0, 50, 100, 300, 500, 520};
+    m.derive_zphi();
+    for (int g = 0; g < 6; g++) begin
+      m.gate_record_read[g] = '0;
+      m.gate_record_read[g][75:60] = 16'(m.gate_t[g]);
+      m.gate_uncorrectable[g] = g == flagged;
+    end
+    m.correct_attenuation();
+  endfunction
 
   initial begin
     model = new();
@@ -489,6 +506,64 @@ module hca_model_selftest;
     model.process_ray(cfg, gates, 0, iterations, records);
     check("injection beyond the ray", model.ray_any_corrected(), 0);
 
+    // ECO REVISION: WITHHELD GATES
+    // The six-gate cell traced above, with gate 3 and then the far rain gate withheld.
+    eco_model = new(1'b1);
+    six_gate_cell(eco_model, 3);
+    check("withheld: PIAT as in hca", eco_model.zphi_piat, 157);
+    check("withheld: PIA gate 5", eco_model.gate_pia[5], 157);
+    check("withheld: A gate 4", eco_model.gate_attenuation[4], 16288);
+    check("withheld: PIA gate 4", eco_model.gate_pia[4], 93);
+    check("withheld: I gate 3", eco_model.gate_integral[3], 3000);
+    check("withheld: A gate 3", eco_model.gate_attenuation[3], 0);
+    check("withheld: S gate 3", eco_model.gate_attenuation_sum[3], 16288);
+    check("withheld: PIA gate 3", eco_model.gate_pia[3], 93);
+    check("withheld: I gate 2", eco_model.gate_integral[2], 4000);
+    check("withheld: A gate 2", eco_model.gate_attenuation[2], 4304);
+    check("withheld: PIA gate 2", eco_model.gate_pia[2], 76);
+    check("withheld: PIA gate 0", eco_model.gate_pia[0], 76);
+    check("withheld: Zc gate 3 from Z as read", eco_model.gate_z_corrected[3], 93);
+    six_gate_cell(model, 3);
+    check("hca ignores the flag: A gate 3", model.gate_attenuation[3], 7312);
+    check("hca ignores the flag: PIA gate 2", model.gate_pia[2], 51);
+
+    eco_model.ray_length = 5;
+    for (int g = 0; g < 5; g++)
+      eco_model.gate_uncorrectable[g] = g == 4;
+    eco_model.derive_zphi();
+    check("withheld far gate: PIAT", eco_model.zphi_piat, 157);
+    eco_model.correct_attenuation();
+    check("withheld far gate: I", eco_model.gate_integral[4], 0);
+    check("withheld far gate: S", eco_model.gate_attenuation_sum[4], 0);
+    check("withheld far gate: PIA", eco_model.gate_pia[4], 157);
+    check("withheld far gate: A gate 3", eco_model.gate_attenuation[3], 14464);
+    check("withheld far gate: PIA gate 3", eco_model.gate_pia[3], 100);
+    check("withheld far gate: PIA gate 0", eco_model.gate_pia[0], 78);
+
+    // Injected errors end to end. A corrected word gives the same records in both revisions.
+    eco_model.table_mem = model.table_mem;
+    cfg = model_cfg_reset();
+    cfg.inject_en = 1'b1;
+    cfg.inject_gate = 3;
+    cfg.inject_mask = '{32'h00000010, 32'h00000000, 32'h00000000};
+    model.process_ray(cfg, gates, 0, iterations, reference);
+    eco_model.process_ray(cfg, gates, 0, iterations, records);
+    for (int i = 0; i < 10; i++)
+      check_record($sformatf("corrected word, record %0d in both revisions", i), records[i], reference[i]);
+    check("corrected word withholds nothing", eco_model.ray_any_withheld(), 0);
+    cfg.inject_mask = '{32'h00000000, 32'h0C000000, 32'h00000000};
+    model.process_ray(cfg, gates, 0, iterations, reference);
+    eco_model.process_ray(cfg, gates, 0, iterations, records);
+    for (int i = 0; i < 10; i++) begin
+      if (i == 6)
+        check_record("withheld gate is unknown", records[i], {reference[i][79:4], 4'd15});
+      else
+        check_record($sformatf("record %0d beside the withheld gate", i), records[i], reference[i]);
+    end
+    check("withheld gate class in hca", reference[6][3:0], 3);
+    check("ray withheld", eco_model.ray_any_withheld(), 1);
+    check("hca withholds nothing", model.ray_any_withheld(), 0);
+
     // RAIN CELL
     cfg = model_cfg_reset();
     cfg.z_cal = -800;
@@ -517,6 +592,22 @@ module hca_model_selftest;
       check($sformatf("Zc gate %0d", g), model.gate_z_corrected[g], model.gate_z[g] + model.gate_pia[g]);
     $display("rain cell: PIAT %0d, PIA %0d before, %0d at gate 100, %0d beyond",
              model.zphi_piat, model.gate_pia[0], model.gate_pia[100], model.gate_pia[199]);
+
+    // A withheld gate inside the cell moves PIA only nearer the radar.
+    cfg.inject_en = 1'b1;
+    cfg.inject_gate = 100;
+    cfg.inject_mask = '{32'h00000000, 32'h00000000, 32'h0C000000};
+    model.process_ray(cfg, gates, 0, iterations, reference);
+    eco_model.process_ray(cfg, gates, 0, iterations, records);
+    check("cell gate 100 uncorrectable", eco_model.gate_uncorrectable[100], 1);
+    check_true("cell gate 100 has a term", eco_model.gate_t[100] != 0);
+    for (int g = 101; g < 200; g++)
+      check_record($sformatf("withheld cell gate: record of gate %0d beyond", g), records[199 - g], reference[199 - g]);
+    check("withheld cell gate: PIA as its far neighbour", eco_model.gate_pia[100], eco_model.gate_pia[101]);
+    check("withheld cell gate: class", records[99][3:0], 15);
+    check_true("withheld cell gate: PIA moves nearer the radar", eco_model.gate_pia[90] != model.gate_pia[90]);
+    $display("withheld cell gate: PIA at gate 90 %0d in hca_eco, %0d in hca", eco_model.gate_pia[90], model.gate_pia[90]);
+    cfg.inject_en = 1'b0;
 
     // FULL RAYS
     void'($urandom(7));
