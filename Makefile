@@ -40,13 +40,13 @@ $(BUILD)/stamps/%.md5: FORCE
 
 # KIT COPIES
 # The SRAM's 0.04 ns transition limit on addr0, addr1 and wmask0 stops repair at the slow corner, so
-# the flow reads a copy without it and the SDC sets the limit. The LEF copy gives each input pin a
+# the flow reads a copy that holds those pins to 0.75 ns instead. The LEF copy gives each input pin a
 # gate area, which the kit's lacks, so that the router can see antenna ratios into the macro.
-$(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+$(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib Makefile
 	mkdir -p $(@D)
-	sed '/^ *max_transition *: *0\.04 *;/d' $< > $@
+	sed 's/^\( *max_transition *: *\)0\.04 *;/\10.75 ;/' $< > $@
 
-$(BUILD)/kit/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef
+$(BUILD)/kit/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef Makefile
 	mkdir -p $(@D)
 	sed -e '/^NAMESCASESENSITIVE/d' -e 's/^VERSION 5\.4 ;/VERSION 5.7 ;/' -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
@@ -64,7 +64,7 @@ $(BUILD)/synth.v: $(BUILD)/stamps/synth.md5
 	grep -A40 'Chip area' $(HCA_BUILD)/orfs/reports/sky130hd/hca/base/synth_stat.txt | head -3
 
 # FLOORPLAN AND POWER GRID
-$(BUILD)/stamps/floorplan.md5: flow/floorplan.tcl $(BUILD)/synth.v $(KIT)
+$(BUILD)/stamps/floorplan.md5: flow/floorplan.tcl flow/units.tcl $(BUILD)/synth.v $(KIT)
 
 $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan.md5
 	$(TIMED) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log
@@ -76,21 +76,21 @@ $(BUILD)/pdn.odb: $(BUILD)/stamps/pdn.md5
 
 # PLACEMENT
 # Global placement, scan and pins, then repair, spare cells and legalization as a second stage.
-$(BUILD)/stamps/global_place.md5: flow/global_place.tcl flow/setup.tcl flow/libraries.tcl flow/pins.tcl flow/scan.tcl constraints/hca.sdc $(BUILD)/pdn.odb
+$(BUILD)/stamps/global_place.md5: flow/global_place.tcl flow/units.tcl flow/setup.tcl flow/libraries.tcl flow/pins.tcl flow/scan.tcl constraints/hca.sdc $(BUILD)/pdn.odb
 
 $(BUILD)/global_placed.odb: $(BUILD)/stamps/global_place.md5
 	$(TIMED) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/logs/global_place.log
 	mkdir -p $(BUILD)/reports
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/global_placed.def $(BUILD)/reports/global_place.png
 
-$(BUILD)/stamps/place.md5: flow/place.tcl flow/fanout.tcl flow/location.tcl flow/setup.tcl flow/libraries.tcl flow/reports.tcl flow/routing_layers.tcl constraints/hca.sdc $(BUILD)/global_placed.odb
+$(BUILD)/stamps/place.md5: flow/place.tcl flow/units.tcl flow/fanout.tcl flow/location.tcl flow/setup.tcl flow/libraries.tcl flow/reports.tcl flow/routing_layers.tcl constraints/hca.sdc $(BUILD)/global_placed.odb
 
 $(BUILD)/placed.odb: $(BUILD)/stamps/place.md5
 	$(TIMED) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/placed.def $(BUILD)/reports/place.png $(BUILD)/reports/place_congestion.rpt
 
 # CLOCK TREE, ROUTING AND GDS
-$(BUILD)/stamps/cts.md5: flow/cts.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/placed.odb
+$(BUILD)/stamps/cts.md5: flow/cts.tcl flow/units.tcl flow/clock_gates.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/placed.odb
 
 $(BUILD)/cts.odb: $(BUILD)/stamps/cts.md5
 	$(TIMED) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
@@ -150,16 +150,25 @@ function:
 early: $(BUILD)/global_placed.odb
 	$(SIGNOFF) --early $(BUILD)/global_placed.odb --out build/signoff/early
 
-# The check must fail on a database with a macro turned and a pin on the wrong edge.
+# The check must fail on a database with a macro turned and a pin on the wrong edge, and on one with
+# region members outside their box, a region over its density limit and a region over the macros.
 check-floorplan-fault: $(BUILD)/global_placed.odb
 	$(OPENROAD) tests/cases/floorplan_rotated_macro.tcl > $(BUILD)/logs/floorplan_fault_build.log 2>&1
 	if CHECK_DB=$(BUILD)/bad_placed.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_fault.log 2>&1; then \
 	  echo "check_floorplan passed a bad database"; exit 1; fi
-	grep -c '^FAIL' $(BUILD)/logs/check_floorplan_fault.log
+	grep -E '^FAIL orientation_u_table1 ' $(BUILD)/logs/check_floorplan_fault.log
+	grep -E '^FAIL pin_sides ' $(BUILD)/logs/check_floorplan_fault.log
+	$(OPENROAD) tests/cases/floorplan_region_fault.tcl > $(BUILD)/logs/floorplan_region_fault_build.log 2>&1
+	if CHECK_DB=$(BUILD)/bad_regions.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_region_fault.log 2>&1; then \
+	  echo "check_floorplan passed a bad database"; exit 1; fi
+	grep -E '^FAIL region_north .*, [1-9][0-9]* outside' $(BUILD)/logs/check_floorplan_region_fault.log
+	awk '/^FAIL region_street_m2 / && $$5 + 0 > 65' $(BUILD)/logs/check_floorplan_region_fault.log | grep .
+	grep -E '^FAIL region_table .*overlaps' $(BUILD)/logs/check_floorplan_region_fault.log
 
 ci: model-test function global-place early check-floorplan check-floorplan-fault
 
 include flow/own_checks.mk
+include eco/eco.mk
 
 # FULL SIGN-OFF
 # The sign-off command and the project's own checks all run, and the target fails if any of them did.

@@ -37,8 +37,9 @@ set sram [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -early -cell_delay 0.90 $sram
 set_timing_derate -late -cell_delay 1.10 $sram
 
-# The SRAM's Liberty limits addr0, addr1 and wmask0 to a 0.04 ns transition, which no cell can drive.
-# Those pins are held to this limit instead.
+# Half the cell library's own limit keeps slow-corner edges short on the long channel nets. The
+# SRAM's Liberty limits addr0, addr1 and wmask0 to 0.04 ns, which no cell can drive; the flow holds
+# those pins to 0.75 ns through its copy of the view.
 set_max_transition 0.75 [current_design]
 
 # TEST PORTS

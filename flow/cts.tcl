@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 source $flow/setup.tcl
+source $flow/units.tcl
 
 # TRUNK
 # clk_core enters at the southwest corner. A large buffer beside the pin drives the trunk to the
@@ -70,6 +71,23 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
+# GATE COPIES
+source $flow/clock_gates.tcl
+
+# SRAM CLOCK PINS
+# The builder would give the SRAM clock pins a tree of their own, balanced coarsely against the
+# registers. They come off the clock net here and hang on the register tree afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] eq "NULL"} continue
+    lappend sram_clock_pins $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
 # TREE
 set_wire_rc -clock -layer met4
 # The builder's dummy loads find no master among the two corners' libraries (CTS-0118), so
@@ -80,8 +98,56 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 elapsed "clock tree"
-estimate_parasitics -placement
-detailed_placement -max_displacement {600 400}
+
+# Each SRAM clock pin joins the nearest leaf net that no clock gate feeds, since a gated leaf would
+# stop the SRAM with its registers.
+set ungated {}
+set pending [list [[$block findBTerm clk_core] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+    if {$output eq "NULL"} continue
+    lappend pending $output
+    set leaf 0
+    foreach load [$output getITerms] {
+      if {![$load isOutputSignal] && [[$load getInst] getMaster] isSequential] } {
+        set leaf 1
+        break
+      }
+    }
+    if {$leaf} {
+      lappend ungated $inst
+    }
+  }
+}
+foreach {iterm old_net} $sram_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach driver $ungated {
+    set box [$driver getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no ungated leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set output [[$best findITerm [expr {[$best findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+  $iterm connect $output
+  puts [format "cts: %s/%s on %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$output getName] [ord::dbu_to_microns $best_distance]]
+}
+
+join_regions $block
+place_legally $block {600 400}
 
 # TIMING REPAIR
 # Port budgets follow the tree, so the SDC is read again with propagated clocks.
@@ -94,12 +160,14 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 elapsed "setup repair"
 repair_timing -hold -hold_margin 0.1 -verbose
 elapsed "hold repair"
-detailed_placement -max_displacement {600 400}
+join_regions $block
+place_legally $block {600 400}
 optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
+report_regions $block
 write_db $build/cts.odb
 
 # REPORTS

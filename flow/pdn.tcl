@@ -32,6 +32,21 @@ add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
 
+# ROUTING OVER MACROS
+# The SRAM abstract leaves parts of met3 and met4 open, but the layout has metal there, so signal
+# routing keeps off met1 to met4 over every macro. The cut stays 1.2 um inside the outline, past
+# the 1.06 um deep pins, and lets the supply connections through.
+set inset [ord::microns_to_dbu 1.2]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach layer {met1 met2 met3 met4} {
+    set obstruction [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+    $obstruction setExceptPGNetsObstruction
+  }
+}
+
 # BLOCK SUPPLY PINS
 # The chip grid continues the met5 straps, so the pins are the straps' ends at the west and east edges.
 set die [$block getDieArea]

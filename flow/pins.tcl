@@ -1,6 +1,6 @@
 # PIN SIDES
 # The estimator bus takes the west half of the south edge and test and scan the east half. The
-# formatter leaves on the east edge at the middle street, and the AHB port takes the north edge.
+# formatter leaves on the east edge at the table street, and the AHB port takes the north edge.
 set pin_block [ord::get_db_block]
 set pin_die [$pin_block getDieArea]
 set pin_core [$pin_block getCoreArea]
@@ -23,7 +23,7 @@ foreach inst [$pin_block getInsts] {
   }
 }
 if {$street_top <= $street_bottom} {
-  error "pins: no middle street between the ray-buffer half B and the tables"
+  error "pins: no table street between the ray-buffer half B and the tables"
 }
 
 set_io_pin_constraint -pin_names {est_valid est_ready est_data[*] est_last} \
@@ -31,6 +31,6 @@ set_io_pin_constraint -pin_names {est_valid est_ready est_data[*] est_last} \
 set_io_pin_constraint -pin_names {test_mode scan_en scan_in[*] scan_out[*]} \
   -region bottom:[expr {$half_width + 20}]-[expr {$core_right - 30}]
 set_io_pin_constraint -pin_names {fmt_valid fmt_ready fmt_data[*] fmt_last} \
-  -region right:[expr {$street_bottom - 40}]-[expr {$street_top + 40}]
+  -region right:[expr {$street_bottom - 60}]-[expr {$street_top + 60}]
 set_io_pin_constraint -pin_names {hclk hresetn hsel hwrite hready haddr[*] hsize[*] htrans[*] hwdata[*] hreadyout hresp hrdata[*]} \
   -region top:[expr {$core_left + 30}]-[expr {$core_right - 30}]

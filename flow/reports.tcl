@@ -14,43 +14,11 @@ proc microns {value} {
 }
 
 # REGIONS
-# The bands and streets follow from the macro rows and columns: half A (S), half B (M) and the
-# tables (N), in columns west, middle and east.
-set core [$report_block getCoreArea]
-set rows {S {} M {} N {}}
-set columns {}
-foreach inst [$report_block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set name [$inst getName]
-  set row [expr {[string match "*u_sram_a*" $name] ? "S" : [string match "*u_sram_b*" $name] ? "M" : "N"}]
-  dict lappend rows $row [list [microns [$box yMin]] [microns [$box yMax]]]
-  if {$row eq "S"} {
-    lappend columns [list [microns [$box xMin]] [microns [$box xMax]]]
-  }
-}
-set columns [lsort -real -index 0 $columns]
-proc row_span {rows row} {
-  set spans [dict get $rows $row]
-  return [list [tcl::mathfunc::min {*}[lmap span $spans {lindex $span 0}]] [tcl::mathfunc::max {*}[lmap span $spans {lindex $span 1}]]]
-}
-lassign [row_span $rows S] s_bottom s_top
-lassign [row_span $rows M] m_bottom m_top
-lassign [row_span $rows N] n_bottom n_top
-set core_left [microns [$core xMin]]
-set core_right [microns [$core xMax]]
-set core_bottom [microns [$core yMin]]
-set core_top [microns [$core yMax]]
-set edges [list $core_left {*}[concat {*}$columns] $core_right]
-
-set regions [list \
-  south_band [list $core_left $core_bottom $core_right $s_bottom] \
-  middle_street [list $core_left $m_top $core_right $n_bottom] \
-  north_band [list $core_left $n_top $core_right $core_top]]
-foreach {stack bottom top} [list low $s_bottom $m_top high $n_bottom $n_top] {
-  foreach {left right} $edges name {west_channel west_street east_street east_channel} {
-    lappend regions ${name}_$stack [list $left $bottom $right $top]
-  }
+# The placement regions of the floorplan, and the rest of the core (edge channels) as one more.
+set regions {}
+foreach region [$report_block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  lappend regions [$region getName] [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
 proc overlap {a1 a2 b1 b2} {
@@ -171,10 +139,8 @@ foreach line [lsort -index 0 $summary] {
 }
 close $report
 
-# CLOCK ROOT
-# The tree is to start in the west street at the height of the S/M gap. The estimate is the
-# Manhattan length from clk_core to that root and on to the farthest sink, against a root in
-# the middle of the middle street.
+# CLOCK SINKS
+# The Manhattan length from clk_core to its farthest sink, which sets the trunk of the tree.
 proc clock_sinks {block port} {
   set sinks {}
   set pending [list [[$block findBTerm $port] getNet]]
@@ -205,23 +171,17 @@ set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 set sinks [clock_sinks $report_block clk_core]
 set report [open $report_folder/${report_stage}_clock_root.rpt w]
 puts $report [format "clk_core pin at (%.1f, %.1f) um, %d sinks" $pin_x $pin_y [llength $sinks]]
-foreach {root x y} [list \
-  west_street [expr {([lindex $edges 2] + [lindex $edges 3]) / 2}] [expr {($s_top + $m_bottom) / 2}] \
-  middle_street [expr {($core_left + $core_right) / 2}] [expr {($m_top + $n_bottom) / 2}]] {
-  set farthest 0.0
-  set far_sink ""
-  foreach iterm $sinks {
-    lassign [$iterm getAvgXY] found sx sy
-    set length [expr {abs([microns $sx] - $x) + abs([microns $sy] - $y)}]
-    if {$length > $farthest} {
-      set farthest $length
-      set far_sink "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
+set farthest 0.0
+set far_sink ""
+foreach iterm $sinks {
+  lassign [$iterm getAvgXY] found sx sy
+  set length [expr {abs([microns $sx] - $pin_x) + abs([microns $sy] - $pin_y)}]
+  if {$length > $farthest} {
+    set farthest $length
+    set far_sink "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  set trunk [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-  puts $report [format "root %-14s at (%.1f, %.1f) um: trunk %.0f um, farthest sink %.0f um (%s), longest path %.0f um" \
-    $root $x $y $trunk $farthest $far_sink [expr {$trunk + $farthest}]]
 }
+puts $report [format "farthest sink %.0f um from the pin (%s)" $farthest $far_sink]
 close $report
 
 # TIMING AND AREA

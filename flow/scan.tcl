@@ -45,12 +45,16 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   set status [$inst getPlacementStatus]
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $twin $name]
   foreach {pin net} $links {
     [$inst findITerm $pin] connect $net
   }
   [$inst findITerm SCE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus $status
   lappend flops $inst

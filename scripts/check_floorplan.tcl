@@ -48,19 +48,34 @@ odb::dbDatabase_destroy $floorplan
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
+# OUTLINE
+set core [$block getCoreArea]
+set die_size [list [microns [$die dx]] [microns [$die dy]]]
+set die_ok [expr {abs([lindex $die_size 0] - 2325.76) <= 0.01 && abs([lindex $die_size 1] - 1550.40) <= 0.01}]
+check die_size $die_ok [format "%.2f x %.2f um, plan 2325.76 x 1550.40" {*}$die_size]
+set insets [list [microns [expr {[$core xMin] - [$die xMin]}]] [microns [expr {[$core yMin] - [$die yMin]}]] \
+  [microns [expr {[$die xMax] - [$core xMax]}]] [microns [expr {[$die yMax] - [$core yMax]}]]]
+set inset_ok 1
+foreach value $insets expected {10.12 10.88 10.12 10.88} {
+  if {abs($value - $expected) > 0.01} {
+    set inset_ok 0
+  }
+}
+check core_inset $inset_ok [format "west %.2f, south %.2f, east %.2f, north %.2f um, plan 10.12 and 10.88" {*}$insets]
+
 # MACROS
-# Three rows of three: half A in R0, half B in MX, and the tables with port 0 facing the middle
-# street, the west one mirrored.
+# Three rows of three, never rotated: the ray-buffer halves face their port 0 across the ray-buffer
+# street, half A from below and half B from above, and the tables face port 1 into the table street.
 set plan {
-  u_sram_a0 S 0 R0
-  u_sram_a1 S 1 R0
-  u_sram_a2 S 2 R0
-  u_sram_b0 M 0 MX
-  u_sram_b1 M 1 MX
-  u_sram_b2 M 2 MX
-  u_table0  N 0 MY
-  u_table1  N 1 R0
-  u_table2  N 2 R0
+  u_sram_a0 S 0 MX
+  u_sram_a1 S 1 MX
+  u_sram_a2 S 2 MX
+  u_sram_b0 M 0 R0
+  u_sram_b1 M 1 R0
+  u_sram_b2 M 2 R0
+  u_table0  N 0 MX
+  u_table1  N 1 MX
+  u_table2  N 2 MX
 }
 set macros {}
 foreach inst [$block getInsts] {
@@ -82,28 +97,56 @@ foreach {pattern row column orientation} $plan {
   check orientation_$pattern [expr {[$inst getOrient] eq $orientation && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
     "[$inst getOrient] [$inst getPlacementStatus], plan $orientation"
 }
+set out_of_column {}
+set out_of_row {}
 foreach {pattern row column orientation} $plan {
   foreach {other other_row other_column other_orientation} $plan {
     if {![dict exists $placed $pattern] || ![dict exists $placed $other]} continue
     lassign [dict get $placed $pattern] r c x1 y1 x2 y2
     lassign [dict get $placed $other] or oc ox1 oy1 ox2 oy2
-    if {$column == $other_column && [string compare $row $other_row] != 0 && [lsearch {S M N} $row] < [lsearch {S M N} $other_row]} {
+    if {$column == $other_column && [lsearch {S M N} $row] < [lsearch {S M N} $other_row]} {
       if {!($y2 <= $oy1 && abs($x1 - $ox1) < 1e-3)} {
-        check column_$pattern 0 "not below $other in one column"
+        lappend out_of_column "$pattern/$other"
       }
     }
     if {$row eq $other_row && $column < $other_column} {
       if {!($x2 <= $ox1 && abs($y1 - $oy1) < 1e-3)} {
-        check row_$pattern 0 "not west of $other in one row"
+        lappend out_of_row "$pattern/$other"
       }
     }
   }
 }
+check macro_columns [expr {![llength $out_of_column]}] "[llength $out_of_column] pairs not one above the other in a column [lrange $out_of_column 0 3]"
+check macro_rows [expr {![llength $out_of_row]}] "[llength $out_of_row] pairs not side by side in a row [lrange $out_of_row 0 3]"
+
+# STREETS AND CHANNELS
+# Measured in every row, from the core edges to the outer columns and between neighbouring columns.
+set west {}
+set east {}
+set streets {}
+foreach row {S M N} {
+  set columns {}
+  foreach {pattern macro_row column orientation} $plan {
+    if {$macro_row eq $row && [dict exists $placed $pattern]} {
+      lappend columns [list $column {*}[lrange [dict get $placed $pattern] 2 5]]
+    }
+  }
+  if {[llength $columns] != 3} continue
+  set columns [lsort -integer -index 0 $columns]
+  lappend west [expr {[lindex $columns 0 1] - [microns [$core xMin]]}]
+  lappend east [expr {[microns [$core xMax]] - [lindex $columns 2 3]}]
+  foreach column {0 1} {
+    lappend streets [expr {[lindex $columns [expr {$column + 1}] 1] - [lindex $columns $column 3]}]
+  }
+}
+set edges_ok [expr {[llength $west] == 3 && [tcl::mathfunc::min {*}$west {*}$east] >= 20.0 - 1e-3}]
+check edge_channels $edges_ok [format "west %.2f, east %.2f um in %d rows (at least 20)" \
+  [tcl::mathfunc::min 1e9 {*}$west] [tcl::mathfunc::min 1e9 {*}$east] [llength $west]]
+set streets_ok [expr {[llength $streets] == 6 && [tcl::mathfunc::min {*}$streets] >= 60.0 - 1e-3}]
+check streets $streets_ok [format "narrowest %.2f um of %d (at least 60)" [tcl::mathfunc::min 1e9 {*}$streets] [llength $streets]]
 
 # KEEP-OUTS
-# No row comes within the 2 um halo of a macro, no row is shorter than the tap pitch, a hard
-# blockage covers the S/M gap, and each end of every street and edge channel beside a macro row
-# holds a soft blockage.
+# No row comes within the 2 um halo of a macro and no row is shorter than the tap pitch.
 set halo 2.0
 set short 0
 set near 0
@@ -123,18 +166,126 @@ foreach row [$block getRows] {
 }
 check halo [expr {$near == 0}] "$near rows within $halo um of a macro"
 check short_rows [expr {$short == 0}] "$short rows shorter than 14 um"
-set soft 0
-set hard 0
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    incr soft
-  } else {
-    incr hard
+
+# OBSTRUCTIONS OVER MACROS
+# Each macro needs an obstruction on met1, met2, met3 and met4 that stays inside its outline and
+# leaves at most 1.5 um of it open on each side.
+set margin [ord::microns_to_dbu 1.5]
+set uncovered {}
+foreach inst $macros {
+  set macro [$inst getBBox]
+  foreach layer {met1 met2 met3 met4} {
+    set covered 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} continue
+      set sides [list [expr {[$box xMin] - [$macro xMin]}] [expr {[$box yMin] - [$macro yMin]}] \
+        [expr {[$macro xMax] - [$box xMax]}] [expr {[$macro yMax] - [$box yMax]}]]
+      if {[tcl::mathfunc::min {*}$sides] >= 0 && [tcl::mathfunc::max {*}$sides] <= $margin} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      lappend uncovered "[$inst getName] $layer"
+    }
   }
 }
-check gap_blockages [expr {$hard >= 3}] "$hard hard blockages, one over each column's S/M gap"
+check macro_obstructions [expr {[llength $macros] > 0 && ![llength $uncovered]}] \
+  "[llength $uncovered] of [expr {4 * [llength $macros]}] macro layers uncovered [lrange $uncovered 0 3]"
 
-check street_mouths [expr {$soft >= 16}] "$soft soft blockages, 16 street and channel ends"
+# REGIONS
+# Every region is one inclusive box clear of the macros, with one group whose members have their
+# centres inside the box (global placement may leave a cell across the edge by part of a site).
+# Density is the members' cell area over the row area in the box less its taps.
+proc overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  set dx [expr {min($ax2, $bx2) - max($ax1, $bx1)}]
+  set dy [expr {min($ay2, $by2) - max($ay1, $by1)}]
+  return [expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}]
+}
+
+proc corners {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set density_limit 65.0
+set to_um2 [expr {1.0 / [$block getDefUnits] / [$block getDefUnits]}]
+set rows [lmap row [$block getRows] {corners [$row getBBox]}]
+set taps {}
+set ungrouped 0
+set ungrouped_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    lappend taps [corners [$inst getBBox]]
+  } elseif {[$inst getGroup] eq "NULL"} {
+    incr ungrouped
+    set ungrouped_area [expr {$ungrouped_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+
+set regions [$block getRegions]
+check regions [expr {[llength $regions] > 0}] "[llength $regions] regions"
+foreach region $regions {
+  set name [$region getName]
+  set faults {}
+  if {[$region getRegionType] ne "INCLUSIVE"} {
+    lappend faults [$region getRegionType]
+  }
+  set boundaries [$region getBoundaries]
+  if {[llength $boundaries] != 1} {
+    check region_$name 0 "[llength $boundaries] boxes"
+    continue
+  }
+  set box [corners [lindex $boundaries 0]]
+  lassign $box x1 y1 x2 y2
+  set groups [$region getGroups]
+  if {[llength $groups] != 1} {
+    lappend faults "[llength $groups] groups"
+  }
+
+  foreach inst $macros {
+    if {[overlap $box [corners [$inst getBBox]]] > 0} {
+      lappend faults "overlaps [$inst getName]"
+    }
+  }
+
+  set usable 0.0
+  foreach row $rows {
+    set usable [expr {$usable + [overlap $box $row]}]
+  }
+  foreach tap $taps {
+    set usable [expr {$usable - [overlap $box $tap]}]
+  }
+
+  set members 0
+  set outside 0
+  set area 0.0
+  foreach group $groups {
+    foreach inst [$group getInsts] {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+      incr members
+      lassign [corners [$inst getBBox]] ix1 iy1 ix2 iy2
+      set cx [expr {($ix1 + $ix2) / 2}]
+      set cy [expr {($iy1 + $iy2) / 2}]
+      if {![$inst isPlaced] || $cx < $x1 || $cy < $y1 || $cx > $x2 || $cy > $y2} {
+        incr outside
+      }
+    }
+  }
+  if {$usable <= 0} {
+    lappend faults "no rows"
+  }
+  set density [expr {100.0 * $area / max($usable, 1.0)}]
+  set ok [expr {![llength $faults] && $members > 0 && $outside == 0 && $density <= $density_limit}]
+  check region_$name $ok [format "%d members, %.1f%% of %.0f um2 (at most %.0f%%), %d outside%s" \
+    $members $density [expr {$usable * $to_um2}] $density_limit $outside \
+    [expr {[llength $faults] ? ", [join $faults {, }]" : ""}]]
+}
+puts [format "%-4s %-28s %s" note ungrouped_cells [format "%d cells in no region, taps aside (%.0f um2)" $ungrouped [expr {$ungrouped_area * $to_um2}]]]
 
 # PINS
 # Estimator on the west half of the south edge, test and scan on the east half, formatter on the

@@ -22,7 +22,7 @@ lef = "build/hca/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 # The SRAM's Liberty limits these inputs to a 0.04 ns transition, which no kit cell meets.
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
-reason = "the SRAM Liberty's 0.04 ns transition limit on address and mask pins is met by no kit cell; the SDC's max transition holds them instead"
+reason = "the SRAM Liberty's 0.04 ns transition limit on address and mask pins is met by no kit cell; the flow holds them to 0.75 ns through its copy of the view, and sign-off to the SDC's limit"
 
 [[inserted]]
 hold = { scan_en = 0 }

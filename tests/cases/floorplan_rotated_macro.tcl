@@ -1,4 +1,4 @@
-# Turns the middle table from R0 to R180 and moves est_data[0] to the north edge.
+# Turns the middle table from MX to R180 and moves est_data[0] to the north edge.
 read_db $::env(HCA_BUILD)/global_placed.odb
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
