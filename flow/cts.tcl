@@ -161,9 +161,7 @@ elapsed "setup repair"
 repair_timing -hold -hold_margin 0.1 -verbose
 elapsed "hold repair"
 join_regions $block
-place_legally $block {600 400}
-optimize_mirroring
-check_placement -verbose
+place_legally $block {600 400} 1
 global_connect
 estimate_parasitics -placement
 

@@ -180,9 +180,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 join_regions $block
-place_legally $block $displacement
-optimize_mirroring
-check_placement -verbose
+place_legally $block $displacement 1
 global_connect
 elapsed "detailed placement"
 

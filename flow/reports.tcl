@@ -207,7 +207,8 @@ foreach inst [$report_block getInsts] {
     set cells [expr {$cells + $area}]
   }
 }
-set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+set core [$report_block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 puts $report [format "standard cells %.0f um2 over core less macros %.0f um2: %.1f%%" \
   $cells [expr {$core_area - $macros}] [expr {100.0 * $cells / ($core_area - $macros)}]]
 close $report

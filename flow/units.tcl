@@ -324,27 +324,45 @@ proc fill_regions {block units unit_regions unit_caps density} {
 
 # LEGALIZATION
 # The detailed placer fails on full regions (DPL-0016, DPL-0017) when it must keep every member
-# inside its box. Members are pulled into their boxes first and legalized free, so that a cell
-# moves at most a few sites across a region's edge, and then join their groups again.
-proc place_legally {block displacement} {
-  set members {}
-  foreach group [$block getGroups] {
-    lassign [lindex [region_boxes [$group getRegion]] 0] x1 y1 x2 y2
-    foreach inst [$group getInsts] {
-      if {[$inst isPlaced] && ![$inst isFixed]} {
-        set box [$inst getBBox]
-        set x [expr {min(max([$box xMin], $x1), $x2 - [$box getDX])}]
-        set y [expr {min(max([$box yMin], $y1), $y2 - [$box getDY])}]
-        if {$x != [$box xMin] || $y != [$box yMin]} {
-          $inst setLocation $x $y
+# inside its box, and it keeps the rows of an empty region from every other cell. Members are
+# pulled into their boxes, the regions are taken down for legalization, so that a cell moves at
+# most a few sites across a region's edge, and then set up again with the same members.
+proc place_legally {block displacement {final 0}} {
+  set saved {}
+  foreach region [$block getRegions] {
+    set box [lindex [region_boxes $region] 0]
+    lassign $box x1 y1 x2 y2
+    set members {}
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        if {[$inst isPlaced] && ![$inst isFixed]} {
+          set bbox [$inst getBBox]
+          set x [expr {min(max([$bbox xMin], $x1), $x2 - [$bbox getDX])}]
+          set y [expr {min(max([$bbox yMin], $y1), $y2 - [$bbox getDY])}]
+          if {$x != [$bbox xMin] || $y != [$bbox yMin]} {
+            $inst setLocation $x $y
+          }
         }
+        lappend members $inst
       }
-      lappend members $group $inst
-      $group removeInst $inst
+      odb::dbGroup_destroy $group
     }
+    lappend saved [list [$region getName] [$region getRegionType] $box $members]
+    odb::dbRegion_destroy $region
   }
   detailed_placement -max_displacement $displacement
-  foreach {group inst} $members {
-    $group addInst $inst
+  if {$final} {
+    optimize_mirroring
+    check_placement -verbose
+  }
+  foreach entry $saved {
+    lassign $entry name type box members
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+      $group addInst $inst
+    }
   }
 }
