@@ -67,8 +67,12 @@ Units
      - wrapper of ``sky130_fd_sc_hd__sdlclkp``, opened by ``scan_en``
 
 FILTER_ITERATIONS (2 to 4) sets the number of phase-filter iterations. It is the
-block's sizing parameter and does not change throughput. It is 2, the value
-whose synthesized cell count lies nearest the planned 38,000 (runs/).
+block's sizing parameter and does not change throughput. It is 2, the lowest
+value accepted. The planned size of about 38,000 cells was an estimate: at 2
+iterations the block synthesizes to 53,226 cells and 444,505 um2 (runs/freeze.rst).
+The phase filters take 113,000 um2 of that, the classifier 77,000 um2, the
+moments 61,000 um2, the backward pass 42,000 um2 and the KDP stage 32,000 um2,
+by the flow's own assignment of cells to units (``flow/units.tcl``).
 
 Number formats
 ==============
@@ -836,46 +840,77 @@ streets between them. Each macro is 683.1 x 416.54 um (0.2845 mm2), 2.561 mm2
 for all nine.
 
 The macros stand in three rows of three, never rotated, because their wide
-faces carry the met4 pins of both ports. Port 0 uses the bottom face and the
-west side face (``addr0[8:2]``, ``csb0``, ``web0``, ``clk0`` in met3). Port 1
-uses the top face and the east side face (``addr1[6:2]``, ``csb1``).
+faces carry the met4 pins of both ports. In R0, port 0 uses the bottom face and
+the west side face (``addr0[8:2]``, ``csb0``, ``web0``, ``clk0`` in met3), and
+port 1 the top face and the east side face (``addr1[6:2]`` near the port-0
+end, ``csb1``).
 
 .. list-table::
    :header-rows: 1
 
    * - Row (south to north)
      - Macros
-     - Used faces
+     - Orientation and used faces
    * - S
      - ray buffer half A (words 0, 1, 2 from west to east)
-     - port 0 down into the south band
+     - MX, port 0 up into the ray-buffer street
    * - M
      - ray buffer half B
-     - port 0 up into the middle street (mirrored about X)
+     - R0, port 0 down into the ray-buffer street
    * - N
      - membership tables 0, 1, 2
-     - port 0 down into the middle street, port 1 up into the north band
+     - MX, port 0 up into the north band, port 1 down into the table street
 
-Rows S and M stand back to back with a gap that carries only the tie wires of
-the unused ports and power. The used side faces are turned, by mirroring about
-Y where needed, towards a vertical street or a 30 um edge channel, so that
-every side-face pin has room for its driver (R8).
+The two halves face each other across the ray-buffer street, so one write bus
+reaches both and each read word is captured beside its macro. The outline is
+fixed at the figures of RTL freeze: die 2,325.76 x 1,550.40 um, core
+2,305.52 x 1,528.64 um, 46% starting utilization. Edge channels are 28.06 um
+(west) and 21.16 um (east), the two vertical streets 103.50 um, and the
+horizontal channels from south to north 97.78 um (south band), 107.86 um
+(ray-buffer street), 31.96 um (table street) and 41.42 um (north band). Macro
+edges sit on the 6.9 um global-route grid, and met1 to met4 are blocked for
+signals over every macro.
 
-The heights of the bands follow the logic that each must hold:
+The logic is placed by region. Each region is a macro-free rectangle, because
+the global placer takes a region as its bounding box and sees no macro inside
+it. Cells are given to units by module path and, for cells that synthesis named
+afresh, by the nearest named register. Each unit then takes the regions below,
+its cells shared out by their positions in a first global placement without
+regions, up to 61.5% of each region's rows counted with scan flops. The edge
+channels stay free. Trial 7 of runs/floorplan_r2.rst placed a floorplan whose
+classifier had no share of street_m1 (table street 31,735 um2).
 
-- the south band holds the input, the moments and the forward pass, which
-  starts under the estimator pins and runs east, about half of the logic
-- the middle street holds the half-B port, the backward pass and the
-  classifier with its six table ports and the output towards the east edge,
-  about a third of the logic together with most macro pins
-- the north band holds the AHB logic and the table ports that face it
+.. list-table::
+   :header-rows: 1
 
-With 95, 10, 130 and 55 um for the south band, the S/M gap, the middle street
-and the north band, and 95 um for each vertical street, the core is about
-2,300 x 1,540 um. The starting utilization, the synthesized standard-cell area
-over the core area less the macro footprints, is 46%. The exact outline is set
-from the measured cell area at RTL freeze (runs/), keeping the die's aspect
-ratio at 1.5.
+   * - Region
+     - Rows (um2)
+     - Units (um2 with scan flops, floorplan of 17b06ef)
+   * - south band
+     - 216,239
+     - input 82,527, forward 50,457
+   * - streets beside row S
+     - 2 x 40,525
+     - forward 24,919 and 24,920
+   * - ray-buffer street
+     - 235,194
+     - forward 113,555 (at most 78% of the room), ray buffer and backward pass 31,087
+   * - streets beside row M
+     - 2 x 40,526
+     - ray buffer and backward pass 22,813 and 24,923, classifier 2,100
+   * - table street
+     - 57,072
+     - output 5,455, classifier 29,722
+   * - streets beside row N
+     - 2 x 40,525
+     - classifier 24,920 and 24,921
+   * - north band
+     - 86,922
+     - host 53,047 with the tables' port-0 cells
+
+The placement trials and the densities that repair left are in
+runs/floorplan_r2.rst. They show that the table street and the north band are
+too narrow for what they hold, so the heights above are not final.
 
 Pins: the estimator bus on the west half of the south edge, ``clk_core`` and
 ``rst_core_n`` at the west end of the south edge, the test ports on the east

@@ -300,3 +300,63 @@ the figure.
      - -
      - -
      - signoff.rst
+   * - floorplan revision 2, trial 3 (share-out by pipeline position, 1.5 ns limit)
+     - uncommitted, on 936fe20
+     - placement repair; DPL-0016
+     - -7.580
+     - -
+     - -
+     - -
+     - -
+     - -
+     - floorplan_r2.rst
+   * - floorplan revision 2, trial 4 (share-out from a first global placement)
+     - uncommitted, on 936fe20
+     - placement repair; DPL-0017
+     - -0.744
+     - -25.7
+     - -
+     - -
+     - -
+     - -
+     - floorplan_r2.rst
+   * - floorplan revision 2, trial 5 (forward pass capped in the ray-buffer street)
+     - uncommitted, on 936fe20
+     - placement repair; DPL-0016
+     - -1.041
+     - -23.7
+     - -
+     - -
+     - -
+     - -
+     - floorplan_r2.rst
+   * - floorplan revision 2, trial 6 (new cells join the nearest region)
+     - uncommitted, on 936fe20
+     - placement repair; DPL-0017
+     - -2.703
+     - -67.6
+     - -
+     - -
+     - -
+     - -
+     - floorplan_r2.rst
+   * - floorplan revision 2, trial 7 (trial 6 resumed, legalized with the regions taken down)
+     - 17b06ef with the legalization of 56ce9cb (placement resumed from its checkpoint)
+     - placement with global route
+     - -2.330
+     - -80.9
+     - -
+     - 75,084 (20,000 gcells reported)
+     - -
+     - 0.65
+     - floorplan_r2.rst
+   * - CI path from a clean clone, empty HOME
+     - 17b06ef
+     - ``bash .ci/run`` exited 0 in 1,017 s (17 min): model self-test, bench 13 of 13, coverage, mutants, global placement with regions, ``--early``, floorplan check with regions and both fault cases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - floorplan_r2.rst

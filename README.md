@@ -20,6 +20,16 @@ between the macros, the only area where signals may run, so global routing
 overflows and the detailed router is left with shorts. The clock tree misses its insertion-delay and skew
 limits for a related reason (runs/cts.rst).
 
+Since then the floorplan has been revised (runs/floorplan_r2.rst): the two
+ray-buffer halves face one street, the tables face port 0 to the host logic,
+and the logic is placed by region. The revised flow runs through placement
+(commit 17b06ef with 56ce9cb): global-route overflow at placement fell to
+75,084 but is not zero, placed setup slack is -2.330 ns, and the regions end at
+70 to 95% against 65%. The clock tree, routing and sign-off have not been run
+on it, so the figures in the table below are still those of the old floorplan.
+The ECO revision `hca_eco` exists as RTL and bench patches in `eco/` with its
+bench runs; its physical ECO has not been made.
+
 ![Routed block: met1 blue, met2 green, met3 yellow, met4 magenta, SRAMs grey, router violations red](runs/final.png)
 
 ## Targets and results
@@ -39,7 +49,7 @@ Figures are from the second `make signoff` run (commit 9822b57, RTL of
 | DRC, LVS, antennas | clean | DRC 177,720 in 23 rules; LVS 1,692 shorts; 798 antenna nets | runs/signoff.rst, 9822b57 |
 | Static IR drop | at most 3% per rail | 0.58% VDD, 0.49% VSS (SRAM power estimated) | runs/signoff.rst, 9822b57 |
 | Power | (figure only) | 163.15 mW on the workload | runs/signoff.rst, 9822b57 |
-| Cells | about 38,000 (planned) | 53,226 synthesized | runs/freeze.rst, 9822b57 |
+| Cells | about 38,000 (estimate) | 53,226 synthesized at two filter iterations | runs/freeze.rst, 9822b57 |
 | Starting utilization | 46% | 46.14% | runs/signoff.rst, 9822b57 |
 | Final utilization | (figure only) | 70.67% (72.20% with taps) | runs/signoff.rst, 9822b57 |
 | Die aspect ratio | 1.49 to 1.51 | 1.5001 (2,325.76 x 1,550.40 um) | runs/freeze.rst, 9822b57 |
