@@ -360,3 +360,13 @@ the figure.
      - -
      - -
      - floorplan_r2.rst
+   * - CI path from a clean clone, empty HOME
+     - 0b5f46f
+     - ``bash .ci/run`` exited 0 in 1,097 s (18 min)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - floorplan_r2.rst
