@@ -194,3 +194,13 @@ What follows from it:
   with the register.
 - The macro obstructions must leave the gcells along the pin faces their
   capacity, for example by an inset of half a gcell.
+
+Picture
+=======
+
+``place_r2.png`` is trial 7's placed layout (cells blue, macros grey) with the
+overflowing gcells of the placement stage's congestion report in red, drawn by
+``scripts/layout_picture.py``. Most red lies over the macros, where met1 to
+met4 are blocked, so the global router still takes many nets across the macro
+rows instead of through the streets. The southeast macro is clear only because
+the report stops at 20,000 gcells.
