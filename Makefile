@@ -183,8 +183,10 @@ include eco/eco.mk
 # The sign-off command and the project's own checks all run, and the target fails if any of them did.
 OWN_CHECKS := scan-flush scan-flush-fault reset-x reset-x-fault clock-tree clock-tree-fault utilization utilization-fault
 
-.PHONY: signoff
-signoff: $(BUILD)/final.gds
+.PHONY: signoff signoff-hca
+signoff: signoff-hca signoff-eco
+
+signoff-hca: $(BUILD)/final.gds
 	status=0; \
 	$(SIGNOFF) --record --out build/signoff/hca || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \

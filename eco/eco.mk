@@ -70,13 +70,16 @@ $(ECO_BUILD)/eco_edits.tcl: $(ECO_BUILD)/stamps/edits.md5
 	  2>&1 | tee $(ECO_BUILD)/logs/eco_edits.log
 
 # PHYSICAL ECO
+# The ECO routes and signs off beside the base revision's sign-off run, so it takes fewer threads.
+ECO_CORES := 6
+
 # The routed base database is edited in place of a new flow: only the changed nets are routed
 # again, and macros, pins and the clock tree stay as they are.
 $(ECO_BUILD)/stamps/eco.md5: eco/eco.tcl $(ECO_BUILD)/eco_edits.tcl $(BUILD)/final.odb flow/setup.tcl flow/libraries.tcl flow/routing_layers.tcl constraints/hca.sdc
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/stamps/eco.md5
 	mkdir -p $(ECO_BUILD)/reports
-	HCA_ECO_BUILD=$(abspath $(ECO_BUILD)) HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) eco/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco.log
+	HCA_ECO_BUILD=$(abspath $(ECO_BUILD)) HCA_ROUTE_THREADS=$(ECO_CORES) $(TIMED) $(OPENROAD) eco/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco.log
 
 # The flow's stream-out reads the DEF from its results folder, where its layer map expects it.
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
@@ -126,3 +129,20 @@ eco-views: $(ECO_BUILD)/final.gds $(call view_files,$(ECO_VIEWS),hca_eco)
 	ls -l $(ECO_BUILD)/final.gds $(call view_files,$(ECO_VIEWS),hca_eco)
 
 views: eco-views
+
+# SIGN-OFF OF THE ECO REVISION
+# The sign-off command, the cell count and its fault case, and the scan flush, reset and clock-tree
+# checks on the ECO database. Every check runs, and the target fails if any of them did.
+ECO_OWN := OWN_WORK=$(ECO_BUILD)/own OWN_LOGS=$(ECO_BUILD)/logs
+ECO_CLOCK := CHECK_DB=$(ECO_BUILD)/final.odb CHECK_SPEF=build/signoff/hca_eco/parasitics/ss_100C_1v60.spef
+
+.PHONY: signoff-eco
+signoff-eco: $(ECO_BUILD)/final.gds
+	status=0; \
+	signoff run signoff/hca_eco.toml -j $(ECO_CORES) --record --out build/signoff/hca_eco || status=1; \
+	$(MAKE) --no-print-directory eco-cells || status=1; \
+	$(MAKE) --no-print-directory eco-cells-fault || status=1; \
+	$(MAKE) --no-print-directory scan-flush NETLIST=$(ECO_BUILD)/final.v $(ECO_OWN) || status=1; \
+	$(MAKE) --no-print-directory reset-x NETLIST=$(ECO_BUILD)/final.v $(ECO_OWN) || status=1; \
+	$(MAKE) --no-print-directory clock-tree $(ECO_CLOCK) $(ECO_OWN) || status=1; \
+	exit $$status
