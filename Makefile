@@ -94,6 +94,9 @@ $(BUILD)/stamps/cts.md5: flow/cts.tcl flow/zones.tcl flow/clock_gates.tcl flow/s
 
 $(BUILD)/cts.odb: $(BUILD)/stamps/cts.md5
 	$(TIMED) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
+	CHECK_DB=$(BUILD)/cts.odb CHECK_LINES=$(BUILD)/reports/cts_lines.txt CHECK_DEF=$(BUILD)/cts.def \
+	  $(OPENROAD) scripts/clock_tree_picture.tcl > $(BUILD)/logs/cts_picture.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/cts.def $(BUILD)/reports/cts.png --lines $(BUILD)/reports/cts_lines.txt
 
 $(BUILD)/stamps/route.md5: flow/route.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/cts.odb
 

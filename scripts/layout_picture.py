@@ -1,6 +1,8 @@
 """Draws the placed block: cells in blue, macros in grey, placement blockages hatched, and the
 gcells that global routing left overflowing in red. With --routes, a routed DEF is drawn as its
-met1 to met4 wires instead of cells, and the markers are the detailed router's violations."""
+met1 to met4 wires instead of cells, and the markers are the detailed router's violations. With
+--lines FILE, the clock tree's segments to its own cells and to the SRAM clock pins are drawn over
+grey cells, coloured by depth."""
 import os
 import re
 import sys
@@ -11,9 +13,11 @@ import klayout.lay as lay
 CELLS, BLOCKAGES, MACROS, OVERFLOW = 200, 201, 202, 203
 COLOURS = {CELLS: 0x3070FF, BLOCKAGES: 0xFF8000, MACROS: 0x606060, OVERFLOW: 0xFF0000}
 WIRES = {"met1": 0x3070FF, "met2": 0x30C060, "met3": 0xE0C030, "met4": 0xC050C0}
+TREE = 210
+DEPTHS = [0x000000, 0xD00000, 0xFF8000, 0xC0A000, 0x00A000, 0x0080C0, 0x6000C0, 0xC000A0]
 
 
-def main(def_file, image, lefs, congestion=None, routes=False):
+def main(def_file, image, lefs, congestion=None, routes=False, lines=None):
     options = db.LoadLayoutOptions()
     lefdef = options.lefdef_config
     lefdef.lef_files = lefs
@@ -46,12 +50,29 @@ def main(def_file, image, lefs, congestion=None, routes=False):
                     x1, y1, x2, y2 = (round(float(value) / layout.dbu) for value in found.groups())
                     top.shapes(overflow).insert(db.Box(x1, y1, x2, y2))
 
+    # Clock-tree segments, as thin paths from driver to sink
+    if lines:
+        with open(lines) as segments:
+            for line in segments:
+                fields = line.split()
+                if fields[2] == "register":
+                    continue
+                depth = min(int(fields[1]), len(DEPTHS) - 1)
+                points = [db.Point(round(float(fields[i]) / layout.dbu), round(float(fields[i + 1]) / layout.dbu))
+                          for i in (3, 5)]
+                width = round((4.0 if depth < 3 else 1.5) / layout.dbu)
+                top.shapes(layout.layer(TREE + depth, 0)).insert(db.Path(points, width))
+
     view.add_missing_layers()
     view.max_hier()
     layers = view.begin_layers()
     while not layers.at_end():
         properties = layers.current().dup()
         colour = COLOURS.get(properties.source_layer)
+        if lines and properties.source_layer == CELLS:
+            colour = 0xC8C8C8
+        elif lines and properties.source_layer >= TREE:
+            colour = DEPTHS[properties.source_layer - TREE]
         if routes:
             name = properties.source_name
             if properties.source_layer == CELLS:
@@ -75,7 +96,12 @@ if __name__ == "__main__":
     build = os.path.abspath(os.environ.get("HCA_BUILD", "build/hca"))
     routes = "--routes" in sys.argv
     arguments = [argument for argument in sys.argv if argument != "--routes"]
+    lines = None
+    if "--lines" in arguments:
+        position = arguments.index("--lines")
+        lines = arguments[position + 1]
+        del arguments[position:position + 2]
     main(arguments[1], arguments[2],
          [f"{platform}/sky130_fd_sc_hd.tlef", f"{platform}/sky130_fd_sc_hd_merged.lef",
           f"{build}/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"],
-         arguments[3] if len(arguments) > 3 else None, routes)
+         arguments[3] if len(arguments) > 3 else None, routes, lines)
