@@ -120,6 +120,21 @@ where small cells such as ``o21ai_0`` end up driving wires with 2.2 ns of
 slew. The zones are simply too full for legalization to keep a repaired path
 in place.
 
+Picture of the tree
+===================
+
+``cts_r2.png`` is the tree database of the clean-clone run at 9b07543 (tree
+stage 761 s, same figures as above), drawn by
+``scripts/clock_tree_picture.tcl`` and ``scripts/layout_picture.py --lines``
+as straight lines from each clock driver to its sinks, coloured by depth, over
+grey cells. Register sinks are left out. One line (red) joins the pin buffer
+at the southwest corner to the builder's H-tree (orange to green, 15 buffers),
+whose 8 leaves reach 102 zone taps (blue), and those reach 1,141 drivers (gate
+copies and buffers, violet), 2,030 leaves and the 18 SRAM clock pins
+(magenta). The blue fans show where the insertion goes: an H-tree leaf to a
+zone tap is 461 um on average and up to 1,211 um, across the macros, while a
+tap to its driver is 66 um on average.
+
 Still to do
 ===========
 
