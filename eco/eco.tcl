@@ -631,7 +631,10 @@ foreach name [dict keys $touched_nets] {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $eco_build/reports/eco_congestion.rpt
+# The base block overflows, so the incremental router takes the base flow's settings. With its
+# default 50 rounds of rip-up it was still in maze routing after 47 minutes.
+global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+  -congestion_report_file $eco_build/reports/eco_congestion.rpt
 elapsed "global routing"
 
 set_thread_count [expr {[info exists ::env(HCA_ROUTE_THREADS)] ? $::env(HCA_ROUTE_THREADS) : 4}]
