@@ -25,7 +25,7 @@
  
    // TRANSFER RESULTS
    localparam int OKAY = 0;
-@@ -448,9 +457,13 @@
+@@ -449,9 +458,13 @@
    // ECC STICKY TRACKING
    localparam int STICKY_UNKNOWN = 2;
    int      sticky_expect = 0;
@@ -39,7 +39,7 @@
  
    function automatic string record_text(bit [79:0] r);
      return $sformatf("class %0d gate %0d Zc %0d Zdrc %0d rho %0d KDP %0d PIA %0d conf %0d corr %0d unc %0d rain %0d ray %0d",
-@@ -575,6 +588,8 @@
+@@ -577,6 +590,8 @@
        uncorrectable_records++;
      if (data[75] && sticky_expect != STICKY_UNKNOWN)
        sticky_expect = 1;
@@ -48,7 +48,7 @@
      foreach (r.options[k])
        if (r.options[k].ok && (r.options[k].records[index] !== data || last != (index == r.length - 1))) begin
          r.options[k].ok = 1'b0;
-@@ -585,12 +600,27 @@
+@@ -587,12 +602,27 @@
        finish_ray(r);
    endfunction
  
@@ -76,7 +76,7 @@
      chosen = -1;
      foreach (r.options[k])
        if (r.options[k].ok && r.options[k].cfg >= cfg_floor && (chosen < 0 || r.options[k].cfg < r.options[chosen].cfg))
-@@ -961,6 +991,10 @@
+@@ -991,6 +1021,10 @@
        end
        if (fmt_valid && fmt_ready && fmt_data[75])
          last_corrected_cycle = core_cycle;
@@ -87,15 +87,15 @@
        if (fmt_valid && fmt_ready) begin
          records_out++;
          take_record(fmt_data, fmt_last);
-@@ -1025,6 +1059,7 @@
-     perf_prev_len = 0;
+@@ -1056,6 +1090,7 @@
+     previous_length = 0;
      wait_run = 0;
      sticky_expect = 0;
 +    withheld_expect = 0;
    endfunction
  
    // AHB MASTER
-@@ -1358,8 +1393,10 @@
+@@ -1389,8 +1424,10 @@
          cfg_pending = -1;
        else if (result == OKAY) begin
          cfg_pending = id;
@@ -107,7 +107,7 @@
        end else if (result == ERROR || result == TIMEOUT)
          cfg_pending = previous;
      endtask
-@@ -1538,8 +1575,8 @@
+@@ -1569,8 +1606,8 @@
        hclk_wait(STATUS_DELAY + 2);
        status_read(status);
        if (check_state) begin
@@ -118,7 +118,7 @@
            miss($sformatf("STATUS 0x%08h after a core reset: expected not configured, idle, no ECC, ray count 0", status));
        end
        expected_bank = status[S_BANK];
-@@ -1599,13 +1636,17 @@
+@@ -1630,13 +1667,17 @@
          miss($sformatf("%s: RAY_COUNT %0d, expected %0d", where, status[23:16], rays_done % 256));
        if (sticky_expect != STICKY_UNKNOWN && status[S_ECC] != sticky_expect[0])
          miss($sformatf("%s: ECC_CORRECTED %0d, expected %0d", where, status[S_ECC], sticky_expect));
@@ -137,7 +137,7 @@
      endtask
  
      // PERFORMANCE WINDOWS
-@@ -2270,7 +2311,7 @@
+@@ -2322,7 +2363,7 @@
        if (uncorrectable_records - before_uncorrectable != (uncorrectable ? hits : 0))
          miss($sformatf("%s: %0d records flagged uncorrectable, expected %0d", what,
                         uncorrectable_records - before_uncorrectable, uncorrectable ? hits : 0));
@@ -146,7 +146,7 @@
          clear_sticky();
          check_quiet({what, ", after CLEAR_STICKY"});
        end
-@@ -2340,6 +2381,7 @@
+@@ -2392,6 +2433,7 @@
          reg_write(R_COMMAND, 32'd2, OKAY, result);
          clear_cycle = core_cycle;
          sticky_expect = STICKY_UNKNOWN;
@@ -154,7 +154,7 @@
          drain();
          // a corrected record taken well after the clear was read after it
          if (out_rays.size() == 0) begin
-@@ -2485,6 +2527,7 @@
+@@ -2537,6 +2579,7 @@
          default: begin
            reg_write(R_COMMAND, 32'd2, -1, op_result);
            sticky_expect = STICKY_UNKNOWN;
@@ -162,7 +162,7 @@
          end
        endcase
      endtask
-@@ -2560,6 +2603,7 @@
+@@ -2612,6 +2655,7 @@
            resolve_bank_after_host_reset();
          check_all_registers();
          sticky_expect = STICKY_UNKNOWN;
@@ -170,7 +170,7 @@
        end
        if (op == OP_TABLE_WRITE || op == OP_TABLE_READ) begin
          if (op == OP_TABLE_WRITE && op_result != OKAY)
-@@ -2738,6 +2782,437 @@
+@@ -2790,6 +2834,437 @@
        send_rays(4, 200, PROFILE_WEATHER);
        check_quiet("after shift");
      endtask
@@ -608,7 +608,7 @@
    endclass
  
    bench_c bench;
-@@ -2745,7 +3220,7 @@
+@@ -2797,7 +3272,7 @@
    // RUN SELECTION
    initial begin
      int seed;
@@ -617,7 +617,7 @@
      bench = new;
      host_reg_reset();
      for (int t = 0; t < 3; t++)
-@@ -2769,6 +3244,9 @@
+@@ -2821,6 +3296,9 @@
        "resets": bench.test_resets();
        "reset_cycles": bench.test_reset_cycles();
        "scan": bench.test_scan();

@@ -167,3 +167,107 @@ change and 50 s without it, both over the 40 s that the bench aims at. The
 ``host`` run grew from 95,135 to 99,860 core cycles.
 
 Survivors 2, 19 and 110 stay listed as weaknesses of the bench.
+
+Fourth run
+==========
+
+``signoff run signoff/hca.toml --only lock,design,bench,mutants -j 4`` on
+``4cb2b26`` with the bench change below, and the same command on ``4cb2b26``
+alone for the figures before. The ECO bench patch was made again against the
+new bench and carries the same ECO changes.
+
+Survivor 2 shows at the ports only in the cycle in which a write-stage hold
+starts. The copy of gate 0 reaches the write stage one accepted gate ahead of
+gate 0, so when its half is not free the forward pass holds one gate early. The
+plan fixes that moment (section Pipeline and flow control): the slots of a ray
+still entering advance only with accepted gates, and the forward pass holds
+when a record reaches the write stage and its half is not free, while the skid
+buffer takes the gates accepted meanwhile. Inside a ray whose earlier gate 0s
+have all been written, ``est_ready`` can therefore fall only once the ray's
+gate 54 has been accepted (28 + 13 per filter iteration, the forward-pass
+cycles of the plan's latency table), wherever the input paused.
+
+- The bench checks this at every such fall in every run. It counts a ray as
+  checked when it enters an empty unit or follows a ray of more than 54 gates.
+- ``backpressure`` gained 18 rays that pause before one of gates 17 to 34. The
+  output stops as each one starts, so its gate 0 waits at the write stage.
+
+The check was seen to fail. In the mutant run, mutant 2 fails ``resets``::
+
+   BENCH FAIL at 523206.2 ns, core cycle 41857: est_ready fell inside ray 13 after its gate 53, expected only after gate 54
+
+It fails the new case of ``backpressure`` as well, when that run is repeated on
+the mutant netlist. With the output stop taken out of the new case, the bench
+reports "only 0 of 18 rays with a pause were held at the write stage".
+
+Survivors 19 and 110 show nothing at the ports that the specifications forbid:
+
+- 19: every gate in the KDP unit belongs to a ray that counts as in flight
+  from its first accepted gate to its last record out. The two trailing taps,
+  level with the write stage and one slot past it, empty before that last
+  record can leave, so ``STATUS.IDLE`` and the table-access gate read the same
+  either way. This is reasoning, and the proof stays undecided.
+- 110: the mutant only lets a table access go first, and be taken, when it
+  meets the copy of a commit in the same cycle. The interface specification
+  leaves the order of a commit and a table access free (sections Configuration
+  commit and Table access), and either order gives an allowed outcome.
+
+An assertion on the internal signal cannot catch either one. The design check
+refuses a bench that names ``dut.u_kdp`` or ``dut.u_config`` ("4 places where
+the bench reaches inside the design"). The mutant runs build the bench with the
+same defines as the RTL runs (``-DFUNCTIONAL -DUNIT_DELAY=``), against one flat
+netlist that keeps only cell instance names, and the netlist reads the
+mutant's number from a plusarg itself. No define or plusarg tells the bench
+what it is built against, and ``u_kdp.busy`` is no net of that netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``4cb2b26``
+     - With the change
+   * - bench
+     - 13 of 13 items, 160 s, runs 55 s
+     - 13 of 13 items, 153 s, runs 64 s
+   * - ``backpressure``, simulated time
+     - 745 us
+     - 843 us, 21 falls of ``est_ready`` checked
+   * - mutants, all modules
+     - 28 of 30 caught
+     - 29 of 30 caught
+   * - mutants, control logic
+     - 19 of 20 caught, 1 proved equivalent
+     - 19 of 20 caught, 1 proved equivalent
+   * - mutants, time
+     - 771 s
+     - 797 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Verdict
+     - Test
+   * - 2
+     - caught by ``test=resets``
+     - the write-stage hold check, 14 falls checked in that run; the new case of
+       ``backpressure`` fails on it too
+   * - 19
+     - survived
+     - none at the ports
+   * - 110
+     - survived
+     - none at the ports
+
+Only ``backpressure`` simulates longer. The other runs simulate the same time
+as before but took longer on the clock, and we did not separate the monitor's
+cost from the load of the shared machine. The runs stay over the 40 s that the
+bench aims at.
+
+With ``make eco-rtl``, ``signoff run signoff/hca_eco.toml --only
+lock,design,bench -j 4`` passed 16 of 16 bench items (runs 67 s), with 21 and 18
+falls checked in ``backpressure`` and ``resets``. The lock check had no locked
+files to compare in the working copy and gave N/A. Coverage and gate-level
+simulation were not run. The new check reads only ports.
+
+Survivors 19 and 110 stay listed as weaknesses of the bench.

@@ -422,6 +422,7 @@ module hca_tb;
   int      rays_checked = 0;
   longint  records_checked = 0;
   int      rays_ambiguous = 0;
+  int      previous_length = 0;       // of the last ray since the core reset
 
   // PERFORMANCE
   bit      perf_on = 1'b0;
@@ -517,6 +518,7 @@ module hca_tb;
     r.length = r.gates.size();
     r.last_in = core_cycle;
     r.ended = 1'b1;
+    previous_length = r.length;
     r.allowance = 0;
     if (perf_on && perf_prev_len > r.length)
       r.allowance = perf_prev_len - r.length;
@@ -939,10 +941,36 @@ module hca_tb;
   longint      stuck_cycles = 0;
   bit          expect_stop = 1'b0;
 
+  // WRITE-STAGE HOLDS
+  // Inside a ray, est_ready falls only while a ray's gate 0 waits at the write stage
+  // for its half. Slots of a ray still entering move only with accepted gates, so the
+  // ray's own gate 0 reaches the write stage after the same number of its gates,
+  // wherever the input paused. The rule is checked on rays that enter with every
+  // earlier gate 0 already written: the unit was empty, or the ray before was longer
+  // than the forward pass.
+  localparam int FORWARD_LATENCY = 28 + 13 * ITERATIONS;   // input to write stage, in cycles and in gates
+  bit          ray_alone = 1'b0;
+  bit          ready_before = 1'b0;
+  int          holds_checked = 0;
+
+  final note($sformatf("%0d falls of est_ready checked against the write stage", holds_checked));
+
+  function automatic void check_hold();
+    holds_checked++;
+    if (cur_ray.gates.size() != FORWARD_LATENCY + 1)
+      miss($sformatf("est_ready fell inside ray %0d after its gate %0d, expected only after gate %0d",
+                     cur_ray.serial, cur_ray.gates.size() - 1, FORWARD_LATENCY));
+  endfunction
+
   always @(posedge clk_core) begin
     core_cycle = core_cycle + 1;
     if (!fmt_ready)
       fmt_low_cycle = core_cycle;
+    if (!rst_core_n || shifting)
+      ray_alone = 1'b0;
+    else if (ready_before && !est_ready && cur_ray != null && ray_alone)
+      check_hold();
+    ready_before = rst_core_n && est_ready;
     if (rst_core_n) begin
       if (est_valid && !est_ready) begin
         if (cur_ray == null)
@@ -956,6 +984,8 @@ module hca_tb;
         stuck_cycles = 0;
       if (est_valid && est_ready) begin
         offer_taken = 1'b1;
+        if (cur_ray == null)
+          ray_alone = gates_in == records_out || previous_length > FORWARD_LATENCY;
         gates_in++;
         accept_gate(est_data, est_last);
       end
@@ -1023,6 +1053,7 @@ module hca_tb;
     cfg_pending = -1;
     cfg_floor = cfg_list.size();
     perf_prev_len = 0;
+    previous_length = 0;
     wait_run = 0;
     sticky_expect = 0;
   endfunction
@@ -1773,6 +1804,8 @@ module hca_tb;
 
     // BACK-PRESSURE
     task test_backpressure();
+      int started;
+      int holds_before;
       bring_up();
 
       // random ready, random lengths and est_valid gaps
@@ -1819,6 +1852,25 @@ module hca_tb;
       drain();
       sink_mode = SINK_ALWAYS;
       expect_stop = 1'b0;
+
+      // holds after a pause inside the ray
+      // The output stops as every third ray starts, so that ray's gate 0 waits at
+      // the write stage, and its pause leaves that gate 0 in each slot of the
+      // first phase filter in turn.
+      holds_before = holds_checked;
+      for (int p = 17; p <= 34; p++) begin
+        started = rays_started;
+        add_ray(64, PROFILE_WEATHER, 0, 0, 1'b1);
+        add_ray(60, PROFILE_WEATHER, 0, 0, 1'b1);
+        add_ray(64, PROFILE_WEATHER, 0, 0, 1'b1, p, 1 + p % 3);
+        wait (rays_started == started + 3);
+        sink_mode = SINK_NEVER;
+        repeat (100) @(posedge clk_core);
+        sink_mode = SINK_ALWAYS;
+        drain();
+      end
+      if (holds_checked - holds_before < 18)
+        miss($sformatf("only %0d of 18 rays with a pause were held at the write stage", holds_checked - holds_before));
       check_quiet("back-pressure");
     endtask
 
