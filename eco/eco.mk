@@ -137,7 +137,7 @@ ECO_OWN := OWN_WORK=$(ECO_BUILD)/own OWN_LOGS=$(ECO_BUILD)/logs
 ECO_CLOCK := CHECK_DB=$(ECO_BUILD)/final.odb CHECK_SPEF=build/signoff/hca_eco/parasitics/ss_100C_1v60.spef
 
 .PHONY: signoff-eco
-signoff-eco: $(ECO_BUILD)/final.gds
+signoff-eco: $(ECO_BUILD)/final.gds $(ECO_BENCH)
 	status=0; \
 	signoff run signoff/hca_eco.toml -j $(ECO_CORES) --record --out build/signoff/hca_eco || status=1; \
 	$(MAKE) --no-print-directory eco-cells || status=1; \
