@@ -11,15 +11,15 @@ gds = "build/hca_eco/final.gds"
 # The ECO is made on the routed base database. Its new gates are placed with every other cell
 # locked and only the changed nets are routed again, so no base cell should move. A new cell that
 # found room only far from its target gets room from the cells next to it, and those are the moved
-# cells that eco.tcl prints, and a gate left without load is removed. The names below are those of
-# the run on the placed base (eco/eco_edits.py names the removed synthesis gate). Fill is placed
-# again around the new cells. This ECO adds no flop.
+# cells that eco.tcl prints, and a gate left without load is removed (eco/eco_edits.py names the
+# removed synthesis gate). Fill, which is placed again around the new cells, is not counted as a
+# change, so it needs no entry. This ECO adds no flop.
 [frozen]
 start = "build/hca/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["met5", "via4"]
-except = ["FILLER_*", "_73423_"]
-reason = "the functional ECO places fill again around its new gates, and removes the one gate that formed the next state of status bit 13, which the ECO's logic replaces"
+except = ["_73423_"]
+reason = "the functional ECO removes the one gate that formed the next state of status bit 13, which the ECO's logic replaces"
 
 # At most 200 cells added or moved, with a removed or resized cell counted as well.
 [[goal]]
