@@ -377,61 +377,51 @@ What the views rest on:
 - The SDC files are written by the timer from the block's constraints after the
   tree is built. Each port delay refers to one register clock pin at the mean
   clock arrival (``-reference_pin``), chosen in the slow corner's session.
-- The views are only as good as the database behind them. Neither revision has
-  a routed database on the present floorplan, so no views of the present
-  design exist yet. The last views were written from the routed block of
-  9822b57 on the old floorplan, which fails routing, and served integration
-  trials only (runs/signoff.rst).
+- The views are only as good as the database behind them. The last views were
+  written from the routed databases of both revisions in the ``make signoff``
+  run of 9b07543 (runs/route_r2.rst). Those layouts fail routing, LVS and
+  timing, so the views serve integration trials only. Their port timing is
+  read on parasitics extracted from wires with shorts and opens.
 
 Present state
 =============
 
-Neither revision is signed off. The present floorplan (revision 2) has been
-run through placement and the clock-tree stage but not routed, so sign-off, the
-static drop analysis and the views have not run on it. The physical ECO of
-``hca_eco`` needs the routed base and has not been made. The figures below are
-the latest for each target, all at the slow corner.
+Neither revision is signed off. Both are routed, streamed and run through
+sign-off by ``make signoff`` (runs/route_r2.rst), and both fail routing, DRC,
+LVS, antennas, timing, clocks and electrical limits, because global routing
+overflows in the channels between the macros and the detailed router is
+stopped after its first pass. Each miss stands in the list of open items of
+the sign-off configuration with its latest figure. The figures below are at
+the slow corner unless stated.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Latest
-     - Run, commit
-   * - global-route overflow at placement
+     - ``hca``
+     - ``hca_eco``
+   * - setup WNS
+     - no negative slack
+     - -19.331 ns, 707 endpoints
+     - -19.331 ns, 715 endpoints
+   * - hold WNS
+     - no negative slack
+     - -0.572 ns (ff: -0.293 ns)
+     - -0.572 ns
+   * - port skew at the port registers
+     - 0.5 ns
+     - 0.648 ns
+     - see the run record
+   * - global-route overflow after the tree
      - none
-     - 101,524 (105,417 with the band heights of trial 9)
-     - trials 8 and 9, e847feb (runs/floorplan_r2.rst)
-   * - setup WNS / TNS at the end of placement, ideal clocks
-     - no negative slack
-     - -0.285 / -0.885 ns (6 endpoints)
-     - trial 8, e847feb (runs/floorplan_r2.rst)
-   * - standard-cell area after placement, taps included
-     - 1.15 x 0.4445 mm2
-     - 0.608 mm2
-     - trial 8, e847feb (runs/floorplan_r2.rst)
-   * - ``clk_core`` insertion delay / skew, placement parasitics
-     - 3.5 / 0.6 ns
-     - 5.271 / 1.850 ns
-     - tree stage on trial 8's placement, 5dab045 (runs/clock_r2.rst)
-   * - setup WNS / TNS after the tree stage
-     - no negative slack
-     - -7.303 / -75.9 ns, after the final legalization
-     - tree stage on trial 8's placement, 5dab045 (runs/clock_r2.rst)
-   * - hold after the tree stage
-     - no negative slack
-     - -0.048 ns
-     - tree stage on trial 8's placement, 5dab045 (runs/clock_r2.rst)
-   * - zone density after the tree stage
-     - 65%
-     - table street 95.3%, four more zones over 80%
-     - tree stage on trial 8's placement, 5dab045 (runs/clock_r2.rst)
+     - 197,516 gcell edges
+     - the base's
+   * - static IR drop, VDD and VSS
+     - 3% per rail
+     - 0.44% and 0.40%, fed at the met5 strap ends
+     - see the run record
 
-Routing and sign-off have run only on the old floorplan. Its last run
-(9822b57) failed routing with 874,470 router violations, DRC with 177,720
-results, LVS with 1,692 shorts and antennas on 798 nets, all from global
-routing that overflowed on 187,813 gcell edges. It also gave setup of -7.693 ns
-and hold of -0.493 ns at ``ss``, and 8.379 ns of insertion delay with 2.827 ns
-of skew on extracted parasitics (runs/signoff.rst). Each miss stands in the
-list of open items of the sign-off configuration with its latest figure.
+Setup is read on parasitics from a layout with shorts and opens. On placement
+parasitics after the tree stage it is -6.568 ns, and with ideal clocks after
+placement -0.285 ns (runs/clock_r2.rst, runs/floorplan_r2.rst).

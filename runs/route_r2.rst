@@ -88,5 +88,154 @@ ECO on the routed base
 added (30 gates, two of them on spare cells, and two buffers), one removed
 (``_73423_``), none moved, so ``scripts/eco_cells.tcl`` counts 33 of the 200
 allowed. The first attempt failed to legalize the new gates (DPL-0036) because
-the locked fill left no room; the script now removes fill first. The ECO's own
-routing, its GDS and its sign-off were not run.
+the locked fill left no room; the script now removes fill first.
+
+The whole script was then run on the same base (commit b371648, four threads
+at low priority beside a full run). Its first try was stopped after 47 minutes
+in ``global_route -end_incremental``, which was still in maze routing with the
+default fifty rounds of rip-up, since the base overflows everywhere::
+
+    #0 grt::FastRouteCore::mazeRouteMSMD(...)
+    #3 grt::GlobalRouter::updateDirtyRoutes(bool)
+    #4 grt::GlobalRouter::endIncremental(bool)
+
+With the base flow's settings (``-allow_congestion``, five rounds) the
+incremental global route took 118 s. The detailed router then spent 31 minutes
+on pin access and 8.5 minutes on its one pass, which ended at 1,229,206
+violations over the whole block (the base's own, read again), and the run
+ended after fill in 2,646 s (6.6 GB). ``check_antennas`` found 938 nets. This
+trial made no GDS and no sign-off run; the clean-clone run below does both.
+
+Clean-clone run of ``make signoff``
+====================================
+
+``make -j2 signoff`` in a clean clone of 9b07543, eight threads (twelve for
+the base's detailed routing, six for the ECO). The base revision reproduced
+the routed block above exactly (trial 8's placement, setup -0.285 ns; tree
+stage -6.568 ns and hold +0.049 ns; global-route overflow 197,516; 1,809,535
+router violations after the first pass). Stage times: synthesis 161 s, global
+placement 105 s, placement 662 s, tree 761 s, routing 5,550 s, finish 11 s.
+
+Three faults of the new ECO target showed up on the way, and each was fixed in
+a commit pulled into the clone before the step that reads it ran:
+
+- The ECO's incremental global route used the default fifty rounds (b371648,
+  see above).
+- The ECO's sign-off reads its bench from ``build/hca_eco/tb``, which no step
+  of ``make signoff`` wrote (e7a6bb0; the copy was made by ``make eco-bench``
+  for this run).
+- The ECO's first sign-off run stopped every timing check on its SPEF::
+
+      [WARNING RCX-0114] Net 40100 clk_core does not start from an iterm or a bterm.
+      [ERROR STA-1670] .../parasitics/ss_100C_1v60.spef line 1645993, syntax error
+
+  The detailed router had written the port stub of ``clk_core`` (the clock
+  trunk, the one net with a non-default rule) back as a single point,
+  ``met2 ( 15410 1700 0 )`` in place of ``met2 ( 15410 1700 0 ) ( * 2380 140 )``,
+  so the net's wire no longer started at the port and the extracted net had no
+  pins. The ECO now rebuilds that net's wire from the base DEF after detailed
+  routing (c04d39e), and the rerun's parasitics check passed. Its frozen table
+  also named fill, which the frozen check does not count as a change, and
+  failed on that (977ca06).
+
+The base revision's sign-off ran on the bench of d83cb1e, which the clone
+pulled before the sign-off started; its database and the ECO's were built
+from files that those commits did not change.
+
+Sign-off of both revisions
+--------------------------
+
+``signoff run signoff/hca.toml -j 8 --record`` took 6,534 s, most of it in
+the DRC check, whose deck had ended after 35 minutes and whose 62 MB of
+results the command read for another 65 minutes. ``signoff run
+signoff/hca_eco.toml -j 6 --record`` ran beside it. Verdicts, with the pending
+list of that time::
+
+    SIGNOFF FAIL hca (not signed off): 19 passed; failed: gatesim, parasitics; open: routing, antenna, drc, lvs, slack, clocks, electrical
+
+Gate-level simulation and parasitics passed every item of their own and failed
+only because the pending list still held rows for them, which this commit
+removes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``hca``
+     - ``hca_eco``
+   * - design, size, structure, placement, crossings, equivalence, coverage,
+       grid, macros, corners, exceptions, constrained, sdc, power, ir, rtl,
+       mutants
+     - pass
+     - pass (frozen too: no base cell moved, 33 cells changed)
+   * - bench, gate-level bench
+     - 13 of 13; gate-level pass
+     - 16 of 16; gate-level 24 of 24
+   * - mutants
+     - 29 of 30, 19 of 20 in control (survivors 19 and 110)
+     - pass
+   * - routing
+     - 21 of 25 items fail, 47,579 markers (Cut_Short via2 10,120, via 7,563)
+     - 21 of 25 items fail (Cut_Short via2 10,119, via 7,564)
+   * - DRC
+     - 211,932 results in 23 rules (m1.7 97,753, m1.2 59,897, m2.2 29,108)
+     - not yet reported when this was written (the check was still reading the deck's results)
+   * - LVS
+     - 1,933 shorts, 486,907 wires touching SRAM inner metal
+     - 1,880 shorts, 486,909 wires touching SRAM inner metal
+   * - antennas
+     - 933 nets
+     - 938 nets
+   * - setup (ss, func)
+     - -19.331 ns, 707 endpoints (tt -3.022 ns)
+     - -19.331 ns, 715 endpoints
+   * - hold
+     - -0.572 ns at ss, -0.435 ns at tt, -0.293 ns at ff
+     - -0.572 ns at ss
+   * - clocks
+     - port skew 0.648 ns; clock slew 331 ps at tt on 372 pins
+     - port skew 0.653 ns; clock slew as the base
+   * - electrical
+     - slew over on 6,104 pins at ss (worst 4.287 ns), capacitance on 122
+     - slew over on 6,264 pins at ss (worst 12.94 ns at ``eco_gate_1/A_N``),
+       capacitance on 132
+   * - static IR drop
+     - 0.44% VDD, 0.40% VSS
+     - 0.44% VDD, 0.40% VSS
+   * - power on the workload
+     - 150.6 mW (SRAMs 85.0 mW, clock 40.1 mW; estimate)
+     - not read
+
+The project's own checks, run on the same databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``hca``
+     - ``hca_eco``
+   * - scan flush through eight chains
+     - pass, 11,311 flops, 1,550 bits a chain; fault cases fail as they must
+     - pass, 8 chains
+   * - four-state reset
+     - pass, 5 outputs known for 50 cycles; fault case fails
+     - pass
+   * - clock tree on the extracted slow SPEF
+     - insertion 5.708 ns, skew 1.737 ns: fail (limits 3.5 and 0.6 ns)
+     - the same figures: fail
+   * - utilization
+     - starting 46.14%, final 70.06% (71.67% with taps): pass
+     - -
+   * - ECO cell count
+     - -
+     - 32 added, 1 removed, 0 moved: 33 of 200, pass; fault case with
+       250 moved cells fails
+
+The new ECO gate ``eco_gate_1`` takes ``u_classifier.class_next[76]`` from
+its register, whose net now carries 827 fF and 12.94 ns of slew at ss. The ECO
+copies the cones without a repair round, so long new branches like this one
+stay unbuffered. The hand-off views of ``hca`` (abstract, netlist, both SDC
+files, Liberty and SPEF at the three corners, one session each) were written
+from the routed base in 503 s; the slow, typical and fast models give
+5.58, 3.21 and 2.21 ns from ``clk_core`` to ``fmt_valid`` at the smallest
+load.

@@ -450,3 +450,33 @@ the figure.
      - -
      - -
      - floorplan_r2.rst
+   * - bench change for mutant 2, mutants run
+     - 4cb2b26 with the change of d83cb1e
+     - ``signoff --only lock,design,bench,mutants``: bench 13 of 13, mutants 29 of 30 and 19 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants.rst
+   * - ECO on the routed revision-2 base, whole script
+     - b371648 (base of the revision-2 routed run)
+     - fill and write; no GDS, no sign-off
+     - -6.53 (placement parasitics, after the edit)
+     - -
+     - -0.02
+     - -
+     - 1,229,206 router violations (base's own, read again)
+     - -
+     - route_r2.rst
+   * - ``make -j2 signoff``, both revisions, clean clone
+     - 9b07543 (ECO and sign-off with the fixes to 977ca06)
+     - GDS of both revisions; sign-off: ``hca`` FAIL (stale pending rows) with routing, DRC, LVS, antenna, slack, clocks and electrical open; own checks
+     - -19.331 (extracted, ss, func)
+     - 1,037 over 707 endpoints
+     - -0.572 (ss), -0.293 (ff)
+     - 197,516 (routing stage)
+     - 211,932 deck results; 1,809,535 router violations
+     - 0.608 (placed)
+     - route_r2.rst

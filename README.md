@@ -10,68 +10,58 @@ classes through three membership-table SRAMs. An AHB-Lite slave on its own
 clock holds the configuration, the tables and the status.
 
 The block is implemented flat in sky130hd at 80 MHz, with nine
-`sky130_sram_2kbyte_1rw1r_32x512_8` macros. It is **not signed off**. RTL
-freeze is declared at commit 35b119d (runs/freeze.rst). `make signoff` has
-been run from a clean checkout to GDS and through the whole sign-off run in
-both modes at the three corners (runs/signoff.rst), and the routed, streamed
-block fails routing, DRC, LVS, antennas, timing, clocks and electrical limits.
-All of these follow from one cause. The logic does not fit the channels
-between the macros, the only area where signals may run, so global routing
-overflows and the detailed router is left with shorts. The clock tree misses its insertion-delay and skew
-limits for a related reason (runs/cts.rst).
+`sky130_sram_2kbyte_1rw1r_32x512_8` macros. It comes in two revisions, `hca`
+and `hca_eco` (a functional ECO on the routed `hca` database), and **neither is
+signed off**. RTL freeze is declared at commit 35b119d (runs/freeze.rst).
 
-Since then the floorplan has been revised (runs/floorplan_r2.rst): the two
-ray-buffer halves face one street and the tables face port 0 to the host
-logic. Placing the logic by region doubled the wire length, so the cells are
-placed freely and counted by zone. With that flow (trial 8, commit e847feb)
-placement ends at -0.285 ns of setup with ideal clocks, but global routing
-still overflows on 101,524 gcell edges, because the horizontal tracks below
-met5 lie only in the bands between the macro rows and the horizontal demand is
-96% of them. Moving band height (trial 9) and turning the macros into columns
-by unit (trial 10) did not lower it. The clock tree is now built in two parts
-(runs/clock_r2.rst): insertion fell from 8.4 to 5.3 ns and skew from 2.8 to
-1.4 ns on placement parasitics, against 3.5 and 0.6 ns. Neither revision is
-signed off. The ECO revision `hca_eco` has its RTL and bench patches, its bench
-runs and a scripted physical ECO (`eco/`), which has been tested on a placed
-database only.
+`make signoff` builds both revisions from a clean checkout to GDS, routes the
+ECO on the base database, and runs the sign-off command and the project's own
+checks on each. Its last run (clean clone of 9b07543 with the fixes listed in
+runs/route_r2.rst, ending at 977ca06) fails routing, DRC, LVS, antennas,
+timing, clocks and electrical limits on both revisions. These follow from one
+cause. Signals may use met1 to met4 only, which the SRAMs block, and the
+horizontal tracks that remain, in the 279 um of bands between the macro rows,
+carry 96% of the horizontal demand after placement, so global routing
+overflows and the detailed router leaves shorts and opens. Three floorplans of
+the locked outline were tried (runs/floorplan_r2.rst) and none removed the
+overflow, so the ECO and the hand-off views were made from the best routed
+database. The clock tree misses its insertion-delay and skew limits
+(runs/clock_r2.rst).
 
-![Routed block: met1 blue, met2 green, met3 yellow, met4 magenta, SRAMs grey, router violations red](runs/final.png)
+![Placed and filled block, floorplan revision 2: cells blue, SRAMs grey](runs/final_r2.png)
 
 ## Targets and results
 
-Figures are from the second `make signoff` run (commit 9822b57, RTL of
-35b119d, first floorplan) unless the row says otherwise. The first routed block
-of floorplan revision 2 (runs/route_r2.rst, tree of 8545005) gave setup
--19.283 ns and hold -0.541 ns at ss, 40,264 routing violations, 1,933 LVS
-shorts, 933 antenna nets and port skew 0.605 ns; its sign-off run had not
-finished when this was written. The ECO revision `hca_eco` has not been
-routed or signed off; on the routed base its edit changes 33 cells (at most
-200).
+Figures are from the last `make signoff` run (runs/route_r2.rst, clean clone
+of 9b07543 to 977ca06) unless the row says otherwise. Slack is on the
+parasitics that sign-off extracted from a layout with shorts and opens.
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Setup, every mode and corner | no negative slack | -7.693 ns at ss in func, 706 endpoints (extracted from a layout with shorts) | runs/signoff.rst, 9822b57 |
-| Hold, every mode and corner | no negative slack | -0.493 ns at ss, -0.360 ns at tt, -0.254 ns at ff | runs/signoff.rst, 9822b57 |
-| Insertion delay, skew (clk_core, ss) | at most 3.5 ns, 0.6 ns | 8.379 ns, 2.827 ns (own script, extracted SPEF) | runs/signoff.rst, 9822b57 |
-| Port skew, clock slew | sign-off limits | port skew 0.966 ns against 0.5 ns; clock slew 987 ps against 150 ps at tt | runs/signoff.rst, 9822b57 |
-| Slew, capacitance | Liberty and SDC limits | slew over on 6,471 pins at ss, capacitance over on 57 | runs/signoff.rst, 9822b57 |
-| Global routing | no overflow | 187,813 overflowing gcell edges | runs/signoff.rst, 9822b57 |
-| Detailed routing | no violation | 874,470 after two passes (stopped) | runs/signoff.rst, 9822b57 |
-| DRC, LVS, antennas | clean | DRC 177,720 in 23 rules; LVS 1,692 shorts; 798 antenna nets | runs/signoff.rst, 9822b57 |
-| Static IR drop | at most 3% per rail | 0.58% VDD, 0.49% VSS (SRAM power estimated) | runs/signoff.rst, 9822b57 |
-| Power | (figure only) | 163.15 mW on the workload | runs/signoff.rst, 9822b57 |
-| Cells | about 38,000 (estimate) | 53,226 synthesized at two filter iterations | runs/freeze.rst, 9822b57 |
-| Starting utilization | 46% | 46.14% | runs/signoff.rst, 9822b57 |
-| Final utilization | (figure only) | 70.67% (72.20% with taps) | runs/signoff.rst, 9822b57 |
-| Die aspect ratio | 1.49 to 1.51 | 1.5001 (2,325.76 x 1,550.40 um) | runs/freeze.rst, 9822b57 |
-| Ray latency | at most 128 cycles | 79 cycles | bench `workload`, 9822b57 |
-| Gap between rays | at most 16 cycles | 7 cycles | bench `workload`, 9822b57 |
-| Stalls inside rays | 0 | 0 | bench `workload`, 9822b57 |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.8% of branches | runs/freeze.rst, 35b119d |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | runs/freeze.rst, 35b119d |
-| Gate-level bench | passes from three random starts and all ones | 18 of 18 (synthesized and final netlists) | runs/signoff.rst, 9822b57 |
-| Crossings, equivalence, structure, RTL match | pass | pass (crossings, equiv, structure, rtl) | runs/signoff.rst, 9822b57 |
-| Scan flush, four-state reset | pass | pass (11,311 flops on 8 chains; 5 outputs known after reset) | runs/signoff.rst, 9822b57 |
+| Target | Specification | `hca` | `hca_eco` | Run, commit |
+|---|---|---|---|---|
+| Setup, every mode and corner | no negative slack | -19.331 ns at ss in func, 707 endpoints | -19.331 ns at ss, 715 endpoints | route_r2.rst, 9b07543 |
+| Hold, every mode and corner | no negative slack | -0.572 ns at ss, -0.435 ns at tt, -0.293 ns at ff | -0.572 ns at ss | route_r2.rst, 9b07543 |
+| Insertion delay, skew (clk_core, ss) | at most 3.5 ns, 0.6 ns | 5.708 ns, 1.737 ns (own script, extracted SPEF) | 5.708 ns, 1.737 ns (own script, extracted SPEF) | route_r2.rst, 9b07543 |
+| Port skew, clock slew | sign-off limits | port skew 0.648 ns against 0.5 ns; clock slew 331 ps against 150 ps at tt on 372 pins | port skew 0.653 ns; clock slew 331 ps at tt on 372 pins | route_r2.rst, 9b07543 |
+| Slew, capacitance | Liberty and SDC limits | slew over on 6,104 pins at ss, capacitance over on 122 | slew over on 6,264 pins at ss (worst 12.94 ns at an ECO gate), capacitance over on 132 | route_r2.rst, 9b07543 |
+| Global routing | no overflow | 197,516 overflowing gcell edges (101,524 at placement) | the base's, with the changed nets routed again | route_r2.rst, 9b07543 |
+| Detailed routing | no violation | 1,809,535 router violations after one pass; sign-off check fails 21 of 25 items with 47,579 markers (Cut_Short via2 10,120, via 7,563) | the base's, with the changed nets routed again; sign-off check fails 21 of 25 items as on the base (Cut_Short via2 10,119, via 7,564) | route_r2.rst, 9b07543 |
+| DRC | clean | 211,932 results in 23 rules (m1.7 97,753, m1.2 59,897, m2.2 29,108) | not yet reported when this was written (the check was still reading the deck's results) | route_r2.rst, 9b07543 |
+| LVS | clean | 1,933 shorts, 486,907 wires touching SRAM inner metal | 1,880 shorts, 486,909 wires touching SRAM inner metal | route_r2.rst, 9b07543 |
+| Antennas | clean | 933 nets | 938 nets | route_r2.rst, 9b07543 |
+| Static IR drop | at most 3% per rail | 0.44% VDD, 0.40% VSS (SRAM power estimated) | 0.44% VDD, 0.40% VSS | route_r2.rst, 9b07543 |
+| Power | (figure only) | 150.6 mW on the workload, 85.0 mW of it the SRAMs (estimate) | - | route_r2.rst, 9b07543 |
+| ECO size | at most 200 cells added or moved | - | 33 (32 added, 1 removed, 0 moved), own script | route_r2.rst, 9b07543 |
+| Cells | about 38,000 (estimate) | 53,226 synthesized at two filter iterations | 32 gates added, 1 removed | runs/freeze.rst, 35b119d |
+| Starting utilization | 46% | 46.14%; final 70.06% (71.67% with taps) | - | route_r2.rst, 9b07543 |
+| Die aspect ratio | 1.49 to 1.51 | 1.5001 (2,325.76 x 1,550.40 um) | same outline | runs/freeze.rst |
+| Ray latency | at most 128 cycles | 79 cycles | - | bench `workload`, 9822b57 |
+| Gap between rays | at most 16 cycles | 7 cycles | - | bench `workload`, 9822b57 |
+| Stalls inside rays | 0 | 0 | - | bench `workload`, 9822b57 |
+| Coverage | 90% of lines and branches | pass | pass | route_r2.rst, 9b07543 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | - | runs/mutants.rst, d83cb1e |
+| Bench, gate-level bench | pass | 13 of 13; gate-level pass | 16 of 16; gate-level pass (24 of 24) | route_r2.rst, 9b07543 |
+| Crossings, equivalence, structure, RTL match | pass | pass | crossings, equivalence, structure pass; RTL match pass | route_r2.rst, 9b07543 |
+| Scan flush, four-state reset | pass | pass: 11,311 flops on 8 chains; 5 outputs known after reset | pass: 8 chains flushed; 5 outputs known after reset | route_r2.rst, 9b07543 |
 
 ## Tools
 
@@ -97,26 +87,29 @@ pin and on one with a zone over its density limit. From a clean clone with an
 empty HOME it takes about 18 minutes (runs/runs.rst).
 
 `make place`, `make cts`, `make route`, `make gds` and `make views` run the
-later stages. `make signoff` rebuilds the block from a clean checkout to GDS
-and runs `signoff run signoff/hca.toml --record` and the project's own checks:
-the scan flush through all eight chains and the four-state reset simulation on
-`build/hca/final.v`, the clock insertion-delay and skew script on the sign-off
-run's slow-corner SPEF, and the utilization script, each with the fault case
-that it must fail on. It fails if any of them fails. At 9822b57 it took
-2 h 3 min on eight threads (twelve for detailed routing), of which about
-an hour was routing and 45 minutes the sign-off command.
+later stages. `make signoff` (run as `make -j2 signoff`, so that the ECO routes
+beside the base revision's sign-off) rebuilds both revisions from a clean
+checkout to GDS. For `hca` it runs `signoff run signoff/hca.toml --record` and
+the project's own checks: the scan flush through all eight chains and the
+four-state reset simulation on `build/hca/final.v`, the clock insertion-delay
+and skew script on the sign-off run's slow-corner SPEF, and the utilization
+script, each with the fault case that it must fail on. For `hca_eco` it builds
+the patched RTL and bench, synthesizes them, makes the edit list, runs
+`eco/eco.tcl` on `build/hca/final.odb` and streams the GDS, then runs
+`signoff run signoff/hca_eco.toml --record`, the ECO cell count
+(`scripts/eco_cells.tcl`) with its fault case, and the scan flush, reset and
+clock-tree checks on the ECO database. It fails if any of them fails. The last
+run took about 2 h 50 min to the end of the base revision's sign-off, of which
+92 minutes were routing (runs/route_r2.rst).
+
 `make views` writes the hand-off views of both revisions into
 `build/hca/views` and `build/hca_eco/views`: the abstract LEF, the netlist, the
 SDC of each mode, and a Liberty timing model and extracted SPEF for each of the
 three corners, each corner in a session of its own (doc/integration.rst). The
 platform's extraction rules have a single RC corner, so the three SPEF files
-hold the same parasitics. The views have not been written since floorplan
-revision 2, which has no routed database yet.
-
-The ECO revision is built by `make eco-rtl` (patched RTL and bench),
-`make eco-synth`, and `make eco`, which runs `eco/eco.tcl` on
-`build/hca/final.odb`; `make eco-cells` counts the cells that it adds, removes
-or moves against the 200 allowed.
+hold the same parasitics. The views of the last run were written from the
+routed databases of both revisions, which fail sign-off, so they serve
+integration trials only.
 
 ## Layout of the repository
 
@@ -136,34 +129,43 @@ or moves against the 200 allowed.
 ## Open items
 
 Each miss stands in `signoff/pending`, the sign-off command's under keys
-`hca:CHECK` and the project's own scripts' under keys without a colon.
+`hca:CHECK` and `hca_eco:CHECK`, and the project's own scripts' under keys
+without a colon.
 
 - The channels are too small for this netlist. Signals may use met1 to met4
   only, which the SRAMs block, and with the cells at 63% of the channel rows
-  after placement the demand on those layers is 85 to 93% of what the channels
-  offer. Global routing overflows on 101,524 gcell edges at placement on
-  floorplan revision 2 (trial 8, runs/floorplan_r2.rst), and on 187,813 at the
-  routing stage of the first floorplan, where the detailed router was stopped
-  after two passes (runs/signoff.rst). Placement without regions, other band
-  heights and macro columns by unit did not close it, nor did lower layer
-  adjustments, routability-driven placement and a smaller mapping on the first
-  floorplan (runs/place_trees.rst, runs/synth_trial.rst). A routable block needs
-  a smaller netlist or a larger outline than the locked die area allows.
+  after placement the horizontal demand is 96% of the horizontal tracks, which
+  lie only in the bands between the macro rows. Global routing overflows on
+  101,524 gcell edges at placement and 197,516 after the tree on floorplan
+  revision 2 (runs/floorplan_r2.rst, runs/route_r2.rst). Placement by region,
+  placement without regions, other band heights and macro columns by unit did
+  not close it, nor did lower layer adjustments, routability-driven placement
+  and a smaller mapping on the first floorplan (runs/place_trees.rst,
+  runs/synth_trial.rst). A routable block needs a smaller netlist or a larger
+  outline than the locked die area allows. The detailed router is stopped
+  after its first pass while the guides overflow, and every routing, DRC, LVS,
+  antenna, parasitics, slack and electrical figure above comes from that.
 - The clock tree misses both limits: 5.290 ns of insertion and 1.440 ns of
-  skew on placement parasitics with the two-part tree, where every clock stage
-  costs 0.3 to 0.9 ns at the slow corner and the pin lies 3.8 mm from the
-  farthest sink (runs/clock_r2.rst). The tree stage's last legalization in
-  the full table street leaves setup at -6.568 ns.
+  skew on placement parasitics with the two-part tree. The builder's H-tree
+  leaves reach the zone taps over 461 um on average and up to 1,211 um across
+  the macros (runs/clock_r2.rst, runs/cts_r2.png). The tree stage's last
+  legalization in the full table street leaves setup at -6.568 ns.
 - Diode insertion is left out of routing, since its legalization failed in the
   full rows, so antenna violations remain.
+- The ECO routes its changed nets on the overflowing base and gets no timing
+  repair of its own, so one ECO gate's input, on a net from a distant
+  register, has 12.94 ns of slew at ss.
 - The synthesized cell count is 1.4 times the planned 38,000, at the smallest
   number of filter iterations.
 - The latency and gap limits hold for rays of equal length. For a ray D gates
   shorter than the one before it, the specification bounds latency by 128 + D
   and the gap by 16 + D, and the bench checks those bounds.
-- Three mutants survive the bench (runs/mutants.rst).
+- Two mutants survive the bench (19 and 110, runs/mutants.rst). The ports show
+  no forbidden difference for either, and the design check refuses a bench
+  that reaches inside the design, so no assertion can stand in.
 - The sign-off bench runs the RTL from a zero start only. The KDP alignment
   assertion fired from a random start until 35b119d, and the other
   assertions have not been run from one.
 - ORFS synthesis reruns when `design.json` changes, bench entries included,
   because its stamp covers the whole file.
+- Release 1.0 is not tagged, since `signoff run --release` needs nothing open.
