@@ -238,4 +238,5 @@ stay unbuffered. The hand-off views of ``hca`` (abstract, netlist, both SDC
 files, Liberty and SPEF at the three corners, one session each) were written
 from the routed base in 503 s; the slow, typical and fast models give
 5.58, 3.21 and 2.21 ns from ``clk_core`` to ``fmt_valid`` at the smallest
-load.
+load. The views of ``hca_eco`` were written the same way from the ECO database
+in 454 s, and give 5.59, 3.21 and 2.21 ns for the same arc.
