@@ -152,10 +152,12 @@ signoff/hca_eco.toml -j 6 --record`` ran beside it. Verdicts, with the pending
 list of that time::
 
     SIGNOFF FAIL hca (not signed off): 19 passed; failed: gatesim, parasitics; open: routing, antenna, drc, lvs, slack, clocks, electrical
+    SIGNOFF FAIL hca_eco (not signed off): 22 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical
 
 Gate-level simulation and parasitics passed every item of their own and failed
-only because the pending list still held rows for them, which this commit
-removes.
+only because the pending list still held rows for them, which were removed.
+``hca_eco`` had no pending rows then; its misses now have rows. Its run took
+6,806 s.
 
 .. list-table::
    :header-rows: 1
@@ -176,10 +178,10 @@ removes.
      - pass
    * - routing
      - 21 of 25 items fail, 47,579 markers (Cut_Short via2 10,120, via 7,563)
-     - 21 of 25 items fail (Cut_Short via2 10,119, via 7,564)
+     - 21 of 25 items fail, 47,699 markers (Cut_Short via2 10,119, via 7,564)
    * - DRC
      - 211,932 results in 23 rules (m1.7 97,753, m1.2 59,897, m2.2 29,108)
-     - not yet reported when this was written (the check was still reading the deck's results)
+     - 212,028 results in 23 rules (m1.7 97,759, m1.2 59,927, m2.2 29,149)
    * - LVS
      - 1,933 shorts, 486,907 wires touching SRAM inner metal
      - 1,880 shorts, 486,909 wires touching SRAM inner metal
@@ -204,7 +206,7 @@ removes.
      - 0.44% VDD, 0.40% VSS
    * - power on the workload
      - 150.6 mW (SRAMs 85.0 mW, clock 40.1 mW; estimate)
-     - not read
+     - 150.6 mW
 
 The project's own checks, run on the same databases:
 

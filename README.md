@@ -45,7 +45,7 @@ parasitics that sign-off extracted from a layout with shorts and opens.
 | Slew, capacitance | Liberty and SDC limits | slew over on 6,104 pins at ss, capacitance over on 122 | slew over on 6,264 pins at ss (worst 12.94 ns at an ECO gate), capacitance over on 132 | route_r2.rst, 9b07543 |
 | Global routing | no overflow | 197,516 overflowing gcell edges (101,524 at placement) | the base's, with the changed nets routed again | route_r2.rst, 9b07543 |
 | Detailed routing | no violation | 1,809,535 router violations after one pass; sign-off check fails 21 of 25 items with 47,579 markers (Cut_Short via2 10,120, via 7,563) | the base's, with the changed nets routed again; sign-off check fails 21 of 25 items as on the base (Cut_Short via2 10,119, via 7,564) | route_r2.rst, 9b07543 |
-| DRC | clean | 211,932 results in 23 rules (m1.7 97,753, m1.2 59,897, m2.2 29,108) | not yet reported when this was written (the check was still reading the deck's results) | route_r2.rst, 9b07543 |
+| DRC | clean | 211,932 results in 23 rules (m1.7 97,753, m1.2 59,897, m2.2 29,108) | 212,028 results in 23 rules (m1.7 97,759, m1.2 59,927, m2.2 29,149) | route_r2.rst, 9b07543 |
 | LVS | clean | 1,933 shorts, 486,907 wires touching SRAM inner metal | 1,880 shorts, 486,909 wires touching SRAM inner metal | route_r2.rst, 9b07543 |
 | Antennas | clean | 933 nets | 938 nets | route_r2.rst, 9b07543 |
 | Static IR drop | at most 3% per rail | 0.44% VDD, 0.40% VSS (SRAM power estimated) | 0.44% VDD, 0.40% VSS | route_r2.rst, 9b07543 |
