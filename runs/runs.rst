@@ -472,7 +472,7 @@ the figure.
      - route_r2.rst
    * - ``make -j2 signoff``, both revisions, clean clone
      - 9b07543 (ECO and sign-off with the fixes to 977ca06)
-     - GDS of both revisions; sign-off: ``hca`` FAIL (stale pending rows) with routing, DRC, LVS, antenna, slack, clocks and electrical open; own checks
+     - GDS of both revisions; sign-off: ``hca`` FAIL (stale pending rows) with routing, DRC, LVS, antenna, slack, clocks and electrical open, ``hca_eco`` FAIL on the same seven; own checks pass except the clock tree; views of both
      - -19.331 (extracted, ss, func)
      - 1,037 over 707 endpoints
      - -0.572 (ss), -0.293 (ff)
