@@ -20,8 +20,8 @@ checks on each. Its last run (clean clone of 9b07543 with the fixes listed in
 runs/route_r2.rst, ending at 977ca06) fails routing, DRC, LVS, antennas,
 timing, clocks and electrical limits on both revisions. These follow from one
 cause. Signals may use met1 to met4 only, which the SRAMs block, and the
-horizontal tracks that remain, in the 279 um of bands between the macro rows,
-carry 96% of the horizontal demand after placement, so global routing
+horizontal demand after placement is 96% of the horizontal tracks that
+remain, in the 279 um of bands between the macro rows, so global routing
 overflows and the detailed router leaves shorts and opens. Three floorplans of
 the locked outline were tried (runs/floorplan_r2.rst) and none removed the
 overflow, so the ECO and the hand-off views were made from the best routed
@@ -99,8 +99,9 @@ the patched RTL and bench, synthesizes them, makes the edit list, runs
 `signoff run signoff/hca_eco.toml --record`, the ECO cell count
 (`scripts/eco_cells.tcl`) with its fault case, and the scan flush, reset and
 clock-tree checks on the ECO database. It fails if any of them fails. The last
-run took about 2 h 50 min to the end of the base revision's sign-off, of which
-92 minutes were routing (runs/route_r2.rst).
+run took 3 h 51 min to the end of the base revision's sign-off, of which
+92 minutes were routing and 109 minutes the sign-off command, most of them in
+its DRC check (runs/route_r2.rst).
 
 `make views` writes the hand-off views of both revisions into
 `build/hca/views` and `build/hca_eco/views`: the abstract LEF, the netlist, the
