@@ -480,3 +480,13 @@ the figure.
      - 211,932 deck results; 1,809,535 router violations
      - 0.608 (placed)
      - route_r2.rst
+   * - CI path from a clean clone, empty HOME
+     - 977ca06, b9553cc and 39b31fc
+     - ``bash .ci/run`` exited 0 in 915 s, 1,018 s and 861 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
