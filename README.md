@@ -53,7 +53,7 @@ parasitics that sign-off extracted from a layout with shorts and opens.
 | ECO size | at most 200 cells added or moved | - | 33 (32 added, 1 removed, 0 moved), own script | route_r2.rst, 9b07543 |
 | Cells | about 38,000 (estimate) | 53,226 synthesized at two filter iterations | 32 gates added, 1 removed | runs/freeze.rst, 35b119d |
 | Starting utilization | 46% | 46.14%; final 70.06% (71.67% with taps) | - | route_r2.rst, 9b07543 |
-| Die aspect ratio | 1.49 to 1.51 | 1.5001 (2,325.76 x 1,550.40 um) | same outline | runs/freeze.rst |
+| Die aspect ratio | 1.49 to 1.51 | 1.5001 (2,325.76 x 1,550.40 um) | same outline | runs/freeze.rst, 35b119d |
 | Ray latency | at most 128 cycles | 79 cycles | - | bench `workload`, 9822b57 |
 | Gap between rays | at most 16 cycles | 7 cycles | - | bench `workload`, 9822b57 |
 | Stalls inside rays | 0 | 0 | - | bench `workload`, 9822b57 |
@@ -118,7 +118,7 @@ integration trials only.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-accurate reference model and its self-test |
-| `tb/` | self-checking top-level bench (nine runs), scan-flush and reset benches |
+| `tb/` | self-checking top-level bench (thirteen runs in sign-off), scan-flush and reset benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
 | `scripts/` | the project's own checks |
