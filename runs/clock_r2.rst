@@ -135,16 +135,109 @@ copies and buffers, violet), 2,030 leaves and the 18 SRAM clock pins
 zone tap is 461 um on average and up to 1,211 um, across the macros, while a
 tap to its driver is 66 um on average.
 
+Drivers without leaf buffers
+============================
+
+The trace of V7's latest sink shows where the time goes after the builder's
+H-tree: a zone tap (0.82 ns with a 0.95 ns input slew), a gate copy (0.63 ns)
+and a leaf buffer (0.39 ns). The trials below take the placed database of the
+clean-clone run at 9b07543 (the same placement as trial 8), four threads each,
+and stop after the tree and its legalization, as V1 to V7 did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change from V7
+     - Insertion (ns)
+     - Skew (ns)
+   * - A
+     - the builder's sink clustering (four sinks, 300 um): not applied, the
+       builder still stops at 15 sinks a leaf (``CTS-0032``)
+     - 5.103
+     - 1.242
+   * - B
+     - as A, two repeaters on the 1.9 mm wire from the pin buffer to the
+       builder's first buffer
+     - 5.529
+     - 1.242
+   * - D
+     - every driver drives its registers directly (at most 16 within
+       150 um), 12 drivers a tap: 276 taps, H-tree depth 5
+     - 4.655
+     - 0.991
+   * - E
+     - as D, 24 drivers a tap: 187 taps and drivers, depth 4
+     - 4.594
+     - 0.808
+   * - F, G
+     - as E, a branch buffer under each builder leaf for every 4 or 6 taps
+     - 4.779, 4.725
+     - 0.907, 0.875
+   * - K, L
+     - as E, builder leaves with more than 8 or 6 taps copied on the same
+       input net
+     - 4.707, 4.646
+     - 1.096, 0.865
+   * - H, I
+     - as E, ungated drivers as ``clkbuf_2`` or ``clkbuf_4``
+     - 4.594, 4.594
+     - 0.856, 0.814
+   * - J
+     - as E, each ungated driver and each tap resized toward the latest gate
+       and tap on placement parasitics
+     - 5.526
+     - 1.691
+
+Every stage that a trial added cost more than the load that it took off its
+parent. Trial J's in-session arrivals did not follow the resizing (a tap's
+output arrival fell from 3.90 to 3.71 ns when it went from ``clkbuf_16`` to
+``clkbuf_4``), so its choices were wrong and it is not used. The flow now
+builds the lower tree of trial E (``flow/clock_gates.tcl``).
+
+The whole tree stage with E's tree and repair on the same placement (eight
+threads, 710 s) gives, against the tree stage of the clean-clone run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (placement parasitics)
+     - 9b07543
+     - E's tree
+   * - gate copies, taps and drivers, leaf buffers
+     - 1,029, 163, 2,160
+     - 1,893, 187, none
+   * - insertion and skew at ss (project script)
+     - 5.290 and 1.440 ns
+     - 4.688 and 0.915 ns
+   * - hold buffers
+     - 705 (953 endpoints)
+     - 282 (437 endpoints)
+   * - setup WNS / TNS at the end of the stage
+     - -6.568 / -143.1 ns
+     - -8.542 / -225.3 ns
+   * - hold WNS at the end of the stage
+     - +0.049 ns
+     - +0.090 ns
+
+The worst setup path at the end is again a classifier path in the table street
+(``u_classifier.class_sum[34]`` to ``class_gate[1]``), where ``nand2_1``
+cells drive 0.07 pF at 1.15 ns of slew after the last legalization moved
+them. That street holds 53,075 um2 of cells in 58,252 um2 of rows, so the
+stage's setup result rests on where legalization finds room, as before.
+
 Still to do
 ===========
 
 - A trunk built by the flow in place of the builder's H-tree: the drivers'
   zone taps reached from the pin through a placed ``clkbuf_16`` chain with the
   branch delay set per zone, which is the structure that the budget of about
-  3.1 ns assumes.
+  3.1 ns assumes. At 0.4 to 0.5 ns a stage at the slow corner, a path of
+  3.8 mm with a tap and a gate below it comes to about 3.6 ns on placement
+  parasitics by our estimate, so it was not built.
 - Room in the table street and the north band for the clock cells and hold
   buffers, and a repair after the final legalization.
 - SRAM clock pins: in V6 some hung on leaves up to 747 um away, since few
   registers are ungated. From V7 on they join the lower tree by their pin
-  positions (commit of this record). The tree stage with repair has not run
-  again since.
+  positions. The clean-clone run at 9b07543 built that tree with repair
+  (runs/route_r2.rst).

@@ -490,3 +490,33 @@ the figure.
      - -
      - -
      - -
+   * - CI path from a clean clone, empty HOME
+     - 450de72
+     - ``bash .ci/run`` exited 0 in 852 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - tree trials A to L on the placement of 9b07543 (tree and legalization only)
+     - working tree of the commit after 450de72
+     - clock tree; best E: insertion 4.594 ns, skew 0.808 ns (placement parasitics, project script)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock_r2.rst
+   * - tree stage with E's tree on the placement of 9b07543
+     - the commit after 450de72
+     - clock tree with repair: insertion 4.688 ns, skew 0.915 ns; 282 hold buffers
+     - -8.542 / 0.945 (propagated clocks, placement parasitics)
+     - -225.3
+     - +0.090
+     - -
+     - -
+     - -
+     - clock_r2.rst
