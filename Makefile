@@ -42,13 +42,17 @@ $(BUILD)/stamps/%.md5: FORCE
 # The SRAM's 0.04 ns transition limit on addr0, addr1 and wmask0 stops repair at the slow corner, so
 # the flow reads a copy that holds those pins to 0.75 ns instead. The LEF copy gives each input pin a
 # gate area, which the kit's lacks, so that the router can see antenna ratios into the macro.
+# A copy is written again only when its content changes, since sign-off reads it while later
+# stages run.
 $(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib Makefile
 	mkdir -p $(@D)
-	sed 's/^\( *max_transition *: *\)0\.04 *;/\10.75 ;/' $< > $@
+	sed 's/^\( *max_transition *: *\)0\.04 *;/\10.75 ;/' $< > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/kit/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef Makefile
 	mkdir -p $(@D)
-	sed -e '/^NAMESCASESENSITIVE/d' -e 's/^VERSION 5\.4 ;/VERSION 5.7 ;/' -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+	sed -e '/^NAMESCASESENSITIVE/d' -e 's/^VERSION 5\.4 ;/VERSION 5.7 ;/' -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # SYNTHESIS
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
