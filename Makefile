@@ -112,6 +112,9 @@ $(BUILD)/stamps/finish.md5: flow/finish.tcl $(BUILD)/routed.odb
 $(BUILD)/final.odb: $(BUILD)/stamps/finish.md5
 	$(TIMED) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log
 
+# finish.tcl writes the DEF beside the database.
+$(BUILD)/final.def: $(BUILD)/final.odb ;
+
 # The flow's stream-out reads the DEF from its results folder, where its layer map expects it.
 $(BUILD)/final.gds: $(BUILD)/final.odb
 	mkdir -p $(ORFS_RESULTS)
