@@ -505,6 +505,165 @@ foreach name $eco_swept {
 }
 global_connect
 
+# REPAIR
+# Slew, capacitance, fanout and then setup are repaired on the ECO's own nets only. For each call
+# every other net and every base cell that does not read the nets under repair is set dont_touch,
+# and flags that were set before, such as those of the free spares, stay. The readers must stay
+# free, because the resizer stops (RSZ-3006) rather than buffer in front of a dont_touch load,
+# and a free base cell must drive none of the nets, since the resizer sizes their drivers.
+set base_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getName] ni $added_cells} { dict set base_cells [$inst getName] [[$inst getMaster] getName] }
+}
+
+set eco_nets {}
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set eco_nets $name $net }
+}
+foreach name [concat $added_cells $used_spares] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set eco_nets [$net getName] $net }
+  }
+}
+
+proc repair_nets {nets command} {
+  global block base_cells
+  set free {}
+  foreach name $nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isInputSignal]} { dict set free [[$iterm getInst] getName] 1 }
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] && [$net getName] ni $nets} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch] && [dict exists $base_cells [$inst getName]] && ![dict exists $free [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  estimate_parasitics -placement
+  {*}$command
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+}
+
+proc eco_readers {nets} {
+  set sources {}
+  foreach net [dict values $nets] {
+    foreach iterm [readers_of $net] {
+      dict set sources [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [source_of [$iterm getNet]]
+    }
+  }
+  return $sources
+}
+set readers_before [eco_readers $eco_nets]
+
+# The incremental router detours the new nets through the overflowing base, by two to ten times
+# their length on global routes (the unbuffered class_next[76] branch took 4.2 mm of wire for
+# 1 mm of distance). Design repair therefore sees every wire three times as long as placed, and
+# splits ECO nets every 300 um with a 20% margin. Each call takes the nets that it can: none of
+# its base cells may both drive and read them. A net that its own base driver reads is skipped
+# and named in the log.
+set wire_resistance [est::wire_signal_resistance [sta::cmd_scene]]
+set wire_capacitance [est::wire_signal_capacitance [sta::cmd_scene]]
+# The estimator gives ohm/m and F/m, and set_wire_rc takes kohm/um and pF/um.
+set_wire_rc -signal -resistance [expr {3 * $wire_resistance * 1e-9}] -capacitance [expr {3 * $wire_capacitance * 1e6}]
+set pending [dict keys $eco_nets]
+while {[llength $pending]} {
+  set batch {}
+  set later {}
+  set drives {}
+  set reads {}
+  foreach name $pending {
+    set net [dict get $eco_nets $name]
+    set driver [net_driver $net]
+    set driver [expr {$driver ne "" && [dict exists $base_cells [[$driver getInst] getName]] ? [[$driver getInst] getName] : ""}]
+    set readers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $base_cells [[$iterm getInst] getName]]} {
+        lappend readers [[$iterm getInst] getName]
+      }
+    }
+    if {$driver ne "" && $driver in $readers} {
+      puts "eco: $name is read by its own driver, so it is not repaired"
+      continue
+    }
+    set clash [expr {$driver ne "" && [dict exists $reads $driver]}]
+    foreach reader $readers {
+      if {[dict exists $drives $reader]} { set clash 1 }
+    }
+    if {$clash} {
+      lappend later $name
+      continue
+    }
+    lappend batch $name
+    if {$driver ne ""} { dict set drives $driver 1 }
+    foreach reader $readers { dict set reads $reader 1 }
+  }
+  puts "eco: repairing [llength $batch] ECO nets"
+  repair_nets $batch {repair_design -max_wire_length 300 -slew_margin 20 -cap_margin 20}
+  set pending $later
+}
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# Timing repair sizes cells on dont_touch nets as well, so it gets only the nets that new cells
+# alone read, with every base cell held.
+set timing_nets {}
+foreach inst [$block getInsts] {
+  if {[dict exists $base_cells [$inst getName]]} continue
+  foreach driver [$inst getITerms] {
+    if {![$driver isOutputSignal] || [$driver getNet] eq "NULL"} continue
+    set new_readers 1
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $base_cells [[$iterm getInst] getName]]} { set new_readers 0 }
+    }
+    if {$new_readers} { lappend timing_nets [[$driver getNet] getName] }
+  }
+}
+# Buffer removal, pin swaps and cloning stay off, so that the cells listed so far and the pins
+# checked below keep their names.
+repair_nets $timing_nets {repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -repair_tns 100}
+
+set repair_buffers 0
+foreach inst [$block getInsts] {
+  if {[dict exists $base_cells [$inst getName]] || [$inst getName] in $added_cells} continue
+  lappend added_cells [$inst getName]
+  dict set places [$inst getName] [$inst getLocation]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      dict set touched_nets [[$iterm getNet] getName] 1
+    }
+  }
+  incr repair_buffers
+}
+puts "eco: repair added $repair_buffers cells"
+
+# Every base cell keeps its size, and each pin that the ECO's nets reach still reads the same source.
+dict for {name master} $base_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: repair removed the base cell $name" }
+  if {[[$inst getMaster] getName] ne $master} { error "eco: repair resized the base cell $name" }
+}
+dict for {pin source} $readers_before {
+  regexp {^(.*)/([^/]+)$} $pin -> name terminal
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: repair removed $name" }
+  set net [[$inst findITerm $terminal] getNet]
+  if {$net eq "NULL" || [source_of $net] ne $source} {
+    error "eco: after repair $pin reads [expr {$net eq "NULL" ? "nothing" : [source_of $net]}] instead of $source"
+  }
+}
+elapsed "repair"
+
 # LEGALIZATION
 # Only the new cells move: every other placed cell is locked, and regions are taken down around
 # the detailed placer as in the placement stage, with the new cells joining the region that they
@@ -546,14 +705,20 @@ foreach name $added_cells {
   lassign [dict get $places $name] x y
   lassign [$inst getLocation] placed_x placed_y
   if {abs($placed_x - $x) + abs($placed_y - $y) <= $far} continue
-  $inst setLocation $x $y
+  set around {}
   foreach other [$block getInsts] {
     if {[$other getPlacementStatus] ne "LOCKED" || [string match "spare_*" [$other getName]]} continue
     lassign [centre $other] other_x other_y
     if {abs($other_x - $x) <= $window && abs($other_y - $y) <= $height} {
-      dict set neighbours [$other getName] [$other getLocation]
-      $other setPlacementStatus PLACED
+      lappend around $other
     }
+  }
+  # A repair buffer can have its target on a macro, where no cell gives room.
+  if {![llength $around]} continue
+  $inst setLocation $x $y
+  foreach other $around {
+    dict set neighbours [$other getName] [$other getLocation]
+    $other setPlacementStatus PLACED
   }
 }
 if {[dict size $neighbours] && [catch {detailed_placement -max_displacement {100 20}} message]} {
