@@ -242,3 +242,61 @@ from the routed base in 503 s; the slow, typical and fast models give
 5.58, 3.21 and 2.21 ns from ``clk_core`` to ``fmt_valid`` at the smallest
 load. The views of ``hca_eco`` were written the same way from the ECO database
 in 454 s, and give 5.59, 3.21 and 2.21 ns for the same arc.
+
+ECO repair round
+================
+
+The ECO copied its cones without any repair, so the net from the base register
+``u_classifier.class_next[76]`` to the new gate ``eco_gate_1`` carried 827 fF.
+A repair round now runs on the ECO's own nets before legalization (commit
+35e13b5). It was tried on the routed base of the clean-clone run above, four
+threads, with the project's scratch measurements on the result (propagated
+clocks, slow library):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without repair
+     - With repair
+   * - cells added, removed, moved (``scripts/eco_cells.tcl``)
+     - 32, 1, 0 (33 of 200)
+     - 120, 1, 0 (121 of 200, pass)
+   * - slew and capacitance violations on ECO nets, placement estimate
+     - 32 and 1 (worst slew 2.51 ns)
+     - none
+   * - the same on parasitics extracted from the routed result
+     - 112 and 10 (worst slew 11.57 ns at ``eco_gate_1/A_N``)
+     - 9 and 3 (worst slew 3.71 ns at ``wire6214/A``)
+   * - worst setup of ``u_zphi_bwd.integral``, extracted (base -0.28 ns)
+     - -8.05 ns
+     - -1.21 ns
+   * - router violations, antenna nets
+     - 1,229,206 and 938
+     - 1,229,780 and 934
+   * - run time
+     - 2,646 s (six threads, beside other runs)
+     - 1,590 s (four threads)
+
+This OpenROAD's resizer stops (RSZ-3006) when it would buffer in front of a
+``dont_touch`` load, and sizes a free driver of a net under repair, while
+``repair_timing`` resizes cells on ``dont_touch`` nets too. So each call holds
+every other net and every base cell except the readers of its nets, the nets
+go in batches in which no base cell both drives and reads one, timing repair
+gets only the nets that new cells alone read, and the script stops if a base
+cell changed size or a repaired pin reads a new source. The incremental router
+detours new nets by two to ten times their length through the overflowing
+base (``eco_net_9`` and ``eco_net_23`` carry 0.57 pF for about 170 um), which
+placement parasitics do not see, so design repair takes every wire three times
+as long as placed. That factor is fitted to this base and is no fix for the
+detours. What remains:
+
+- Nine slew and three capacitance violations on extracted parasitics, the
+  worst on buffers that repair aimed at a macro and legalization put 350 to
+  410 um away (``wire6214``, ``wire6215``).
+- The 25 ``u_zphi_bwd.integral`` endpoints still miss setup on placement
+  parasitics, since the new ``and2b`` gate and its buffers cost more than the
+  base's 0.37 ns of slack and base registers may not be resized.
+- A second repair on global-route parasitics stopped with ``RSZ-0074`` (found
+  a route to 1 pin, expected 2, on net ``_24866_``) and is not part of the
+  script.
