@@ -212,7 +212,8 @@ the runs since then showed; "open" means that no run has covered the case yet.
        3.2 ns on placement parasitics.
      - Tree trials on the placement of trial 8 (runs/clock_r2.rst): 8.40 ns
        with the stock builder, 5.39 ns with the three-stage lower tree, the
-       upper tree alone taking 2.6 ns; open
+       upper tree alone taking 2.6 ns; 4.69 ns at the end of the tree stage
+       with drivers that drive their registers directly; open
    * - R13
      - Trees built per tap net leave the subtrees unbalanced, and gate-copy
        outputs left out of the builder's net list get no tree at all.
@@ -220,7 +221,8 @@ the runs since then showed; "open" means that no run has covered the case yet.
      - Subtrees first, then a trunk whose branches make up the difference.
      - Tree trials (runs/clock_r2.rst): the lower tree is built by the flow
        with the same depth under every driver, so the builder balances only
-       the drivers' inputs; skew fell from 3.21 to 1.70 ns; open
+       the drivers' inputs; skew fell from 3.21 to 1.70 ns, and to 0.92 ns
+       at the end of the tree stage with the leaf level removed; open
    * - R14
      - With halves A and B back to back, the ray buffer's buses crossed rows
        S and M through full streets.
