@@ -698,6 +698,20 @@ set first_places {}
 foreach name $added_cells {
   dict set first_places $name [[$block findInst $name] getLocation]
 }
+# Tap cells and the cells of the clock tree never make room, since the tree stays as the base
+# built it and the taps hold the well-tap spacing.
+set fixed_in_place {}
+foreach other [$block getInsts] {
+  if {[string match "sky130_fd_sc_hd__tap*" [[$other getMaster] getName]] || [string match "sky130_fd_sc_hd__*dlclkp_*" [[$other getMaster] getName]]} {
+    dict set fixed_in_place [$other getName] 1
+    continue
+  }
+  foreach iterm [$other getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      dict set fixed_in_place [$other getName] 1
+    }
+  }
+}
 set neighbours {}
 foreach name $added_cells {
   set inst [$block findInst $name]
@@ -708,6 +722,7 @@ foreach name $added_cells {
   set around {}
   foreach other [$block getInsts] {
     if {[$other getPlacementStatus] ne "LOCKED" || [string match "spare_*" [$other getName]]} continue
+    if {[dict exists $fixed_in_place [$other getName]]} continue
     lassign [centre $other] other_x other_y
     if {abs($other_x - $x) <= $window && abs($other_y - $y) <= $height} {
       lappend around $other
