@@ -940,7 +940,9 @@ The limits are 3.5 ns of insertion delay and 0.6 ns of skew at the slow corner
 over every sink, SRAM clock pins included, measured by the project's own
 script. At the end of the tree stage the tree gives 4.69 ns and 0.92 ns on
 placement parasitics (runs/clock_r2.rst), because each stage costs 0.4 to
-0.9 ns at the slow corner and the farthest sink lies 3.8 mm from the pin.
+0.9 ns at the slow corner and the farthest sink lies 3.8 mm from the pin. On
+the extracted SPEF of the routed block it gives 5.73 ns and 1.68 ns, and the
+gates' nets miss the sign-off clock slew limit (runs/route_r2b.rst).
 
 Power grid
 ==========

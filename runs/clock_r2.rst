@@ -226,6 +226,12 @@ cells drive 0.07 pF at 1.15 ns of slew after the last legalization moved
 them. That street holds 53,075 um2 of cells in 58,252 um2 of rows, so the
 stage's setup result rests on where legalization finds room, as before.
 
+The routed block (runs/route_r2b.rst) took this gain back: 5.726 ns and
+1.677 ns on the extracted SPEF against 5.708 and 1.737 ns with leaf buffers,
+and the sign-off clock slew check failed on 5,459 register clock pins (672 ps
+at tt) against 372 before, since each gate now drives its registers' routed
+wire itself.
+
 Still to do
 ===========
 

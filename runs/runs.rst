@@ -520,3 +520,33 @@ the figure.
      - -
      - -
      - clock_r2.rst
+   * - ``make -j2 signoff``, both revisions, clean clone
+     - c8134cb (ECO repair round of 35e13b5 pulled in before the ECO ran)
+     - GDS of both revisions; sign-off: ``hca`` OPEN (routing, antenna, DRC, LVS, slack, clocks, electrical), ``hca_eco`` FAIL on frozen besides those; clock tree 5.726 ns and 1.677 ns on the extracted SPEF
+     - -19.624 (extracted, ss, func)
+     - 1,179 over 740 endpoints
+     - -0.038 (ss), -0.128 (tt), -0.095 (ff)
+     - 217,922 (routing stage)
+     - 235,144 deck results; 2,093,053 router violations
+     - 0.608 (placed)
+     - route_r2b.rst
+   * - CI path from a clean clone, empty HOME
+     - 35e13b5
+     - ``bash .ci/run`` exited 0 in 1,351 s, at low priority beside a routing run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ECO with the frozen fix on the base of c8134cb
+     - 5a1706a
+     - fill and write; ``signoff --only frozen`` passes 9 of 9, 121 of 200 cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route_r2b.rst
