@@ -162,6 +162,12 @@ at tt on 5,473 pins, slew over on 7,066 pins at ss and capacitance on 141.
 The worst slew, 5.204 ns, is at ``wire6177/A``, a buffer of the repair round.
 Bench 16 of 16, gate-level bench 24 of 24, equivalence, RTL match, crossings,
 parasitics, grid, IR drop and power pass.
+DRC: 24 of 27 items fail with 235,261 results in the 12 rules listed (m1.7
+103,347, m1.2 62,525, m2.2 34,542). The verdict was ``SIGNOFF FAIL hca_eco
+(not signed off): 21 passed; failed: frozen; open: routing, antenna, drc,
+lvs, slack, clocks, electrical``. On the ECO database the cell count passes
+(121 of 200) and fails its fault case as it must, and the scan flush passes
+through all eight chains and the four-state reset passes.
 
 Pictures
 ========

@@ -47,7 +47,7 @@ with shorts and opens.
 | Slew, capacitance | Liberty and SDC limits | slew over on 7,044 pins at ss, capacitance over on 140 | slew over on 7,066 pins at ss (worst 5.204 ns at an ECO repair buffer), capacitance over on 141 | route_r2b.rst, c8134cb |
 | Global routing | no overflow | 217,922 overflowing gcell edges (101,524 at placement) | the base's, with the changed nets routed again | route_r2b.rst, c8134cb |
 | Detailed routing | no violation | 2,093,053 router violations after one pass; sign-off check fails 21 of 25 items with 53,094 markers | the base's, with the changed nets routed again; 53,646 markers | route_r2b.rst, c8134cb |
-| DRC | clean | 24 of 27 items fail, 235,144 results in the 12 rules listed (m1.7 103,330, m1.2 62,499, m2.2 34,497, m2.7 26,086) | not finished when this table was written | route_r2b.rst, c8134cb |
+| DRC | clean | 24 of 27 items fail, 235,144 results in the 12 rules listed (m1.7 103,330, m1.2 62,499, m2.2 34,497, m2.7 26,086) | 24 of 27 items fail, 235,261 results in the 12 rules listed (m1.7 103,347, m1.2 62,525) | route_r2b.rst, c8134cb |
 | LVS | clean | 1,744 shorts, 539,098 wires touching SRAM inner metal | 1,711 shorts, 539,115 wires touching SRAM inner metal | route_r2b.rst, c8134cb |
 | Antennas | clean | 953 nets | 953 nets | route_r2b.rst, c8134cb |
 | Static IR drop | at most 3% per rail | 0.38% VDD, 0.35% VSS (SRAM power estimated) | 0.38% VDD, 0.35% VSS | route_r2b.rst, c8134cb |
@@ -63,7 +63,7 @@ with shorts and opens.
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | - | runs/mutants.rst, d83cb1e |
 | Bench, gate-level bench | pass | 13 of 13; gate-level pass (18 of 18) | 16 of 16; gate-level pass (24 of 24) | route_r2b.rst, c8134cb |
 | Crossings, equivalence, structure, RTL match | pass | pass | pass | route_r2b.rst, c8134cb |
-| Scan flush, four-state reset | pass | pass: 11,311 flops on 8 chains; 5 outputs known after reset | not finished when this table was written | route_r2b.rst, c8134cb |
+| Scan flush, four-state reset | pass | pass: 11,311 flops on 8 chains; 5 outputs known after reset | pass: 8 chains flushed; 5 outputs known after reset | route_r2b.rst, c8134cb |
 
 ## Tools
 
