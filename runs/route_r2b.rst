@@ -167,7 +167,7 @@ DRC: 24 of 27 items fail with 235,261 results in the 12 rules listed (m1.7
 (not signed off): 21 passed; failed: frozen; open: routing, antenna, drc,
 lvs, slack, clocks, electrical``. On the ECO database the cell count passes
 (121 of 200) and fails its fault case as it must, and the scan flush passes
-through all eight chains and the four-state reset passes.
+through all eight chains and the four-state reset passes. The clock-tree script gives the base's 5.726 ns and 1.677 ns.
 
 Pictures
 ========
