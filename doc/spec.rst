@@ -927,22 +927,30 @@ Clock tree
 
 ``clk_core`` enters at the southwest corner, far from most sinks. The tree is
 built in two parts. The lower part is built by the flow: every register and
-SRAM clock pin hangs on a driver, and every driver on a zone tap
-(``clkbuf_16``, at most 24 drivers in one zone). A driver is a clock gate
+SRAM clock pin hangs on a leaf buffer (``clkbuf_8``, at most 16 sinks within
+150 um), every leaf on a driver, and every driver on a zone tap
+(``clkbuf_16``, at most 12 drivers in one zone). A driver is a clock gate
 (``sdlclkp_4``), or a copy of it where its registers need more than one driver
 or lie in several zones, or a ``clkbuf_16`` for ungated registers, and it
-drives at most 16 sinks of one zone within 150 um. So every sink lies exactly
-two stages below a zone tap. The upper part is the tree builder's, run on the
-root net alone, which balances the zone taps' inputs; one ``clkbuf_16`` beside
-the pin drives it. ``hclk`` gets the same structure in the north band.
+serves at most six leaves of one zone within 300 um. So every sink lies
+exactly three stages below a zone tap. The upper part is the tree builder's,
+run on the root net alone, which balances the zone taps' inputs; one
+``clkbuf_16`` beside the pin drives it. ``hclk`` gets the same structure in the
+north band.
+
+The leaf level stays although it costs about 0.4 ns of insertion at the slow
+corner: without it, at commit c8134cb, the gates drove their registers' routed
+nets directly, the tree-stage gain (4.69 ns and 0.92 ns against 5.29 ns and
+1.44 ns on placement parasitics) did not survive routing (5.73 ns and 1.68 ns
+on the extracted SPEF against 5.71 ns and 1.74 ns), and the sign-off clock
+slew limit failed on 5,459 clock pins against 372 (runs/clock_r2.rst,
+runs/route_r2b.rst).
 
 The limits are 3.5 ns of insertion delay and 0.6 ns of skew at the slow corner
 over every sink, SRAM clock pins included, measured by the project's own
-script. At the end of the tree stage the tree gives 4.69 ns and 0.92 ns on
-placement parasitics (runs/clock_r2.rst), because each stage costs 0.4 to
-0.9 ns at the slow corner and the farthest sink lies 3.8 mm from the pin. On
-the extracted SPEF of the routed block it gives 5.73 ns and 1.68 ns, and the
-gates' nets miss the sign-off clock slew limit (runs/route_r2b.rst).
+script. The tree gives 5.29 ns and 1.44 ns on placement parasitics at the end
+of the tree stage (runs/clock_r2.rst), because each stage costs 0.3 to 0.9 ns
+at the slow corner and the farthest sink lies 3.8 mm from the pin.
 
 Power grid
 ==========

@@ -2,22 +2,27 @@
 # flow/location.tcl loaded.
 
 # LOWER TREE
-# Every register and SRAM clock pin hangs on one driver, which is a clock gate or, for ungated
-# registers, a driver buffer, and every driver on one zone tap. A driver serves at most sixteen
-# registers of one zone within 150 um, and a zone tap at most 24 drivers, so each register lies
-# exactly two stages below the net that the builder balances, gated or not. A leaf buffer level
-# under each gate cost 0.4 ns of insertion at the slow corner (runs/clock_r2.rst). Gates are copied
-# where their registers need more than one driver; the copies share the gate's enable and test
-# enable.
+# Every register and SRAM clock pin hangs on one leaf buffer, every leaf buffer on one driver, which is a clock gate
+# or, for ungated registers, a driver buffer, and every driver on one zone tap. A driver serves
+# registers of one zone and at most six leaf buffers, and a zone tap at most twelve drivers, so
+# each register lies exactly three stages below the net that the builder balances, gated or not.
+# Gates are copied where their registers need more than one driver; the copies share the gate's
+# enable and test enable. The leaf level costs about 0.4 ns of insertion at the slow corner, but
+# without it the gates drive the routed register nets directly and miss the sign-off clock slew
+# limit on thousands of pins (runs/route_r2b.rst).
 set db [ord::get_db]
 set zones [zone_plan $block]
-set register_limit 16
-set tap_limit 24
-set register_span [ord::microns_to_dbu 150.0]
+set leaf_limit 16
+set driver_limit 6
+set tap_limit 12
+set share_span [ord::microns_to_dbu 300.0]
+set leaf_span [ord::microns_to_dbu 150.0]
+set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
 set tap_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
 set gate_copies 0
 set taps 0
+set leaves 0
 
 proc is_clock_gate {inst} {
   return [string match "sky130_fd_sc_hd__*dlclkp_*" [[$inst getMaster] getName]]
@@ -40,9 +45,9 @@ proc place_cell {inst location} {
 }
 
 # Registers of one driver, cut by zone and then by location into shares of at most
-# register_limit.
+# leaf_limit * driver_limit.
 proc driver_shares {iterms} {
-  global zones register_limit register_span
+  global zones leaf_limit driver_limit share_span
   set by_zone [dict create]
   foreach iterm $iterms {
     set location [load_location $iterm]
@@ -51,18 +56,31 @@ proc driver_shares {iterms} {
   }
   set shares {}
   dict for {zone loads} $by_zone {
-    foreach group [location_groups $loads $register_limit $register_span] {
+    foreach group [location_groups $loads [expr {$leaf_limit * $driver_limit}] $share_span] {
       lappend shares $zone $group
     }
   }
   return $shares
 }
 
-proc hang_registers {driver_net share} {
-  foreach load $share {
-    set iterm [lindex $load 2]
-    $iterm disconnect
-    $iterm connect $driver_net
+# One leaf buffer for every group of at most leaf_limit registers of a driver's share.
+proc add_leaves {driver_net share name} {
+  global block leaf_master leaf_limit leaf_span leaves
+  set index 0
+  foreach group [location_groups $share $leaf_limit $leaf_span] {
+    set leaf [odb::dbInst_create $block $leaf_master ${name}_leaf_$index]
+    set net [odb::dbNet_create $block ${name}_leaf_${index}_out]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $driver_net
+    [$leaf findITerm X] connect $net
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_cell $leaf [group_centre $group]
+    incr index
+    incr leaves
   }
 }
 
@@ -111,7 +129,7 @@ proc build_lower_tree {root_net} {
         incr gate_copies
       }
       place_cell $driver [group_centre $share]
-      hang_registers $net $share
+      add_leaves $net $share "[regsub -all {[^A-Za-z0-9_]} [$net getName] _]"
       incr index
     }
   }
@@ -126,7 +144,7 @@ proc build_lower_tree {root_net} {
     [$tap findITerm A] connect $root_net
     [$tap findITerm X] connect $net
     place_cell $tap [group_centre $share]
-    hang_registers $net $share
+    add_leaves $net $share $name
     incr index
     incr taps
   }

@@ -44,7 +44,7 @@ source $flow/clock_gates.tcl
 set hclk_net [[$block findBTerm hclk] getNet]
 build_lower_tree $root_net
 build_lower_tree $hclk_net
-puts "cts: $gate_copies gate copies, $taps taps and driver buffers"
+puts "cts: $gate_copies gate copies, $taps taps, $leaves leaf buffers"
 
 # UPPER TREE
 # The builder balances the zone taps' inputs only. Below them every register and SRAM clock pin
