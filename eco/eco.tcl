@@ -688,71 +688,12 @@ foreach region [$block getRegions] {
 }
 detailed_placement -max_displacement {600 400}
 
-# A new cell that found room only far from its target goes back there, and the cells within a
-# few microns of it are unlocked, so that the detailed placer can shift them to make room. Those
-# are the cells that the ECO moves. Where even that fails, the first result stands.
-set window [ord::microns_to_dbu 8.0]
-set height [ord::microns_to_dbu 5.44]
-set far [ord::microns_to_dbu 50.0]
-set first_places {}
-foreach name $added_cells {
-  dict set first_places $name [[$block findInst $name] getLocation]
-}
-# Tap cells and the cells of the clock tree never make room, since the tree stays as the base
-# built it and the taps hold the well-tap spacing.
-set fixed_in_place {}
-foreach other [$block getInsts] {
-  if {[string match "sky130_fd_sc_hd__tap*" [[$other getMaster] getName]] || [string match "sky130_fd_sc_hd__*dlclkp_*" [[$other getMaster] getName]]} {
-    dict set fixed_in_place [$other getName] 1
-    continue
-  }
-  foreach iterm [$other getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      dict set fixed_in_place [$other getName] 1
-    }
-  }
-}
-set neighbours {}
-foreach name $added_cells {
-  set inst [$block findInst $name]
-  if {![dict exists $places $name]} continue
-  lassign [dict get $places $name] x y
-  lassign [$inst getLocation] placed_x placed_y
-  if {abs($placed_x - $x) + abs($placed_y - $y) <= $far} continue
-  set around {}
-  foreach other [$block getInsts] {
-    if {[$other getPlacementStatus] ne "LOCKED" || [string match "spare_*" [$other getName]]} continue
-    if {[dict exists $fixed_in_place [$other getName]]} continue
-    lassign [centre $other] other_x other_y
-    if {abs($other_x - $x) <= $window && abs($other_y - $y) <= $height} {
-      lappend around $other
-    }
-  }
-  # A repair buffer can have its target on a macro, where no cell gives room.
-  if {![llength $around]} continue
-  $inst setLocation $x $y
-  foreach other $around {
-    dict set neighbours [$other getName] [$other getLocation]
-    $other setPlacementStatus PLACED
-  }
-}
-if {[dict size $neighbours] && [catch {detailed_placement -max_displacement {100 20}} message]} {
-  puts "eco: making room failed ($message), so the first placement stands"
-  dict for {name location} $first_places {
-    [$block findInst $name] setLocation {*}$location
-  }
-  dict for {name location} $neighbours {
-    set inst [$block findInst $name]
-    $inst setLocation {*}$location
-    $inst setPlacementStatus LOCKED
-  }
-}
+# No base cell moves to make room: a new cell that finds room only far from its target stays
+# where the detailed placer put it, though the repair round buffered its nets for the target.
+# So the frozen base differs from the ECO database by the added and removed cells alone, whatever
+# the base's placement is. Moving base cells aside, as tried at commit 5a1706a, moved different
+# cells on every base, one of them a register by 50.5 um (runs/route_r2b.rst).
 set moved_cells {}
-dict for {name location} $neighbours {
-  if {[[$block findInst $name] getLocation] ne $location} {
-    lappend moved_cells $name
-  }
-}
 check_placement -verbose
 foreach entry $saved_regions {
   lassign $entry name type box members

@@ -9,18 +9,15 @@ gds = "build/hca_eco/final.gds"
 
 # FROZEN BASE
 # The ECO is made on the routed base database. Its new gates are placed with every other cell
-# locked and only the changed nets are routed again, so no base cell should move. A new cell that
-# found room only far from its target gets room from the cells next to it, and those are the moved
-# cells that eco.tcl prints, and a gate left without load is removed (eco/eco_edits.py names the
-# removed synthesis gate). Fill, which is placed again around the new cells, is not counted as a
-# change, so it needs no entry. Tap cells and clock-tree cells never make room. This ECO adds no
-# flop.
+# locked and only the changed nets are routed again, so no base cell moves, and a gate left without
+# load is removed (eco/eco_edits.py names the removed synthesis gate). Fill, which is placed again
+# around the new cells, is not counted as a change, so it needs no entry. This ECO adds no flop.
 [frozen]
 start = "build/hca/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["met5", "via4"]
-except = ["_73423_", "fanout_net155_0_423", "u_zphi_bwd.a_tail[8]$_DFF_P_"]
-reason = "the functional ECO removes the one gate that formed the next state of status bit 13, which the ECO's logic replaces; the buffer fanout_net155_0_423 (1.4 um) and the register u_zphi_bwd.a_tail[8] (50.5 um) move to give room to repair buffers of the ECO's nets beside the ray-buffer street"
+except = ["_73423_"]
+reason = "the functional ECO removes the one gate that formed the next state of status bit 13, which the ECO's logic replaces"
 
 # At most 200 cells added or moved, with a removed or resized cell counted as well.
 [[goal]]
