@@ -550,3 +550,23 @@ the figure.
      - -
      - -
      - route_r2b.rst
+   * - CI path from a clean clone, empty HOME
+     - 0f69055
+     - ``bash .ci/run`` exited 0 in 793 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - CI path from a clean clone, empty HOME
+     - 27697e4
+     - ``bash .ci/run`` exited 0 in 1,081 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
