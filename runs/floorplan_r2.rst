@@ -407,3 +407,67 @@ to met4 is 85 to 93% of the capacity that the channels offer, with the cells
 at 63 to 64% of the channel rows after placement. The channels below met5
 cannot carry this netlist at this outline. The target stays in
 signoff/pending with the best figure (trial 8).
+
+Trial 11: a larger outline
+==========================
+
+Trial 11 asks whether a larger outline alone would route. The die grows to
+2,533.68 x 1,689.12 um (4.280 mm2, 19% more, aspect 1.500) on the flow of
+cbc8bf3, with the extra height in the bands (south band 150, ray-buffer
+street 150, table street 60 and north band 56 um) and the streets at 207 um.
+The change stayed in a scratch clone, since the locked die area is 3.57 to
+3.642 mm2. Synthesis is that of the run in runs/route_r2c.rst, placement ran
+on three threads, and global routing ran on the placed database with the
+routing stage's layer adjustments, once with five rounds of rip-up (as the
+routing stage) and once with fifty (the tool's default). The same two global
+routes were run on the placement of the locked outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Locked outline
+     - Trial 11
+   * - standard-cell area after placement, share of the core less macros
+     - 0.608 mm2, 63%
+     - 0.604 mm2, 37%
+   * - setup WNS at the end of placement (ideal clocks)
+     - -0.285 ns
+     - -0.015 ns
+   * - global-route capacity, five rounds
+     - 608,803
+     - 1,045,968
+   * - usage, wire and overflow, five rounds
+     - 84.0%, 4.71 m, 106,169
+     - 44.8%, 4.44 m, 42,904
+   * - usage, wire and overflow, fifty rounds
+     - 101.7%, 6.12 m, 139,311 (57 min)
+     - 57.8%, 5.84 m, 40,468 (62 min)
+
+With 72% more routing capacity and half of it unused, 42,904 gcell edges
+still overflow. The congestion report of the five-round route lists 18,514
+overflowing gcells, and those with no capacity, which lie over the macros,
+carry 25,780 of the 30,425 overflow (85%), on 1,009 nets. On the locked
+outline the share is the same (30,729 of 36,439 in the first 20,000 gcells of
+the report). More rounds of rip-up make the routes longer without taking them
+off the macros.
+
+``place_t11.png`` is the trial's placed layout with the overflowing gcells of
+the placement stage's estimate in red. The placer gathers the cells around the
+middle column, in the two inner streets and the middle of the bands, and
+leaves the outer bands almost empty. The nets between the two inner streets
+then cross the middle column's macros, which have no tracks below met5, and
+the table street (61,206 um2 of cells in 60 um) overflows along its length.
+For example the repair buffer ``wire3089`` at (1507, 1191) drives
+``wire3088`` at (1032, 1200), both in the table street, and the route crosses
+162 gcells without capacity.
+
+So the overflow is not only a shortage of tracks. The placer counts wire
+length as if a net could cross a macro, and every net that it places across a
+macro must detour through a band, where the tracks run out. A larger outline
+does not change this, and neither would a smaller netlist on its own. A
+routable placement has to keep each net's cells on one side of every macro
+that the net cannot pass. Regions by unit (trial 7) did not do that, since
+they split coupled logic between streets 800 um apart. Regions drawn from the
+nets that cross each macro, and a macro arrangement with fewer streets between
+connected logic, were not tried.
