@@ -570,3 +570,53 @@ the figure.
      - -
      - -
      - -
+   * - ECO of cbc8bf3 on the routed base of 9b07543 (preview)
+     - cbc8bf3
+     - ECO database; 121 of 200 cells, none moved; ``signoff --only frozen`` passes 9 of 9
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route_r2c.rst
+   * - CI path from a clean clone, empty HOME
+     - 39b81d4
+     - ``bash .ci/run`` exited 0 in 1,016 s, at low priority beside a routing run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - trial 11, outline 19% larger (scratch, placement and global route only)
+     - cbc8bf3 with the die and band figures of the record
+     - placement; global route with 5 and 50 rounds
+     - -0.015 / 2.356
+     - -0.015
+     - -
+     - 42,904 (5 rounds), 40,468 (50 rounds)
+     - -
+     - 0.604 (placed)
+     - floorplan_r2.rst
+   * - global route of the locked outline's placement, 5 and 50 rounds
+     - cbc8bf3
+     - global route on the placed database
+     - -
+     - -
+     - -
+     - 106,169 (5 rounds), 139,311 (50 rounds)
+     - -
+     - 0.608 (placed)
+     - floorplan_r2.rst
+   * - ``make -j2 signoff``, both revisions, clean clone
+     - cbc8bf3
+     - GDS of both revisions; sign-off: ``hca`` OPEN and ``hca_eco`` OPEN (routing, antenna, DRC, LVS, slack, clocks, electrical); clock tree 5.708 ns and 1.737 ns on the extracted SPEF
+     - -19.331 (extracted, ss, func)
+     - 1,037 over 707 endpoints
+     - -0.572 (ss), -0.435 (tt), -0.293 (ff)
+     - 197,516 (routing stage)
+     - 211,932 deck results; 1,809,535 router violations
+     - 0.608 (placed)
+     - route_r2c.rst
