@@ -213,7 +213,10 @@ the runs since then showed; "open" means that no run has covered the case yet.
      - Tree trials on the placement of trial 8 (runs/clock_r2.rst): 8.40 ns
        with the stock builder, 5.39 ns with the three-stage lower tree, the
        upper tree alone taking 2.6 ns; 4.69 ns at the end of the tree stage
-       with drivers that drive their registers directly; open
+       with drivers that drive their registers directly, but 5.73 ns after
+       routing, with the clock slew limit failing on 5,459 pins, so the leaf
+       level came back: 5.71 ns on the extracted SPEF (runs/route_r2c.rst);
+       open
    * - R13
      - Trees built per tap net leave the subtrees unbalanced, and gate-copy
        outputs left out of the builder's net list get no tree at all.
@@ -222,7 +225,9 @@ the runs since then showed; "open" means that no run has covered the case yet.
      - Tree trials (runs/clock_r2.rst): the lower tree is built by the flow
        with the same depth under every driver, so the builder balances only
        the drivers' inputs; skew fell from 3.21 to 1.70 ns, and to 0.92 ns
-       at the end of the tree stage with the leaf level removed; open
+       at the end of the tree stage with the leaf level removed, which gave
+       1.68 ns after routing; with the leaf level 1.74 ns on the extracted
+       SPEF (runs/route_r2c.rst); open
    * - R14
      - With halves A and B back to back, the ray buffer's buses crossed rows
        S and M through full streets.

@@ -247,3 +247,13 @@ Still to do
   registers are ungated. From V7 on they join the lower tree by their pin
   positions. The clean-clone run at 9b07543 built that tree with repair
   (runs/route_r2.rst).
+
+After routing
+=============
+
+The tree of trial E did not keep its gain through routing. On the extracted
+slow SPEF of the clean-clone run at c8134cb it gave 5.726 ns and 1.677 ns,
+against 5.708 ns and 1.737 ns with the leaf level, and the sign-off clock slew
+limit failed on 5,459 clock pins against 372 (runs/route_r2b.rst). The leaf
+level came back in 9382861, and the run at cbc8bf3 reproduced the tree and
+figures of 9b07543 (runs/route_r2c.rst).
