@@ -109,9 +109,10 @@ the base revision's sign-off command, most of them in its DRC check
 SDC of each mode, and a Liberty timing model and extracted SPEF for each of the
 three corners, each corner in a session of its own (doc/integration.rst). The
 platform's extraction rules have a single RC corner, so the three SPEF files
-hold the same parasitics. The views of the last run were written from the
-routed databases of both revisions, which fail sign-off, so they serve
-integration trials only.
+hold the same parasitics. The views were last written in the run of
+runs/route_r2.rst, whose base database the run of runs/route_r2c.rst
+reproduced; the `hca_eco` views of that run predate the ECO's repair round.
+Both revisions fail sign-off, so the views serve integration trials only.
 
 ## Layout of the repository
 
