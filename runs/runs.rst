@@ -620,3 +620,13 @@ the figure.
      - 211,932 deck results; 1,809,535 router violations
      - 0.608 (placed)
      - route_r2c.rst
+   * - CI path from a clean clone, empty HOME
+     - 5212a7e
+     - ``bash .ci/run`` exited 0 in 868 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
