@@ -160,3 +160,22 @@ passes, and the clock-tree script gives the base's 5.708 ns and 1.737 ns
 
 ``make -j2 signoff`` took 4 h 42 min and ended with an error, because the
 clock-tree check fails on both revisions.
+
+Pictures and report lines
+=========================
+
+The run's layout pictures are the same files as those of runs/route_r2.rst:
+``build/hca/reports/final.png`` and ``cts.png`` have the checksums of
+``runs/final_r2.png`` (the README's picture) and ``runs/cts_r2.png``.
+Global routing after the tree, from ``build/hca/logs/route.log``::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            137323        208949          152.16%            14 /  2 / 94593
+    met2            166673        186713          112.02%             2 / 14 / 53817
+    met3            184137        175206           95.15%            16 /  2 / 36131
+    met4            117593         71629           60.91%             2 / 10 / 12975
+
+The detailed router's first pass::
+
+    [INFO DRT-0199]   Number of violations = 1809535.
+    route: detailed routing done after 5523 s
