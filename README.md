@@ -38,6 +38,7 @@ sign-off extracted from a layout with shorts and opens.
 
 | Target | Specification | `hca` | `hca_eco` | Run, commit |
 |---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: routing, antenna, drc, lvs, slack, clocks, electrical open, each in `signoff/pending` | SIGNOFF OPEN: the same seven open, frozen passes | route_r2c.rst, cbc8bf3 |
 | Setup, every mode and corner | no negative slack | -19.331 ns at ss in func, 707 endpoints; -3.022 ns at tt | -19.331 ns at ss, 712 endpoints | route_r2c.rst, cbc8bf3 |
 | Hold, every mode and corner | no negative slack | -0.572 ns at ss, -0.435 ns at tt, -0.293 ns at ff | -0.572 ns at ss | route_r2c.rst, cbc8bf3 |
 | Insertion delay, skew (clk_core, ss) | at most 3.5 ns, 0.6 ns | 5.708 ns, 1.737 ns (own script, extracted SPEF) | 5.708 ns, 1.737 ns (own script, extracted SPEF) | route_r2c.rst, cbc8bf3 |
@@ -52,7 +53,7 @@ sign-off extracted from a layout with shorts and opens.
 | Power | (figure only) | 150.6 mW on the workload (estimate) | 150.6 mW | route_r2c.rst, cbc8bf3 |
 | Frozen base | no change outside `except` | - | pass (only the removed gate `_73423_` changes) | route_r2c.rst, cbc8bf3 |
 | ECO size | at most 200 cells added or moved | - | 121 (120 added, 1 removed, 0 moved), own script | route_r2c.rst, cbc8bf3 |
-| Cells | about 38,000 (estimate) | 53,226 synthesized at two filter iterations | 30 gates, 2 buffers and 88 repair buffers added, 1 gate removed | runs/freeze.rst, 35b119d; route_r2c.rst |
+| Cells | about 38,000 (estimate) | 53,226 synthesized at two filter iterations | 30 gates, 2 buffers and 88 repair buffers added, 1 gate removed | runs/freeze.rst, 35b119d; route_r2c.rst, cbc8bf3 |
 | Starting utilization | 46% | 46.14%; final 70.06% (71.67% with taps) | - | route_r2c.rst, cbc8bf3 |
 | Die aspect ratio | 1.49 to 1.51 | 1.5001 (2,325.76 x 1,550.40 um) | same outline | route_r2c.rst, cbc8bf3 |
 | Ray latency | at most 128 cycles | 79 cycles | - | route_r2c.rst, cbc8bf3 |
