@@ -630,3 +630,13 @@ the figure.
      - -
      - -
      - -
+   * - CI path from a clean clone, empty HOME
+     - e5606ea
+     - ``bash .ci/run`` exited 0 in 807 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
