@@ -916,6 +916,10 @@ met5 exist only in the four bands, 279 um of the core's height. In trial 8 the
 horizontal demand was 96% of the horizontal capacity, against 72% for the
 vertical direction, so the heights of the bands decide routability more than
 the street widths do.
+Trial 12 (runs/floorplan_r2.rst) measured the shortest routes of the netlist,
+by global routing with unlimited capacity. They need 98% of the tracks that
+routing may use at placement and 120% after the tree stage, so the channels of
+this outline cannot carry the netlist on met1 to met4, whatever the placement.
 
 Pins: the estimator bus on the west half of the south edge, ``clk_core`` and
 ``rst_core_n`` at the west end of the south edge, the test ports on the east

@@ -471,3 +471,125 @@ that the net cannot pass. Regions by unit (trial 7) did not do that, since
 they split coupled logic between streets 800 um apart. Regions drawn from the
 nets that cross each macro, and a macro arrangement with fewer streets between
 connected logic, were not tried.
+
+Trial 12: the wire that the netlist needs
+=========================================
+
+Trial 11 left open whether the overflow comes from where the placer puts the
+cells or from how much wire the netlist needs. ``scripts/wire_demand.tcl``
+measures both on a placed database: the half-perimeter wire by kind of net,
+the nets whose box must detour around a macro (a macro row spanned with no
+street inside the net's x range, or a macro column with no band inside its y
+range), the length of the shortest routes (global routing with unlimited
+capacity and no rip-up), and the routing stage's global route with the nets
+that it takes through gcells without capacity. We ran it on the placed and
+tree-stage databases of the cbc8bf3 run (runs/route_r2c.rst) and on trial 11's
+placement, four threads each. A track below is one gcell edge (6.9 um) of one
+routing track on met1 to met4, after the routing stage's layer adjustments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placement
+     - Tree stage
+     - Trial 11, placement
+   * - half-perimeter of signal nets, x and y (m)
+     - 1.813, 0.945
+     - 2.294, 1.153
+     - 1.499, 0.870
+   * - half-perimeter of clock nets and clock-gate enables (m)
+     - 0.177, 0.005
+     - 0.355, 0.205
+     - 0.140, 0.006
+   * - nets that must detour around a macro, their detour
+     - 291, 0.105 m
+     - 275, 0.088 m
+     - 121, 0.033 m
+   * - shortest routes
+     - 4.096 m, 593,600 tracks
+     - 5.011 m, 726,200 tracks
+     - 3.648 m, 528,700 tracks
+   * - tracks that routing may use
+     - 608,803
+     - 605,726
+     - 1,045,968
+   * - shortest routes against those tracks
+     - 98%
+     - 120%
+     - 51%
+   * - routing stage's global route, usage and overflow
+     - 84.1%, 106,294
+     - 106.1%, 198,445
+     - 44.9%, 42,701
+   * - nets through gcells without capacity, of them on an SRAM pin
+     - 1,906, 120
+     - 3,141, 159
+     - 1,005, 25
+
+The tree-stage lines of the tool::
+
+    Total        453149076        575918            0.13%             4 / 18 / 25041
+    [INFO GRT-0018] Total wirelength: 5010862 um
+    wire_demand: shortest routes above
+    Total           605726        642756          106.11%            34 / 34 / 198445
+    [INFO GRT-0018] Total wirelength: 5977601 um
+    wire_demand: routes within capacity above
+    wire_demand: 3141 nets in 38006 gcell passages without capacity, 159 of them on an SRAM pin
+
+What the figures show:
+
+- On the locked outline the shortest routes of the placed netlist already fill
+  98% of the tracks that the routing stage leaves for signals, and those of
+  the tree stage 120%. Pattern routes still cross a macro where that is
+  shorter, so both are lower bounds. A separate global route of the tree-stage
+  database with no layer adjustment at all counts 888,932 tracks, so the
+  shortest routes would take 82% of every track on met1 to met4 and leave
+  almost nothing for pin access. No placement or router setting brings this
+  down to the usage at which a block routes.
+- The tree stage adds 22% (0.92 m) to the shortest routes. The gate copies at
+  the zone taps turn 153 clock gates into 1,182 gate cells, whose enable nets
+  grow from 0.005 m to 0.205 m, the clock nets double, and timing and hold
+  repair add the rest.
+- Detours around the macros are not the cause. Only 291 nets must pass a
+  macro to connect, and their detour is 0.105 m of 2.76 m. Global routing
+  takes nets over the macros when their own channel is full. For example
+  ``net840`` has its driver and both loads in the north band and crosses 89
+  gcells without capacity. Fewer than one in ten of these nets reaches an SRAM
+  pin. The explanation given under trial 11, that the placer puts connected
+  cells on both sides of macros, is withdrawn.
+- On trial 11's outline the same netlist needs about half of the tracks, and
+  its overflow lies where the placer packs the thin bands (table street and
+  ray-buffer street).
+
+The congestion reports stop at 20,000 gcells, so the net counts come from the
+first 20,000 entries. ``global_route -use_cugr``, the other global router of
+this OpenROAD version, ended on the tree-stage database with 49,015 nets
+overflowing and a total wire overflow of 255,607, so it does not change the
+picture either.
+
+Size of the netlist
+-------------------
+
+A count of the synthesized netlist of the cbc8bf3 run by register group (no
+RTL change and no synthesis run) finds 11,311 flops with 236,000 of the
+444,505 um2, about 307,000 um2 once they are scan flops. Most of them hold
+what the pipeline must carry with each gate: the forward slots, the filter
+windows, the backward pass and the two configuration banks. The largest
+changes that keep function and throughput were estimated at about 15% of the
+cell area: the gate index and ray number rebuilt at the write stage instead of
+carried in every slot, the filters' pipeline registers placed after the half
+sums, one texture window shared with the first filter, and one carry-save tree
+for each class sum. That would leave the tree-stage netlist near 100% of the
+tracks.
+
+What follows:
+
+- The locked outline cannot carry this netlist on met1 to met4. The shortest
+  routes of the tree stage come to about 75% of the tracks only with 1.6 times
+  the routing capacity of the channels. Trial 11's outline (4.28 mm2, 19%
+  larger) leaves the placed netlist at 51%, and with the tree stage's 22%
+  about 62% (an estimate, since the tree stage was not run on it).
+- Die area (3.57 to 3.642 mm2) and the signal layers are fixed by the
+  specification, so closure needs a decision of the specification's owner. The
+  global-routing target stays in signoff/pending with this figure.

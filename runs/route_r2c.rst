@@ -179,3 +179,14 @@ The detailed router's first pass::
 
     [INFO DRT-0199]   Number of violations = 1809535.
     route: detailed routing done after 5523 s
+
+Hand-off views
+==============
+
+After the run, ``flow/views.tcl`` wrote the views of both revisions from the
+run's final databases, with the settings of the ``views`` targets and one
+OpenROAD session for each revision, corner and mode (two threads each, four
+sessions side by side). Each session reported its views written. The timing
+sessions took 135 to 168 s and the shift sessions 23 s. So the ``hca_eco``
+views now include the ECO's repair round, and both revisions' views come from
+this run.

@@ -640,3 +640,13 @@ the figure.
      - -
      - -
      - -
+   * - trial 12, wire demand (``scripts/wire_demand.tcl``) on the placed and tree-stage databases of the cbc8bf3 run and on trial 11's placement
+     - cbc8bf3
+     - global routes with unlimited capacity and with the routing stage's settings
+     - -
+     - -
+     - -
+     - 106,294 (placed), 198,445 (tree stage), 42,701 (trial 11); shortest routes 98%, 120% and 51% of the tracks
+     - -
+     - 0.608 (placed)
+     - floorplan_r2.rst

@@ -19,14 +19,17 @@ ECO on the base database, and runs the sign-off command and the project's own
 checks on each. Its last run (clean clone of cbc8bf3, runs/route_r2c.rst)
 fails routing, DRC, LVS, antennas, timing, clocks and electrical limits on
 both revisions. These follow from one cause. Signals may use met1 to met4
-only, which the SRAMs block, and the placer puts over a thousand nets across
-macros that they cannot pass, so global routing overflows and the detailed
-router leaves shorts and opens. Three floorplans of the locked outline were
-tried, and a trial with a 19% larger outline overflowed as well
-(runs/floorplan_r2.rst), so the ECO and the hand-off views go on from the
-routed database that the flow gives (the views were last written in the run
-of runs/route_r2.rst). The clock tree misses its insertion-delay and skew
-limits (runs/clock_r2.rst).
+only, which the SRAMs block, so the logic routes in the channels between them,
+and the shortest routes of the netlist after the tree stage need 120% of the
+tracks that those channels offer (98% at placement). Global routing overflows
+and the detailed router leaves shorts and opens. Three floorplans of the
+locked outline were tried, and on an outline 19% larger the shortest routes of
+the placed netlist take about half of the tracks (runs/floorplan_r2.rst,
+trials 8 to 12). Die area and
+signal layers are fixed by the specification, so closure needs a decision of
+its owner. The ECO and the hand-off views go on from the routed database that
+the flow gives. The clock tree misses its insertion-delay and skew limits
+(runs/clock_r2.rst).
 
 ![Placed and filled block, floorplan revision 2: cells blue, SRAMs grey](runs/final_r2.png)
 
@@ -44,7 +47,7 @@ sign-off extracted from a layout with shorts and opens.
 | Insertion delay, skew (clk_core, ss) | at most 3.5 ns, 0.6 ns | 5.708 ns, 1.737 ns (own script, extracted SPEF) | 5.708 ns, 1.737 ns (own script, extracted SPEF) | route_r2c.rst, cbc8bf3 |
 | Port skew, clock slew | sign-off limits | port skew 0.648 ns against 0.5 ns; clock slew 331 ps against 150 ps at tt on 372 pins | port skew 0.652 ns; clock slew 331 ps at tt on 372 pins | route_r2c.rst, cbc8bf3 |
 | Slew, capacitance | Liberty and SDC limits | slew over on 6,104 pins at ss, capacitance over on 122 | slew over on 6,113 pins at ss (worst 5.033 ns at an ECO repair buffer), capacitance over on 125 | route_r2c.rst, cbc8bf3 |
-| Global routing | no overflow | 197,516 overflowing gcell edges (101,524 at placement) | the base's, with the changed nets routed again | route_r2c.rst, cbc8bf3 |
+| Global routing | no overflow | 197,516 overflowing gcell edges (106,294 on the placed database with the routing stage's settings; the shortest routes need 120% of the tracks after the tree) | the base's, with the changed nets routed again | route_r2c.rst, cbc8bf3; floorplan_r2.rst trial 12 on the same databases |
 | Detailed routing | no violation | 1,809,535 router violations after one pass; sign-off check fails 21 of 25 items with 47,579 markers | the base's, with the changed nets routed again; 47,683 markers | route_r2c.rst, cbc8bf3 |
 | DRC | clean | 23 of 26 items fail, 211,932 results (m1.7 97,753, m1.2 59,897, m2.2 29,108, m2.7 14,173) | 23 of 26 items fail, 212,067 results | route_r2c.rst, cbc8bf3 |
 | LVS | clean | 1,933 shorts, 486,907 wires touching SRAM inner metal | 1,900 shorts, 486,911 wires touching SRAM inner metal | route_r2c.rst, cbc8bf3 |
@@ -110,10 +113,10 @@ the base revision's sign-off command, most of them in its DRC check
 SDC of each mode, and a Liberty timing model and extracted SPEF for each of the
 three corners, each corner in a session of its own (doc/integration.rst). The
 platform's extraction rules have a single RC corner, so the three SPEF files
-hold the same parasitics. The views were last written in the run of
-runs/route_r2.rst, whose base database the run of runs/route_r2c.rst
-reproduced; the `hca_eco` views of that run predate the ECO's repair round.
-Both revisions fail sign-off, so the views serve integration trials only.
+hold the same parasitics. The views of both revisions were last written from
+the final databases of the cbc8bf3 run, the `hca_eco` one after the ECO's
+repair round (runs/route_r2c.rst). Both revisions fail sign-off, so the views
+serve integration trials only.
 
 ## Layout of the repository
 
@@ -137,20 +140,21 @@ Each miss stands in `signoff/pending`, the sign-off command's under keys
 without a colon.
 
 - Global routing overflows. Signals may use met1 to met4 only, which the SRAMs
-  block, and with the cells at 63% of the channel rows after placement the
-  horizontal demand is 96% of the horizontal tracks, which lie only in the
-  bands between the macro rows. Global routing overflows on 101,524 gcell
-  edges at placement and 197,516 after the tree on floorplan revision 2
-  (runs/floorplan_r2.rst, runs/route_r2c.rst). Placement by region, placement
-  without regions, other band heights and macro columns by unit did not close
-  it, nor did lower layer adjustments, routability-driven placement and a
-  smaller mapping on the first floorplan (runs/place_trees.rst,
-  runs/synth_trial.rst). A trial outline 19% larger, at 45% routing usage,
-  still overflowed on 42,904 edges, with 85% of the reported overflow over
-  the macros, because the placer spreads connected cells on both sides of
-  macros that no net can cross below met5 (trial 11). So a routable block
-  needs a placement that keeps each net off the macros that it cannot pass,
-  which was not built. The detailed
+  block, so every route runs in the channels between the macros. The shortest
+  routes of the netlist (global routing with unlimited capacity) need 98% of
+  the tracks that the routing stage leaves for signals at placement and 120%
+  after the tree stage, whose gate copies, clock nets and repairs add 22%
+  (trial 12). Global routing overflows on 106,294 gcell edges on the placed
+  database with the routing stage's settings and 197,516 at the routing stage (runs/floorplan_r2.rst, runs/route_r2c.rst).
+  Only about 300 nets must detour around a macro, so placement is not the
+  cause: placement by region, placement without regions, other band heights
+  and macro columns by unit all overflowed, as did lower layer adjustments,
+  routability-driven placement and a smaller mapping on the first floorplan
+  (runs/place_trees.rst, runs/synth_trial.rst). Function-preserving changes
+  to the RTL were estimated at about 15% of the cell area, which is not
+  enough. An outline 19% larger (trial 11, 4.28 mm2) leaves the placed netlist
+  about half of its tracks, but die area and signal layers are fixed by the
+  specification, so closure needs a decision of its owner. The detailed
   router is stopped after its first pass while the guides overflow, and every
   routing, DRC, LVS, antenna, parasitics, slack and electrical figure above
   comes from that.
