@@ -593,3 +593,64 @@ What follows:
 - Die area (3.57 to 3.642 mm2) and the signal layers are fixed by the
   specification, so closure needs a decision of the specification's owner. The
   global-routing target stays in signoff/pending with this figure.
+
+Trial 13: band heights on trial 11's outline
+============================================
+
+Trial 12 leaves one question for the specification's owner: would an outline
+with enough tracks route? Trial 13 takes trial 11's outline (2,533.68 x
+1,689.12 um) on the flow of cbc8bf3 in a scratch clone, with the placement
+density lowered from 0.55 to 0.40, since the cells fill only 38% of its
+channel rows and trial 11 packed the thin bands. Three placements were made
+(eight threads) and measured with ``scripts/wire_demand.tcl``. 13a changes
+only the density. In 13a the thin table street and north band overflowed
+most, so 13b gives them height from the south band and the ray-buffer street,
+and 13c moves 30 um more from the south band (24% dense in 13b) to the north
+band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial 11
+     - 13a
+     - 13b
+     - 13c
+   * - bands south to north (um)
+     - 150, 150, 60, 56
+     - 150, 150, 60, 56
+     - 112, 129, 94, 84
+     - 77, 129, 94, 118
+   * - setup WNS clk_core / hclk, ideal clocks (ns)
+     - -0.015 / 2.356
+     - 0.008 / 1.005
+     - -0.051 / 1.408
+     - 0.005 / 2.323
+   * - shortest routes against the tracks
+     - 51%
+     - 57%
+     - 55%
+     - 55%
+   * - global route, usage and overflow
+     - 44.9%, 42,701
+     - 50.3%, 40,599
+     - 47.5%, 17,301
+     - 47.7%, 16,467
+   * - nets through gcells without capacity
+     - 1,005
+     - 904
+     - 736
+     - 748
+
+The lower density alone spreads the cells and lengthens the wire without
+lowering the overflow. Band heights that follow the traffic take it to 16,467
+at 48% usage. ``place_t13.png`` (13c, overflowing gcells in red) shows what
+remains: the nets between the ray-buffer street, the table street and the
+north band cross the middle column's macros straight up, 400 um from the
+nearest street, because the placer puts their cells in the middle of the
+bands. The streets beside them stay below 50% density and overflow on fewer
+than 60 edges each. So an outline of this size has the tracks, and what it
+still needs is placement that brings those crossings to the streets (for
+example regions for the cells that join the bands across the middle column).
+The tree stage, routing and sign-off were not run on it, and the outline is
+outside the specification's die area, so the trial stays in scratch.

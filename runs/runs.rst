@@ -650,3 +650,13 @@ the figure.
      - -
      - 0.608 (placed)
      - floorplan_r2.rst
+   * - trial 13, trial 11's outline with placement density 0.40 and three band splits (scratch, placement only)
+     - cbc8bf3 with the figures of the record
+     - placement; global route with the routing stage's settings
+     - 0.008 / 1.005 (13a), -0.051 / 1.408 (13b), 0.005 / 2.323 (13c)
+     - 0.000 (13a, 13c), -0.089 (13b)
+     - -
+     - 40,599 (13a), 17,301 (13b), 16,467 (13c)
+     - -
+     - 0.614 (13c, placed)
+     - floorplan_r2.rst
