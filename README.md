@@ -153,8 +153,11 @@ without a colon.
   (runs/place_trees.rst, runs/synth_trial.rst). Function-preserving changes
   to the RTL were estimated at about 15% of the cell area, which is not
   enough. An outline 19% larger (trial 11, 4.28 mm2) leaves the placed netlist
-  about half of its tracks, but die area and signal layers are fixed by the
-  specification, so closure needs a decision of its owner. The detailed
+  about half of its tracks. There, band heights that follow the traffic
+  brought the overflow to 16,467, and what remains crosses the middle
+  column's macros, which placement would still have to bring to the streets
+  (trial 13). Die area and signal layers are fixed by the specification, so
+  closure needs a decision of its owner. The detailed
   router is stopped after its first pass while the guides overflow, and every
   routing, DRC, LVS, antenna, parasitics, slack and electrical figure above
   comes from that.
