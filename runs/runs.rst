@@ -660,3 +660,13 @@ the figure.
      - -
      - 0.614 (13c, placed)
      - floorplan_r2.rst
+   * - CI path from a clean clone, empty HOME
+     - 108d1eb
+     - ``bash .ci/run`` exited 0 in 771 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
