@@ -642,6 +642,15 @@ band.
      - 736
      - 748
 
+The lines of the tool for 13c::
+
+    Total        636961663        440141            0.07%             2 / 16 / 19505
+    [INFO GRT-0018] Total wirelength: 3956335 um
+    wire_demand: shortest routes above
+    Total          1045420        498704           47.70%            13 / 12 / 16467
+    [INFO GRT-0018] Total wirelength: 4545423 um
+    wire_demand: 748 nets in 12862 gcell passages without capacity, 33 of them on an SRAM pin
+
 The lower density alone spreads the cells and lengthens the wire without
 lowering the overflow. Band heights that follow the traffic take it to 16,467
 at 48% usage. ``place_t13.png`` (13c, overflowing gcells in red) shows what
