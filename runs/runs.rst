@@ -670,3 +670,13 @@ the figure.
      - -
      - -
      - -
+   * - CI path from a clean clone, empty HOME
+     - 71c81c8
+     - ``bash .ci/run`` exited 0 in 905 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
