@@ -87,7 +87,7 @@ $(BUILD)/global_placed.odb: $(BUILD)/stamps/global_place.md5
 	mkdir -p $(BUILD)/reports
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/global_placed.def $(BUILD)/reports/global_place.png
 
-$(BUILD)/stamps/place.md5: flow/place.tcl flow/zones.tcl flow/fanout.tcl flow/location.tcl flow/setup.tcl flow/libraries.tcl flow/reports.tcl flow/routing_layers.tcl constraints/hca.sdc $(BUILD)/global_placed.odb
+$(BUILD)/stamps/place.md5: flow/place.tcl flow/zones.tcl flow/channels.tcl flow/fanout.tcl flow/location.tcl flow/setup.tcl flow/libraries.tcl flow/reports.tcl flow/routing_layers.tcl constraints/hca.sdc $(BUILD)/global_placed.odb
 
 $(BUILD)/placed.odb: $(BUILD)/stamps/place.md5
 	$(TIMED) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
@@ -171,8 +171,8 @@ function:
 early: $(BUILD)/global_placed.odb
 	$(SIGNOFF) --early $(BUILD)/global_placed.odb --out build/signoff/early
 
-# The check must fail on a database with a macro turned and a pin on the wrong edge, and on one with
-# a zone over its density limit.
+# The check must fail on a database with a macro turned and a pin on the wrong edge, on one with
+# a zone over its density limit, and on the real one when the starting utilization's row is gone.
 check-floorplan-fault: $(BUILD)/global_placed.odb
 	$(OPENROAD) tests/cases/floorplan_rotated_macro.tcl > $(BUILD)/logs/floorplan_fault_build.log 2>&1
 	if CHECK_DB=$(BUILD)/bad_placed.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_fault.log 2>&1; then \
@@ -183,6 +183,9 @@ check-floorplan-fault: $(BUILD)/global_placed.odb
 	if CHECK_DB=$(BUILD)/bad_zones.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_zone_fault.log 2>&1; then \
 	  echo "check_floorplan passed a bad database"; exit 1; fi
 	awk '/^FAIL zone_street_m2 / && $$5 + 0 > 65' $(BUILD)/logs/check_floorplan_zone_fault.log | grep .
+	if CHECK_DB=$(BUILD)/global_placed.odb CHECK_PENDING=/dev/null $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_unlisted.log 2>&1; then \
+	  echo "check_floorplan passed a starting utilization off target with no pending row"; exit 1; fi
+	grep -E '^FAIL utilization ' $(BUILD)/logs/check_floorplan_unlisted.log
 
 ci: model-test function global-place early check-floorplan check-floorplan-fault
 

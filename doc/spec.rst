@@ -863,14 +863,29 @@ end, ``csb1``).
      - MX, port 0 up into the north band, port 1 down into the table street
 
 The two halves face each other across the ray-buffer street, so one write bus
-reaches both and each read word is captured beside its macro. The outline is
-fixed at the figures of RTL freeze: die 2,325.76 x 1,550.40 um, core
-2,305.52 x 1,528.64 um, 46% starting utilization. Edge channels are 28.06 um
-(west) and 21.16 um (east), the two vertical streets 103.50 um, and the
-horizontal channels from south to north 97.78 um (south band), 107.86 um
-(ray-buffer street), 31.96 um (table street) and 41.42 um (north band). Macro
-edges sit on the 6.9 um global-route grid, and met1 to met4 are blocked for
-signals over every macro.
+reaches both and each read word is captured beside its macro.
+
+The die is 2,533.68 x 1,689.12 um (4.280 mm2, aspect 1.500) and the core
+2,513.44 x 1,667.36 um, of which 1.630 mm2 is left after the macros. The
+synthesized cells (0.4445 mm2) fill 27.3% of that, or 31.5% with scan flops.
+The block therefore misses two targets of the specification, the die area
+(3.570 to 3.642 mm2, 17.5% over its maximum) and the starting utilization
+(46%), and both stand in the pending list. We first implemented the outline
+fixed at RTL freeze (die 2,325.76 x 1,550.40 um, 3.606 mm2, 46% starting
+utilization). Its bands are only 279 um of the core's height, and on it the
+shortest routes of the netlist need 98% of the met1 to met4 tracks that routing
+may use at placement and 120% after the tree stage. Three arrangements of that
+outline overflowed global routing by 101,524 to 124,181 gcell edges
+(runs/floorplan_r2.rst, trials 8 to 12). On the larger outline the same
+netlist's shortest routes take 51 to 57% of the tracks.
+
+Edge channels are 28.06 um (west) and 22.08 um (east), the two vertical
+streets 207.00 um, and the horizontal channels from south to north 49.48 um
+(south band), 128.56 um (ray-buffer street), 107.86 um (table street) and
+131.84 um (north band). The south band gave height to the table street and the
+north band, since its horizontal demand was the lowest of the four
+(runs/floorplan_r3.rst, trial 14g). Macro edges sit on the 6.9 um global-route
+grid, and met1 to met4 are blocked for signals over every macro.
 
 The logic is placed without regions. The global placer keeps each unit
 together by its connections, and a placement that held every unit to its own
@@ -878,48 +893,57 @@ rectangles took 4.33 m of wire against 2.63 m placed freely (trials 7 and 8 of
 runs/floorplan_r2.rst). The channels are counted as zones instead: a band under
 each macro row, the north band, and beside each row the west edge channel, two
 streets and the east edge channel. Reports, the floorplan check and the clock
-gate copies use the zones, and no zone may exceed 65% of its row area.
+gate copies use the zones.
+
+Area budgets are set against the scan-inserted netlist (about 0.513 mm2),
+because scan flops alone make the cells 1.155 times the synthesized area. The
+placed cells may take at most 1.15 times that, the final cells at most 1.20
+times (0.616 mm2, 40.0% of the rows less taps), and no zone may exceed 65% of
+its row area at the end.
 
 .. list-table::
    :header-rows: 1
 
    * - Zone
      - Rows less taps (um2)
-     - Density at global placement (trial 8)
+     - Density at global placement (trial 14k)
    * - south band
-     - 216,239
-     - 55.2%
+     - 115,496
+     - 20.2%
    * - streets beside row S
-     - 2 x 40,525
-     - 59.4%, 54.0%
+     - 2 x 82,966
+     - 34.7%, 30.7%
    * - ray-buffer street
-     - 235,194
-     - 58.9%
+     - 299,509
+     - 37.9%
    * - streets beside row M
-     - 2 x 40,526
-     - 56.8%, 60.0%
+     - 2 x 82,966
+     - 40.9%, 38.6%
    * - table street
-     - 57,072
-     - 62.1%
+     - 251,712
+     - 40.2%
    * - streets beside row N
-     - 2 x 40,525
-     - 57.5%, 54.9%
+     - 2 x 82,966
+     - 36.1%, 36.7%
    * - north band
-     - 86,922
-     - 55.5%
+     - 317,513
+     - 27.1%
    * - edge channels (six)
-     - 10,634 west, 7,760 east per row
-     - 48.6% to 64.2%
+     - 10,634 west, 8,143 east per row
+     - 0.0% to 37.9%
+   * - all zones
+     - 1,538,357
+     - 33.3%
 
-Global routing overflows on this floorplan because horizontal tracks below
-met5 exist only in the four bands, 279 um of the core's height. In trial 8 the
-horizontal demand was 96% of the horizontal capacity, against 72% for the
-vertical direction, so the heights of the bands decide routability more than
-the street widths do.
-Trial 12 (runs/floorplan_r2.rst) measured the shortest routes of the netlist,
-by global routing with unlimited capacity. They need 98% of the tracks that
-routing may use at placement and 120% after the tree stage, so the channels of
-this outline cannot carry the netlist on met1 to met4, whatever the placement.
+Horizontal tracks below met5 exist only in the four bands, 418 um of the
+core's height, and vertical tracks only in the streets and edge channels. A
+net whose pins lie on either side of a macro row with no street between them
+is routed across the macro by global routing, which searches for detours only
+near a net's box, and legalization puts repair buffers on either side of a
+macro. So placement moves every cell that lies over a macro to the macro edge
+where its nets run shortest through the channels, and gives each net that
+would cross a macro a buffer in the nearest street or band (a bridge), after
+global placement and after each repair (runs/floorplan_r3.rst).
 
 Pins: the estimator bus on the west half of the south edge, ``clk_core`` and
 ``rst_core_n`` at the west end of the south edge, the test ports on the east

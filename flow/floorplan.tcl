@@ -24,13 +24,14 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The outline was fixed at RTL freeze: 46% starting utilization for 0.4445 mm2 of cells, 3:2.
+# The die is larger than the specification's die-area goal, which the block misses and lists. On
+# the outline fixed at RTL freeze the channels below met5 could not carry the netlist's wire.
 set site_width 0.46
 set row_height 2.72
 set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
-set die_width 2325.76
-set die_height 1550.40
+set die_width 2533.68
+set die_height 1689.12
 set core_width [expr {$die_width - 2 * $margin_x}]
 set core_height [expr {$die_height - 2 * $margin_y}]
 initialize_floorplan -site unithd \
@@ -44,9 +45,9 @@ puts [format "floorplan: die %.2f x %.2f um (%.4f), core %.2f x %.2f um" \
 # MACRO GRID
 # Bands south to north: the south band, the ray-buffer street between rows S and M, the table
 # street between rows M and N, and the north band (doc/spec.rst, section Floorplan).
-set south_band 100.0
-set ray_street 110.6
-set table_street 30.0
+set south_band 47.0
+set ray_street 130.0
+set table_street 110.0
 
 # Macro edges are set against the global-route grid of 6.9 um from the die origin. Each top edge
 # lies 0.8 um past a grid line and each left edge 3.68 um (8 sites), so that the gcells holding

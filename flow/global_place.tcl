@@ -12,7 +12,7 @@ source $flow/setup.tcl
 source $flow/zones.tcl
 
 # GLOBAL PLACEMENT
-set density 0.55
+set density 0.40
 global_placement -skip_io -density $density
 elapsed "first global placement"
 

@@ -10,7 +10,10 @@ set block [ord::get_db_block]
 
 source $flow/setup.tcl
 source $flow/zones.tcl
+source $flow/channels.tcl
 set cells_before [zone_counts $block]
+puts "place: [move_off_macros $block] cells moved off the macros after global placement"
+puts "place: bridges and nets left to ports [bridge_crossings $block sky130_fd_sc_hd__buf_4 bridge_placed]"
 
 # REPAIR
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
@@ -174,10 +177,18 @@ dict for {cluster cells} $spare_clusters {
 # once more and the new buffers legalized. A buffer in the middle of a macro lies up to 350 um from the
 # nearest row, beyond the default search window.
 set displacement {600 400}
+puts "place: [move_off_macros $block] cells moved off the macros after repair"
+puts "place: bridges and nets left to ports [bridge_crossings $block sky130_fd_sc_hd__buf_4 bridge_repaired]"
 detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
+puts "place: [move_off_macros $block] cells moved off the macros after the second repair"
+puts "place: bridges and nets left to ports [bridge_crossings $block sky130_fd_sc_hd__buf_4 bridge_legalized]"
+detailed_placement -max_displacement $displacement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+puts "place: [move_off_macros $block] cells moved off the macros after the last repair"
 detailed_placement -max_displacement $displacement
 optimize_mirroring
 check_placement -verbose

@@ -680,3 +680,23 @@ the figure.
      - -
      - -
      - -
+   * - trial 14a to 14j, the 4.28 mm2 outline with placement steps against macro crossings (scratch, placement only, four threads)
+     - ade9cdb with the changes of the record
+     - placement; global route with ten rounds (14i failed in legalization)
+     - -1.314 (14j) to 0.021 (14a)
+     - -
+     - -
+     - 8,058 (14g) to 11,930 (14d)
+     - -
+     - -
+     - floorplan_r3.rst
+   * - trial 14k, the flow of the record on trial 13c's netlist (scratch, placement only, eight threads)
+     - the commit that adds floorplan_r3.rst
+     - placement; global route with ten rounds
+     - 0.001 / 1.744
+     - 0.000
+     - -
+     - 8,061
+     - -
+     - 0.614 (placed)
+     - floorplan_r3.rst

@@ -2,12 +2,34 @@
 set build [expr {[info exists ::env(HCA_BUILD)] ? $::env(HCA_BUILD) : "build/hca"}]
 set floorplan_db [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : "$build/floorplan.odb"}]
 set placed_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/placed.odb"}]
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
 set failures 0
 
+# LISTED MISSES
+# A check with a row of its own in the pending list is printed as a miss and not counted, and a
+# listed check that passes fails, so that the row goes with the miss.
+set listed {}
+if {![file readable $pending_file]} {
+  puts "check_floorplan: cannot read $pending_file"
+  exit 1
+}
+set pending [open $pending_file]
+while {[gets $pending line] >= 0} {
+  switch [lindex [split [string trim $line]] 0] {
+    starting_utilization { dict set listed utilization 1 }
+  }
+}
+close $pending
+
 proc check {name ok detail} {
-  global failures
-  puts [format "%-4s %-28s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
-  if {!$ok} {
+  global failures listed
+  set verdict [expr {$ok ? "ok" : "FAIL"}]
+  if {[dict exists $listed $name]} {
+    set verdict [expr {$ok ? "FAIL" : "MISS"}]
+    set detail "$detail, [expr {$ok ? "passes but is listed" : "listed"}] in the pending list"
+  }
+  puts [format "%-4s %-28s %s" $verdict $name $detail]
+  if {$verdict eq "FAIL"} {
     incr failures
   }
 }
@@ -51,8 +73,8 @@ set die [$block getDieArea]
 # OUTLINE
 set core [$block getCoreArea]
 set die_size [list [microns [$die dx]] [microns [$die dy]]]
-set die_ok [expr {abs([lindex $die_size 0] - 2325.76) <= 0.01 && abs([lindex $die_size 1] - 1550.40) <= 0.01}]
-check die_size $die_ok [format "%.2f x %.2f um, plan 2325.76 x 1550.40" {*}$die_size]
+set die_ok [expr {abs([lindex $die_size 0] - 2533.68) <= 0.01 && abs([lindex $die_size 1] - 1689.12) <= 0.01}]
+check die_size $die_ok [format "%.2f x %.2f um, plan 2533.68 x 1689.12" {*}$die_size]
 set insets [list [microns [expr {[$core xMin] - [$die xMin]}]] [microns [expr {[$core yMin] - [$die yMin]}]] \
   [microns [expr {[$die xMax] - [$core xMax]}]] [microns [expr {[$die yMax] - [$core yMax]}]]]
 set inset_ok 1

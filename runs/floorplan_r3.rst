@@ -1,0 +1,198 @@
+===========================================
+Floorplan revision 3: the 4.28 mm2 outline
+===========================================
+
+Revision 3 implements the block on trial 13c's outline (die 2,533.68 x
+1,689.12 um, streets 207 um) and lists the die-area miss, since the frozen
+outline's channels cannot carry the netlist (runs/floorplan_r2.rst, trial 12).
+The budget at the placement stage's global route is zero overflow. The trials
+below ran on the frozen RTL (35b119d) with the synthesized netlist of trial
+13c, in scratch folders, four threads each unless said otherwise, and stop at
+the placement stage. Overflow is the sum over the placement report's zones
+(ten rip-up rounds), and "within capacity" is the routing stage's settings in
+``scripts/wire_demand.tcl`` (five rounds).
+
+Where trial 13c overflowed
+==========================
+
+We first counted the nets that global routing takes through gcells without
+capacity on trial 13c's placed database (748 nets). Most of the overflow lies
+over the middle column's macros (9,101 of 13,242 in the macros' gcells, then
+1,334 to 1,574 in each of the ray-buffer street, the table street and the
+north band) and is horizontal. About 340 of those nets hold a repair buffer,
+and many are two-pin nets straight across a macro, for example::
+
+    net1098   _64440_ xor2_1 at (1208, 629) ray   ->  wire1107 buf_6 at (1208, 1062) table
+
+repair_design buffers a long wire along its straight line, over the macro,
+and legalization puts each buffer in the row nearest to it, which is on the
+far side of the macro from part of its net. Global routing searches for a
+detour only near a net's box, so such a net, with no street inside its box,
+is routed across the macro at any effort. Fifty rounds of rip-up on trial 14c
+confirmed it: overflow rose to 14,372 and the wire to 5.66 m (against 14,226
+and 4.5 m with five rounds), and CUGR on trial 14e ended at 79,904 with the
+overflow growing in each of its stages.
+
+Trials
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Overflow (macros)
+     - Within capacity, usage
+     - Nets needing a detour
+     - Setup WNS (ns)
+   * - 13c
+     - reference, bands 77, 129, 94, 118 um
+     - 13,242 (9,101)
+     - 16,467, 47.7%
+     - not counted
+     - 0.005
+   * - 14a
+     - routability-driven second global placement
+     - 11,431 (7,867)
+     - 14,161, 49.0%
+     - 268
+     - 0.021
+   * - 14b
+     - bands 56, 129, 122, 111 um
+     - 11,196 (6,923)
+     - 14,051, 47.6%
+     - 199
+     - 0.002
+   * - 14c
+     - cells over a macro moved to the macro edge where their nets run
+       shortest (``move_off_macros``)
+     - 10,108 (6,690)
+     - 14,226, 48.1%
+     - 324
+     - -0.024
+   * - 14d
+     - 14c and bridges (``bridge_crossings``)
+     - 11,930 (7,559)
+     - 16,826, 50.1%
+     - 32
+     - -0.646
+   * - 14e
+     - 14d, bands of 14b
+     - 10,176 (6,020)
+     - 13,513, 49.7%
+     - 14
+     - -0.711
+   * - 14f
+     - 14d, routability-driven
+     - 10,244 (6,488)
+     - 13,923, 51.1%
+     - 38
+     - -0.714
+   * - 14g
+     - 14d, bands 49, 129, 108, 132 um
+     - 8,058 (4,878)
+     - 10,870, 48.6%
+     - 13
+     - -1.001
+   * - 14h
+     - 14d, 8 um halo around the macros
+     - 8,685 (5,518)
+     - 11,556, 50.9%
+     - 51
+     - -0.601
+   * - 14i
+     - 14g, partial placement blockages (25%) over the middle column's
+       table street and north band
+     - legalization failed
+     - -
+     - -
+     - -
+   * - 14j
+     - 14g, cells whose nets join two bands pulled into the streets
+     - 11,345 (6,726)
+     - 15,695, 50.0%
+     - 17
+     - -1.314
+   * - 14k
+     - 14g, setup repaired after the last bridges, eight threads
+     - 8,061 (4,854)
+     - 10,987, 48.5%
+     - 21
+     - 0.001
+
+Bridges do what they are for. The nets whose box spans a macro row with no
+street in it fell from between 199 and 324 (14a to 14c) to between 13 and 51
+(14d to 14j), and the overflow of the shortest routes against the real
+capacity from between 15,278 and 22,225 to between 2,529 and 3,653.
+Yet global routing within capacity still overflows 10,870 to 16,826 gcell
+edges, now on 376 to 749 nets that join a street to a band at the corner of
+a macro. So the rest is congestion in the bands, not nets without a detour.
+The bands are 30 to 46% full of cells, and the half-perimeter of the nets in
+each band, counted in 100 um bins, reaches 258 nets in the ray-buffer street
+(about 378 horizontal tracks), 182 in the table street (277) and 252 in the
+north band (347), before Steiner trees, the pins of the streets' cells and
+local wiring.
+
+Trial 14g's placed layout shows two hot spots. One is the north band above
+the middle column's east half (x 1,250 to 1,700 um): its 3,089 cells are the
+host-side register file and the configuration copies (544 connections to
+``u_config.cfg`` and 222 to ``u_regs``), whose outputs fan out to every unit.
+The other is the table street's west end in the middle column, where 478
+connections go to the phase filter's first iteration.
+
+Not kept:
+
+- Partial placement blockages (14i). The global placer honours them, but the
+  detailed placer treats them as hard, and ``check_placement`` fails on the
+  taps under them (DPL-0033, 2,200 cells not in rows).
+- Pulling cells into the streets (14j), since it lengthened the band nets that
+  it meant to shorten.
+- Routability-driven placement (14a, 14f), whose gain was within the scatter
+  between trials.
+
+Trial 14g's band heights and the two steps of 14d (moving cells off the macros
+and bridging nets that would cross one) go into the flow. Placement repairs
+setup once more after the last bridges, since 14d to 14j ended with 8 to 25
+failing endpoints behind a bridge (for example ``u_kdp`` slot control to
+``u_config.access_dropped_q``, -1.00 ns through ``bridge_placed_82``).
+
+Trial 14k
+=========
+
+Trial 14k is the flow as committed with this record, run with eight threads
+on the netlist of trial 13c (the same RTL and synthesis settings). Placement
+moved 58 cells off the macros after global placement and 848 after repair, and
+added 360, 111 and 45 bridges in its three rounds. ``scripts/wire_demand.tcl``::
+
+    wire_demand: half-perimeter of signal nets 1.687 m in x and 1.024 m in y, clock nets 0.156 m, clock-gate enable nets 0.006 m
+    wire_demand: 21 signal nets need a detour around a macro, 0.004 m in all
+    Total        636961786        456232            0.07%             2 / 12 / 2901
+    wire_demand: shortest routes above
+    Total          1044677        506687           48.50%            11 / 11 / 10987
+    wire_demand: 554 nets in 8036 gcell passages without capacity, 29 of them on an SRAM pin
+
+The shortest routes take 456,232 of the 1,044,677 tracks that routing may use
+(43.7%). The placement report's zones, with placed area 0.614 mm2 of cells
+and taps (37.7% of the core less macros) and setup met at the slow corner
+with ideal clocks (WNS 0.001 ns for clk_core, 1.744 ns for hclk)::
+
+    zone                                     box (um)    row um2   cell um2   cells  density of gcells  overflow
+    south                               10 11 2524 60     117681      29072    5008    24.7%         2         2
+    ray                               10 477 2524 605     304808     135282   17025    44.4%       304       382
+    street_m1                        721 605 928 1022      84308      41167    3890    48.8%        27        41
+    table                           10 1022 2524 1130     256204     117038   12646    45.7%       701      1007
+    street_n2                     1611 1130 1818 1546      84308      38757    4627    46.0%        37        56
+    north                               10 1546 2524 1678     323120     105100   14542    32.5%      1040      1650
+    macro                                                      0          0       0     0.0%      4167      4854
+
+``place_t14k.png`` shows the placed cells and the overflowing gcells in red.
+
+What is open
+============
+
+Zero overflow at the placement stage's global route is not met. The causes
+that these trials leave are the two hot spots above, which come from where the
+global placer puts the configuration copies and the phase filter's logic, and
+the horizontal capacity of the bands near the streets. The next steps are to
+hold the configuration copies to the zones of the units that read them and to
+measure the band's horizontal demand by net after the tree stage.

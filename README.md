@@ -14,21 +14,27 @@ The block is implemented flat in sky130hd at 80 MHz, with nine
 and `hca_eco` (a functional ECO on the routed `hca` database), and **neither is
 signed off**. RTL freeze is declared at commit 35b119d (runs/freeze.rst).
 
+The block misses two targets of the specification, its die area and its
+starting utilization. It is implemented on a die of 2,533.68 x 1,689.12 um
+(4.280 mm2, aspect 1.500), 17.5% over the 3.642 mm2 maximum, where the
+synthesized cells fill 27.3% of the core less the macros against the 46%
+target. Signals may use met1 to met4 only, which the SRAMs block, so the logic
+routes in the channels between them. On the outline fixed at RTL freeze
+(2,325.76 x 1,550.40 um, 3.606 mm2) the shortest routes of the netlist needed
+98% of those channels' tracks at placement and 120% after the tree stage, and
+three floorplans of it overflowed global routing (runs/floorplan_r2.rst). On
+the larger outline they take about half. Both misses stand in
+`signoff/pending`.
+
 `make signoff` builds both revisions from a clean checkout to GDS, routes the
 ECO on the base database, and runs the sign-off command and the project's own
-checks on each. Its last run (clean clone of cbc8bf3, runs/route_r2c.rst)
-fails routing, DRC, LVS, antennas, timing, clocks and electrical limits on
-both revisions. These follow from one cause. Signals may use met1 to met4
-only, which the SRAMs block, so the logic routes in the channels between them,
-and the shortest routes of the netlist after the tree stage need 120% of the
-tracks that those channels offer (98% at placement). Global routing overflows
-and the detailed router leaves shorts and opens. Three floorplans of the
-locked outline were tried, and on an outline 19% larger the shortest routes of
-the placed netlist take about half of the tracks (runs/floorplan_r2.rst,
-trials 8 to 12). Die area and
-signal layers are fixed by the specification, so closure needs a decision of
-its owner. The ECO and the hand-off views go on from the routed database that
-the flow gives. The clock tree misses its insertion-delay and skew limits
+checks on each. Its last run (clean clone of cbc8bf3, runs/route_r2c.rst) was
+on the frozen outline and fails routing, DRC, LVS, antennas, timing, clocks
+and electrical limits on both revisions, because global routing overflowed and
+the detailed router left shorts and opens. The larger outline has so far been
+taken through placement only, and its global routing at placement still
+overflows (runs/floorplan_r3.rst), against a budget of zero. The clock tree
+misses its insertion-delay and skew limits on the frozen outline
 (runs/clock_r2.rst).
 
 ![Placed and filled block, floorplan revision 2: cells blue, SRAMs grey](runs/final_r2.png)
@@ -47,7 +53,7 @@ sign-off extracted from a layout with shorts and opens.
 | Insertion delay, skew (clk_core, ss) | at most 3.5 ns, 0.6 ns | 5.708 ns, 1.737 ns (own script, extracted SPEF) | 5.708 ns, 1.737 ns (own script, extracted SPEF) | route_r2c.rst, cbc8bf3 |
 | Port skew, clock slew | sign-off limits | port skew 0.648 ns against 0.5 ns; clock slew 331 ps against 150 ps at tt on 372 pins | port skew 0.652 ns; clock slew 331 ps at tt on 372 pins | route_r2c.rst, cbc8bf3 |
 | Slew, capacitance | Liberty and SDC limits | slew over on 6,104 pins at ss, capacitance over on 122 | slew over on 6,113 pins at ss (worst 5.033 ns at an ECO repair buffer), capacitance over on 125 | route_r2c.rst, cbc8bf3 |
-| Global routing | no overflow | 197,516 overflowing gcell edges (106,294 on the placed database with the routing stage's settings; the shortest routes need 120% of the tracks after the tree) | the base's, with the changed nets routed again | route_r2c.rst, cbc8bf3; floorplan_r2.rst trial 12 on the same databases |
+| Global routing | no overflow | 8,061 overflowing gcell edges at placement on the 4.28 mm2 outline (shortest routes take 43.7% of the tracks); 197,516 after the tree on the frozen outline | the base's, with the changed nets routed again | floorplan_r3.rst, trial 14k; route_r2c.rst, cbc8bf3 |
 | Detailed routing | no violation | 1,809,535 router violations after one pass; sign-off check fails 21 of 25 items with 47,579 markers | the base's, with the changed nets routed again; 47,683 markers | route_r2c.rst, cbc8bf3 |
 | DRC | clean | 23 of 26 items fail, 211,932 results (m1.7 97,753, m1.2 59,897, m2.2 29,108, m2.7 14,173) | 23 of 26 items fail, 212,067 results | route_r2c.rst, cbc8bf3 |
 | LVS | clean | 1,933 shorts, 486,907 wires touching SRAM inner metal | 1,900 shorts, 486,911 wires touching SRAM inner metal | route_r2c.rst, cbc8bf3 |
@@ -57,8 +63,9 @@ sign-off extracted from a layout with shorts and opens.
 | Frozen base | no change outside `except` | - | pass (only the removed gate `_73423_` changes) | route_r2c.rst, cbc8bf3 |
 | ECO size | at most 200 cells added or moved | - | 121 (120 added, 1 removed, 0 moved), own script | route_r2c.rst, cbc8bf3 |
 | Cells | about 38,000 (estimate) | 53,226 synthesized at two filter iterations | 30 gates, 2 buffers and 88 repair buffers added, 1 gate removed | runs/freeze.rst, 35b119d; route_r2c.rst, cbc8bf3 |
-| Starting utilization | 46% | 46.14%; final 70.06% (71.67% with taps) | - | route_r2c.rst, cbc8bf3 |
-| Die aspect ratio | 1.49 to 1.51 | 1.5001 (2,325.76 x 1,550.40 um) | same outline | route_r2c.rst, cbc8bf3 |
+| Die area | 3,570,000 to 3,642,000 um2 | 4,279,690 um2 (17.5% over), listed in `signoff/pending`; 3,605,858 um2 on the frozen outline | same outline | floorplan_r3.rst, trial 14k; route_r2c.rst, cbc8bf3 |
+| Starting utilization | 46% | 27.27%, listed in `signoff/pending`; 46.14% on the frozen outline, final 70.06% (71.67% with taps) | - | floorplan_r3.rst, trial 14k; route_r2c.rst, cbc8bf3 |
+| Die aspect ratio | 1.49 to 1.51 | 1.5000 (2,533.68 x 1,689.12 um); 1.5001 on the frozen outline | same outline | floorplan_r3.rst, trial 14k; route_r2c.rst, cbc8bf3 |
 | Ray latency | at most 128 cycles | 79 cycles | - | route_r2c.rst, cbc8bf3 |
 | Gap between rays | at most 16 cycles | 7 cycles | - | route_r2c.rst, cbc8bf3 |
 | Stalls inside rays | 0 | 0 | - | route_r2c.rst, cbc8bf3 |
@@ -88,7 +95,10 @@ floorplan, power grid and global placement with scan, `signoff run --early` on
 the globally placed database, and `scripts/check_floorplan.tcl` on that
 database (outline, macros, channels, obstructions, zone densities, pins, scan
 chains) and, to show that it fails, on a copy with a turned macro and a moved
-pin and on one with a zone over its density limit. From a clean clone with an
+pin, on one with a zone over its density limit, and on the same database with
+no pending list. The check prints the starting utilization as a miss while
+`signoff/pending` lists it, and fails if the row is missing or the figure
+meets the target. From a clean clone with an
 empty HOME it takes about 18 minutes (runs/runs.rst).
 
 `make place`, `make cts`, `make route`, `make gds` and `make views` run the
