@@ -254,3 +254,39 @@ the runs since then showed; "open" means that no run has covered the case yet.
      - Placement report of trial 8: slew at the tables' address pins 0.676
        to 0.735 ns against the SDC's 0.75 ns, farthest driver 756 um; the
        lookup-signal count was not made; open
+   * - R17
+     - Two trunk stages loaded to 0.2 pF cannot reach the northeast zone,
+       about 3.4 mm of street route from the pin, and heavier stages raise the
+       trunk slew past 150 ps, which seemed to apply to every clock pin.
+     - high
+     - Trunk stages loaded to about 0.3 pF with a dedicated branch to each far
+       zone, about 2.97 ns at the farthest sink. Sign-off's 150 ps clock slew
+       bounds the gate and leaf outputs at register and SRAM clock pins; trunk
+       slews are held to the Liberty and SDC limits.
+     - Not yet run on the 4.28 mm2 outline: the tree of revision 3 is being
+       built on trial 14k's placement; open
+   * - R18
+     - The units south of row M would fill the south band, the ray-buffer
+       street and the channels beside row S to about 72%, over the 65% zone
+       limit, while the table street and north band stay near 26%.
+     - high
+     - Zones are places, not units. The backward pass's arithmetic may take the
+       streets beside row M, and band height may move toward the ray-buffer
+       street, each move judged by the census and the zone densities.
+     - Trials 14a to 14k (runs/floorplan_r3.rst): with the placer free, no
+       zone exceeds 48.8% after placement, the south band is the emptiest
+       (20 to 25%), and band height moved from it to the table street and the
+       north band. The census of nets through gcells without capacity led to
+       the bridges. Zone densities at the end of the flow are not measured on
+       this outline; open
+   * - R19
+     - The starting utilization on the new outline is 27.3% (31.5% with scan
+       flops), not about 37%, and the channel table still summed to the frozen
+       outline's area.
+     - medium
+     - The plan states 27.3%, and the specification's zone table and final-area
+       share are recomputed on the new core.
+     - Floorplan check on trial 14k's globally placed database: 27.27%
+       (444,501 um2 over 1,629,963 um2), listed in the pending list; zone
+       table and the final-area share (0.616 mm2, 40.0% of the rows less taps)
+       in the specification's Floorplan section; closed

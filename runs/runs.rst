@@ -691,7 +691,7 @@ the figure.
      - -
      - floorplan_r3.rst
    * - trial 14k, the flow of the record on trial 13c's netlist (scratch, placement only, eight threads)
-     - the commit that adds floorplan_r3.rst
+     - 3e80b56
      - placement; global route with ten rounds
      - 0.001 / 1.744
      - 0.000
@@ -700,3 +700,13 @@ the figure.
      - -
      - 0.614 (placed)
      - floorplan_r3.rst
+   * - CI path from a clean clone, empty HOME
+     - 3e80b56
+     - ``bash .ci/run`` exited 0 in 886 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
