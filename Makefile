@@ -94,7 +94,7 @@ $(BUILD)/placed.odb: $(BUILD)/stamps/place.md5
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/placed.def $(BUILD)/reports/place.png $(BUILD)/reports/place_congestion.rpt
 
 # CLOCK TREE, ROUTING AND GDS
-$(BUILD)/stamps/cts.md5: flow/cts.tcl flow/zones.tcl flow/clock_gates.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/placed.odb
+$(BUILD)/stamps/cts.md5: flow/cts.tcl flow/zones.tcl flow/channels.tcl flow/location.tcl flow/clock_gates.tcl flow/clock_trunk.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/placed.odb
 
 $(BUILD)/cts.odb: $(BUILD)/stamps/cts.md5
 	$(TIMED) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log

@@ -953,32 +953,80 @@ with ``hclk`` and ``hresetn`` on the north edge.
 Clock tree
 ==========
 
-``clk_core`` enters at the southwest corner, far from most sinks. The tree is
-built in two parts. The lower part is built by the flow: every register and
-SRAM clock pin hangs on a leaf buffer (``clkbuf_8``, at most 16 sinks within
-150 um), every leaf on a driver, and every driver on a zone tap
-(``clkbuf_16``, at most 12 drivers in one zone). A driver is a clock gate
-(``sdlclkp_4``), or a copy of it where its registers need more than one driver
-or lie in several zones, or a ``clkbuf_16`` for ungated registers, and it
-serves at most six leaves of one zone within 300 um. So every sink lies
-exactly three stages below a zone tap. The upper part is the tree builder's,
-run on the root net alone, which balances the zone taps' inputs; one
-``clkbuf_16`` beside the pin drives it. ``hclk`` gets the same structure in the
-north band.
+``clk_core`` enters at the southwest corner, and the farthest sinks lie about
+3.9 mm of channel route away in the northeast. The tree has six cells from the
+pin to every register and SRAM clock pin, each placed in the channels, because
+at the slow corner a stage costs 0.4 to 0.8 ns while the wire of a 1.4 mm
+branch adds little:
 
-The leaf level stays although it costs about 0.4 ns of insertion at the slow
-corner: without it, at commit c8134cb, the gates drove their registers' routed
-nets directly, the tree-stage gain (4.69 ns and 0.92 ns against 5.29 ns and
-1.44 ns on placement parasitics) did not survive routing (5.73 ns and 1.68 ns
-on the extracted SPEF against 5.71 ns and 1.74 ns), and the sign-off clock
-slew limit failed on 5,459 clock pins against 372 (runs/clock_r2.rst,
-runs/route_r2b.rst).
+- a ``clkbuf_16`` on the first row above the pin
+- six first-level trunk buffers at junctions of the streets and bands, each
+  with its own branch
+- second-level trunk buffers at each junction, one for at most six zone taps
+- a tap per zone piece (at most 500 um of a zone), at the corner of its
+  drivers' box that faces its junction
+- a driver for each share of registers (the clock gate, a copy of it, or a
+  buffer for ungated registers) with at most four leaves within 400 um
+- a ``clkbuf_16`` leaf beside its driver for at most 16 registers within
+  150 um, which drives the wire to the registers, since a gate cell driving it
+  costs about three times as much
+
+The trunk nets are routed on met3 and met4 at double width and spacing. A
+balancing pass gives each tree cell, from the top down, the weakest master
+that keeps its latest leaf 30 ps short of the tree's latest (``clkbuf``,
+``clkdlybuf4s`` and ``sdlclkp`` sizes), and the tree cells are then fixed, so
+that repair and legalization do not move them. ``hclk`` has the builder's tree
+above its own taps in the north band.
 
 The limits are 3.5 ns of insertion delay and 0.6 ns of skew at the slow corner
 over every sink, SRAM clock pins included, measured by the project's own
-script. The tree gives 5.29 ns and 1.44 ns on placement parasitics at the end
-of the tree stage (runs/clock_r2.rst), because each stage costs 0.3 to 0.9 ns
-at the slow corner and the farthest sink lies 3.8 mm from the pin.
+script. The tree aims at 3.2 ns and 0.45 ns on placement parasitics. Stage
+table of the farthest sink at the slow corner on placement parasitics
+(runs/clock_r3.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Load (pF)
+     - Delay (ns)
+     - Planned delay (ns)
+   * - pin buffer
+     - clkbuf_16
+     - 0.34
+     - 0.576
+     - 0.35
+   * - first trunk level
+     - clkbuf_16
+     - 0.34
+     - 0.814
+     - 0.61
+   * - second trunk level
+     - clkbuf_16
+     - 0.19
+     - 0.659
+     - 0.61
+   * - zone tap
+     - clkbuf_8
+     - 0.06
+     - 0.439
+     - -
+   * - gate copy
+     - sdlclkp_2
+     - 0.03
+     - 0.478
+     - 0.60
+   * - leaf
+     - clkbuf_16
+     - 0.06
+     - 0.360
+     - 0.45
+
+The plan's 2.97 ns had no tap stage, and each trunk stage costs more than
+planned because its input slew is about 0.5 ns. The nearest register goes
+through the same six cells, with a delay cell at the second level. The
+measured figures are in the run records.
 
 Power grid
 ==========

@@ -1,26 +1,27 @@
-# Sourced by cts.tcl before the tree is built, with the design in $block and flow/zones.tcl and
-# flow/location.tcl loaded.
-
 # LOWER TREE
-# Every register and SRAM clock pin hangs on one leaf buffer, every leaf buffer on one driver, which is a clock gate
-# or, for ungated registers, a driver buffer, and every driver on one zone tap. A driver serves
-# registers of one zone and at most six leaf buffers, and a zone tap at most twelve drivers, so
-# each register lies exactly three stages below the net that the builder balances, gated or not.
-# Gates are copied where their registers need more than one driver; the copies share the gate's
-# enable and test enable. The leaf level costs about 0.4 ns of insertion at the slow corner, but
-# without it the gates drive the routed register nets directly and miss the sign-off clock slew
-# limit on thousands of pins (runs/route_r2b.rst).
+# Below each zone tap the tree has two levels: a driver, which is a clock gate, a copy of one or a
+# buffer for the ungated registers, and the leaf buffers of that driver. Zones wider than tap_span
+# are cut into pieces, each with its own tap. A gate is copied where its registers lie in more than
+# one piece or more than driver_span apart, and a share of fewer than share_minimum registers joins
+# the gate's nearest share instead. The leaves stand beside their driver and carry the wire out to
+# their registers, since the gate cell drives a long wire at about three times the delay of a
+# clkbuf_16.
 set db [ord::get_db]
 set zones [zone_plan $block]
 set leaf_limit 16
-set driver_limit 6
-set tap_limit 12
-set share_span [ord::microns_to_dbu 300.0]
 set leaf_span [ord::microns_to_dbu 150.0]
-set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
+set driver_limit 4
+set driver_span [ord::microns_to_dbu 400.0]
+set tap_span [ord::microns_to_dbu 500.0]
+set tap_limit 12
+set share_minimum 4
+set share_reach [ord::microns_to_dbu 400.0]
+set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set driver_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
 set tap_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
 set gate_copies 0
+set drivers 0
 set taps 0
 set leaves 0
 
@@ -44,46 +45,6 @@ proc place_cell {inst location} {
   $inst setPlacementStatus PLACED
 }
 
-# Registers of one driver, cut by zone and then by location into shares of at most
-# leaf_limit * driver_limit.
-proc driver_shares {iterms} {
-  global zones leaf_limit driver_limit share_span
-  set by_zone [dict create]
-  foreach iterm $iterms {
-    set location [load_location $iterm]
-    set zone [zone_of $zones {*}[lrange $location 0 1]]
-    dict lappend by_zone [expr {$zone eq "" ? "macro" : $zone}] $location
-  }
-  set shares {}
-  dict for {zone loads} $by_zone {
-    foreach group [location_groups $loads [expr {$leaf_limit * $driver_limit}] $share_span] {
-      lappend shares $zone $group
-    }
-  }
-  return $shares
-}
-
-# One leaf buffer for every group of at most leaf_limit registers of a driver's share.
-proc add_leaves {driver_net share name} {
-  global block leaf_master leaf_limit leaf_span leaves
-  set index 0
-  foreach group [location_groups $share $leaf_limit $leaf_span] {
-    set leaf [odb::dbInst_create $block $leaf_master ${name}_leaf_$index]
-    set net [odb::dbNet_create $block ${name}_leaf_${index}_out]
-    $net setSigType CLOCK
-    [$leaf findITerm A] connect $driver_net
-    [$leaf findITerm X] connect $net
-    foreach load $group {
-      set iterm [lindex $load 2]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    place_cell $leaf [group_centre $group]
-    incr index
-    incr leaves
-  }
-}
-
 proc clock_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -94,27 +55,147 @@ proc clock_loads {net} {
   return $loads
 }
 
+# An SRAM clock pin lies on the macro's face, so it joins the zone just outside that face.
+proc sink_zone {location} {
+  global zones
+  set clear [clear_of_macros [ord::get_db_block] {*}[lrange $location 0 1]]
+  set zone [zone_of $zones {*}$clear]
+  return [expr {$zone eq "" ? "core" : $zone}]
+}
+
+# Leaf groups of at most leaf_limit registers within leaf_span, and drivers of at most
+# driver_limit leaf groups within driver_span. Each driver share is a list of leaf groups.
+proc driver_shares {registers} {
+  global leaf_limit leaf_span driver_limit driver_span
+  set points [lmap group [location_groups $registers $leaf_limit $leaf_span] {list {*}[group_centre $group] $group}]
+  return [lmap cluster [location_groups $points $driver_limit $driver_span] {lmap point $cluster {lindex $point 2}}]
+}
+
+proc add_leaves {driver_net groups name location} {
+  global block leaf_master leaves
+  set index 0
+  foreach group $groups {
+    set leaf [odb::dbInst_create $block $leaf_master ${name}_leaf_$index]
+    set net [odb::dbNet_create $block ${name}_leaf_${index}_out]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $driver_net
+    [$leaf findITerm X] connect $net
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_cell $leaf $location
+    incr index
+    incr leaves
+  }
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Pieces of a share dictionary, largest share first. The gate itself serves the largest.
+proc share_order {shares} {
+  set sizes [lmap piece [dict keys $shares] {list $piece [llength [dict get $shares $piece]]}]
+  return [lmap entry [lsort -integer -decreasing -index 1 $sizes] {lindex $entry 0}]
+}
+
+# Zone pieces: every sink below root_net, gated or not, cut by zone and then by location.
+proc tap_pieces {sinks} {
+  global tap_span
+  set by_zone [dict create]
+  foreach load $sinks {
+    dict lappend by_zone [sink_zone $load] $load
+  }
+  set piece_of [dict create]
+  set pieces {}
+  dict for {zone loads} $by_zone {
+    set index 0
+    foreach group [location_groups $loads 1000000 $tap_span] {
+      set piece ${zone}_$index
+      lappend pieces $piece
+      foreach load $group {
+        dict set piece_of [lindex $load 2] $piece
+      }
+      incr index
+    }
+  }
+  return [list $pieces $piece_of]
+}
+
+# Returns the taps as a list of {inst location}, each tap connected to root_net.
 proc build_lower_tree {root_net} {
-  global block gate_master tap_master zones tap_limit gate_copies taps
+  global block db gate_master tap_master driver_master share_minimum share_reach tap_limit
+  global gate_copies drivers taps
   set base [regsub -all {[^A-Za-z0-9_]} [$root_net getName] _]
   set registers {}
   set gates {}
+  set sinks {}
   foreach iterm [clock_loads $root_net] {
     set inst [$iterm getInst]
     if {[is_clock_gate $inst]} {
+      set output_net [[$inst findITerm GCLK] getNet]
+      if {$output_net eq "NULL"} continue
       lappend gates $inst
+      foreach load [clock_loads $output_net] {
+        lappend sinks [load_location $load]
+      }
     } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-      lappend registers $iterm
+      set location [load_location $iterm]
+      lappend registers $location
+      lappend sinks $location
     }
   }
+  lassign [tap_pieces $sinks] pieces piece_of
 
-  # Gates and their copies
+  # Drivers by piece
+  set piece_drivers [dict create]
   foreach gate $gates {
     set output_net [[$gate findITerm GCLK] getNet]
-    if {$output_net eq "NULL"} continue
     $gate swapMaster $gate_master
+    set shares [dict create]
+    foreach load [clock_loads $output_net] {
+      set location [load_location $load]
+      dict lappend shares [dict get $piece_of $load] $location
+    }
+    # Small shares join the nearest larger share of the same gate when it is close enough.
+    set large [dict filter $shares script {piece share} {expr {[llength $share] >= $share_minimum}}]
+    if {[dict size $large] == 0} {
+      set largest [lindex [share_order $shares] 0]
+      set large [dict create $largest [dict get $shares $largest]]
+    }
+    dict for {piece share} $shares {
+      if {[dict exists $large $piece]} continue
+      set centre [group_centre $share]
+      set nearest ""
+      set best 0
+      dict for {other members} $large {
+        set distance [manhattan $centre [group_centre $members]]
+        if {$nearest eq "" || $distance < $best} {
+          set nearest $other
+          set best $distance
+        }
+      }
+      if {$best <= $share_reach} {
+        dict lappend large $nearest {*}$share
+      } else {
+        dict set large $piece $share
+      }
+    }
+    set parts [dict create]
+    dict for {piece share} $large {
+      set part 0
+      foreach groups [driver_shares $share] {
+        dict set parts ${piece}:$part $groups
+        incr part
+      }
+    }
     set index 0
-    foreach {zone share} [driver_shares [clock_loads $output_net]] {
+    foreach key [share_order $parts] {
+      set groups [dict get $parts $key]
+      set share [concat {*}$groups]
+      set piece [lindex [split $key :] 0]
       if {$index == 0} {
         set driver $gate
         set net $output_net
@@ -128,51 +209,66 @@ proc build_lower_tree {root_net} {
         [$driver findITerm GCLK] connect $net
         incr gate_copies
       }
-      place_cell $driver [group_centre $share]
-      add_leaves $net $share "[regsub -all {[^A-Za-z0-9_]} [$net getName] _]"
+      set location [group_centre $share]
+      place_cell $driver $location
+      add_leaves $net $groups "[regsub -all {[^A-Za-z0-9_]} [$net getName] _]" $location
+      dict lappend piece_drivers $piece [list {*}$location [$driver findITerm CLK]]
       incr index
     }
   }
 
-  # Taps for ungated registers
-  set index 0
-  foreach {zone share} [driver_shares $registers] {
-    set name ${base}_driver_${zone}_$index
+  # Drivers for ungated registers and SRAM clock pins
+  set ungated [dict create]
+  foreach location $registers {
+    dict lappend ungated [dict get $piece_of [lindex $location 2]] $location
+  }
+  dict for {piece registers} $ungated {
+    set part 0
+    foreach groups [driver_shares $registers] {
+      set share [concat {*}$groups]
+      set name ${base}_driver_${piece}_$part
+      set driver [odb::dbInst_create $block $driver_master $name]
+      set net [odb::dbNet_create $block ${name}_out]
+      $net setSigType CLOCK
+      [$driver findITerm X] connect $net
+      set location [group_centre $share]
+      place_cell $driver $location
+      add_leaves $net $groups $name $location
+      dict lappend piece_drivers $piece [list {*}$location [$driver findITerm A]]
+      incr drivers
+      incr part
+    }
+  }
+
+  # Zone taps, each for at most tap_limit drivers of one piece
+  set result {}
+  set tap_groups [dict create]
+  dict for {piece loads} $piece_drivers {
+    set part 0
+    foreach group [location_groups $loads $tap_limit] {
+      dict set tap_groups ${piece}_$part $group
+      incr part
+    }
+  }
+  dict for {piece loads} $tap_groups {
+    set name ${base}_tap_$piece
     set tap [odb::dbInst_create $block $tap_master $name]
     set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
-    [$tap findITerm A] connect $root_net
     [$tap findITerm X] connect $net
-    place_cell $tap [group_centre $share]
-    add_leaves $net $share $name
-    incr index
+    foreach load $loads {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$tap findITerm A] connect $root_net
+    set location [group_centre $loads]
+    place_cell $tap $location
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    lappend result [list $tap $location [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+      [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]]
     incr taps
   }
-
-  # Zone taps
-  set by_zone [dict create]
-  foreach iterm [clock_loads $root_net] {
-    set location [load_location $iterm]
-    set zone [zone_of $zones {*}[lrange $location 0 1]]
-    dict lappend by_zone [expr {$zone eq "" ? "macro" : $zone}] $location
-  }
-  dict for {zone loads} $by_zone {
-    set index 0
-    foreach group [location_groups $loads $tap_limit] {
-      set name ${base}_zone_${zone}_$index
-      set tap [odb::dbInst_create $block $tap_master $name]
-      set net [odb::dbNet_create $block ${name}_out]
-      $net setSigType CLOCK
-      [$tap findITerm X] connect $net
-      foreach load $group {
-        set iterm [lindex $load 2]
-        $iterm disconnect
-        $iterm connect $net
-      }
-      [$tap findITerm A] connect $root_net
-      place_cell $tap [group_centre $group]
-      incr index
-      incr taps
-    }
-  }
+  return $result
 }

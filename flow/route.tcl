@@ -14,15 +14,17 @@ read_sdc $flow/../constraints/hca.sdc
 
 # GLOBAL ROUTING
 source $flow/routing_layers.tcl
-# Placement still leaves global routing overflowing (runs/floorplan_r2.rst), so the router goes on
+# Placement still leaves global routing overflowing (runs/floorplan_r3.rst), so the router goes on
 # with congestion left and the detailed router starts from those guides.
 global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $build/reports/route_congestion.rpt -verbose
 elapsed "global routing"
 
 # ANTENNAS
-# Diode insertion stays out while the rows are this full: legalizing the diodes failed with
-# DPL-0036 in the second full run and again on floorplan revision 2. check_antennas after detailed
-# routing reports what remains.
+# The run-time copy of the SRAM LEF gives every macro input a gate area, so nets into the macros
+# are repaired too. The ratio margin covers the detailed router's longer wires.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement
+elapsed "antenna repair"
 
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
@@ -32,9 +34,9 @@ write_db $build/global_routed.odb
 
 # DETAILED ROUTING
 set_thread_count $::env(HCA_ROUTE_THREADS)
-# While global routing overflows, the first pass of the detailed router takes about an hour and
-# each later one removes a tenth of the violations, so the stage stops after the first pass.
-detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 0 -verbose 1
+# While global routing overflows, each pass of the detailed router after the first removes only a
+# small share of the violations, so the stage stops after five passes.
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 4 -verbose 1
 elapsed "detailed routing"
 check_antennas -report_file $build/reports/route_antennas.rpt
 write_db $build/routed.odb

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 # TREE SEGMENTS
 # Each clock net is written as straight lines from its driver to every sink, with the net's depth
 # below the clock port and the kind of sink (tree cell, macro or register).
-set tree_cell {^sky130_fd_sc_hd__(clkbuf|clkinv|clkdlybuf|buf|sdlclkp|dlclkp)_[0-9]+$}
+set tree_cell {^sky130_fd_sc_hd__(clkbuf|clkinv|clkdlybuf4s[0-9]+|buf|sdlclkp|dlclkp)_[0-9]+$}
 
 proc iterm_point {iterm} {
   set box [$iterm getBBox]

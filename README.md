@@ -34,8 +34,10 @@ and electrical limits on both revisions, because global routing overflowed and
 the detailed router left shorts and opens. The larger outline has so far been
 taken through placement only, and its global routing at placement still
 overflows (runs/floorplan_r3.rst), against a budget of zero. The clock tree
-misses its insertion-delay and skew limits on the frozen outline
-(runs/clock_r2.rst).
+of revision 3 has six cells from the pin to every register and meets its
+insertion-delay and skew limits at the end of the tree stage, on placement
+parasitics (3.444 ns and 0.359 ns against 3.5 and 0.6 ns), but global routing
+after it overflows more (runs/clock_r3.rst).
 
 ![Placed and filled block, floorplan revision 2: cells blue, SRAMs grey](runs/final_r2.png)
 
@@ -50,7 +52,7 @@ sign-off extracted from a layout with shorts and opens.
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: routing, antenna, drc, lvs, slack, clocks, electrical open, each in `signoff/pending` | SIGNOFF OPEN: the same seven open, frozen passes | route_r2c.rst, cbc8bf3 |
 | Setup, every mode and corner | no negative slack | -19.331 ns at ss in func, 707 endpoints; -3.022 ns at tt | -19.331 ns at ss, 712 endpoints | route_r2c.rst, cbc8bf3 |
 | Hold, every mode and corner | no negative slack | -0.572 ns at ss, -0.435 ns at tt, -0.293 ns at ff | -0.572 ns at ss | route_r2c.rst, cbc8bf3 |
-| Insertion delay, skew (clk_core, ss) | at most 3.5 ns, 0.6 ns | 5.708 ns, 1.737 ns (own script, extracted SPEF) | 5.708 ns, 1.737 ns (own script, extracted SPEF) | route_r2c.rst, cbc8bf3 |
+| Insertion delay, skew (clk_core, ss) | at most 3.5 ns, 0.6 ns | 3.444 ns, 0.359 ns on placement parasitics at the end of the tree stage (own script), not yet routed; 5.708 ns, 1.737 ns on the extracted SPEF of the frozen outline | 5.708 ns, 1.737 ns on the frozen outline (own script, extracted SPEF) | clock_r3.rst, tree on trial 14k; route_r2c.rst, cbc8bf3 |
 | Port skew, clock slew | sign-off limits | port skew 0.648 ns against 0.5 ns; clock slew 331 ps against 150 ps at tt on 372 pins | port skew 0.652 ns; clock slew 331 ps at tt on 372 pins | route_r2c.rst, cbc8bf3 |
 | Slew, capacitance | Liberty and SDC limits | slew over on 6,104 pins at ss, capacitance over on 122 | slew over on 6,113 pins at ss (worst 5.033 ns at an ECO repair buffer), capacitance over on 125 | route_r2c.rst, cbc8bf3 |
 | Global routing | no overflow | 8,061 overflowing gcell edges at placement on the 4.28 mm2 outline (shortest routes take 43.7% of the tracks); 197,516 after the tree on the frozen outline | the base's, with the changed nets routed again | floorplan_r3.rst, trial 14k; route_r2c.rst, cbc8bf3 |
