@@ -2,8 +2,11 @@
 Integration notes
 =================
 
-The HCA unit is delivered as one hard block in sky130hd, 2,325.76 x 1,550.40 um
-(3.606 mm2), with nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside. It
+The HCA unit is delivered as one hard block in sky130hd, 2,533.68 x 1,689.12 um
+(4.280 mm2) from floorplan revision 3, with nine
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside. Revision 3 has not yet
+been run to the end, so the pin spans and every figure below are still those of
+the frozen outline (2,325.76 x 1,550.40 um, 3.606 mm2) and its last full run. It
 comes in two revisions, ``hca`` and ``hca_eco``, which share the outline, the
 pins, the clock tree and the power pins and differ only in how a gate with an
 uncorrectable ray-buffer word is treated. Signals inside the block use met1 to
