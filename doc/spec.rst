@@ -898,7 +898,7 @@ gate copies use the zones.
 Area budgets are set against the scan-inserted netlist (about 0.513 mm2),
 because scan flops alone make the cells 1.155 times the synthesized area. The
 placed cells may take at most 1.15 times that, the final cells at most 1.20
-times (0.616 mm2, 40.0% of the rows less taps), and no zone may exceed 65% of
+times (0.616 mm2, 41.7% of the rows less taps), and no zone may exceed 65% of
 its row area at the end.
 
 .. list-table::
@@ -906,34 +906,34 @@ its row area at the end.
 
    * - Zone
      - Rows less taps (um2)
-     - Density at global placement (trial 14k)
+     - Density at global placement (trial 14r)
    * - south band
      - 115,496
-     - 20.2%
+     - 22.4%
    * - streets beside row S
      - 2 x 82,966
-     - 34.7%, 30.7%
+     - 36.0%, 34.7%
    * - ray-buffer street
      - 299,509
-     - 37.9%
+     - 38.4%
    * - streets beside row M
-     - 2 x 82,966
-     - 40.9%, 38.6%
+     - 82,948 and 82,966
+     - 41.0%, 40.5%
    * - table street
-     - 251,712
+     - 229,721
      - 40.2%
    * - streets beside row N
-     - 2 x 82,966
-     - 36.1%, 36.7%
+     - 82,949 and 82,950
+     - 34.9%, 38.2%
    * - north band
-     - 317,513
-     - 27.1%
+     - 278,437
+     - 30.4%
    * - edge channels (six)
      - 10,634 west, 8,143 east per row
      - 0.0% to 37.9%
    * - all zones
-     - 1,538,357
-     - 33.3%
+     - 1,477,240
+     - 34.7%
 
 Horizontal tracks below met5 exist only in the four bands, 418 um of the
 core's height, and vertical tracks only in the streets and edge channels. A
@@ -943,7 +943,11 @@ near a net's box, and legalization puts repair buffers on either side of a
 macro. So placement moves every cell that lies over a macro to the macro edge
 where its nets run shortest through the channels, and gives each net that
 would cross a macro a buffer in the nearest street or band (a bridge), after
-global placement and after each repair (runs/floorplan_r3.rst).
+global placement and after each repair. Two keep-outs without rows, in the
+north band over the east 45.5% of the middle column and in the table street
+over its west 32.5%, stop the host register file and the phase filter's first
+iteration from gathering there, where their nets spilled over the middle
+macros (runs/floorplan_r3.rst).
 
 Pins: the estimator bus on the west half of the south edge, ``clk_core`` and
 ``rst_core_n`` at the west end of the south edge, the test ports on the east

@@ -114,6 +114,44 @@ foreach inst [$block getInsts] {
   }
 }
 
+# KEEP-OUTS
+# Two clusters left global routing over the middle column's macros: the host register file and
+# the configuration copies in the north band above the column's east half, and the phase filter's
+# first iteration at the west end of the table street (runs/floorplan_r3.rst). No rows stand
+# under these boxes, so the placer spreads that logic into the streets and the outer columns.
+set middle [lindex $column_x 1]
+set keep_outs [list \
+  [expr {$middle + 0.545 * $macro_width}] $top_n [expr {$middle + $macro_width}] $core_top \
+  $middle $top_m [expr {$middle + 0.325 * $macro_width}] $row_n]
+foreach {x1 y1 x2 y2} $keep_outs {
+  set box_x1 [expr {round($x1 * $dbu)}]
+  set box_y1 [expr {round($y1 * $dbu)}]
+  set box_x2 [expr {round($x2 * $dbu)}]
+  set box_y2 [expr {round($y2 * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $box_y1 || [$box yMin] >= $box_y2 || [$box xMax] <= $box_x1 || [$box xMin] >= $box_x2} continue
+    set site [$row getSite]
+    set pitch [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_x [$box xMin]
+    set row_y [$box yMin]
+    set west_sites [expr {($box_x1 - $row_x) / $pitch}]
+    set east_x [expr {$row_x + (($box_x2 - $row_x + $pitch - 1) / $pitch) * $pitch}]
+    set east_sites [expr {([$box xMax] - $east_x) / $pitch}]
+    odb::dbRow_destroy $row
+    if {$west_sites * $pitch >= 14 * $dbu} {
+      odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $pitch
+    }
+    if {$east_sites * $pitch >= 14 * $dbu} {
+      odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $pitch
+    }
+  }
+  odb::dbBlockage_create $block $box_x1 $box_y1 $box_x2 $box_y2
+}
+puts [format "floorplan: %d keep-outs" [expr {[llength $keep_outs] / 4}]]
+
 # ROWS AND TAPS
 # Cells stay 2 um clear of every macro. The met4 pins on the wide faces and the met3 pins on the
 # side faces are reached from above the rows, so a wider halo would only cost rows.

@@ -187,12 +187,102 @@ with ideal clocks (WNS 0.001 ns for clk_core, 1.744 ns for hclk)::
 
 ``place_t14k.png`` shows the placed cells and the overflowing gcells in red.
 
+Keep-outs over the two hot spots
+================================
+
+Trials 14l to 14q put placement keep-outs over the hot spots of trial 14g, on
+the flow of trial 14k, two threads each (14l and 14m four threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Keep-outs (um)
+     - Overflow (macros)
+     - Setup WNS (ns)
+   * - 14l, 14m
+     - north band x 1,300 to 1,611 (and table street x 928 to 1,150), placement
+       blockages only
+     - legalization failed (DPL-0033): the taps stood in rows under the
+       blockages
+     - -
+   * - 14n
+     - north band x 1,300 to 1,611, rows cut under it before the taps
+     - 5,795 (3,101)
+     - -0.018
+   * - 14o
+     - 14n and table street x 928 to 1,150
+     - 4,148 (2,022)
+     - 0.017
+   * - 14p
+     - north band x 1,150 to 1,611, table street x 928 to 1,150 and 1,400 to
+       1,611
+     - 5,308 (2,520)
+     - 0.003
+   * - 14q
+     - north band x 1,150 to 1,611, the whole table street over the middle
+       column
+     - 11,658 (7,586)
+     - -0.230
+
+Keeping the register file and the phase filter's cluster out of the middle
+column halves the overflow (14o), but the clusters then form again beside the
+keep-outs (14o's picture shows the table street's east end of the middle
+column and the north band next to ``street_n2``), and wider keep-outs push the
+logic so far that the overflow grows again (14p, 14q). Trial 14o's keep-outs go
+into ``flow/floorplan.tcl``, drawn from the macro grid (the north band over the
+east 45.5% of the middle column, the table street over its west 32.5%).
+
+Trial 14r
+=========
+
+Trial 14r is the flow with the keep-outs, as committed with this section, run
+once with three threads and once with eight (the same figures) on trial 13c's
+netlist. Placement ends at setup WNS 0.017 ns (clk_core) and 2.423 ns (hclk)
+at the slow corner with ideal clocks, 0.617 mm2 of cells, and no zone above
+49.6%::
+
+    zone                                     box (um)    row um2   cell um2   cells  density of gcells  overflow
+    ray                               10 477 2524 605     304808     137147   17439    45.0%       369       470
+    table                           10 1022 2524 1130     233807     108724   11032    46.5%       559       861
+    street_n2                     1611 1130 1818 1546      84300      41834    4470    49.6%        78       122
+    north                               10 1546 2524 1678     283346     104265   14738    36.8%       492       617
+    macro                                                      0          0       0     0.0%      1559      1760
+
+The placement report's global route (ten rounds) overflows 3,880 gcell edges,
+1,760 of them over the macros, against 8,061 for trial 14k.
+``scripts/wire_demand.tcl`` (five rounds) gives 7,402 at 49.3% usage, and the
+shortest routes take 471,468 of the 1,049,934 tracks (44.9%)::
+
+    wire_demand: half-perimeter of signal nets 1.751 m in x and 1.054 m in y, clock nets 0.157 m, clock-gate enable nets 0.006 m
+    wire_demand: 32 signal nets need a detour around a macro, 0.003 m in all
+    Total        636966496        471468            0.07%             2 / 14 / 3326
+    Total          1049934        517432           49.28%             7 / 10 / 7402
+    wire_demand: 487 nets in 5339 gcell passages without capacity, 41 of them on an SRAM pin
+
+``place_t14r.png`` shows the placed cells, the keep-outs and the overflowing
+gcells.
+
+Routing on trial 14k's tree
+===========================
+
+The routing stage of commit e7d853e was started on trial 14k's tree-stage
+database (runs/clock_r3.rst) with twelve threads. Global routing ended at
+26,165 overflowing gcell edges (met1 14,322, met2 7,417, met3 3,803, met4 623)
+after 974 s. ``repair_antennas -iterations 5 -ratio_margin 30`` found 1,663
+violations, inserted 4,941 diodes and was still rerouting 16,961 nets after 38
+minutes, when we stopped the run: with that much overflow the repair's
+incremental global routes take most of the session, and detailed routing from
+those guides would not have been clean. Routing waits for a placement and tree
+without overflow.
+
 What is open
 ============
 
-Zero overflow at the placement stage's global route is not met. The causes
-that these trials leave are the two hot spots above, which come from where the
-global placer puts the configuration copies and the phase filter's logic, and
-the horizontal capacity of the bands near the streets. The next steps are to
-hold the configuration copies to the zones of the units that read them and to
-measure the band's horizontal demand by net after the tree stage.
+Zero overflow at the placement stage's global route is not met: 3,880 gcell
+edges remain (trial 14r), in clusters that form beside the keep-outs, at the
+table street's east end of the middle column and in the north band on either
+side of ``street_n2``, and in the ray-buffer street on either side of the first
+street. After the tree stage the overflow grows, mostly from the clock
+and gate-enable wire (26,456 on trial 14k's tree, runs/clock_r3.rst). The
+tree on trial 14r's placement, and routing, were not run.

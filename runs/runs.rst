@@ -710,3 +710,43 @@ the figure.
      - -
      - -
      - -
+   * - tree stage of e7d853e on trial 14k's placement (scratch, eight threads)
+     - e7d853e
+     - tree stage; global route with the routing stage's settings
+     - -0.010 (both corners, placement parasitics)
+     - -0.010
+     - 0.087
+     - 26,456
+     - -
+     - 0.674
+     - clock_r3.rst
+   * - routing stage of e7d853e on that tree (scratch, twelve threads)
+     - e7d853e
+     - global route, then stopped in antenna repair after 54 minutes
+     - -
+     - -
+     - -
+     - 26,165
+     - -
+     - -
+     - floorplan_r3.rst
+   * - trials 14l to 14q, keep-outs over the hot spots (scratch, placement only, two to four threads)
+     - e7d853e with the keep-outs of the record
+     - placement (14l, 14m failed in legalization)
+     - -0.230 (14q) to 0.017 (14o)
+     - -
+     - -
+     - 4,148 (14o) to 11,658 (14q)
+     - -
+     - -
+     - floorplan_r3.rst
+   * - trial 14r, the flow with keep-outs on trial 13c's netlist (scratch, placement only, three and eight threads)
+     - the commit that adds trial 14r to floorplan_r3.rst
+     - placement; global route with ten rounds
+     - 0.017 / 2.423
+     - 0.000
+     - -
+     - 3,880
+     - -
+     - 0.617 (placed)
+     - floorplan_r3.rst

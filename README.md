@@ -39,7 +39,7 @@ insertion-delay and skew limits at the end of the tree stage, on placement
 parasitics (3.444 ns and 0.359 ns against 3.5 and 0.6 ns), but global routing
 after it overflows more (runs/clock_r3.rst).
 
-![Placed and filled block, floorplan revision 2: cells blue, SRAMs grey](runs/final_r2.png)
+![Placed block on floorplan revision 3 (trial 14r): cells blue, SRAMs grey, keep-outs hatched, overflowing gcells red](runs/place_t14r.png)
 
 ## Targets and results
 
@@ -55,7 +55,7 @@ sign-off extracted from a layout with shorts and opens.
 | Insertion delay, skew (clk_core, ss) | at most 3.5 ns, 0.6 ns | 3.444 ns, 0.359 ns on placement parasitics at the end of the tree stage (own script), not yet routed; 5.708 ns, 1.737 ns on the extracted SPEF of the frozen outline | 5.708 ns, 1.737 ns on the frozen outline (own script, extracted SPEF) | clock_r3.rst, tree on trial 14k; route_r2c.rst, cbc8bf3 |
 | Port skew, clock slew | sign-off limits | port skew 0.648 ns against 0.5 ns; clock slew 331 ps against 150 ps at tt on 372 pins | port skew 0.652 ns; clock slew 331 ps at tt on 372 pins | route_r2c.rst, cbc8bf3 |
 | Slew, capacitance | Liberty and SDC limits | slew over on 6,104 pins at ss, capacitance over on 122 | slew over on 6,113 pins at ss (worst 5.033 ns at an ECO repair buffer), capacitance over on 125 | route_r2c.rst, cbc8bf3 |
-| Global routing | no overflow | 8,061 overflowing gcell edges at placement on the 4.28 mm2 outline (shortest routes take 43.7% of the tracks); 197,516 after the tree on the frozen outline | the base's, with the changed nets routed again | floorplan_r3.rst, trial 14k; route_r2c.rst, cbc8bf3 |
+| Global routing | no overflow | 3,880 overflowing gcell edges at placement on the 4.28 mm2 outline (shortest routes take 44.9% of the tracks); 26,456 after the tree on an earlier placement (trial 14k); 197,516 after the tree on the frozen outline | the base's, with the changed nets routed again | floorplan_r3.rst, trial 14r; clock_r3.rst; route_r2c.rst, cbc8bf3 |
 | Detailed routing | no violation | 1,809,535 router violations after one pass; sign-off check fails 21 of 25 items with 47,579 markers | the base's, with the changed nets routed again; 47,683 markers | route_r2c.rst, cbc8bf3 |
 | DRC | clean | 23 of 26 items fail, 211,932 results (m1.7 97,753, m1.2 59,897, m2.2 29,108, m2.7 14,173) | 23 of 26 items fail, 212,067 results | route_r2c.rst, cbc8bf3 |
 | LVS | clean | 1,933 shorts, 486,907 wires touching SRAM inner metal | 1,900 shorts, 486,911 wires touching SRAM inner metal | route_r2c.rst, cbc8bf3 |
@@ -65,9 +65,9 @@ sign-off extracted from a layout with shorts and opens.
 | Frozen base | no change outside `except` | - | pass (only the removed gate `_73423_` changes) | route_r2c.rst, cbc8bf3 |
 | ECO size | at most 200 cells added or moved | - | 121 (120 added, 1 removed, 0 moved), own script | route_r2c.rst, cbc8bf3 |
 | Cells | about 38,000 (estimate) | 53,226 synthesized at two filter iterations | 30 gates, 2 buffers and 88 repair buffers added, 1 gate removed | runs/freeze.rst, 35b119d; route_r2c.rst, cbc8bf3 |
-| Die area | 3,570,000 to 3,642,000 um2 | 4,279,690 um2 (17.5% over), listed in `signoff/pending`; 3,605,858 um2 on the frozen outline | same outline | floorplan_r3.rst, trial 14k; route_r2c.rst, cbc8bf3 |
-| Starting utilization | 46% | 27.27%, listed in `signoff/pending`; 46.14% on the frozen outline, final 70.06% (71.67% with taps) | - | floorplan_r3.rst, trial 14k; route_r2c.rst, cbc8bf3 |
-| Die aspect ratio | 1.49 to 1.51 | 1.5000 (2,533.68 x 1,689.12 um); 1.5001 on the frozen outline | same outline | floorplan_r3.rst, trial 14k; route_r2c.rst, cbc8bf3 |
+| Die area | 3,570,000 to 3,642,000 um2 | 4,279,690 um2 (17.5% over), listed in `signoff/pending`; 3,605,858 um2 on the frozen outline | same outline | floorplan_r3.rst, trial 14r; route_r2c.rst, cbc8bf3 |
+| Starting utilization | 46% | 27.27%, listed in `signoff/pending`; 46.14% on the frozen outline, final 70.06% (71.67% with taps) | - | floorplan_r3.rst, trial 14r; route_r2c.rst, cbc8bf3 |
+| Die aspect ratio | 1.49 to 1.51 | 1.5000 (2,533.68 x 1,689.12 um); 1.5001 on the frozen outline | same outline | floorplan_r3.rst, trial 14r; route_r2c.rst, cbc8bf3 |
 | Ray latency | at most 128 cycles | 79 cycles | - | route_r2c.rst, cbc8bf3 |
 | Gap between rays | at most 16 cycles | 7 cycles | - | route_r2c.rst, cbc8bf3 |
 | Stalls inside rays | 0 | 0 | - | route_r2c.rst, cbc8bf3 |
