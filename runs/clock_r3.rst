@@ -182,3 +182,21 @@ a gate's registers span zones) is the next change to try.
 ``cts_t14k.png`` draws each clock net as straight lines from its driver to its
 sinks (trunk red and orange, taps yellow, drivers green, leaves blue), so
 lines cross macros where the routes do not.
+
+Tree on trial 14r's placement
+=============================
+
+The same tree stage (e7d853e), run with four threads on trial 14r's placement
+(the flow with keep-outs, runs/floorplan_r3.rst), gives 3.449 ns of insertion
+and 0.327 ns of skew at the slow corner on placement parasitics, 663 gate
+copies, 2,104 leaves and 309 hold buffers, setup -0.040 ns and hold +0.088 ns
+for ``clk_core``, 0.678 mm2 of cells and ``street_m1`` at 60.5% as the
+densest zone. ``scripts/wire_demand.tcl``::
+
+    wire_demand: half-perimeter of signal nets 1.964 m in x and 1.203 m in y, clock nets 0.297 m, clock-gate enable nets 0.176 m
+    wire_demand: 35 signal nets need a detour around a macro, 0.003 m in all
+    Total        636965044        530328            0.08%             3 / 14 / 2461
+    Total          1048492        593535           56.61%            16 / 15 / 22949
+
+So the keep-outs take the overflow after the tree from 26,456 to 22,949,
+while the tree's own wire is unchanged.

@@ -741,7 +741,7 @@ the figure.
      - -
      - floorplan_r3.rst
    * - trial 14r, the flow with keep-outs on trial 13c's netlist (scratch, placement only, three and eight threads)
-     - the commit that adds trial 14r to floorplan_r3.rst
+     - 82c4473
      - placement; global route with ten rounds
      - 0.017 / 2.423
      - 0.000
@@ -750,3 +750,23 @@ the figure.
      - -
      - 0.617 (placed)
      - floorplan_r3.rst
+   * - CI path from a clean clone, empty HOME
+     - 82c4473
+     - ``bash .ci/run`` exited 0 in 725 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - tree stage of e7d853e on trial 14r's placement (scratch, four threads)
+     - 82c4473
+     - tree stage; global route with the routing stage's settings
+     - -0.040 (both corners, placement parasitics)
+     - -0.040
+     - 0.088
+     - 22,949
+     - -
+     - 0.678
+     - clock_r3.rst
