@@ -971,9 +971,14 @@ branch adds little:
   drivers' box that faces its junction
 - a driver for each share of registers (the clock gate, a copy of it, or a
   buffer for ungated registers) with at most four leaves within 400 um
-- a ``clkbuf_16`` leaf beside its driver for at most 16 registers within
-  150 um, which drives the wire to the registers, since a gate cell driving it
-  costs about three times as much
+- a leaf beside its driver for at most 16 registers within 150 um, which
+  drives the wire to the registers, since a gate cell driving it costs about
+  three times as much (``clkbuf_4`` or ``clkbuf_8`` where the estimated load
+  allows, ``clkbuf_16`` otherwise and for SRAM clock pins)
+
+Each gate copy takes its scan enable from the nearest branch of the gate's
+scan-enable buffer tree, so that copies do not stretch one branch across the
+die.
 
 The trunk nets are routed on met3 and met4 at double width and spacing. A
 balancing pass gives each tree cell, from the top down, the weakest master

@@ -3,9 +3,11 @@
 # buffer for the ungated registers, and the leaf buffers of that driver. Zones wider than tap_span
 # are cut into pieces, each with its own tap. A gate is copied where its registers lie in more than
 # one piece or more than driver_span apart, and a share of fewer than share_minimum registers joins
-# the gate's nearest share instead. The leaves stand beside their driver and carry the wire out to
-# their registers, since the gate cell drives a long wire at about three times the delay of a
-# clkbuf_16.
+# the gate's nearest share within share_reach instead. The leaves stand beside their driver and
+# carry the wire out to their registers, since the gate cell drives a long wire at about three
+# times the delay of a clkbuf_16. A leaf takes the smallest of small_leaves whose load limit covers
+# its estimated load, since a clkbuf_16 at every leaf adds a tenth to the cell area and loads the
+# gate with twice the input capacitance.
 set db [ord::get_db]
 set zones [zone_plan $block]
 set leaf_limit 16
@@ -14,9 +16,10 @@ set driver_limit 4
 set driver_span [ord::microns_to_dbu 400.0]
 set tap_span [ord::microns_to_dbu 500.0]
 set tap_limit 12
-set share_minimum 4
-set share_reach [ord::microns_to_dbu 400.0]
+set share_minimum 8
+set share_reach [ord::microns_to_dbu 500.0]
 set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set small_leaves {sky130_fd_sc_hd__clkbuf_4 0.03 sky130_fd_sc_hd__clkbuf_8 0.06}
 set driver_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
 set tap_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
@@ -37,6 +40,10 @@ proc group_centre {group} {
     incr ys [lindex $load 1]
   }
   return [clear_of_macros [ord::get_db_block] [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]]
+}
+
+proc leaf_centre {groups} {
+  return [group_centre [lmap group $groups {group_centre $group}]]
 }
 
 proc place_cell {inst location} {
@@ -71,8 +78,25 @@ proc driver_shares {registers} {
   return [lmap cluster [location_groups $points $driver_limit $driver_span] {lmap point $cluster {lindex $point 2}}]
 }
 
+# Estimated leaf load in pF: register clock pins and the Steiner length of met3 wire, taken as
+# 1.2 times the half-perimeter. SRAM clock pins always get the large leaf.
+proc leaf_load {group location} {
+  set xs [list [lindex $location 0]]
+  set ys [list [lindex $location 1]]
+  foreach load $group {
+    if {[[[[lindex $load 2] getInst] getMaster] isBlock]} {
+      return 1.0
+    }
+    lappend xs [lindex $load 0]
+    lappend ys [lindex $load 1]
+  }
+  set length [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  return [expr {[llength $group] * 0.0018 + 1.2 * $length * 0.000215}]
+}
+
 proc add_leaves {driver_net groups name location} {
-  global block leaf_master leaves
+  global block leaf_master small_leaves leaves
   set index 0
   foreach group $groups {
     set leaf [odb::dbInst_create $block $leaf_master ${name}_leaf_$index]
@@ -85,10 +109,80 @@ proc add_leaves {driver_net groups name location} {
       $iterm disconnect
       $iterm connect $net
     }
+    set estimate [leaf_load $group $location]
+    foreach {master limit} $small_leaves {
+      if {$estimate <= $limit} {
+        $leaf swapMaster [[ord::get_db] findMaster $master]
+        break
+      }
+    }
     place_cell $leaf $location
     incr index
     incr leaves
   }
+}
+
+# SCAN ENABLE
+# A copy takes its scan enable from the nearest branch of the gate's scan-enable buffer tree, since
+# the gate's own branch would otherwise be stretched to every copy.
+proc is_buffer {inst} {
+  return [regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc branch_points {net} {
+  global branch_cache
+  set root $net
+  while {[set driver [net_driver $root]] ne "" && [is_buffer $driver]} {
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} break
+    set root $input
+  }
+  set key [$root getName]
+  if {[info exists branch_cache] && [dict exists $branch_cache $key]} {
+    return [dict get $branch_cache $key]
+  }
+  set points {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [clock_loads $net] {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y $net]
+      }
+    }
+  }
+  dict set branch_cache $key $points
+  return $points
+}
+
+proc nearest_branch {net location} {
+  set best ""
+  set distance 0
+  foreach point [branch_points $net] {
+    set length [manhattan $point $location]
+    if {$best eq "" || $length < $distance} {
+      set best [lindex $point 2]
+      set distance $length
+    }
+  }
+  return [expr {$best eq "" ? $net : $best}]
 }
 
 proc manhattan {a b} {
@@ -209,8 +303,12 @@ proc build_lower_tree {root_net} {
         [$driver findITerm GCLK] connect $net
         incr gate_copies
       }
-      set location [group_centre $share]
+      set location [leaf_centre $groups]
       place_cell $driver $location
+      set scan_enable [$driver findITerm SCE]
+      set branch [nearest_branch [$scan_enable getNet] $location]
+      $scan_enable disconnect
+      $scan_enable connect $branch
       add_leaves $net $groups "[regsub -all {[^A-Za-z0-9_]} [$net getName] _]" $location
       dict lappend piece_drivers $piece [list {*}$location [$driver findITerm CLK]]
       incr index
@@ -231,7 +329,7 @@ proc build_lower_tree {root_net} {
       set net [odb::dbNet_create $block ${name}_out]
       $net setSigType CLOCK
       [$driver findITerm X] connect $net
-      set location [group_centre $share]
+      set location [leaf_centre $groups]
       place_cell $driver $location
       add_leaves $net $groups $name $location
       dict lappend piece_drivers $piece [list {*}$location [$driver findITerm A]]

@@ -200,3 +200,103 @@ densest zone. ``scripts/wire_demand.tcl``::
 
 So the keep-outs take the overflow after the tree from 26,456 to 22,949,
 while the tree's own wire is unchanged.
+
+Fewer copies, smaller leaves and the scan enable
+================================================
+
+The committed tree connected the scan-enable input of every gate copy to the
+original gate's scan-enable net, which stretched those nets across the die.
+Trials on trial 14k's placement (scratch, four threads, tree only unless said
+otherwise) measured what each change of the lower tree does to the overflow
+after the tree (``scripts/wire_demand.tcl``, routing stage's settings):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Gate copies
+     - Latest leaf before balancing (ns)
+     - Clock / enable wire (m)
+     - Overflow
+   * - committed tree
+     - 659
+     - 3.462
+     - 0.300 / 0.138
+     - 24,082
+   * - leaves at their registers, up to eight leaves a driver
+     - 383
+     - 4.023
+     - 0.296 / 0.127
+     - 23,869
+   * - each copy's scan enable from the nearest branch of the same scan-enable
+       buffer tree
+     - 659
+     - 3.441
+     - 0.299 / 0.137
+     - 18,606
+   * - that, shares under 8 registers merged within 500 um, leaves of
+       ``clkbuf_4`` or ``clkbuf_8`` where their estimated load allows
+     - 588
+     - 3.374
+     - 0.315 / 0.134
+     - 18,750
+   * - up to eight leaves a driver within 600 um
+     - 391
+     - 3.459
+     - 0.357 / 0.128
+     - 20,040
+
+Copying only where a gate's registers span zone pieces would still give about
+710 copies, because a gate's registers lie in many pieces (one gate has 81
+registers in nine pieces), so the copies stay. Leaves spread away from their
+driver made the gate drive about 480 um (0.95 ns) and missed 3.5 ns. The
+scan-enable change is most of the gain. Its full stages on trial 14k's
+placement ended at -1.049 and -1.109 ns of setup, on a path where
+``move_off_macros`` put a repeater on the far side of a macro from its driver
+when both sides gave the same channel length. A tie rule (the nearer edge
+wins) fixed that there, but the placement stage with it crashed in the
+placement report's global route (``GRT-0229``, vertical edge usage 65535) on
+the 4.28 mm2 outline, so the rule is not in the flow.
+
+The lower tree with the scan-enable change, merged shares and smaller leaves
+(``flow/clock_gates.tcl`` as committed with this section) was then run as a
+full stage with eight threads on trial 14r's placement::
+
+    cts: 587 gate copies, 44 drivers, 95 taps, 2174 leaf buffers
+    clock_tree: insertion delay 3.453 ns at u_kdp.g_lead[3].u_slot.ctl[0]$_DFF_PN0_/CLK (at most 3.5 ns)
+    clock_tree: skew 0.474 ns (at most 0.6 ns), latest minus earliest late arrival of the rising edge at ss_100C_1v60
+    CLOCK TREE PASS
+    wire_demand: half-perimeter of signal nets 1.879 m in x and 1.145 m in y, clock nets 0.315 m, clock-gate enable nets 0.170 m
+    Total        636965213        511005            0.08%             3 / 14 / 2557
+    Total          1048636        571891           54.54%            15 / 16 / 16430
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree on trial 14r's placement
+     - e7d853e
+     - this section
+   * - insertion / skew at ss (ns)
+     - 3.449 / 0.327
+     - 3.453 / 0.474
+   * - gate copies, leaves
+     - 663, 2,104
+     - 587, 2,174
+   * - hold buffers
+     - 309
+     - 471
+   * - setup / hold WNS clk_core (ns)
+     - -0.040 / 0.088
+     - -0.014 / 0.089
+   * - cells (mm2), densest zone
+     - 0.678, 60.5%
+     - 0.650, 56.3%
+   * - overflow after the tree
+     - 22,949
+     - 16,430
+
+The tree meets its limits on placement parasitics with 47 ps of insertion
+margin and misses the 3.2 ns aim, and the overflow after the tree is still far
+from zero. The scan-enable rewiring keeps each copy on the same signal through
+non-inverting buffers, but no shift-mode run has been made on a netlist with
+it.

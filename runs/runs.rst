@@ -770,3 +770,33 @@ the figure.
      - -
      - 0.678
      - clock_r3.rst
+   * - lower-tree trials on trial 14k's placement (scratch, four threads)
+     - e7d853e with the changes of the record
+     - tree stage (two full stages, the rest tree only)
+     - -1.109 to -0.028 (full stages)
+     - -
+     - -
+     - 18,606 to 24,082 (tree only), 19,826 (full stage)
+     - -
+     - 0.645 (full stage)
+     - clock_r3.rst
+   * - placement with the tie rule in ``move_off_macros`` (scratch, eight threads)
+     - 8bf4535 with that rule
+     - placement; crashed in the report's global route (GRT-0229)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock_r3.rst
+   * - tree stage with the new lower tree on trial 14r's placement (scratch, eight threads)
+     - the commit that adds this row
+     - tree stage; global route with the routing stage's settings
+     - -0.014 (both corners, placement parasitics)
+     - -0.014
+     - 0.089
+     - 16,430
+     - -
+     - 0.650
+     - clock_r3.rst

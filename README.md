@@ -36,7 +36,7 @@ taken through placement only, and its global routing at placement still
 overflows (runs/floorplan_r3.rst), against a budget of zero. The clock tree
 of revision 3 has six cells from the pin to every register and meets its
 insertion-delay and skew limits at the end of the tree stage, on placement
-parasitics (3.444 ns and 0.359 ns against 3.5 and 0.6 ns), but global routing
+parasitics (3.453 ns and 0.474 ns against 3.5 and 0.6 ns), but global routing
 after it overflows more (runs/clock_r3.rst).
 
 ![Placed block on floorplan revision 3 (trial 14r): cells blue, SRAMs grey, keep-outs hatched, overflowing gcells red](runs/place_t14r.png)
@@ -52,10 +52,10 @@ sign-off extracted from a layout with shorts and opens.
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: routing, antenna, drc, lvs, slack, clocks, electrical open, each in `signoff/pending` | SIGNOFF OPEN: the same seven open, frozen passes | route_r2c.rst, cbc8bf3 |
 | Setup, every mode and corner | no negative slack | -19.331 ns at ss in func, 707 endpoints; -3.022 ns at tt | -19.331 ns at ss, 712 endpoints | route_r2c.rst, cbc8bf3 |
 | Hold, every mode and corner | no negative slack | -0.572 ns at ss, -0.435 ns at tt, -0.293 ns at ff | -0.572 ns at ss | route_r2c.rst, cbc8bf3 |
-| Insertion delay, skew (clk_core, ss) | at most 3.5 ns, 0.6 ns | 3.444 ns, 0.359 ns on placement parasitics at the end of the tree stage (own script), not yet routed; 5.708 ns, 1.737 ns on the extracted SPEF of the frozen outline | 5.708 ns, 1.737 ns on the frozen outline (own script, extracted SPEF) | clock_r3.rst, tree on trial 14k; route_r2c.rst, cbc8bf3 |
+| Insertion delay, skew (clk_core, ss) | at most 3.5 ns, 0.6 ns | 3.453 ns, 0.474 ns on placement parasitics at the end of the tree stage (own script), not yet routed; 5.708 ns, 1.737 ns on the extracted SPEF of the frozen outline | 5.708 ns, 1.737 ns on the frozen outline (own script, extracted SPEF) | clock_r3.rst, tree on trial 14r; route_r2c.rst, cbc8bf3 |
 | Port skew, clock slew | sign-off limits | port skew 0.648 ns against 0.5 ns; clock slew 331 ps against 150 ps at tt on 372 pins | port skew 0.652 ns; clock slew 331 ps at tt on 372 pins | route_r2c.rst, cbc8bf3 |
 | Slew, capacitance | Liberty and SDC limits | slew over on 6,104 pins at ss, capacitance over on 122 | slew over on 6,113 pins at ss (worst 5.033 ns at an ECO repair buffer), capacitance over on 125 | route_r2c.rst, cbc8bf3 |
-| Global routing | no overflow | 3,880 overflowing gcell edges at placement on the 4.28 mm2 outline (shortest routes take 44.9% of the tracks); 26,456 after the tree on an earlier placement (trial 14k); 197,516 after the tree on the frozen outline | the base's, with the changed nets routed again | floorplan_r3.rst, trial 14r; clock_r3.rst; route_r2c.rst, cbc8bf3 |
+| Global routing | no overflow | 3,880 overflowing gcell edges at placement on the 4.28 mm2 outline (shortest routes take 44.9% of the tracks); 16,430 after the tree; 197,516 after the tree on the frozen outline | the base's, with the changed nets routed again | floorplan_r3.rst, trial 14r; clock_r3.rst; route_r2c.rst, cbc8bf3 |
 | Detailed routing | no violation | 1,809,535 router violations after one pass; sign-off check fails 21 of 25 items with 47,579 markers | the base's, with the changed nets routed again; 47,683 markers | route_r2c.rst, cbc8bf3 |
 | DRC | clean | 23 of 26 items fail, 211,932 results (m1.7 97,753, m1.2 59,897, m2.2 29,108, m2.7 14,173) | 23 of 26 items fail, 212,067 results | route_r2c.rst, cbc8bf3 |
 | LVS | clean | 1,933 shorts, 486,907 wires touching SRAM inner metal | 1,900 shorts, 486,911 wires touching SRAM inner metal | route_r2c.rst, cbc8bf3 |
