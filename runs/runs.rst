@@ -791,7 +791,7 @@ the figure.
      - -
      - clock_r3.rst
    * - tree stage with the new lower tree on trial 14r's placement (scratch, eight threads)
-     - the commit that adds this row
+     - 1dc47f1
      - tree stage; global route with the routing stage's settings
      - -0.014 (both corners, placement parasitics)
      - -0.014
