@@ -263,8 +263,10 @@ the runs since then showed; "open" means that no run has covered the case yet.
        zone, about 2.97 ns at the farthest sink. Sign-off's 150 ps clock slew
        bounds the gate and leaf outputs at register and SRAM clock pins; trunk
        slews are held to the Liberty and SDC limits.
-     - Not yet run on the 4.28 mm2 outline: the tree of revision 3 is being
-       built on trial 14k's placement; open
+     - Tree stage on trial 14r's placement (runs/clock_r3.rst): six cells
+       to every sink, 3.453 ns and 0.474 ns at ss on placement parasitics, no
+       register or SRAM clock pin over 150 ps at tt there; stage table in the
+       specification. Not yet measured on extracted parasitics; open
    * - R18
      - The units south of row M would fill the south band, the ray-buffer
        street and the channels beside row S to about 72%, over the 65% zone

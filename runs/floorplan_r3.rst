@@ -284,5 +284,5 @@ edges remain (trial 14r), in clusters that form beside the keep-outs, at the
 table street's east end of the middle column and in the north band on either
 side of ``street_n2``, and in the ray-buffer street on either side of the first
 street. After the tree stage the overflow grows, mostly from the clock
-and gate-enable wire (26,456 on trial 14k's tree, runs/clock_r3.rst). The
-tree on trial 14r's placement, and routing, were not run.
+and gate-enable wire (16,430 with the current tree on trial 14r's placement,
+runs/clock_r3.rst). Routing on trial 14r was not run.
