@@ -800,3 +800,13 @@ the figure.
      - -
      - 0.650
      - clock_r3.rst
+   * - CI path from a clean clone, empty HOME
+     - fedde55
+     - ``bash .ci/run`` exited 0 in 643 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
