@@ -300,3 +300,6 @@ margin and misses the 3.2 ns aim, and the overflow after the tree is still far
 from zero. The scan-enable rewiring keeps each copy on the same signal through
 non-inverting buffers, but no shift-mode run has been made on a netlist with
 it.
+
+``cts_t14r.png`` draws that tree on trial 14r's placement in the same way
+(straight lines from each driver to its sinks, keep-outs hatched).

@@ -44,7 +44,10 @@ after it overflows more (runs/clock_r3.rst).
 ## Targets and results
 
 Figures are from the last `make signoff` run (runs/route_r2c.rst, clean clone
-of cbc8bf3) unless the row says otherwise. Slack is on the parasitics that
+of cbc8bf3, on the frozen outline) unless the row says otherwise. Figures of
+the 4.28 mm2 outline come from scratch runs of the flow at the commit named,
+up to the tree stage only; every target that they or the cbc8bf3 run miss is
+open and stands in `signoff/pending`. Slack is on the parasitics that
 sign-off extracted from a layout with shorts and opens.
 
 | Target | Specification | `hca` | `hca_eco` | Run, commit |
@@ -52,10 +55,10 @@ sign-off extracted from a layout with shorts and opens.
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: routing, antenna, drc, lvs, slack, clocks, electrical open, each in `signoff/pending` | SIGNOFF OPEN: the same seven open, frozen passes | route_r2c.rst, cbc8bf3 |
 | Setup, every mode and corner | no negative slack | -19.331 ns at ss in func, 707 endpoints; -3.022 ns at tt | -19.331 ns at ss, 712 endpoints | route_r2c.rst, cbc8bf3 |
 | Hold, every mode and corner | no negative slack | -0.572 ns at ss, -0.435 ns at tt, -0.293 ns at ff | -0.572 ns at ss | route_r2c.rst, cbc8bf3 |
-| Insertion delay, skew (clk_core, ss) | at most 3.5 ns, 0.6 ns | 3.453 ns, 0.474 ns on placement parasitics at the end of the tree stage (own script), not yet routed; 5.708 ns, 1.737 ns on the extracted SPEF of the frozen outline | 5.708 ns, 1.737 ns on the frozen outline (own script, extracted SPEF) | clock_r3.rst, tree on trial 14r; route_r2c.rst, cbc8bf3 |
+| Insertion delay, skew (clk_core, ss) | at most 3.5 ns, 0.6 ns | 3.453 ns, 0.474 ns on placement parasitics at the end of the tree stage (own script), not yet routed; 5.708 ns, 1.737 ns on the extracted SPEF of the frozen outline | 5.708 ns, 1.737 ns on the frozen outline (own script, extracted SPEF) | clock_r3.rst, tree of 1dc47f1 on trial 14r (82c4473); route_r2c.rst, cbc8bf3 |
 | Port skew, clock slew | sign-off limits | port skew 0.648 ns against 0.5 ns; clock slew 331 ps against 150 ps at tt on 372 pins | port skew 0.652 ns; clock slew 331 ps at tt on 372 pins | route_r2c.rst, cbc8bf3 |
 | Slew, capacitance | Liberty and SDC limits | slew over on 6,104 pins at ss, capacitance over on 122 | slew over on 6,113 pins at ss (worst 5.033 ns at an ECO repair buffer), capacitance over on 125 | route_r2c.rst, cbc8bf3 |
-| Global routing | no overflow | 3,880 overflowing gcell edges at placement on the 4.28 mm2 outline (shortest routes take 44.9% of the tracks); 16,430 after the tree; 197,516 after the tree on the frozen outline | the base's, with the changed nets routed again | floorplan_r3.rst, trial 14r; clock_r3.rst; route_r2c.rst, cbc8bf3 |
+| Global routing | no overflow | 3,880 overflowing gcell edges at placement on the 4.28 mm2 outline (shortest routes take 44.9% of the tracks); 16,430 after the tree; 197,516 after the tree on the frozen outline | the base's, with the changed nets routed again | floorplan_r3.rst, trial 14r (82c4473); clock_r3.rst, tree of 1dc47f1; route_r2c.rst, cbc8bf3 |
 | Detailed routing | no violation | 1,809,535 router violations after one pass; sign-off check fails 21 of 25 items with 47,579 markers | the base's, with the changed nets routed again; 47,683 markers | route_r2c.rst, cbc8bf3 |
 | DRC | clean | 23 of 26 items fail, 211,932 results (m1.7 97,753, m1.2 59,897, m2.2 29,108, m2.7 14,173) | 23 of 26 items fail, 212,067 results | route_r2c.rst, cbc8bf3 |
 | LVS | clean | 1,933 shorts, 486,907 wires touching SRAM inner metal | 1,900 shorts, 486,911 wires touching SRAM inner metal | route_r2c.rst, cbc8bf3 |
@@ -65,9 +68,9 @@ sign-off extracted from a layout with shorts and opens.
 | Frozen base | no change outside `except` | - | pass (only the removed gate `_73423_` changes) | route_r2c.rst, cbc8bf3 |
 | ECO size | at most 200 cells added or moved | - | 121 (120 added, 1 removed, 0 moved), own script | route_r2c.rst, cbc8bf3 |
 | Cells | about 38,000 (estimate) | 53,226 synthesized at two filter iterations | 30 gates, 2 buffers and 88 repair buffers added, 1 gate removed | runs/freeze.rst, 35b119d; route_r2c.rst, cbc8bf3 |
-| Die area | 3,570,000 to 3,642,000 um2 | 4,279,690 um2 (17.5% over), listed in `signoff/pending`; 3,605,858 um2 on the frozen outline | same outline | floorplan_r3.rst, trial 14r; route_r2c.rst, cbc8bf3 |
-| Starting utilization | 46% | 27.27%, listed in `signoff/pending`; 46.14% on the frozen outline, final 70.06% (71.67% with taps) | - | floorplan_r3.rst, trial 14r; route_r2c.rst, cbc8bf3 |
-| Die aspect ratio | 1.49 to 1.51 | 1.5000 (2,533.68 x 1,689.12 um); 1.5001 on the frozen outline | same outline | floorplan_r3.rst, trial 14r; route_r2c.rst, cbc8bf3 |
+| Die area | 3,570,000 to 3,642,000 um2 | 4,279,690 um2 (17.5% over), listed in `signoff/pending`; 3,605,858 um2 on the frozen outline | same outline | floorplan_r3.rst, trial 14r (82c4473); route_r2c.rst, cbc8bf3 |
+| Starting utilization | 46% | 27.27%, listed in `signoff/pending`; 46.14% on the frozen outline, final 70.06% (71.67% with taps) | - | floorplan_r3.rst, trial 14r (82c4473); route_r2c.rst, cbc8bf3 |
+| Die aspect ratio | 1.49 to 1.51 | 1.5000 (2,533.68 x 1,689.12 um); 1.5001 on the frozen outline | same outline | floorplan_r3.rst, trial 14r (82c4473); route_r2c.rst, cbc8bf3 |
 | Ray latency | at most 128 cycles | 79 cycles | - | route_r2c.rst, cbc8bf3 |
 | Gap between rays | at most 16 cycles | 7 cycles | - | route_r2c.rst, cbc8bf3 |
 | Stalls inside rays | 0 | 0 | - | route_r2c.rst, cbc8bf3 |
