@@ -810,3 +810,13 @@ the figure.
      - -
      - -
      - -
+   * - CI path from a clean clone, empty HOME
+     - 15cbd7e
+     - ``bash .ci/run`` exited 0 in 606 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
