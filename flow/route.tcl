@@ -14,9 +14,10 @@ read_sdc $flow/../constraints/hca.sdc
 
 # GLOBAL ROUTING
 source $flow/routing_layers.tcl
-# Placement still leaves global routing overflowing (runs/floorplan_r3.rst), so the router goes on
-# with congestion left and the detailed router starts from those guides.
-global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $build/reports/route_congestion.rpt -verbose
+# Ten rounds of rip-up, as in the placement stage's report: on trial c3's tree five rounds left
+# 2,263 gcell edges over, ten 1,356 and twenty 5,262 (runs/floorplan_r3.rst). What overflow is left
+# goes to the detailed router in the guides.
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/reports/route_congestion.rpt -verbose
 elapsed "global routing"
 
 # ANTENNAS
@@ -34,9 +35,8 @@ write_db $build/global_routed.odb
 
 # DETAILED ROUTING
 set_thread_count $::env(HCA_ROUTE_THREADS)
-# While global routing overflows, each pass of the detailed router after the first removes only a
-# small share of the violations, so the stage stops after five passes.
-detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 4 -verbose 1
+# The router runs its full schedule of passes; the ECO stage mends what is left.
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 elapsed "detailed routing"
 check_antennas -report_file $build/reports/route_antennas.rpt
 write_db $build/routed.odb
