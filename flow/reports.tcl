@@ -68,7 +68,12 @@ foreach inst [$report_block getInsts] {
 source $flow/routing_layers.tcl
 set congestion_file $report_folder/${report_stage}_congestion.rpt
 # Ten rounds of rip-up serve for the estimate, since an overflowing design routes for much longer.
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $congestion_file
+# Nets of over 100 pins are left out: after fanout.tcl only clock nets have that many, and the tree
+# stage replaces them. Routed as single Steiner trees across the block they added demand that no
+# later stage has, and on trial c3's placement global routing stopped on them (GRT-0229, an edge
+# usage of 65535 at a macro's lower edge) and ran when they were left out (runs/floorplan_r3.rst).
+global_route -allow_congestion -congestion_iterations 10 -skip_large_fanout_nets 100 \
+  -congestion_report_file $congestion_file
 set overflow_cells {}
 set overflow_sum {}
 set overflow_file [open $congestion_file]

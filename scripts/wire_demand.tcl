@@ -119,13 +119,15 @@ puts [format "wire_demand: %d signal nets need a detour around a macro, %.3f m i
 # With unlimited capacity and no rip-up every net keeps its shortest pattern route. Some of those
 # still cross a macro, so the length is a lower bound of what routing needs.
 source $flow/routing_layers.tcl
-global_route -allow_congestion -infinite_cap -congestion_iterations 0 -verbose
+global_route -allow_congestion -infinite_cap -congestion_iterations 0 -skip_large_fanout_nets 100 -verbose
 puts "wire_demand: shortest routes above"
 
 # ROUTES WITHIN CAPACITY
-# The routing stage's settings. Every net in a gcell without capacity (over a macro) is counted,
+# The routing stage's settings (ten rounds). Nets of over 100 pins, which after fanout.tcl are only
+# the clock nets that the tree stage replaces, are left out here and above, as in the placement
+# report (flow/reports.tcl). Every net in a gcell without capacity (over a macro) is counted,
 # with those that reach an SRAM pin apart.
-global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $report_file -verbose
+global_route -allow_congestion -congestion_iterations 10 -skip_large_fanout_nets 100 -congestion_report_file $report_file -verbose
 puts "wire_demand: routes within capacity above"
 set over_macros {}
 set incidences 0
