@@ -107,7 +107,13 @@ $(BUILD)/stamps/route.md5: flow/route.tcl flow/routing_layers.tcl flow/setup.tcl
 $(BUILD)/routed.odb: $(BUILD)/stamps/route.md5
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
-$(BUILD)/stamps/finish.md5: flow/finish.tcl $(BUILD)/routed.odb
+# The timing ECO on the routed database (flow/closure.tcl).
+$(BUILD)/stamps/closure.md5: flow/closure.tcl flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/routed.odb
+
+$(BUILD)/closed.odb: $(BUILD)/stamps/closure.md5
+	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/closure.tcl 2>&1 | tee $(BUILD)/logs/closure.log
+
+$(BUILD)/stamps/finish.md5: flow/finish.tcl $(BUILD)/closed.odb
 
 $(BUILD)/final.odb: $(BUILD)/stamps/finish.md5
 	$(TIMED) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log

@@ -75,7 +75,7 @@ ECO_CORES := 6
 
 # The routed base database is edited in place of a new flow: only the changed nets are routed
 # again, and macros, pins and the clock tree stay as they are.
-$(ECO_BUILD)/stamps/eco.md5: eco/eco.tcl $(ECO_BUILD)/eco_edits.tcl $(BUILD)/final.odb $(BUILD)/final.def flow/setup.tcl flow/libraries.tcl flow/routing_layers.tcl constraints/hca.sdc
+$(ECO_BUILD)/stamps/eco.md5: eco/eco.tcl $(ECO_BUILD)/eco_edits.tcl $(BUILD)/final.odb $(BUILD)/final.def flow/setup.tcl flow/libraries.tcl flow/routing_layers.tcl flow/wires.tcl constraints/hca.sdc
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/stamps/eco.md5
 	mkdir -p $(ECO_BUILD)/reports

@@ -16,6 +16,7 @@ source $flow/setup.tcl
 set ::clock_tree_built [expr {!$place_only}]
 read_sdc $flow/../constraints/hca.sdc
 source $flow/routing_layers.tcl
+source $flow/wires.tcl
 source $eco_build/eco_edits.tcl
 
 # OPEN THE ROUTED DATABASE
@@ -764,98 +765,9 @@ detailed_route -output_drc $eco_build/reports/eco_route_drc.rpt -droute_end_iter
 elapsed "detailed routing"
 
 # BASE WIRES OF THE CLOCK TRUNK
-# The detailed router writes the port stub of the clock trunk (the one net with a non-default
-# rule) back as a single point, so its wire no longer starts at the port and extraction leaves
-# the net without pins (RCX-0114, then STA-1670 on the SPEF). The ECO touches no such net, so
-# each gets its wire from the base DEF again, path by path.
-proc def_net_route {def_file name} {
-  set channel [open $def_file]
-  set text ""
-  set found 0
-  while {[gets $channel line] >= 0} {
-    if {!$found && [string match "    - $name (*" $line]} {
-      set found 1
-    }
-    if {$found} {
-      append text " " [string trim $line]
-      if {[string match "*;" [string trim $line]]} break
-    }
-  }
-  close $channel
-  if {!$found} {
-    error "eco: net $name is not in $def_file"
-  }
-  set start [string first "+ ROUTED " $text]
-  if {$start < 0} {
-    error "eco: net $name has no routing in $def_file"
-  }
-  return [string trimright [string range $text [expr {$start + 9}] end] " ;"]
-}
-
-proc rebuild_wire {net route} {
-  set block [$net getBlock]
-  set tech [[$block getDataBase] getTech]
-  set ndr [$net getNonDefaultRule]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set encoder [odb::dbWireEncoder]
-  $encoder begin [odb::dbWire_create $net]
-  set tokens [regsub -all {[()]} $route { & }]
-  set count [llength $tokens]
-  set index 0
-  set new_path 1
-  while {$index < $count} {
-    set token [lindex $tokens $index]
-    if {$token eq "NEW"} {
-      set new_path 1
-      incr index
-    } elseif {$new_path} {
-      set layer [$tech findLayer $token]
-      if {$layer eq "NULL"} { error "eco: unknown layer $token in the route of [$net getName]" }
-      incr index
-      if {[lindex $tokens $index] eq "TAPER" || $ndr eq "NULL"} {
-        if {[lindex $tokens $index] eq "TAPER"} { incr index }
-        $encoder newPath $layer ROUTED
-      } else {
-        $encoder newPath $layer ROUTED [$ndr getLayerRule $layer]
-      }
-      set new_path 0
-    } elseif {$token eq "("} {
-      set close [lsearch -start $index $tokens ")"]
-      set values [lrange $tokens [expr {$index + 1}] [expr {$close - 1}]]
-      set index [expr {$close + 1}]
-      if {[lindex $values 0] ne "*"} { set x [lindex $values 0] }
-      if {[lindex $values 1] ne "*"} { set y [lindex $values 1] }
-      if {[llength $values] == 3} {
-        $encoder addPoint $x $y [lindex $values 2]
-      } else {
-        $encoder addPoint $x $y
-      }
-    } elseif {$token eq "RECT"} {
-      set values [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]]
-      $encoder addRect {*}$values
-      set index [expr {$index + 7}]
-    } else {
-      set via [$tech findVia $token]
-      if {$via ne "NULL"} {
-        $encoder addTechVia $via
-      } else {
-        set via [$block findVia $token]
-        if {$via eq "NULL"} { error "eco: unknown token $token in the route of [$net getName]" }
-        $encoder addVia $via
-      }
-      incr index
-    }
-  }
-  $encoder end
-}
-
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL" || [dict exists $touched_nets [$net getName]]} continue
-  rebuild_wire $net [def_net_route $build/final.def [$net getName]]
-  puts "eco: base wire put back on [$net getName]"
-}
+# The ECO touches no net with a non-default rule, so each gets its wire from the base DEF again
+# (flow/wires.tcl).
+restore_rule_wires $block $build/final.def $touched_nets eco 0
 
 # ANTENNAS
 # Diode insertion stays out as in the base flow, since its legalization fails in the full rows.

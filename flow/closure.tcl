@@ -1,0 +1,108 @@
+set build $::env(HCA_BUILD)
+set started [clock seconds]
+proc elapsed {step} {
+  global started
+  puts [format "closure: %s done after %d s" $step [expr {[clock seconds] - $started}]]
+}
+set flow [file dirname [file normalize [info script]]]
+read_db $build/routed.odb
+set block [ord::get_db_block]
+
+source $flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc $flow/../constraints/hca.sdc
+source $flow/routing_layers.tcl
+source $flow/wires.tcl
+file mkdir $build/reports
+
+# TIMING ECO ON THE ROUTED DATABASE
+# The last setup, hold, slew and capacitance violations are mended here, on extracted parasitics,
+# by the resizer; only new and resized cells move, and only their nets are routed again.
+# The kit's extraction rules hold one RC corner, and sign-off extracts the slow corner with
+# maximum and the fast one with minimum RC, so the repairs keep margins for the difference.
+set setup_margin 0.1
+set hold_margin 0.05
+set rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+
+proc extracted_timing {label} {
+  global rules build
+  extract_parasitics -ext_model_file $rules
+  write_spef $build/reports/closure_$label.spef
+  read_spef -corner slow $build/reports/closure_$label.spef
+  read_spef -corner fast $build/reports/closure_$label.spef
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts [format "closure: %s: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns, %d slew and %d capacitance violations (both corners, extracted)" \
+    $label $setup $tns $hold $slews $caps]
+  report_check_types -max_slew -max_capacitance -violators > $build/reports/closure_${label}_electrical.rpt
+}
+
+extracted_timing before
+elapsed "extraction"
+
+# The wires of the nets with a non-default rule that reach a port, as routed: the detailed router
+# writes the clock trunk's port stub back as a single point when it runs again on a routed block.
+write_def $build/reports/closure_routed.def
+
+# REPAIRS
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+elapsed "repair"
+
+# Cells that the repairs added or resized; every other cell is locked while they are legalized.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "closure: [llength $changed] cells added or resized"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets of the changed cells lose their wiring and get new guides; the others keep theirs.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] 1
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "closure: [dict size $touched] nets routed again"
+global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+  -congestion_report_file $build/reports/closure_congestion.rpt
+elapsed "global routing"
+
+set_thread_count $::env(HCA_ROUTE_THREADS)
+detailed_route -output_drc $build/reports/closure_drc.rpt -verbose 1
+elapsed "detailed routing"
+restore_rule_wires $block $build/reports/closure_routed.def $touched closure 1
+check_antennas -report_file $build/reports/closure_antennas.rpt
+
+extracted_timing after
+elapsed "extraction"
+write_db $build/closed.odb
