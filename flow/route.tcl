@@ -20,34 +20,15 @@ source $flow/routing_layers.tcl
 global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/reports/route_congestion.rpt -verbose
 elapsed "global routing"
 
-# TIMING REPAIR ON GLOBAL ROUTES
-# Routes that global routing takes round a busy channel are longer than the placement estimate: on
-# trial c3's tree setup went from -0.014 ns on placement parasitics to -3.17 ns on global routes,
-# at a weak gate that drives a long detour (runs/floorplan_r3.rst). Those nets are repaired here,
-# before detailed routing, and the new and moved cells' nets routed again.
+# TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-report_tns
 write_db $build/global_routed.odb
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
-detailed_placement -max_displacement {600 400}
-check_placement
-global_route -end_incremental -allow_congestion -congestion_iterations 10 \
-  -congestion_report_file $build/reports/route_repair_congestion.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-write_db $build/global_repaired.odb
-elapsed "repair on global routes"
 
 # DETAILED ROUTING
 set_thread_count $::env(HCA_ROUTE_THREADS)
-# The router runs its full schedule of passes; the ECO stage (flow/closure.tcl) mends what is left.
+# The router runs its full schedule of passes; the ECO stage mends what is left.
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 elapsed "detailed routing"
 write_db $build/detail_routed.odb
@@ -55,9 +36,7 @@ write_db $build/detail_routed.odb
 # ANTENNAS
 # The run-time copy of the SRAM LEF gives every macro input a gate area, so nets into the macros
 # are checked too. Diodes go in after detailed routing, on the wires as routed, and the detailed
-# router then routes what they changed, for up to three rounds. Repair on global routes
-# (repair_antennas -iterations 5 -ratio_margin 30) inserted 4,154 diodes on trial c3's tree and
-# then spent over 25 minutes rerouting 16,380 nets, so it is not used.
+# router then routes what the diodes changed, up to three rounds.
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
