@@ -98,7 +98,7 @@ global_route -end_incremental -allow_congestion -congestion_iterations 10 \
 elapsed "global routing"
 
 set_thread_count $::env(HCA_ROUTE_THREADS)
-detailed_route -output_drc $build/reports/closure_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/closure_drc.rpt -droute_end_iter 8 -verbose 1
 elapsed "detailed routing"
 restore_rule_wires $block $build/reports/closure_routed.def $touched closure 1
 check_antennas -report_file $build/reports/closure_antennas.rpt

@@ -28,19 +28,22 @@ write_db $build/global_routed.odb
 
 # DETAILED ROUTING
 set_thread_count $::env(HCA_ROUTE_THREADS)
-# The router runs its full schedule of passes; the ECO stage mends what is left.
-detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+# The router stops after fifteen passes. On trial c3's tree its violations fell from 66,369 after
+# the first pass to 3,552 after the sixth and 3,209 after the seventh (met1 and met2 shorts, trial
+# r2), so the remaining passes of its full schedule would take hours for little.
+set end_iteration 14
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $end_iteration -verbose 1
 elapsed "detailed routing"
 write_db $build/detail_routed.odb
 
 # ANTENNAS
 # The run-time copy of the SRAM LEF gives every macro input a gate area, so nets into the macros
 # are checked too. Diodes go in after detailed routing, on the wires as routed, and the detailed
-# router then routes what the diodes changed, up to three rounds.
+# router then routes what the diodes changed (five passes), up to two rounds.
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {[check_antennas] && $rounds < 2} {
   repair_antennas
-  detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+  detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 4 -verbose 1
   incr rounds
   elapsed "antenna round $rounds"
 }
