@@ -40,6 +40,9 @@ proc extracted_timing {label} {
   report_check_types -max_slew -max_capacitance -violators > $build/reports/closure_${label}_electrical.rpt
 }
 
+# Nets that the repairs change get placement estimates (without them the resizer falls back to
+# wire-load models, EST-0027); every other net keeps its extracted parasitics.
+estimate_parasitics -placement
 extracted_timing before
 elapsed "extraction"
 
@@ -48,9 +51,9 @@ elapsed "extraction"
 write_def $build/reports/closure_routed.def
 
 # REPAIRS
-set masters [dict create]
+set before [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
@@ -58,24 +61,38 @@ repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -repair_tns 
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 elapsed "repair"
 
-# Cells that the repairs added or resized; every other cell is locked while they are legalized.
-set changed {}
+# Legalization moves only the new and resized cells while every other cell is locked. Where that
+# fails (DPL-0036, as on the frozen outline's full rows, where legalizing with no cell locked then
+# moved 28,916 cells), it runs again with the other cells free. The cells that moved are found
+# afterwards either way, and their nets routed again.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+if {[catch {detailed_placement -max_displacement {600 400}} message]} {
+  puts "closure: legalization with [llength $locked] cells locked failed ($message), again with them free"
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  detailed_placement -max_displacement {600 400}
+}
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+set changed {}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before $name]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  } elseif {[dict get $before $name] ne $now} {
+    lappend changed $inst
+    if {[lindex [dict get $before $name] 0] eq [lindex $now 0]} { incr moved }
   }
 }
-puts "closure: [llength $changed] cells added or resized"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+puts "closure: [llength $changed] cells added, resized or moved ($moved moved only)"
 
 # Nets of the changed cells lose their wiring and get new guides; the others keep theirs.
 set touched [dict create]

@@ -820,3 +820,83 @@ the figure.
      - -
      - -
      - -
+   * - global routing of trial c3's tree with five layer and round settings (scratch, two threads each)
+     - 1dc47f1 tree, settings of 33c4637
+     - global route
+     - -
+     - -
+     - -
+     - 16,430 (old settings) to 1,356 (0.2 / 0.2 / 0.1 / 0.1, ten rounds)
+     - -
+     - -
+     - route_r3.rst
+   * - clean run, placement to tree
+     - 33c4637
+     - placement stage stopped in its report's global route (GRT-0229)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route_r3.rst
+   * - trial r1: routing stage of 33c4637 on trial c3's tree (scratch, eight threads)
+     - 33c4637
+     - antenna repair on global routes, stopped after 25 minutes of rerouting
+     - -3.17 (global routes)
+     - -470.9
+     - -0.02
+     - 1,271
+     - -
+     - -
+     - route_r3.rst
+   * - clean run, placement to tree (same build folder)
+     - 1e307ed
+     - tree stage
+     - -0.014 (both corners, placement parasitics)
+     - -0.014
+     - 0.089
+     - -
+     - -
+     - -
+     - route_r3.rst
+   * - clean run, routing stage (same build folder)
+     - 5639923
+     - timing repair on global routes, stopped after 40 minutes in repair_design
+     - -3.17 (global routes)
+     - -470.9
+     - -0.02
+     - 1,271
+     - -
+     - -
+     - route_r3.rst
+   * - CI path from a clean clone, empty HOME
+     - 3eb0a36
+     - ``bash .ci/run`` ran to its end in 743 s with no error (exit status not captured)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - trial r2: routing stage of 3eb0a36 on trial c3's tree (scratch, eight threads)
+     - 3eb0a36
+     - detailed routing, stopped in its eighth pass
+     - -3.17 (global routes)
+     - -470.9
+     - -0.02
+     - 1,271
+     - 3,209 router violations after seven passes
+     - -
+     - route_r3.rst
+   * - repairs on trial r2's global routes, no incremental routing (scratch, four threads)
+     - 3eb0a36
+     - repair only
+     - -0.225 (global routes)
+     - -0.67
+     - 0.050
+     - -
+     - -
+     - -
+     - route_r3.rst
