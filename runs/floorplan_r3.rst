@@ -279,10 +279,11 @@ without overflow.
 What is open
 ============
 
-Zero overflow at the placement stage's global route is not met: 3,880 gcell
-edges remain (trial 14r), in clusters that form beside the keep-outs, at the
-table street's east end of the middle column and in the north band on either
-side of ``street_n2``, and in the ray-buffer street on either side of the first
-street. After the tree stage the overflow grows, mostly from the clock
-and gate-enable wire (16,430 with the current tree on trial 14r's placement,
-runs/clock_r3.rst). Routing on trial 14r was not run.
+Zero overflow at the placement stage's global route is not met. With the
+keep-outs and bridges of trial 14r and the routing layer settings of 33c4637
+(runs/route_r3.rst), the clean run of 1e307ed overflows 564 gcell edges at
+placement (ray-buffer street 199, table street 184, north band 126, over the
+macros 46), against 3,880 for trial 14r with the earlier settings; about 230
+of them are vertical edges in the gcell rows that hold a macro row's edge,
+which global routing counts as blocked. After the tree the routing stage
+overflows 1,271 (runs/route_r3.rst).

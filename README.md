@@ -31,13 +31,15 @@ ECO on the base database, and runs the sign-off command and the project's own
 checks on each. Its last run (clean clone of cbc8bf3, runs/route_r2c.rst) was
 on the frozen outline and fails routing, DRC, LVS, antennas, timing, clocks
 and electrical limits on both revisions, because global routing overflowed and
-the detailed router left shorts and opens. The larger outline has so far been
-taken through placement only, and its global routing at placement still
-overflows (runs/floorplan_r3.rst), against a budget of zero. The clock tree
+the detailed router left shorts and opens. On the larger outline the flow now runs into detailed routing
+(runs/route_r3.rst): global routing overflows 564 gcell edges at placement
+and 1,271 at the routing stage, against a budget of zero, and the detailed
+router, which stops after fifteen passes, was at 2,818 violations after ten
+in the clean run of 7ea8a07 when this was written; the closure stage and
+sign-off have not yet run on it. The clock tree
 of revision 3 has six cells from the pin to every register and meets its
 insertion-delay and skew limits at the end of the tree stage, on placement
-parasitics (3.453 ns and 0.474 ns against 3.5 and 0.6 ns), but global routing
-after it overflows more (runs/clock_r3.rst).
+parasitics (3.453 ns and 0.474 ns against 3.5 and 0.6 ns, runs/clock_r3.rst).
 
 ![Placed block on floorplan revision 3 (trial 14r): cells blue, SRAMs grey, keep-outs hatched, overflowing gcells red](runs/place_t14r.png)
 
@@ -58,8 +60,8 @@ sign-off extracted from a layout with shorts and opens.
 | Insertion delay, skew (clk_core, ss) | at most 3.5 ns, 0.6 ns | 3.453 ns, 0.474 ns on placement parasitics at the end of the tree stage (own script), not yet routed; 5.708 ns, 1.737 ns on the extracted SPEF of the frozen outline | 5.708 ns, 1.737 ns on the frozen outline (own script, extracted SPEF) | clock_r3.rst, tree of 1dc47f1 on trial 14r (82c4473); route_r2c.rst, cbc8bf3 |
 | Port skew, clock slew | sign-off limits | port skew 0.648 ns against 0.5 ns; clock slew 331 ps against 150 ps at tt on 372 pins | port skew 0.652 ns; clock slew 331 ps at tt on 372 pins | route_r2c.rst, cbc8bf3 |
 | Slew, capacitance | Liberty and SDC limits | slew over on 6,104 pins at ss, capacitance over on 122 | slew over on 6,113 pins at ss (worst 5.033 ns at an ECO repair buffer), capacitance over on 125 | route_r2c.rst, cbc8bf3 |
-| Global routing | no overflow | 3,880 overflowing gcell edges at placement on the 4.28 mm2 outline (shortest routes take 44.9% of the tracks); 16,430 after the tree; 197,516 after the tree on the frozen outline | the base's, with the changed nets routed again | floorplan_r3.rst, trial 14r (82c4473); clock_r3.rst, tree of 1dc47f1; route_r2c.rst, cbc8bf3 |
-| Detailed routing | no violation | 1,809,535 router violations after one pass; sign-off check fails 21 of 25 items with 47,579 markers | the base's, with the changed nets routed again; 47,683 markers | route_r2c.rst, cbc8bf3 |
+| Global routing | no overflow | 564 overflowing gcell edges at placement and 1,271 at the routing stage on the 4.28 mm2 outline (233 and 298 of them vertical edges beside the macros' faces); 197,516 after the tree on the frozen outline | the base's, with the changed nets routed again | route_r3.rst, clean runs of 1e307ed and 7ea8a07; route_r2c.rst, cbc8bf3 |
+| Detailed routing | no violation | 4.28 mm2 outline: 66,369 router violations after the first pass, 3,209 after the seventh, 2,818 after the tenth (met1 and met2 shorts most), run in progress; frozen outline: 1,809,535 after one pass, sign-off check fails 21 of 25 items with 47,579 markers | the base's, with the changed nets routed again; 47,683 markers | route_r3.rst, clean run of 7ea8a07; route_r2c.rst, cbc8bf3 |
 | DRC | clean | 23 of 26 items fail, 211,932 results (m1.7 97,753, m1.2 59,897, m2.2 29,108, m2.7 14,173) | 23 of 26 items fail, 212,067 results | route_r2c.rst, cbc8bf3 |
 | LVS | clean | 1,933 shorts, 486,907 wires touching SRAM inner metal | 1,900 shorts, 486,911 wires touching SRAM inner metal | route_r2c.rst, cbc8bf3 |
 | Antennas | clean | 933 nets | 934 nets | route_r2c.rst, cbc8bf3 |
@@ -107,7 +109,10 @@ meets the target. From a clean clone with an
 empty HOME it takes about 18 minutes (runs/runs.rst).
 
 `make place`, `make cts`, `make route`, `make gds` and `make views` run the
-later stages. `make signoff` (run as `make -j2 signoff`, so that the ECO routes
+later stages. The routing stage (`flow/route.tcl`) routes globally and in
+detail and inserts diodes; the closure stage (`flow/closure.tcl`) then
+repairs setup, hold, slew and capacitance on parasitics extracted from the
+routed database and routes the changed nets again, before fill and GDS. `make signoff` (run as `make -j2 signoff`, so that the ECO routes
 beside the base revision's sign-off) rebuilds both revisions from a clean
 checkout to GDS. For `hca` it runs `signoff run signoff/hca.toml --record` and
 the project's own checks: the scan flush through all eight chains and the
@@ -155,27 +160,32 @@ Each miss stands in `signoff/pending`, the sign-off command's under keys
 without a colon.
 
 - Global routing overflows. Signals may use met1 to met4 only, which the SRAMs
-  block, so every route runs in the channels between the macros. The shortest
-  routes of the netlist (global routing with unlimited capacity) need 98% of
-  the tracks that the routing stage leaves for signals at placement and 120%
-  after the tree stage, whose gate copies, clock nets and repairs add 22%
-  (trial 12). Global routing overflows on 106,294 gcell edges on the placed
-  database with the routing stage's settings and 197,516 at the routing stage (runs/floorplan_r2.rst, runs/route_r2c.rst).
-  Only about 300 nets must detour around a macro, so placement is not the
-  cause: placement by region, placement without regions, other band heights
-  and macro columns by unit all overflowed, as did lower layer adjustments,
-  routability-driven placement and a smaller mapping on the first floorplan
-  (runs/place_trees.rst, runs/synth_trial.rst). Function-preserving changes
-  to the RTL were estimated at about 15% of the cell area, which is not
-  enough. An outline 19% larger (trial 11, 4.28 mm2) leaves the placed netlist
-  about half of its tracks. There, band heights that follow the traffic
-  brought the overflow to 16,467, and what remains crosses the middle
-  column's macros, which placement would still have to bring to the streets
-  (trial 13). Die area and signal layers are fixed by the specification, so
-  closure needs a decision of its owner. The detailed
-  router is stopped after its first pass while the guides overflow, and every
-  routing, DRC, LVS, antenna, parasitics, slack and electrical figure above
-  comes from that.
+  block, so every route runs in the channels between the macros. On the
+  frozen outline the shortest routes of the netlist needed 98% of the tracks
+  that the routing stage leaves for signals at placement and 120% after the
+  tree stage, and global routing overflowed 197,516 gcell edges at the routing
+  stage (runs/floorplan_r2.rst, runs/route_r2c.rst), so the block moved to the
+  4.28 mm2 outline with the die-area miss listed. There, keep-outs over the
+  two densest clusters, cells kept off the macros and bridge buffers for nets
+  that would cross a macro (runs/floorplan_r3.rst), a tree of few long stages
+  (runs/clock_r3.rst), and the kit's layer adjustments on met1 and met2 with
+  ten rounds of rip-up (runs/route_r3.rst) brought the overflow to 564 edges at
+  placement and 1,271 at the routing stage. About a quarter of that is
+  vertical edges in the gcell rows that hold a macro row's edge, which global
+  routing counts as blocked; most of the rest lies in the first street beside
+  the middle macro row and where the streets meet the bands.
+- Detailed routing does not converge. From the routing stage's guides the
+  router's violations fall from 66,369 after the first pass to 3,209 after the
+  seventh and then by 3 to 5% a pass (mostly met1 and met2 shorts), so the
+  stage stops after fifteen passes. The routed database, its antenna repair,
+  the closure stage (`flow/closure.tcl`, setup, hold, slew and capacitance on
+  extracted parasitics) and sign-off on the 4.28 mm2 outline have not yet
+  completed a run; every routing, DRC, LVS, antenna, parasitics, slack, clock
+  and electrical figure in the table for `hca` and `hca_eco` still comes from
+  the frozen outline's run (cbc8bf3). On global-route parasitics the tree
+  stage's setup of -0.014 ns reads -3.17 ns (TNS -470.9 ns, 2,589 slew
+  violations), and a scratch repair on them reached -0.225 ns
+  (runs/route_r3.rst).
 - The clock tree misses both limits: 5.29 ns of insertion and 1.44 ns of skew
   on placement parasitics at the end of the tree stage, and 5.708 ns and
   1.737 ns on the extracted slow SPEF (runs/clock_r2.rst, runs/route_r2c.rst).
@@ -188,8 +198,12 @@ without a colon.
   needs a faster upper tree than the builder's H-tree, whose leaves reach the
   zone taps over up to 1,211 um across the macros (runs/cts_r2.png,
   runs/cts_r2_drivers.png).
-- Diode insertion is left out of routing, since its legalization failed in the
-  full rows, so antenna violations remain.
+- On the frozen outline diode insertion was left out of routing, since its
+  legalization failed in the full rows, so antenna violations remained there.
+  The routing stage now inserts diodes after detailed routing (up to two
+  rounds); repair on global routes was tried on the 4.28 mm2 outline and
+  stopped, since it rerouted 16,380 nets for over 25 minutes
+  (runs/route_r3.rst).
 - The ECO's repair round buffers its new nets with the base held, but the
   incremental router detours them through the overflowing base, so some ECO
   nets still miss slew on extracted parasitics, and 25 endpoints of
