@@ -159,3 +159,57 @@ capacitance violations left, setup -1.809 ns); ``repair_timing -setup
 swapped pins on 504, to -0.225 ns and TNS -0.67 ns; hold repair inserted 26
 buffers, to +0.050 ns.
 
+
+Closure stage smoke tests
+=========================
+
+``flow/closure.tcl`` has not yet run on a routed database of the 4.28 mm2
+outline. Two scratch sessions ran it, with its timing repair commented out and
+stopped before detailed routing, on the frozen outline's routed database
+(cbc8bf3's build, three threads). Extraction read setup -20.017 ns, TNS
+-889.76 ns, hold -0.404 ns, 5,464 slew and 110 capacitance violations.
+``repair_design`` resized or added 2,292 cells, with EST-0027 (wire-load
+models for the changed nets). In the first session legalization with every
+unchanged cell locked failed in the full rows (DPL-0036); in the second,
+with no cell locked, it moved 28,916 cells and 50,012 nets were to be routed
+again. 9470b83 estimates placement parasitics before reading the extracted
+SPEF, legalizes with the unchanged cells locked and falls back to free cells
+if that fails, and reroutes the nets of every cell that was added, resized or
+moved. That version has not run.
+
+Clean run of 7ea8a07 (routing stage)
+====================================
+
+The clean clone's build folder, whose placement (1e307ed) and tree stage
+matched trial c3's, ran the routing stage of 7ea8a07 with twelve threads
+(``make build/hca/routed.odb``). Global routing overflowed 1,271 edges in
+309 s; 298 of them are vertical edges in the gcell rows that hold a macro
+row's edge. The detailed router's counts after each pass equal trial r2's up
+to the seventh, as the router gives the same result at eight and twelve
+threads here::
+
+    pass        1       2       3       4      5      6      7      8      9     10     11
+    count   66,369  38,754  36,878  11,849  5,040  3,552  3,209  3,015  2,901  2,818  2,115
+    minutes      8       9       8      12      7      8      8      8     13     18     26
+
+After the eleventh pass: met1 shorts 945, met2 shorts 489, met1 spacing 293,
+met2 spacing 210, met3 shorts 126, met3 spacing 35, met4 14, cut spacing 2,
+one min-hole. Passes grow slower as the count falls. The run was still in the
+twelfth pass when these records were committed, so there is no routed
+database, antenna count, closure result, layout picture or sign-off run of
+the 4.28 mm2 outline yet.
+
+What is open
+============
+
+- Global routing overflow is not zero (564 at placement, 1,271 at the
+  routing stage); the ``global_route_overflow`` row of ``signoff/pending``
+  gives the figures and the attempts.
+- Detailed routing does not converge within a session: after eleven passes
+  2,115 violations remain, mostly met1 and met2 shorts, and a pass takes up
+  to 26 minutes. Where they lie is not yet known (the router writes its
+  report at the end).
+- The closure stage has run only as a smoke test on the frozen outline's
+  routed database, up to detailed routing and without timing repair.
+- No sign-off run on the 4.28 mm2 outline; the ECO revision on a new base
+  has not been made.

@@ -900,3 +900,23 @@ the figure.
      - -
      - -
      - route_r3.rst
+   * - clean run, routing stage (same build folder, twelve threads)
+     - 7ea8a07
+     - detailed routing, in its twelfth pass when the records were committed
+     - -3.17 (global routes)
+     - -470.9
+     - -0.02
+     - 1,271
+     - 2,115 router violations after eleven passes
+     - -
+     - route_r3.rst
+   * - two closure stage smoke tests on the frozen outline's routed database (scratch, three threads, timing repair left out)
+     - closure.tcl between 5639923 and 9470b83 (uncommitted)
+     - legalization failed (DPL-0036) in the first; the second stopped before detailed routing
+     - -20.017 (extracted, before repair)
+     - -889.76
+     - -0.404
+     - -
+     - -
+     - -
+     - route_r3.rst
