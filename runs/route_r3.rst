@@ -188,14 +188,16 @@ row's edge. The detailed router's counts after each pass equal trial r2's up
 to the seventh, as the router gives the same result at eight and twelve
 threads here::
 
-    pass        1       2       3       4      5      6      7      8      9     10     11
-    count   66,369  38,754  36,878  11,849  5,040  3,552  3,209  3,015  2,901  2,818  2,115
-    minutes      8       9       8      12      7      8      8      8     13     18     26
+    pass        1       2       3       4      5      6      7      8      9     10     11     12
+    count   66,369  38,754  36,878  11,849  5,040  3,552  3,209  3,015  2,901  2,818  2,115  1,837
+    minutes      8       9       8      12      7      8      8      8     13     18     26     29
 
 After the eleventh pass: met1 shorts 945, met2 shorts 489, met1 spacing 293,
 met2 spacing 210, met3 shorts 126, met3 spacing 35, met4 14, cut spacing 2,
-one min-hole. Passes grow slower as the count falls. The run was still in the
-twelfth pass when these records were committed, so there is no routed
+one min-hole; after the twelfth, met1 shorts 791, met2 shorts 378, met1
+spacing 285, met2 spacing 211, met3 shorts 119. Passes grow slower as the
+count falls. The run was still in the thirteenth pass when these records were
+committed, so there is no routed
 database, antenna count, closure result, layout picture or sign-off run of
 the 4.28 mm2 outline yet.
 
@@ -205,9 +207,9 @@ What is open
 - Global routing overflow is not zero (564 at placement, 1,271 at the
   routing stage); the ``global_route_overflow`` row of ``signoff/pending``
   gives the figures and the attempts.
-- Detailed routing does not converge within a session: after eleven passes
-  2,115 violations remain, mostly met1 and met2 shorts, and a pass takes up
-  to 26 minutes. Where they lie is not yet known (the router writes its
+- Detailed routing does not converge within a session: after twelve passes
+  1,837 violations remain, mostly met1 and met2 shorts, and a pass takes up
+  to 29 minutes. Where they lie is not yet known (the router writes its
   report at the end).
 - The closure stage has run only as a smoke test on the frozen outline's
   routed database, up to detailed routing and without timing repair.

@@ -902,12 +902,12 @@ the figure.
      - route_r3.rst
    * - clean run, routing stage (same build folder, twelve threads)
      - 7ea8a07
-     - detailed routing, in its twelfth pass when the records were committed
+     - detailed routing, in its thirteenth pass when the records were committed
      - -3.17 (global routes)
      - -470.9
      - -0.02
      - 1,271
-     - 2,115 router violations after eleven passes
+     - 1,837 router violations after twelve passes
      - -
      - route_r3.rst
    * - two closure stage smoke tests on the frozen outline's routed database (scratch, three threads, timing repair left out)
@@ -920,3 +920,13 @@ the figure.
      - -
      - -
      - route_r3.rst
+   * - CI path from a clean clone, empty HOME
+     - ec5d6ce
+     - ``bash .ci/run`` exited 0 in 686 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

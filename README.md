@@ -34,8 +34,8 @@ and electrical limits on both revisions, because global routing overflowed and
 the detailed router left shorts and opens. On the larger outline the flow now runs into detailed routing
 (runs/route_r3.rst): global routing overflows 564 gcell edges at placement
 and 1,271 at the routing stage, against a budget of zero, and the detailed
-router, which stops after fifteen passes, was at 2,115 violations after
-eleven in the clean run of 7ea8a07 when these records were committed; the
+router, which stops after fifteen passes, was at 1,837 violations after
+twelve in the clean run of 7ea8a07 when these records were committed; the
 closure stage and sign-off have not yet run on it. The clock tree
 of revision 3 has six cells from the pin to every register and meets its
 insertion-delay and skew limits at the end of the tree stage, on placement
@@ -61,7 +61,7 @@ sign-off extracted from a layout with shorts and opens.
 | Port skew, clock slew | sign-off limits | port skew 0.648 ns against 0.5 ns; clock slew 331 ps against 150 ps at tt on 372 pins | port skew 0.652 ns; clock slew 331 ps at tt on 372 pins | route_r2c.rst, cbc8bf3 |
 | Slew, capacitance | Liberty and SDC limits | slew over on 6,104 pins at ss, capacitance over on 122 | slew over on 6,113 pins at ss (worst 5.033 ns at an ECO repair buffer), capacitance over on 125 | route_r2c.rst, cbc8bf3 |
 | Global routing | no overflow | 564 overflowing gcell edges at placement and 1,271 at the routing stage on the 4.28 mm2 outline (233 and 298 of them vertical edges beside the macros' faces); 197,516 after the tree on the frozen outline | the base's, with the changed nets routed again | route_r3.rst, clean runs of 1e307ed and 7ea8a07; route_r2c.rst, cbc8bf3 |
-| Detailed routing | no violation | 4.28 mm2 outline: 66,369 router violations after the first pass, 3,209 after the seventh, 2,115 after the eleventh (met1 and met2 shorts most), run in progress; frozen outline: 1,809,535 after one pass, sign-off check fails 21 of 25 items with 47,579 markers | the base's, with the changed nets routed again; 47,683 markers | route_r3.rst, clean run of 7ea8a07; route_r2c.rst, cbc8bf3 |
+| Detailed routing | no violation | 4.28 mm2 outline: 66,369 router violations after the first pass, 3,209 after the seventh, 1,837 after the twelfth (met1 and met2 shorts most), run in progress; frozen outline: 1,809,535 after one pass, sign-off check fails 21 of 25 items with 47,579 markers | the base's, with the changed nets routed again; 47,683 markers | route_r3.rst, clean run of 7ea8a07; route_r2c.rst, cbc8bf3 |
 | DRC | clean | 23 of 26 items fail, 211,932 results (m1.7 97,753, m1.2 59,897, m2.2 29,108, m2.7 14,173) | 23 of 26 items fail, 212,067 results | route_r2c.rst, cbc8bf3 |
 | LVS | clean | 1,933 shorts, 486,907 wires touching SRAM inner metal | 1,900 shorts, 486,911 wires touching SRAM inner metal | route_r2c.rst, cbc8bf3 |
 | Antennas | clean | 933 nets | 934 nets | route_r2c.rst, cbc8bf3 |
@@ -176,8 +176,8 @@ without a colon.
   the middle macro row and where the streets meet the bands.
 - Detailed routing does not converge. From the routing stage's guides the
   router's violations fall from 66,369 after the first pass to 3,209 after the
-  seventh, 2,818 after the tenth and 2,115 after the eleventh (mostly met1 and
-  met2 shorts), while a pass grows from 8 to 26 minutes, so the stage stops
+  seventh, 2,818 after the tenth and 1,837 after the twelfth (mostly met1 and
+  met2 shorts), while a pass grows from 8 to 29 minutes, so the stage stops
   after fifteen passes. The routed database, its antenna repair,
   the closure stage (`flow/closure.tcl`, setup, hold, slew and capacitance on
   extracted parasitics) and sign-off on the 4.28 mm2 outline have not yet
