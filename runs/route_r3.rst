@@ -160,6 +160,27 @@ swapped pins on 504, to -0.225 ns and TNS -0.67 ns; hold repair inserted 26
 buffers, to +0.050 ns.
 
 
+Pictures and the routing stage's congestion report
+=================================================
+
+``place_1e307ed.png`` is the clean run's placement picture as the placement
+stage draws it (``build/hca/reports/place.png`` of 1e307ed) and
+``route_gr_7ea8a07.png`` the tree-stage database drawn by
+``scripts/layout_picture.py`` with the routing stage's congestion report of
+7ea8a07: cells blue, SRAMs grey, keep-outs hatched, overflowing gcells red.
+The red lines along the macro rows' edges are the gcell rows counted as
+blocked; the cluster at the east end of the middle column, in the table
+street and over the middle SRAMs, is the rest. The routing stage's global
+route of that run::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            380358        209782           55.15%             4 /  1 / 350
+    met2            371287        190863           51.41%             1 /  6 / 642
+    met3            306971        124347           40.51%             3 /  1 / 150
+    met4            201853         49596           24.57%             0 /  2 / 129
+    Total          1260469        574588           45.59%             8 / 10 / 1271
+    [INFO GRT-0018] Total wirelength: 5183197 um
+
 Closure stage smoke tests
 =========================
 

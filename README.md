@@ -41,14 +41,15 @@ of revision 3 has six cells from the pin to every register and meets its
 insertion-delay and skew limits at the end of the tree stage, on placement
 parasitics (3.453 ns and 0.474 ns against 3.5 and 0.6 ns, runs/clock_r3.rst).
 
-![Placed block on floorplan revision 3 (trial 14r): cells blue, SRAMs grey, keep-outs hatched, overflowing gcells red](runs/place_t14r.png)
+![Tree-stage database of the clean run with the routing stage's global route of 7ea8a07 (1,271 overflowing edges): cells blue, SRAMs grey, keep-outs hatched, overflowing gcells red](runs/route_gr_7ea8a07.png)
 
 ## Targets and results
 
 Figures are from the last `make signoff` run (runs/route_r2c.rst, clean clone
 of cbc8bf3, on the frozen outline) unless the row says otherwise. Figures of
-the 4.28 mm2 outline come from scratch runs of the flow at the commit named,
-up to the tree stage only; every target that they or the cbc8bf3 run miss is
+the 4.28 mm2 outline come from the clean runs (placement to detailed routing)
+or scratch runs of the flow at the commit named, and none from a routed,
+signed-off database of that outline; every target that they or the cbc8bf3 run miss is
 open and stands in `signoff/pending`. Slack is on the parasitics that
 sign-off extracted from a layout with shorts and opens.
 
