@@ -219,8 +219,8 @@ one min-hole; after the twelfth, met1 shorts 791, met2 shorts 378, met1
 spacing 285, met2 spacing 211, met3 shorts 119. Passes grow slower as the
 count falls. The run was still in the thirteenth pass when these records were
 committed, so there is no routed
-database, antenna count, closure result, layout picture or sign-off run of
-the 4.28 mm2 outline yet.
+database, antenna count, closure result, routed layout picture or sign-off
+run of the 4.28 mm2 outline yet.
 
 What is open
 ============
