@@ -930,3 +930,23 @@ the figure.
      - -
      - -
      - -
+   * - CI path from a clean clone, empty HOME
+     - cb7b9d8
+     - stopped after about a minute for a newer commit; its leftover processes then wrote into the next attempt's build folder, which failed in 9 s (signoff: the folder holds files that it did not write)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - CI path from a clean clone, empty HOME, folder of its own
+     - 8f5a0ef
+     - ``bash .ci/run`` exited 0 in 661 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
