@@ -32,7 +32,8 @@ set_thread_count $::env(HCA_ROUTE_THREADS)
 # the first pass to 3,552 after the sixth and 3,209 after the seventh (met1 and met2 shorts, trial
 # r2), so the remaining passes of its full schedule would take hours for little.
 set end_iteration 14
-detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $end_iteration -verbose 1
+# A report after every pass (route_drc.rpt-N.rpt) shows where the violations stay while it runs.
+detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $end_iteration -verbose 1
 elapsed "detailed routing"
 write_db $build/detail_routed.odb
 
