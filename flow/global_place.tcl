@@ -29,8 +29,9 @@ remove_buffers
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net test_mode -buffer_name input_test_mode
 # Timing-driven placement took 25 minutes at this size and moved the worst slack little, so the
-# placer runs on wire length alone and repair follows it.
-global_placement -density $density
+# placer runs on wire length and routability (cells in congested bins are inflated), and repair
+# follows it.
+global_placement -density $density -routability_driven
 elapsed "second global placement"
 
 report_zones $block

@@ -27,6 +27,35 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100
 elapsed "setup repair"
 write_db $build/place_repaired.odb
 
+# SPREADING
+# Repair puts buffers along routes over the macros and the keep-outs, where no row stands, and
+# legalization moved them to the nearest rows: at 1e307ed the 50 um bins beside the north
+# keep-out went from 42% of their rows after global placement to 90% after legalization, and the
+# detailed router's violations gathered there (runs/route_r4.rst). Such cells are placed again by
+# an incremental global placement, which also spreads the cells that repair added (29% more cell
+# area), before legalization.
+set blocked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend blocked [$inst getBBox] }
+}
+foreach blockage [$block getBlockages] { lappend blocked [$blockage getBBox] }
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach area $blocked {
+    if {$x <= [$area xMin] || $x >= [$area xMax] || $y <= [$area yMin] || $y >= [$area yMax]} continue
+    $inst setPlacementStatus UNPLACED
+    incr unplaced
+    break
+  }
+}
+puts "place: $unplaced cells over macros or keep-outs placed again"
+global_placement -incremental
+elapsed "incremental global placement"
+
 # SPARE CELLS
 # Two clusters serve a later functional change: one beside the ray-buffer read path and one beside
 # the status register. Gates and ties are dont_touch with inputs tied. Spare flops stay free, since
