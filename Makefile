@@ -104,8 +104,15 @@ $(BUILD)/cts.odb: $(BUILD)/stamps/cts.md5
 
 $(BUILD)/stamps/route.md5: flow/route.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/cts.odb
 
-$(BUILD)/routed.odb: $(BUILD)/stamps/route.md5
+$(BUILD)/detail_routed.odb: $(BUILD)/stamps/route.md5
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
+
+# Diodes on the detailed routes (flow/antenna.tcl), a stage of its own so that a change to it does
+# not route the block again.
+$(BUILD)/stamps/antenna.md5: flow/antenna.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/detail_routed.odb
+
+$(BUILD)/routed.odb: $(BUILD)/stamps/antenna.md5
+	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/logs/antenna.log
 
 # The timing ECO on the routed database (flow/closure.tcl).
 $(BUILD)/stamps/closure.md5: flow/closure.tcl flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/routed.odb

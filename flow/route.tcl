@@ -36,19 +36,3 @@ set end_iteration 14
 detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $end_iteration -verbose 1
 elapsed "detailed routing"
 write_db $build/detail_routed.odb
-
-# ANTENNAS
-# The run-time copy of the SRAM LEF gives every macro input a gate area, so nets into the macros
-# are checked too. Diodes go in after detailed routing, on the wires as routed, and the detailed
-# router then routes what the diodes changed (five passes), up to two rounds. Repair aims at 70%
-# of each ratio limit (-ratio_margin 30), as the kit's closing notes advise, since sign-off judges
-# the antennas on the GDS with its own rules.
-set rounds 0
-while {[check_antennas] && $rounds < 2} {
-  repair_antennas -iterations 5 -ratio_margin 30
-  detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 4 -verbose 1
-  incr rounds
-  elapsed "antenna round $rounds"
-}
-check_antennas -report_file $build/reports/route_antennas.rpt
-write_db $build/routed.odb

@@ -111,7 +111,8 @@ empty HOME it takes about 18 minutes (runs/runs.rst).
 
 `make place`, `make cts`, `make route`, `make gds` and `make views` run the
 later stages. The routing stage (`flow/route.tcl`) routes globally and in
-detail and inserts diodes; the closure stage (`flow/closure.tcl`) then
+detail, the antenna stage (`flow/antenna.tcl`) inserts diodes on the detailed
+routes and routes them, and the closure stage (`flow/closure.tcl`) then
 repairs setup, hold, slew and capacitance on parasitics extracted from the
 routed database and routes the changed nets again, before fill and GDS. `make signoff` (run as `make -j2 signoff`, so that the ECO routes
 beside the base revision's sign-off) rebuilds both revisions from a clean
