@@ -950,3 +950,63 @@ the figure.
      - -
      - -
      - -
+   * - clean run, routing stage with a report after every pass (build folder of 7ea8a07's clean run, twelve threads)
+     - 0efb952
+     - detailed routing, stopped in its thirteenth pass (1,815 after 90% of it) for the run of b142c0e
+     - -3.17 (global routes)
+     - -470.9
+     - -0.02
+     - 1,271
+     - 1,837 router violations after twelve passes
+     - -
+     - route_r4.rst
+   * - trial: incremental global placement after repair, unplaced cells only (scratch, three threads)
+     - 0efb952 with an uncommitted change
+     - placement; the placer skipped its incremental mode (GPL-0156), nothing moved; stopped in the tree stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route_r4.rst
+   * - trial: routability-driven global placement and cells over macros or keep-outs placed again (scratch, three threads)
+     - 2c48456 (uncommitted then)
+     - global routing after the tree stage
+     - +0.008 (tree stage, both corners, placement parasitics); -3.47 (global routes)
+     - 0.000
+     - 0.088 (tree stage)
+     - 1,066
+     - -
+     - -
+     - route_r4.rst
+   * - CI path from a clean clone, empty HOME
+     - b142c0e
+     - ``bash .ci/run`` exited 0 in 722 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - clean run, placement to antenna repair (build folder reused up to global placement's inputs, twelve threads for routing)
+     - b142c0e
+     - detailed routing done (fifteen passes, 84 minutes); antenna repair stopped with GRT-0183, stage failed
+     - +0.008 (tree stage, both corners, placement parasitics); -3.42 (global routes); -1.465 (extracted, before closure, scratch)
+     - -93.71 (extracted)
+     - -0.087 (extracted)
+     - 1,072
+     - 118 router violations after fifteen passes
+     - 0.634 after placement, 0.669 after the tree stage (taps aside)
+     - route_r4.rst
+   * - antenna repair trials on that run's databases (scratch, three threads): no options, -allow_congestion, and -iterations 5 -ratio_margin 30 on global routes
+     - b142c0e
+     - each stopped with GRT-0183 after inserting 2,384, 2,384 and 3,821 diodes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route_r4.rst

@@ -31,17 +31,21 @@ ECO on the base database, and runs the sign-off command and the project's own
 checks on each. Its last run (clean clone of cbc8bf3, runs/route_r2c.rst) was
 on the frozen outline and fails routing, DRC, LVS, antennas, timing, clocks
 and electrical limits on both revisions, because global routing overflowed and
-the detailed router left shorts and opens. On the larger outline the flow now runs into detailed routing
-(runs/route_r3.rst): global routing overflows 564 gcell edges at placement
-and 1,271 at the routing stage, against a budget of zero, and the detailed
-router, which stops after fifteen passes, was at 1,837 violations after
-twelve in the clean run of 7ea8a07 when these records were committed; the
-closure stage and sign-off have not yet run on it. The clock tree
-of revision 3 has six cells from the pin to every register and meets its
+the detailed router left shorts and opens. On the larger outline the flow now
+routes in detail (clean run of b142c0e, runs/route_r4.rst): global routing
+overflows 441 gcell edges at placement and 1,072 at the routing stage, against
+a budget of zero, and the detailed router ends at 118 violations after its
+fifteen passes (84 minutes). Antenna repair then stops in the tool's
+incremental global routing (GRT-0183) in every form tried, and the closure
+stage's timing repair stops with GRT-0703 when incremental routing is open, so
+there is no routed database with diodes, closure result or sign-off run of
+that outline yet. On parasitics extracted from its detailed routes, before any
+closure, setup is -1.465 ns and hold -0.087 ns at the slow corner. The clock
+tree of revision 3 has six cells from the pin to every register and meets its
 insertion-delay and skew limits at the end of the tree stage, on placement
 parasitics (3.453 ns and 0.474 ns against 3.5 and 0.6 ns, runs/clock_r3.rst).
 
-![Tree-stage database of the clean run with the routing stage's global route of 7ea8a07 (1,271 overflowing edges): cells blue, SRAMs grey, keep-outs hatched, overflowing gcells red](runs/route_gr_7ea8a07.png)
+![Detailed routes of the clean run of b142c0e after fifteen passes: met1 to met4 wires, SRAMs grey, keep-outs hatched, the 118 remaining router violations red](runs/route_b142c0e.png)
 
 ## Targets and results
 
@@ -61,8 +65,8 @@ sign-off extracted from a layout with shorts and opens.
 | Insertion delay, skew (clk_core, ss) | at most 3.5 ns, 0.6 ns | 3.453 ns, 0.474 ns on placement parasitics at the end of the tree stage (own script), not yet routed; 5.708 ns, 1.737 ns on the extracted SPEF of the frozen outline | 5.708 ns, 1.737 ns on the frozen outline (own script, extracted SPEF) | clock_r3.rst, tree of 1dc47f1 on trial 14r (82c4473); route_r2c.rst, cbc8bf3 |
 | Port skew, clock slew | sign-off limits | port skew 0.648 ns against 0.5 ns; clock slew 331 ps against 150 ps at tt on 372 pins | port skew 0.652 ns; clock slew 331 ps at tt on 372 pins | route_r2c.rst, cbc8bf3 |
 | Slew, capacitance | Liberty and SDC limits | slew over on 6,104 pins at ss, capacitance over on 122 | slew over on 6,113 pins at ss (worst 5.033 ns at an ECO repair buffer), capacitance over on 125 | route_r2c.rst, cbc8bf3 |
-| Global routing | no overflow | 564 overflowing gcell edges at placement and 1,271 at the routing stage on the 4.28 mm2 outline (233 and 298 of them vertical edges beside the macros' faces); 197,516 after the tree on the frozen outline | the base's, with the changed nets routed again | route_r3.rst, clean runs of 1e307ed and 7ea8a07; route_r2c.rst, cbc8bf3 |
-| Detailed routing | no violation | 4.28 mm2 outline: 66,369 router violations after the first pass, 3,209 after the seventh, 1,837 after the twelfth (met1 and met2 shorts most), run in progress; frozen outline: 1,809,535 after one pass, sign-off check fails 21 of 25 items with 47,579 markers | the base's, with the changed nets routed again; 47,683 markers | route_r3.rst, clean run of 7ea8a07; route_r2c.rst, cbc8bf3 |
+| Global routing | no overflow | 441 overflowing gcell edges at placement and 1,072 at the routing stage on the 4.28 mm2 outline (564 and 1,271 before 2c48456); 197,516 after the tree on the frozen outline | the base's, with the changed nets routed again | route_r4.rst, clean run of b142c0e; route_r2c.rst, cbc8bf3 |
+| Detailed routing | no violation | 4.28 mm2 outline: 62,526 router violations after the first pass, 734 after the ninth, 118 after the fifteenth and last (met1 shorts 69, met2 23, met3 14), not yet checked by sign-off; frozen outline: 1,809,535 after one pass, sign-off check fails 21 of 25 items with 47,579 markers | the base's, with the changed nets routed again; 47,683 markers | route_r4.rst, clean run of b142c0e; route_r2c.rst, cbc8bf3 |
 | DRC | clean | 23 of 26 items fail, 211,932 results (m1.7 97,753, m1.2 59,897, m2.2 29,108, m2.7 14,173) | 23 of 26 items fail, 212,067 results | route_r2c.rst, cbc8bf3 |
 | LVS | clean | 1,933 shorts, 486,907 wires touching SRAM inner metal | 1,900 shorts, 486,911 wires touching SRAM inner metal | route_r2c.rst, cbc8bf3 |
 | Antennas | clean | 933 nets | 934 nets | route_r2c.rst, cbc8bf3 |
@@ -170,25 +174,38 @@ without a colon.
   4.28 mm2 outline with the die-area miss listed. There, keep-outs over the
   two densest clusters, cells kept off the macros and bridge buffers for nets
   that would cross a macro (runs/floorplan_r3.rst), a tree of few long stages
-  (runs/clock_r3.rst), and the kit's layer adjustments on met1 and met2 with
-  ten rounds of rip-up (runs/route_r3.rst) brought the overflow to 564 edges at
-  placement and 1,271 at the routing stage. About a quarter of that is
+  (runs/clock_r3.rst), the kit's layer adjustments on met1 and met2 with
+  ten rounds of rip-up (runs/route_r3.rst), and repair's cells placed again by
+  an incremental, routability-driven placement (runs/route_r4.rst) brought the
+  overflow to 441 edges at placement and 1,072 at the routing stage. About a
+  quarter of that is
   vertical edges in the gcell rows that hold a macro row's edge, which global
   routing counts as blocked; most of the rest lies in the first street beside
   the middle macro row and where the streets meet the bands.
-- Detailed routing does not converge. From the routing stage's guides the
-  router's violations fall from 66,369 after the first pass to 3,209 after the
-  seventh, 2,818 after the tenth and 1,837 after the twelfth (mostly met1 and
-  met2 shorts), while a pass grows from 8 to 29 minutes, so the stage stops
-  after fifteen passes. The routed database, its antenna repair,
-  the closure stage (`flow/closure.tcl`, setup, hold, slew and capacitance on
-  extracted parasitics) and sign-off on the 4.28 mm2 outline have not yet
-  completed a run; every routing, DRC, LVS, antenna, parasitics, slack, clock
-  and electrical figure in the table for `hca` and `hca_eco` still comes from
-  the frozen outline's run (cbc8bf3). On global-route parasitics the tree
-  stage's setup of -0.014 ns reads -3.17 ns (TNS -470.9 ns, 2,589 slew
-  violations), and a scratch repair on them reached -0.225 ns
-  (runs/route_r3.rst).
+- Detailed routing ends with violations. Before 2c48456 the router's
+  violations fell from 66,369 after the first pass to 1,837 after the twelfth
+  while a pass grew to 29 minutes; they gathered beside the north-middle SRAM,
+  where repair's buffers had been legalized at the edges of a macro and a
+  keep-out (50 um bins at 76% to 93% of their rows). With those cells placed
+  again by an incremental global placement, the clean run of b142c0e ends at
+  118 after fifteen passes in 84 minutes (runs/route_r4.rst), in the
+  ray-buffer street under the middle SRAM of row M and along the west edge
+  channel, where global routing had dropped a trunk branch's double-width
+  rule (seven branches lose it, GRT-0273).
+- No diode repair completes: repair_antennas stops in the tool's incremental
+  global routing (GRT-0183, heap underflow in 3D maze routing) after placing
+  its diodes, on detailed and on global routes, with and without
+  -allow_congestion and the ratio margin (1,007 nets and 1,170 pins over the
+  ratio on the detailed routes of b142c0e). The stop was not reduced to a test
+  case.
+- The closure stage (`flow/closure.tcl`) has not completed a run: with
+  incremental routing open, repair_timing stops in its first move
+  (GRT-0703); started after repair, the incremental router routes none of the
+  6,390 unwired nets. On parasitics extracted from b142c0e's detailed routes,
+  before closure, setup is -1.465 ns (TNS -93.71 ns) and hold -0.087 ns, with
+  3,439 slew and 112 capacitance violations. So every DRC, LVS, antenna,
+  parasitics, slack, clock and electrical figure in the table still comes from
+  the frozen outline's run (cbc8bf3).
 - The clock tree misses both limits: 5.29 ns of insertion and 1.44 ns of skew
   on placement parasitics at the end of the tree stage, and 5.708 ns and
   1.737 ns on the extracted slow SPEF (runs/clock_r2.rst, runs/route_r2c.rst).
