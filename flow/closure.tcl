@@ -57,7 +57,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -repair_tns 100
+# With incremental routing open on detailed routes, the resizer's first move stopped in the global
+# router (GRT-0703, no segment connects to the pin position), also with -skip_pin_swap alone; with
+# buffer removal left out as well, repair and the incremental routing of the changed nets ran
+# through on the detailed routes of b142c0e (runs/route_r4.rst).
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 elapsed "repair"
 

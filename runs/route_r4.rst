@@ -240,7 +240,15 @@ resizes, hold 64 buffers; the resizer's own figures, on extracted parasitics
 for untouched nets and placement estimates for the rest: setup +0.001 ns,
 hold +0.051 ns), legalization moved no locked cell, 2,473 cells had changed
 and 6,390 nets were unwired, but the incremental router routed none of them:
-631 new nets had no guide afterwards. A third session, with ``-skip_pin_swap -skip_buffer_removal`` and incremental routing open during repair, was still in its incremental global routing when this record was committed.
+631 new nets had no guide afterwards. A third session, with incremental routing open during repair as the stage
+has it and ``repair_timing -skip_pin_swap -skip_buffer_removal``, ran through:
+repair_design as above, repair_timing 124 buffers and 456 resizes (resizer's
+figures: setup -0.033 ns against its 0.1 ns margin, 9 endpoints), hold 64
+buffers (+0.051 ns); 2,521 cells changed, 6,526 nets unwired, and the
+incremental global routing took 554 s (``GRT-0115``, finished with
+congestion); afterwards every unwired net had a guide. The session stopped
+there, before detailed routing, so no figure after closure exists yet. The
+closure stage takes those two options (the commit after 14395fd).
 
 What is open
 ============

@@ -36,10 +36,9 @@ routes in detail (clean run of b142c0e, runs/route_r4.rst): global routing
 overflows 441 gcell edges at placement and 1,072 at the routing stage, against
 a budget of zero, and the detailed router ends at 118 violations after its
 fifteen passes (84 minutes). Antenna repair then stops in the tool's
-incremental global routing (GRT-0183) in every form tried, and the closure
-stage's timing repair stops with GRT-0703 when incremental routing is open, so
-there is no routed database with diodes, closure result or sign-off run of
-that outline yet. On parasitics extracted from its detailed routes, before any
+incremental global routing (GRT-0183) in every form tried, so there is no
+routed database with diodes, closure result or sign-off run of that outline
+yet. On parasitics extracted from its detailed routes, before any
 closure, setup is -1.465 ns and hold -0.087 ns at the slow corner. The clock
 tree of revision 3 has six cells from the pin to every register and meets its
 insertion-delay and skew limits at the end of the tree stage, on placement
@@ -199,9 +198,11 @@ without a colon.
   ratio on the detailed routes of b142c0e). The stop was not reduced to a test
   case.
 - The closure stage (`flow/closure.tcl`) has not completed a run: with
-  incremental routing open, repair_timing stops in its first move
-  (GRT-0703); started after repair, the incremental router routes none of the
-  6,390 unwired nets. On parasitics extracted from b142c0e's detailed routes,
+  incremental routing open, repair_timing stopped in its first move
+  (GRT-0703) until pin swapping and buffer removal were left out; with them
+  out, repair and the incremental routing of its 6,526 nets ran through in a
+  scratch session on b142c0e's detailed routes, which stopped before detailed
+  routing (runs/route_r4.rst). On parasitics extracted from b142c0e's detailed routes,
   before closure, setup is -1.465 ns (TNS -93.71 ns) and hold -0.087 ns, with
   3,439 slew and 112 capacitance violations. So every DRC, LVS, antenna,
   parasitics, slack, clock and electrical figure in the table still comes from
