@@ -212,13 +212,21 @@ Scratch sessions (three threads) on the run's ``detail_routed.odb`` and
 - ``repair_antennas`` with no options: 1,007 violations, 2,384 diodes,
   then ``GRT-0183`` on ``bridge_repaired_net_144``.
 - ``repair_antennas -allow_congestion``: the same diodes and the same stop.
+- ``repair_antennas -ratio_margin 10``: 2,922 diodes, then ``GRT-0183`` on
+  ``bridge_tree_net_31``; ``-ratio_margin 20``: 3,662 diodes, then
+  ``GRT-0183`` on ``bridge_repaired_net_145``.
 - ``repair_antennas -iterations 5 -ratio_margin 30`` on the global routes,
   before detailed routing, as the kit's notes place it: 1,644 violations,
   959 after its first iteration, 3,821 diodes, then ``GRT-0183``.
 
 Each stop came after the global router had dropped the rule of trunk
-branches in its extra rounds. The stop is in the tool's own incremental
-global routing; it was not reduced to a test case, and no diode repair has
+branches in its extra rounds. The error is raised when the maze search's
+heap runs empty, that is when the router finds no path at all for a
+connection. ``bridge_repaired_net_144`` runs from a bridge buffer in the west
+edge channel at (30.8, 1,536.8) um to a flop at (328.9, 1,120.6) um, in the
+gcell row that holds the bottom edge of row N's west SRAM; the nets named in
+the other stops are bridge and tree nets as well. Why no path exists was not
+found, the stop was not reduced to a test case, and no diode repair has
 completed on this outline. ``hca:antenna`` stays pending with these figures.
 
 The closure stage on the detailed routes
@@ -255,7 +263,7 @@ What is open
 
 - Global routing still overflows (1,072 edges), and the detailed router ends
   at 118 violations, not zero.
-- No diode repair completes (``GRT-0183``), and the closure stage cannot yet
-  route what it repairs, so there is no routed database with diodes, no
-  closure result and no sign-off run on this outline.
+- No diode repair completes (``GRT-0183``), so the flow stops at the antenna
+  stage and there is no routed database with diodes, no closure result and
+  no sign-off run on this outline.
 - Seven trunk branches lose their double-width rule in global routing.

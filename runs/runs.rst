@@ -1000,12 +1000,22 @@ the figure.
      - 118 router violations after fifteen passes
      - 0.634 after placement, 0.669 after the tree stage (taps aside)
      - route_r4.rst
-   * - antenna repair trials on that run's databases (scratch, three threads): no options, -allow_congestion, and -iterations 5 -ratio_margin 30 on global routes
+   * - antenna repair trials on that run's databases (scratch, three threads): no options, -allow_congestion, -ratio_margin 10, -ratio_margin 20, and -iterations 5 -ratio_margin 30 on global routes
      - b142c0e
-     - each stopped with GRT-0183 after inserting 2,384, 2,384 and 3,821 diodes
+     - each stopped with GRT-0183 after inserting 2,384, 2,384, 2,922, 3,662 and 3,821 diodes
      - -
      - -
      - -
+     - -
+     - -
+     - -
+     - route_r4.rst
+   * - closure stage on that run's detailed routes, up to its detailed routing (scratch, three and four threads)
+     - a63309d; with -skip_pin_swap; with -skip_pin_swap -skip_buffer_removal (7548f4a)
+     - the first two stopped in repair_timing with GRT-0703; the third ran repair and the incremental routing of 6,526 nets (554 s) and stopped as planned before detailed routing
+     - -1.465 (extracted, before); -0.033 (resizer, after repair)
+     - -93.71 (before)
+     - -0.087 (before); 0.051 (resizer, after repair)
      - -
      - -
      - -
