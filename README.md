@@ -194,7 +194,7 @@ without a colon.
 - No diode repair completes: repair_antennas stops in the tool's incremental
   global routing (GRT-0183, heap underflow in 3D maze routing) after placing
   its diodes, on detailed and on global routes, with and without
-  -allow_congestion and the ratio margin (1,007 nets and 1,170 pins over the
+  -allow_congestion and at ratio margins of 0 to 30 (1,007 nets and 1,170 pins over the
   ratio on the detailed routes of b142c0e). The stop was not reduced to a test
   case.
 - The closure stage (`flow/closure.tcl`) has not completed a run: with
