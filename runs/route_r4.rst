@@ -267,3 +267,11 @@ What is open
   stage and there is no routed database with diodes, no closure result and
   no sign-off run on this outline.
 - Seven trunk branches lose their double-width rule in global routing.
+- Three of the places above are one: the west edge channel (x 10.1 to
+  38.2 um) beside row N and where it meets the table street. Global routing
+  on the trial of 2c48456 put 156 of its 1,066 overflowing edges there (the
+  largest group), the detailed router left 38 of its last 118 violations
+  there, a trunk branch lost its rule there, and the first net on which
+  antenna repair stopped runs through it. Its bridge buffers and the branch
+  share a channel of 28 um; that channel is the next thing to look at, not
+  yet done.
