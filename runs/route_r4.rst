@@ -255,8 +255,26 @@ figures: setup -0.033 ns against its 0.1 ns margin, 9 endpoints), hold 64
 buffers (+0.051 ns); 2,521 cells changed, 6,526 nets unwired, and the
 incremental global routing took 554 s (``GRT-0115``, finished with
 congestion); afterwards every unwired net had a guide. The session stopped
-there, before detailed routing, so no figure after closure exists yet. The
-closure stage takes those two options (the commit after 14395fd).
+there, before detailed routing, as planned. The closure stage takes those two
+options (7548f4a).
+
+A further scratch session (twelve threads) ran the detailed router on that
+database, as the closure stage would. It stopped in its first pass::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2525.4, 1059.78) end=(2533.22, 1061.14), layer met3 on net fmt_data[56]
+    Error: closure_drt.tcl, 11 DRT-1010
+
+81 such lines on 76 nets that the closure had not touched (met1 39, met2 19,
+met3 7, met4 16): reset fanout nets in the west edge channel, SRAM address
+and enable nets, port nets. The wires are the detailed router's own: in the
+DEF of ``detail_routed.odb`` the net ``fmt_data[56]`` has the orthogonal
+paths ``met3 ( 2525400 1061140 ) ( 2533220 * 0 )`` and ``NEW met3 ( 2525400
+1059780 ) ( * 1061140 )``, and the router, reading them back, joins the start
+of the second to the end of the first. OpenROAD's issue tracker has the same
+message on wires that are orthogonal (issues 3385 and 3753). Every later
+detailed routing on this database (the antenna stage's, the closure stage's,
+the ECO's) reads those wires, so each would stop the same way; no
+workaround was tried in this session.
 
 What is open
 ============
@@ -266,6 +284,9 @@ What is open
 - No diode repair completes (``GRT-0183``), so the flow stops at the antenna
   stage and there is no routed database with diodes, no closure result and
   no sign-off run on this outline.
+- The detailed router cannot read back its own routes on this database
+  (``DRT-1010`` on 76 nets), which blocks the antenna stage's, the closure
+  stage's and the ECO's routing even once the repairs run.
 - Seven trunk branches lose their double-width rule in global routing.
 - Three of the places above are one: the west edge channel (x 10.1 to
   38.2 um) beside row N and where it meets the table street. Global routing

@@ -1020,3 +1020,13 @@ the figure.
      - -
      - -
      - route_r4.rst
+   * - closure stage's detailed routing on the third session's database (scratch, twelve threads)
+     - 7548f4a
+     - stopped in the router's first pass with DRT-1010 (non-orthogonal wires read back on 76 untouched nets)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route_r4.rst

@@ -201,8 +201,11 @@ without a colon.
   incremental routing open, repair_timing stopped in its first move
   (GRT-0703) until pin swapping and buffer removal were left out; with them
   out, repair and the incremental routing of its 6,526 nets ran through in a
-  scratch session on b142c0e's detailed routes, which stopped before detailed
-  routing (runs/route_r4.rst). On parasitics extracted from b142c0e's detailed routes,
+  scratch session on b142c0e's detailed routes. The detailed router then
+  stopped in its first pass, reading back its own routes of 76 untouched
+  nets as non-orthogonal wires (DRT-1010, runs/route_r4.rst), which blocks
+  every routing after the first on this database: antenna, closure and ECO.
+  On parasitics extracted from b142c0e's detailed routes,
   before closure, setup is -1.465 ns (TNS -93.71 ns) and hold -0.087 ns, with
   3,439 slew and 112 capacitance violations. So every DRC, LVS, antenna,
   parasitics, slack, clock and electrical figure in the table still comes from
