@@ -270,8 +270,9 @@ and enable nets, port nets. The wires are the detailed router's own: in the
 DEF of ``detail_routed.odb`` the net ``fmt_data[56]`` has the orthogonal
 paths ``met3 ( 2525400 1061140 ) ( 2533220 * 0 )`` and ``NEW met3 ( 2525400
 1059780 ) ( * 1061140 )``, and the router, reading them back, joins the start
-of the second to the end of the first. OpenROAD's issue tracker has the same
-message on wires that are orthogonal (issues 3385 and 3753). Every later
+of the second to the end of the first. OpenROAD's issue tracker reports the same
+message on wires that are orthogonal ("Detailled Router complains about 'Non
+orthogonal Routes' even though there aren't any"). Every later
 detailed routing on this database (the antenna stage's, the closure stage's,
 the ECO's) reads those wires, so each would stop the same way; no
 workaround was tried in this session.
