@@ -274,8 +274,11 @@ of the second to the end of the first. OpenROAD's issue tracker reports the same
 message on wires that are orthogonal ("Detailled Router complains about 'Non
 orthogonal Routes' even though there aren't any"). Every later
 detailed routing on this database (the antenna stage's, the closure stage's,
-the ECO's) reads those wires, so each would stop the same way; no
-workaround was tried in this session.
+the ECO's) reads those wires, so each would stop the same way. One
+workaround was tried in scratch: with the wires of those 76 nets removed
+(their guides kept), the router named 14 other nets in the same way within
+its first pass, and the session was stopped; the router reports only the
+regions it has reached, so the number of such nets is not known.
 
 What is open
 ============

@@ -1030,3 +1030,13 @@ the figure.
      - -
      - -
      - route_r4.rst
+   * - the same with the wires of those 76 nets removed (scratch, twelve threads)
+     - 7548f4a
+     - stopped by hand after DRT-1010 on 14 other nets in the router's first pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route_r4.rst
