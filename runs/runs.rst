@@ -1040,3 +1040,13 @@ the figure.
      - -
      - -
      - route_r4.rst
+   * - CI path from a clean clone, empty HOME (beside a scratch routing session of twelve threads)
+     - 9dacd84
+     - ``bash .ci/run`` exited 0 in 1,339 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
