@@ -36,9 +36,10 @@ routes in detail (clean run of b142c0e, runs/route_r4.rst): global routing
 overflows 441 gcell edges at placement and 1,072 at the routing stage, against
 a budget of zero, and the detailed router ends at 118 violations after its
 fifteen passes (84 minutes). Antenna repair then stops in the tool's
-incremental global routing (GRT-0183) in every form tried, so there is no
-routed database with diodes, closure result or sign-off run of that outline
-yet. On parasitics extracted from its detailed routes, before any
+incremental global routing (GRT-0183) in every form tried, and the detailed
+router cannot read back its own routes of that database (DRT-1010), so `make
+signoff` stops at the antenna stage and there is no routed database with
+diodes, closure result or sign-off run of that outline yet. On parasitics extracted from its detailed routes, before any
 closure, setup is -1.465 ns and hold -0.087 ns at the slow corner. The clock
 tree of revision 3 has six cells from the pin to every register and meets its
 insertion-delay and skew limits at the end of the tree stage, on placement
