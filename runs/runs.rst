@@ -1050,3 +1050,13 @@ the figure.
      - -
      - -
      - -
+   * - CI path from a clean clone, empty HOME (commits after it change only the README)
+     - f51512c
+     - ``bash .ci/run`` exited 0 in 1,066 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
