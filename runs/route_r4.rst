@@ -280,6 +280,17 @@ workaround was tried in scratch: with the wires of those 76 nets removed
 its first pass, and the session was stopped; the router reports only the
 regions it has reached, so the number of such nets is not known.
 
+Every one of the 76 nets has a path with an explicit zero extension in the
+DEF (``( 2533220 * 0 )``), against 1,411 of the other 63,608 nets. A last
+scratch session removed the wires of all 1,487 nets with such a path (1,297
+still had wires after the closure's own removals) and ran the router again:
+no ``DRT-1010`` through 70% of its first pass, which then counted 322,857
+violations after 15 minutes (the first pass from global routes counted
+62,526 in all). It was still in that pass when this record was committed, so
+whether the block routes from there, and in what time, is not known. The
+zero extensions point at the cause of ``DRT-1010``; removing those wires is a
+workaround that has not yet been seen to finish.
+
 What is open
 ============
 
@@ -289,8 +300,9 @@ What is open
   stage and there is no routed database with diodes, no closure result and
   no sign-off run on this outline.
 - The detailed router cannot read back its own routes on this database
-  (``DRT-1010`` on 76 nets), which blocks the antenna stage's, the closure
-  stage's and the ECO's routing even once the repairs run.
+  (``DRT-1010`` on 76 nets, each with a path of zero extension), which blocks
+  the antenna stage's, the closure stage's and the ECO's routing even once
+  the repairs run.
 - Seven trunk branches lose their double-width rule in global routing.
 - Three of the places above are one: the west edge channel (x 10.1 to
   38.2 um) beside row N and where it meets the table street. Global routing
