@@ -284,12 +284,12 @@ Every one of the 76 nets has a path with an explicit zero extension in the
 DEF (``( 2533220 * 0 )``), against 1,411 of the other 63,608 nets. A last
 scratch session removed the wires of all 1,487 nets with such a path (1,297
 still had wires after the closure's own removals) and ran the router again:
-no ``DRT-1010`` through 70% of its first pass, which then counted 322,857
-violations after 15 minutes (the first pass from global routes counted
-62,526 in all). It was still in that pass when this record was committed, so
-whether the block routes from there, and in what time, is not known. The
-zero extensions point at the cause of ``DRT-1010``; removing those wires is a
-workaround that has not yet been seen to finish.
+no ``DRT-1010`` in its whole first pass, which ended at 631,803 violations
+after about 30 minutes (the first pass from global routes counted 62,526),
+and 620,959 halfway through the second, when the session was stopped. The
+zero extensions point at the cause of ``DRT-1010``; removing those wires gets
+the router past it, but it then starts from far more violations than a
+route from scratch, and no routing of that kind has finished.
 
 What is open
 ============

@@ -1062,7 +1062,7 @@ the figure.
      - -
    * - the same with the wires of all 1,487 nets that have a zero-extension path removed (scratch, twelve threads)
      - 7548f4a
-     - no DRT-1010 through 70% of the router's first pass (322,857 violations counted there after 15 minutes); still running when the records were committed
+     - no DRT-1010; 631,803 router violations after the first pass, 620,959 halfway through the second, stopped by hand
      - -
      - -
      - -
