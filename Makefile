@@ -115,9 +115,10 @@ $(BUILD)/routed.odb: $(BUILD)/stamps/antenna.md5
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/logs/antenna.log
 
 # The timing ECO on the routed database (flow/closure.tcl).
-$(BUILD)/stamps/closure.md5: flow/closure.tcl flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/routed.odb
+$(BUILD)/stamps/closure.md5: flow/closure.tcl flow/closure_extract.tcl flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/routed.odb
 
 $(BUILD)/closed.odb: $(BUILD)/stamps/closure.md5
+	$(TIMED) $(OPENROAD) flow/closure_extract.tcl 2>&1 | tee $(BUILD)/logs/closure_extract.log
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/closure.tcl 2>&1 | tee $(BUILD)/logs/closure.log
 
 $(BUILD)/stamps/finish.md5: flow/finish.tcl $(BUILD)/closed.odb

@@ -20,14 +20,38 @@ file mkdir $build/reports
 # router then routes what the diodes changed (five passes), up to two rounds. Repair aims at 70%
 # of each ratio limit (-ratio_margin 30), as the kit's closing notes advise, since sign-off judges
 # the antennas on the GDS with its own rules. On detailed routes the repair runs one iteration
-# (GRT-0121). In the run of b142c0e the global router stopped with GRT-0183 (heap underflow during
-# 3D maze routing) while it routed the diodes' nets, here and on global routes alike
-# (runs/route_r4.rst); the stage fails then, and the routed database is not written.
+# (GRT-0121).
+# The clock tree's non-default rules come off while the global router routes the diodes' nets,
+# and go back on before detailed routing. With them on, the global router stopped with GRT-0183
+# (heap underflow during 3D maze routing) in all six repairs tried on b142c0e's routes, each after
+# it had dropped the rule of trunk branches (GRT-0273); with them off, the same repair ran through
+# (runs/route_r5.rst).
+proc take_off_rules {block} {
+  set rules [dict create]
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    dict set rules [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+  puts "antenna: non-default rule taken off [dict size $rules] nets for the repair"
+  return $rules
+}
+proc put_back_rules {block rules} {
+  dict for {name rule} $rules {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "antenna: net $name with a non-default rule is gone after the repair" }
+    $net setNonDefaultRule $rule
+  }
+}
+
 set_thread_count $::env(HCA_ROUTE_THREADS)
 check_antennas -report_file $build/reports/antenna_before.rpt
 set rounds 0
 while {[check_antennas] && $rounds < 2} {
+  set rules [take_off_rules $block]
   repair_antennas -ratio_margin 30
+  put_back_rules $block $rules
   detailed_route -output_drc $build/reports/antenna_drc.rpt -droute_end_iter 4 -verbose 1
   incr rounds
   elapsed "antenna round $rounds"

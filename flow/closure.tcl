@@ -25,9 +25,7 @@ set hold_margin 0.05
 set rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 
 proc extracted_timing {label} {
-  global rules build
-  extract_parasitics -ext_model_file $rules
-  write_spef $build/reports/closure_$label.spef
+  global build
   read_spef -corner slow $build/reports/closure_$label.spef
   read_spef -corner fast $build/reports/closure_$label.spef
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -41,10 +39,12 @@ proc extracted_timing {label} {
 }
 
 # Nets that the repairs change get placement estimates (without them the resizer falls back to
-# wire-load models, EST-0027); every other net keeps its extracted parasitics.
+# wire-load models, EST-0027); every other net keeps its extracted parasitics, from the SPEF that
+# flow/closure_extract.tcl wrote in a session of its own. This session extracts only after the
+# routed database is written, since extraction reorders the wires into paths that the detailed
+# router misreads (flow/closure_extract.tcl).
 estimate_parasitics -placement
 extracted_timing before
-elapsed "extraction"
 
 # The wires of the nets with a non-default rule that reach a port, as routed: the detailed router
 # writes the clock trunk's port stub back as a single point when it runs again on a routed block.
@@ -124,6 +124,10 @@ elapsed "detailed routing"
 restore_rule_wires $block $build/reports/closure_routed.def $touched closure 1
 check_antennas -report_file $build/reports/closure_antennas.rpt
 
+write_db $build/closed.odb
+
+# Extraction only now, after the database is written (flow/closure_extract.tcl).
+extract_parasitics -ext_model_file $rules
+write_spef $build/reports/closure_after.spef
 extracted_timing after
 elapsed "extraction"
-write_db $build/closed.odb
