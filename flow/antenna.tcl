@@ -17,10 +17,12 @@ file mkdir $build/reports
 # ANTENNAS
 # The run-time copy of the SRAM LEF gives every macro input a gate area, so nets into the macros
 # are checked too. Diodes go in after detailed routing, on the wires as routed, and the detailed
-# router then routes what the diodes changed (five passes), up to two rounds. Repair aims at 70%
+# router then routes what the diodes changed, up to two rounds. Repair aims at 70%
 # of each ratio limit (-ratio_margin 30), as the kit's closing notes advise, since sign-off judges
 # the antennas on the GDS with its own rules. On detailed routes the repair runs one iteration
-# (GRT-0121).
+# (GRT-0121). Each round's router runs the routing stage's fifteen passes: on b142c0e's routes
+# five passes after the first round's 4,707 diodes left 3,542 violations (33,601, 9,404, 8,571,
+# 4,705, 3,542) and 164 nets still over their antenna ratio (runs/route_r5.rst).
 # The clock tree's non-default rules come off while the global router routes the diodes' nets,
 # and go back on before detailed routing. With them on, the global router stopped with GRT-0183
 # (heap underflow during 3D maze routing) in all six repairs tried on b142c0e's routes, each after
@@ -52,9 +54,10 @@ while {[check_antennas] && $rounds < 2} {
   set rules [take_off_rules $block]
   repair_antennas -ratio_margin 30
   put_back_rules $block $rules
-  detailed_route -output_drc $build/reports/antenna_drc.rpt -droute_end_iter 4 -verbose 1
+  detailed_route -output_drc $build/reports/antenna_drc_$rounds.rpt -droute_end_iter 14 -verbose 1
   incr rounds
   elapsed "antenna round $rounds"
+  write_db $build/antenna_round_$rounds.odb
 }
 check_antennas -report_file $build/reports/route_antennas.rpt
 write_db $build/routed.odb
