@@ -1070,3 +1070,53 @@ the figure.
      - -
      - -
      - route_r4.rst
+   * - diode repair on b142c0e's detailed routes with the tree's rules taken off (scratch, three threads)
+     - 7f84505 (flow of b142c0e)
+     - repair_antennas ran through: 1,007 nets, 4,707 diodes in 104 s, no GRT-0183
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route_r5.rst
+   * - one router pass on b142c0e's detailed routes after extraction, paths split after corners (scratch, twelve threads)
+     - 7f84505 (flow of b142c0e)
+     - no DRT-1010; 874,669 violations, wires read on other layers (met1 733,417 um against 1,533,727)
+     - -
+     - -
+     - -
+     - -
+     - 874,669 (router)
+     - -
+     - route_r5.rst
+   * - one router pass on b142c0e's detailed routes as written, no extraction (scratch, twelve threads)
+     - 7f84505 (flow of b142c0e)
+     - 658 violations (527 beside clock nets), no net changed
+     - -
+     - -
+     - -
+     - -
+     - 658 (router)
+     - -
+     - route_r5.rst
+   * - antenna stage of 59bd9a7 on b142c0e's detailed routes (scratch, six threads)
+     - 59bd9a7
+     - round 1: 4,707 diodes, five passes to 3,542 router violations, 164 nets over the ratio; round 2: 1,951 diodes, 37,457 after its first pass; stopped by hand
+     - -
+     - -
+     - -
+     - -
+     - 3,542 (router, round 1)
+     - -
+     - route_r5.rst
+   * - diode repair on b142c0e's global routes, rules taken off (scratch, three threads)
+     - 59bd9a7
+     - 914 jumpers, 3,821 diodes, then GRT-0183 on _12400_
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route_r5.rst
