@@ -118,8 +118,10 @@ global_route -end_incremental -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $build/reports/closure_congestion.rpt
 elapsed "global routing"
 
+# The routing stage's fifteen passes: the repairs of b142c0e's routes touched 6,526 nets, and the
+# router's first pass over them reported 91,054 violations (runs/route_r5.rst).
 set_thread_count $::env(HCA_ROUTE_THREADS)
-detailed_route -output_drc $build/reports/closure_drc.rpt -droute_end_iter 8 -verbose 1
+detailed_route -output_drc $build/reports/closure_drc.rpt -drc_report_iter_step 1 -droute_end_iter 14 -verbose 1
 elapsed "detailed routing"
 restore_rule_wires $block $build/reports/closure_routed.def $touched closure 1
 check_antennas -report_file $build/reports/closure_antennas.rpt
