@@ -1120,3 +1120,13 @@ the figure.
      - -
      - -
      - route_r5.rst
+   * - CI path from a clean clone, empty HOME (beside the clean run of 0650d37 and a scratch closure session)
+     - da83546
+     - ``bash .ci/run`` exited 0 in 819 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
