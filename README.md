@@ -32,14 +32,20 @@ checks on each. Its last run (clean clone of cbc8bf3, runs/route_r2c.rst) was
 on the frozen outline and fails routing, DRC, LVS, antennas, timing, clocks
 and electrical limits on both revisions, because global routing overflowed and
 the detailed router left shorts and opens. On the larger outline the flow now
-routes in detail (clean run of b142c0e, runs/route_r4.rst): global routing
-overflows 441 gcell edges at placement and 1,072 at the routing stage, against
-a budget of zero, and the detailed router ends at 118 violations after its
-fifteen passes (84 minutes). Antenna repair then stops in the tool's
-incremental global routing (GRT-0183) in every form tried, and the detailed
-router cannot read back its own routes of that database (DRT-1010), so `make
-signoff` stops at the antenna stage and there is no routed database with
-diodes, closure result or sign-off run of that outline yet. On parasitics extracted from its detailed routes, before any
+routes in detail (clean runs of b142c0e and 0650d37, runs/route_r4.rst and
+runs/route_r5.rst): global routing overflows 441 gcell edges at placement and
+1,072 at the routing stage, against a budget of zero, and the detailed router
+ends at 118 violations after its fifteen passes (84 minutes for b142c0e). The
+two tool stops after routing are understood, and the flow now avoids both:
+diode repair runs once the clock tree's non-default rules are taken off
+around it (GRT-0183 otherwise), and the detailed router routes the block again
+once extraction, which reorders the wires into paths that the router misreads
+(DRT-1010 and wires read on the wrong layers), runs in a session of its own
+(runs/route_r5.rst). The antenna stage's router converges slowly after the
+first round's 4,707 diodes (3,542 violations after five passes, 2,235 after
+nine), and the clean run of 0650d37 had not finished that stage when this was
+written, so there is no closure result or sign-off run of the larger outline
+yet. On parasitics extracted from its detailed routes, before any
 closure, setup is -1.465 ns and hold -0.087 ns at the slow corner. The clock
 tree of revision 3 has six cells from the pin to every register and meets its
 insertion-delay and skew limits at the end of the tree stage, on placement
@@ -69,7 +75,7 @@ sign-off extracted from a layout with shorts and opens.
 | Detailed routing | no violation | 4.28 mm2 outline: 62,526 router violations after the first pass, 734 after the ninth, 118 after the fifteenth and last (met1 shorts 69, met2 23, met3 14), not yet checked by sign-off; frozen outline: 1,809,535 after one pass, sign-off check fails 21 of 25 items with 47,579 markers | the base's, with the changed nets routed again; 47,683 markers | route_r4.rst, clean run of b142c0e; route_r2c.rst, cbc8bf3 |
 | DRC | clean | 23 of 26 items fail, 211,932 results (m1.7 97,753, m1.2 59,897, m2.2 29,108, m2.7 14,173) | 23 of 26 items fail, 212,067 results | route_r2c.rst, cbc8bf3 |
 | LVS | clean | 1,933 shorts, 486,907 wires touching SRAM inner metal | 1,900 shorts, 486,911 wires touching SRAM inner metal | route_r2c.rst, cbc8bf3 |
-| Antennas | clean | 933 nets; 4.28 mm2 outline: 1,007 nets and 1,170 pins over the ratio on the detailed routes by the flow's own check, diode repair stops (GRT-0183) | 934 nets | route_r2c.rst, cbc8bf3; route_r4.rst, b142c0e |
+| Antennas | clean | 933 nets; 4.28 mm2 outline: 1,007 nets and 1,170 pins over the ratio on the detailed routes by the flow's own check; 4,707 diodes in the first round, after which 164 nets were still over (scratch, five router passes); not yet checked by sign-off | 934 nets | route_r2c.rst, cbc8bf3; route_r5.rst, 0650d37 and scratch on b142c0e |
 | Static IR drop | at most 3% per rail | 0.44% VDD, 0.40% VSS (SRAM power estimated) | 0.44% VDD, 0.40% VSS | route_r2c.rst, cbc8bf3 |
 | Power | (figure only) | 150.6 mW on the workload (estimate) | 150.6 mW | route_r2c.rst, cbc8bf3 |
 | Frozen base | no change outside `except` | - | pass (only the removed gate `_73423_` changes) | route_r2c.rst, cbc8bf3 |
@@ -117,9 +123,10 @@ empty HOME it took 12 minutes alone and 22 minutes beside a routing run
 `make place`, `make cts`, `make route`, `make gds` and `make views` run the
 later stages. The routing stage (`flow/route.tcl`) routes globally and in
 detail, the antenna stage (`flow/antenna.tcl`) inserts diodes on the detailed
-routes and routes them, and the closure stage (`flow/closure.tcl`) then
-repairs setup, hold, slew and capacitance on parasitics extracted from the
-routed database and routes the changed nets again, before fill and GDS. `make signoff` (run as `make -j2 signoff`, so that the ECO routes
+routes and routes them, and the closure stage then repairs setup, hold, slew
+and capacitance on parasitics extracted from the routed database (by
+`flow/closure_extract.tcl`, in a session of its own) and routes the changed
+nets again (`flow/closure.tcl`), before fill and GDS. `make signoff` (run as `make -j2 signoff`, so that the ECO routes
 beside the base revision's sign-off) rebuilds both revisions from a clean
 checkout to GDS. For `hca` it runs `signoff run signoff/hca.toml --record` and
 the project's own checks: the scan flush through all eight chains and the
@@ -193,25 +200,31 @@ without a colon.
   ray-buffer street under the middle SRAM of row M and along the west edge
   channel, where global routing had dropped a trunk branch's double-width
   rule (seven branches lose it, GRT-0273).
-- No diode repair completes: repair_antennas stops in the tool's incremental
-  global routing (GRT-0183, heap underflow in 3D maze routing) after placing
-  its diodes, on detailed and on global routes, with and without
-  -allow_congestion and at ratio margins of 0 to 30 (1,007 nets and 1,170 pins over the
-  ratio on the detailed routes of b142c0e). The stop was not reduced to a test
-  case.
-- The closure stage (`flow/closure.tcl`) has not completed a run: with
-  incremental routing open, repair_timing stopped in its first move
-  (GRT-0703) until pin swapping and buffer removal were left out; with them
-  out, repair and the incremental routing of its 6,526 nets ran through in a
-  scratch session on b142c0e's detailed routes. The detailed router then
-  stopped in its first pass, reading back its own routes of 76 untouched
-  nets as non-orthogonal wires (DRT-1010, runs/route_r4.rst), which blocks
-  every routing after the first on this database: antenna, closure and ECO.
-  On parasitics extracted from b142c0e's detailed routes,
-  before closure, setup is -1.465 ns (TNS -93.71 ns) and hold -0.087 ns, with
-  3,439 slew and 112 capacitance violations. So every DRC, LVS, antenna,
-  parasitics, slack, clock and electrical figure in the table still comes from
-  the frozen outline's run (cbc8bf3).
+- Diode repair stopped in the tool's incremental global routing (GRT-0183,
+  heap underflow in 3D maze routing) in every form tried with the clock
+  tree's non-default rules on the nets (runs/route_r4.rst). With the rules
+  taken off around the repair and put back before detailed routing (59bd9a7),
+  repair_antennas runs on the detailed routes: 4,707 diodes for 1,007 nets
+  and 1,170 pins over the ratio. On global routes, where the kit's notes place
+  it, it still stops the same way (scratch, runs/route_r5.rst). After the
+  first round and five router passes 164 nets were still over the ratio, and
+  the router converges slowly through the diodes (2,235 violations after nine
+  passes in the clean run of 0650d37).
+- The closure stage (`flow/closure.tcl`) has not completed a run. The
+  detailed router stopped in its first pass there (DRT-1010) because the
+  stage had extracted first: extraction reorders each wire into chained
+  paths, which the router misreads, and it then reads wires of other nets on
+  the wrong layers (874,669 violations in one pass over unchanged routes,
+  against 658 without extraction, runs/route_r5.rst). The extraction now runs
+  in a session of its own (`flow/closure_extract.tcl`). In a scratch run of
+  the stage on b142c0e's routes (no diodes, three threads), repair took the
+  extracted setup of -1.465 ns (TNS -93.71 ns) to -0.033 ns by the resizer's
+  own estimate with 124 buffers and 456 resized cells, slew and capacitance
+  with 446 buffers and 1,456 resized cells, and hold with 64 buffers; the
+  6,526 nets that it changed gave the router 91,054 violations in its first
+  pass and 40,508 after its fourth. So every DRC, LVS, antenna, parasitics,
+  slack, clock and electrical figure in the table still comes from the frozen
+  outline's run (cbc8bf3).
 - The clock tree misses both limits: 5.29 ns of insertion and 1.44 ns of skew
   on placement parasitics at the end of the tree stage, and 5.708 ns and
   1.737 ns on the extracted slow SPEF (runs/clock_r2.rst, runs/route_r2c.rst).
