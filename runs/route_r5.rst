@@ -104,3 +104,42 @@ work. A scratch session (three threads) tried that on b142c0e's
 jumpers on 783 nets, 959 violations left, 3,821 diodes, then ``GRT-0183`` on
 net ``_12400_`` after 139 s. So the rules' removal cures the stop on detailed
 routes only, and the diodes stay after detailed routing.
+
+The clean run of 0650d37
+========================
+
+A clean clone of 59bd9a7 (eight threads, twelve for routing) ran ``make
+signoff``; the clone was brought to 0650d37 and then da83546 while its routing
+stage ran, before the antenna and closure stages started, and those commits
+change only ``flow/antenna.tcl`` and ``flow/closure.tcl``, so every stage ran
+on the files of da83546. Synthesis took 106 s, placement 496 s, the tree
+stage 704 s, and routing 7,310 s (beside the scratch sessions above). The
+databases up to ``detail_routed.odb`` have the sizes of b142c0e's, and the
+router's counts repeat that run's pass for pass, ending at 118.
+
+Antenna stage, first round: 1,007 nets and 1,170 pins over the ratio, the
+rules taken off 32 nets, 4,707 diodes, then the router::
+
+    pass        1      2      3      4      5      6      7      8      9     10
+    count  33,601  9,404  8,571  4,705  3,542  3,012  2,714  2,518  2,235  2,176
+
+From the sixth pass on, each pass took about 15 to 20 minutes at a load of
+about four threads, while the count fell by a tenth or less. The run had not
+finished its first round when this record was written; the rest of its
+figures are not known.
+
+What this leaves
+================
+
+- ``GRT-0183`` is avoided on detailed routes and not understood: with the
+  rules taken off, the repair on global routes still stops.
+- ``DRT-1010`` and the misread layers are avoided by extracting apart; the
+  flow has no check that a database handed to the detailed router holds no
+  reordered wires.
+- The diodes cost the router more than a pass of its own: about 2,200
+  violations stay after ten passes of the first round. Fewer diodes (a
+  smaller ratio margin: 2,384 at 0, 2,922 at 10, 3,662 at 20 on these routes,
+  runs/route_r4.rst) or one router run for the diodes and the closure
+  repairs together are the next things to try.
+- The closure stage's repairs touched 6,526 nets in the scratch run; its
+  router had passed 34,200 violations after its fifth pass at three threads.
