@@ -105,7 +105,7 @@ jumpers on 783 nets, 959 violations left, 3,821 diodes, then ``GRT-0183`` on
 net ``_12400_`` after 139 s. So the rules' removal cures the stop on detailed
 routes only, and the diodes stay after detailed routing.
 
-The clean run of 0650d37
+The clean run of da83546
 ========================
 
 A clean clone of 59bd9a7 (eight threads, twelve for routing) ran ``make

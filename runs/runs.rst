@@ -1120,7 +1120,7 @@ the figure.
      - -
      - -
      - route_r5.rst
-   * - CI path from a clean clone, empty HOME (beside the clean run of 0650d37 and a scratch closure session)
+   * - CI path from a clean clone, empty HOME (beside the clean run of da83546 and a scratch closure session)
      - da83546
      - ``bash .ci/run`` exited 0 in 819 s
      - -
@@ -1130,3 +1130,13 @@ the figure.
      - -
      - -
      - -
+   * - make signoff from a clean clone, eight threads, twelve for routing (started at 59bd9a7; from the antenna stage on, the files of da83546)
+     - da83546
+     - routing as b142c0e; antenna stage: 4,707 diodes, router at 2,176 after its tenth pass of the first round, still running when this row was written
+     - -
+     - -
+     - -
+     - 441 at placement, 1,072 at routing
+     - 118 (router, routing stage); 2,176 (router, antenna round 1, pass 10)
+     - -
+     - route_r5.rst

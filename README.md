@@ -32,7 +32,7 @@ checks on each. Its last run (clean clone of cbc8bf3, runs/route_r2c.rst) was
 on the frozen outline and fails routing, DRC, LVS, antennas, timing, clocks
 and electrical limits on both revisions, because global routing overflowed and
 the detailed router left shorts and opens. On the larger outline the flow now
-routes in detail (clean runs of b142c0e and 0650d37, runs/route_r4.rst and
+routes in detail (clean runs of b142c0e and da83546, runs/route_r4.rst and
 runs/route_r5.rst): global routing overflows 441 gcell edges at placement and
 1,072 at the routing stage, against a budget of zero, and the detailed router
 ends at 118 violations after its fifteen passes (84 minutes for b142c0e). The
@@ -43,7 +43,7 @@ once extraction, which reorders the wires into paths that the router misreads
 (DRT-1010 and wires read on the wrong layers), runs in a session of its own
 (runs/route_r5.rst). The antenna stage's router converges slowly after the
 first round's 4,707 diodes (3,542 violations after five passes, 2,235 after
-nine), and the clean run of 0650d37 had not finished that stage when this was
+nine), and the clean run of da83546 had not finished that stage when this was
 written, so there is no closure result or sign-off run of the larger outline
 yet. On parasitics extracted from its detailed routes, before any
 closure, setup is -1.465 ns and hold -0.087 ns at the slow corner. The clock
@@ -75,7 +75,7 @@ sign-off extracted from a layout with shorts and opens.
 | Detailed routing | no violation | 4.28 mm2 outline: 62,526 router violations after the first pass, 734 after the ninth, 118 after the fifteenth and last (met1 shorts 69, met2 23, met3 14), not yet checked by sign-off; frozen outline: 1,809,535 after one pass, sign-off check fails 21 of 25 items with 47,579 markers | the base's, with the changed nets routed again; 47,683 markers | route_r4.rst, clean run of b142c0e; route_r2c.rst, cbc8bf3 |
 | DRC | clean | 23 of 26 items fail, 211,932 results (m1.7 97,753, m1.2 59,897, m2.2 29,108, m2.7 14,173) | 23 of 26 items fail, 212,067 results | route_r2c.rst, cbc8bf3 |
 | LVS | clean | 1,933 shorts, 486,907 wires touching SRAM inner metal | 1,900 shorts, 486,911 wires touching SRAM inner metal | route_r2c.rst, cbc8bf3 |
-| Antennas | clean | 933 nets; 4.28 mm2 outline: 1,007 nets and 1,170 pins over the ratio on the detailed routes by the flow's own check; 4,707 diodes in the first round, after which 164 nets were still over (scratch, five router passes); not yet checked by sign-off | 934 nets | route_r2c.rst, cbc8bf3; route_r5.rst, 0650d37 and scratch on b142c0e |
+| Antennas | clean | 933 nets; 4.28 mm2 outline: 1,007 nets and 1,170 pins over the ratio on the detailed routes by the flow's own check; 4,707 diodes in the first round, after which 164 nets were still over (scratch, five router passes); not yet checked by sign-off | 934 nets | route_r2c.rst, cbc8bf3; route_r5.rst, da83546 and scratch on b142c0e |
 | Static IR drop | at most 3% per rail | 0.44% VDD, 0.40% VSS (SRAM power estimated) | 0.44% VDD, 0.40% VSS | route_r2c.rst, cbc8bf3 |
 | Power | (figure only) | 150.6 mW on the workload (estimate) | 150.6 mW | route_r2c.rst, cbc8bf3 |
 | Frozen base | no change outside `except` | - | pass (only the removed gate `_73423_` changes) | route_r2c.rst, cbc8bf3 |
@@ -209,7 +209,7 @@ without a colon.
   it, it still stops the same way (scratch, runs/route_r5.rst). After the
   first round and five router passes 164 nets were still over the ratio, and
   the router converges slowly through the diodes (2,235 violations after nine
-  passes in the clean run of 0650d37).
+  passes in the clean run of da83546).
 - The closure stage (`flow/closure.tcl`) has not completed a run. The
   detailed router stopped in its first pass there (DRT-1010) because the
   stage had extracted first: extraction reorders each wire into chained
