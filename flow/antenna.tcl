@@ -54,7 +54,7 @@ while {[check_antennas] && $rounds < 2} {
   set rules [take_off_rules $block]
   repair_antennas -ratio_margin 30
   put_back_rules $block $rules
-  detailed_route -output_drc $build/reports/antenna_drc_$rounds.rpt -droute_end_iter 14 -verbose 1
+  detailed_route -output_drc $build/reports/antenna_drc_$rounds.rpt -drc_report_iter_step 1 -droute_end_iter 14 -verbose 1
   incr rounds
   elapsed "antenna round $rounds"
   write_db $build/antenna_round_$rounds.odb
