@@ -140,6 +140,11 @@ What this leaves
   violations stay after ten passes of the first round. Fewer diodes (a
   smaller ratio margin: 2,384 at 0, 2,922 at 10, 3,662 at 20 on these routes,
   runs/route_r4.rst) or one router run for the diodes and the closure
-  repairs together are the next things to try.
+  repairs together are the next things to try. A scratch run at a 10% margin
+  on b142c0e's routes (eight threads, started beside the clean run) put in
+  2,922 diodes, and its router stood at 26,344, 7,092 and 6,336 after its
+  first three passes, against 33,601, 9,404 and 8,571 at 30%; it had not
+  finished when this record was written, and whether a 10% margin holds at
+  sign-off is not known.
 - The closure stage's repairs touched 6,526 nets in the scratch run; its
   router had passed 34,200 violations after its fifth pass at three threads.

@@ -1140,3 +1140,23 @@ the figure.
      - 118 (router, routing stage); 2,176 (router, antenna round 1, pass 10)
      - -
      - route_r5.rst
+   * - CI path from a clean clone, empty HOME (beside the clean run of da83546 and two scratch routing sessions)
+     - e6c008e
+     - ``bash .ci/run`` exited 0 in 1,227 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - diode repair at a 10% ratio margin on b142c0e's detailed routes, rules taken off, then fifteen router passes (scratch, eight threads)
+     - e6c008e
+     - 2,922 diodes in 83 s; router at 26,344, 7,092 and 6,336 after its first three passes (33,601, 9,404 and 8,571 at 30%), still running when this row was written
+     - -
+     - -
+     - -
+     - -
+     - 6,336 (router, pass 3)
+     - -
+     - route_r5.rst
