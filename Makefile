@@ -107,9 +107,23 @@ $(BUILD)/stamps/route.md5: flow/route.tcl flow/routing_layers.tcl flow/setup.tcl
 $(BUILD)/detail_routed.odb: $(BUILD)/stamps/route.md5
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
-# Diodes on the detailed routes (flow/antenna.tcl), a stage of its own so that a change to it does
-# not route the block again.
-$(BUILD)/stamps/antenna.md5: flow/antenna.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/detail_routed.odb
+# Diodes and timing repairs on the trial routes (flow/repair.tcl), with the trial routes
+# extracted in a session of its own (flow/closure_extract.tcl); then the final route of the
+# repaired block (flow/reroute.tcl).
+$(BUILD)/stamps/repair.md5: flow/repair.tcl flow/closure_extract.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/detail_routed.odb
+
+$(BUILD)/repaired.odb: $(BUILD)/stamps/repair.md5
+	HCA_EXTRACT_DB=detail_routed.odb HCA_EXTRACT_SPEF=repair_trial.spef $(TIMED) $(OPENROAD) flow/closure_extract.tcl 2>&1 | tee $(BUILD)/logs/repair_extract.log
+	$(TIMED) $(OPENROAD) flow/repair.tcl 2>&1 | tee $(BUILD)/logs/repair.log
+
+$(BUILD)/stamps/reroute.md5: flow/reroute.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/repaired.odb
+
+$(BUILD)/rerouted.odb: $(BUILD)/stamps/reroute.md5
+	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/reroute.tcl 2>&1 | tee $(BUILD)/logs/reroute.log
+
+# What the final routes still break of the antenna rules (flow/antenna.tcl), a stage of its own so
+# that a change to it does not route the block again.
+$(BUILD)/stamps/antenna.md5: flow/antenna.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/rerouted.odb
 
 $(BUILD)/routed.odb: $(BUILD)/stamps/antenna.md5
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/logs/antenna.log
@@ -118,7 +132,7 @@ $(BUILD)/routed.odb: $(BUILD)/stamps/antenna.md5
 $(BUILD)/stamps/closure.md5: flow/closure.tcl flow/closure_extract.tcl flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/routed.odb
 
 $(BUILD)/closed.odb: $(BUILD)/stamps/closure.md5
-	$(TIMED) $(OPENROAD) flow/closure_extract.tcl 2>&1 | tee $(BUILD)/logs/closure_extract.log
+	HCA_EXTRACT_DB=routed.odb HCA_EXTRACT_SPEF=closure_before.spef $(TIMED) $(OPENROAD) flow/closure_extract.tcl 2>&1 | tee $(BUILD)/logs/closure_extract.log
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/closure.tcl 2>&1 | tee $(BUILD)/logs/closure.log
 
 $(BUILD)/stamps/finish.md5: flow/finish.tcl $(BUILD)/closed.odb

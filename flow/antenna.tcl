@@ -5,7 +5,7 @@ proc elapsed {step} {
   puts [format "antenna: %s done after %d s" $step [expr {[clock seconds] - $started}]]
 }
 set flow [file dirname [file normalize [info script]]]
-read_db $build/detail_routed.odb
+read_db $build/rerouted.odb
 set block [ord::get_db_block]
 
 source $flow/setup.tcl
@@ -15,14 +15,11 @@ source $flow/routing_layers.tcl
 file mkdir $build/reports
 
 # ANTENNAS
-# The run-time copy of the SRAM LEF gives every macro input a gate area, so nets into the macros
-# are checked too. Diodes go in after detailed routing, on the wires as routed, and the detailed
-# router then routes what the diodes changed, up to two rounds. Repair aims at 70%
-# of each ratio limit (-ratio_margin 30), as the kit's closing notes advise, since sign-off judges
-# the antennas on the GDS with its own rules. On detailed routes the repair runs one iteration
-# (GRT-0121). Each round's router runs the routing stage's fifteen passes: on b142c0e's routes
-# five passes after the first round's 4,707 diodes left 3,542 violations (33,601, 9,404, 8,571,
-# 4,705, 3,542) and 164 nets still over their antenna ratio (runs/route_r5.rst).
+# The diodes that the trial routes called for are in place before the final route
+# (flow/repair.tcl); this stage repairs what the final routes still break, up to two rounds,
+# each followed by the routing stage's fifteen router passes. Repair aims at 70% of each ratio
+# limit (-ratio_margin 30), as the kit's closing notes advise, since sign-off judges the antennas
+# on the GDS with its own rules. On detailed routes the repair runs one iteration (GRT-0121).
 # The clock tree's non-default rules come off while the global router routes the diodes' nets,
 # and go back on before detailed routing. With them on, the global router stopped with GRT-0183
 # (heap underflow during 3D maze routing) in all six repairs tried on b142c0e's routes, each after
