@@ -121,18 +121,13 @@ $(BUILD)/stamps/reroute.md5: flow/reroute.tcl flow/routing_layers.tcl flow/setup
 $(BUILD)/rerouted.odb: $(BUILD)/stamps/reroute.md5
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/reroute.tcl 2>&1 | tee $(BUILD)/logs/reroute.log
 
-# What the final routes still break of the antenna rules (flow/antenna.tcl), a stage of its own so
-# that a change to it does not route the block again.
-$(BUILD)/stamps/antenna.md5: flow/antenna.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/rerouted.odb
-
-$(BUILD)/routed.odb: $(BUILD)/stamps/antenna.md5
-	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/logs/antenna.log
-
-# The timing ECO on the routed database (flow/closure.tcl).
-$(BUILD)/stamps/closure.md5: flow/closure.tcl flow/closure_extract.tcl flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/routed.odb
+# Closure on the final routes (flow/closure.tcl): diodes where the final routes still break the
+# antenna rules, and the timing ECO on parasitics extracted in a session of its own, in one
+# detailed route.
+$(BUILD)/stamps/closure.md5: flow/closure.tcl flow/closure_extract.tcl flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/rerouted.odb
 
 $(BUILD)/closed.odb: $(BUILD)/stamps/closure.md5
-	HCA_EXTRACT_DB=routed.odb HCA_EXTRACT_SPEF=closure_before.spef $(TIMED) $(OPENROAD) flow/closure_extract.tcl 2>&1 | tee $(BUILD)/logs/closure_extract.log
+	HCA_EXTRACT_DB=rerouted.odb HCA_EXTRACT_SPEF=closure_before.spef $(TIMED) $(OPENROAD) flow/closure_extract.tcl 2>&1 | tee $(BUILD)/logs/closure_extract.log
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/closure.tcl 2>&1 | tee $(BUILD)/logs/closure.log
 
 $(BUILD)/stamps/finish.md5: flow/finish.tcl $(BUILD)/closed.odb

@@ -5,7 +5,7 @@ proc elapsed {step} {
   puts [format "closure: %s done after %d s" $step [expr {[clock seconds] - $started}]]
 }
 set flow [file dirname [file normalize [info script]]]
-read_db $build/routed.odb
+read_db $build/rerouted.odb
 set block [ord::get_db_block]
 
 source $flow/setup.tcl
@@ -15,19 +15,23 @@ source $flow/routing_layers.tcl
 source $flow/wires.tcl
 file mkdir $build/reports
 
-# TIMING ECO ON THE ROUTED DATABASE
-# The last setup, hold, slew and capacitance violations are mended here, on extracted parasitics,
-# by the resizer; only new and resized cells move, and only their nets are routed again.
+# CLOSURE ON THE ROUTED DATABASE
+# What the final routes still break is mended here in one detailed route: the antenna ratios that
+# the trial's diodes (flow/repair.tcl) do not cover, and the last setup, hold, slew and capacitance
+# violations on extracted parasitics. Only new and resized cells move, and only their nets and the
+# nets that get diodes are routed again. The detailed router mends a routed block far more slowly
+# than it routes one (2,176 violations after ten passes of an antenna round on b142c0e's routes,
+# runs/route_r5.rst), so the two repairs share one route instead of a route each.
 # The kit's extraction rules hold one RC corner, and sign-off extracts the slow corner with
 # maximum and the fast one with minimum RC, so the repairs keep margins for the difference.
 set setup_margin 0.1
 set hold_margin 0.05
 set rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 
-proc extracted_timing {label} {
+proc extracted_timing {label spef} {
   global build
-  read_spef -corner slow $build/reports/closure_$label.spef
-  read_spef -corner fast $build/reports/closure_$label.spef
+  read_spef -corner slow $build/reports/closure_$spef.spef
+  read_spef -corner fast $build/reports/closure_$spef.spef
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -44,11 +48,69 @@ proc extracted_timing {label} {
 # routed database is written, since extraction reorders the wires into paths that the detailed
 # router misreads (flow/closure_extract.tcl).
 estimate_parasitics -placement
-extracted_timing before
+extracted_timing before before
 
 # The wires of the nets with a non-default rule that reach a port, as routed: the detailed router
 # writes the clock trunk's port stub back as a single point when it runs again on a routed block.
 write_def $build/reports/closure_routed.def
+
+# DIODES
+# The run-time copy of the SRAM LEF gives every macro input a gate area, so nets into the macros
+# are checked too. Repair aims at 70% of each ratio limit (-ratio_margin 30), as the kit's closing
+# notes advise, and runs one iteration on detailed routes (GRT-0121). The clock tree's non-default
+# rules come off while the global router routes the diodes' nets and go back on after: with them
+# on it stopped with GRT-0183 (heap underflow during 3D maze routing) in all six repairs tried on
+# b142c0e's routes, each after it had dropped the rule of trunk branches (GRT-0273); with them
+# off the same repair ran through (runs/route_r5.rst). The repair takes the wire off each net that
+# it gives a diode; those nets are routed again with the others below.
+proc take_off_rules {block} {
+  set rules [dict create]
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    dict set rules [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+  puts "closure: non-default rule taken off [dict size $rules] nets for the diode repair"
+  return $rules
+}
+proc put_back_rules {block rules} {
+  dict for {name rule} $rules {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "closure: net $name with a non-default rule is gone after the diode repair" }
+    $net setNonDefaultRule $rule
+  }
+}
+proc wired_nets {block} {
+  set wired [dict create]
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { dict set wired [$net getName] 1 }
+  }
+  return $wired
+}
+proc diode_round {block label} {
+  set wired [wired_nets $block]
+  set cells [llength [$block getInsts]]
+  set rules [take_off_rules $block]
+  repair_antennas -ratio_margin 30
+  put_back_rules $block $rules
+  set unwired {}
+  dict for {name _} $wired {
+    if {[[$block findNet $name] getWire] eq "NULL"} { lappend unwired $name }
+  }
+  puts "closure: $label: [expr {[llength [$block getInsts]] - $cells}] diodes, wires taken off [llength $unwired] nets"
+  return $unwired
+}
+set_thread_count $::env(HCA_ROUTE_THREADS)
+set diode_nets {}
+if {[check_antennas -report_file $build/reports/closure_antennas_before.rpt]} {
+  set diode_nets [diode_round $block "diodes on the final routes"]
+  # The diodes joined the nets after their parasitics were read (EST-0104 in the resizer
+  # otherwise): estimates and the SPEF again.
+  estimate_parasitics -placement
+  extracted_timing diodes before
+}
+elapsed "diodes"
 
 # REPAIRS
 set before [dict create]
@@ -100,6 +162,7 @@ puts "closure: [llength $changed] cells added, resized or moved ($moved moved on
 
 # Nets of the changed cells lose their wiring and get new guides; the others keep theirs.
 set touched [dict create]
+foreach name $diode_nets { dict set touched $name 1 }
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -113,16 +176,21 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "closure: [dict size $touched] nets routed again"
+puts "closure: [dict size $touched] nets routed again ([llength $diode_nets] of them for diodes)"
 global_route -end_incremental -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $build/reports/closure_congestion.rpt
 elapsed "global routing"
 
 # The routing stage's fifteen passes: the repairs of b142c0e's routes touched 6,526 nets, and the
 # router's first pass over them reported 91,054 violations (runs/route_r5.rst).
-set_thread_count $::env(HCA_ROUTE_THREADS)
 detailed_route -output_drc $build/reports/closure_drc.rpt -drc_report_iter_step 1 -droute_end_iter 14 -verbose 1
 elapsed "detailed routing"
+# Nets that the route broke the antenna rules on get a second diode round and its route.
+if {[check_antennas -report_file $build/reports/closure_antennas_round1.rpt]} {
+  foreach name [diode_round $block "second diode round"] { dict set touched $name 1 }
+  detailed_route -output_drc $build/reports/closure_drc_round2.rpt -drc_report_iter_step 1 -droute_end_iter 14 -verbose 1
+  elapsed "second detailed routing"
+}
 restore_rule_wires $block $build/reports/closure_routed.def $touched closure 1
 check_antennas -report_file $build/reports/closure_antennas.rpt
 
@@ -131,5 +199,5 @@ write_db $build/closed.odb
 # Extraction only now, after the database is written (flow/closure_extract.tcl).
 extract_parasitics -ext_model_file $rules
 write_spef $build/reports/closure_after.spef
-extracted_timing after
+extracted_timing after after
 elapsed "extraction"
