@@ -10,7 +10,7 @@ set build $::env(HCA_BUILD)
 set started [clock seconds]
 set flow [file dirname [file normalize [info script]]]
 # The database and the SPEF are named by the caller: the repair stage extracts the trial routes,
-# the closure stage the final ones.
+# the closure stage the routed block.
 read_db $build/$::env(HCA_EXTRACT_DB)
 set block [ord::get_db_block]
 
