@@ -1132,7 +1132,7 @@ the figure.
      - -
    * - make signoff from a clean clone, eight threads, twelve for routing (started at 59bd9a7; from the antenna stage on, the files of da83546)
      - da83546
-     - routing as b142c0e; antenna stage: 4,707 diodes, router at 2,176 after its tenth pass of the first round, still running when this row was written
+     - routing as b142c0e; antenna stage: 4,707 diodes, router at 2,176 after its tenth pass of the first round and at 1,977 halfway through its eleventh when the session ended; the antenna stage started again at f7bb6ae and was stopped by hand after three minutes for the flow of f846eea
      - -
      - -
      - -
@@ -1160,3 +1160,43 @@ the figure.
      - 6,336 (router, pass 3)
      - -
      - route_r5.rst
+   * - diode repair on b142c0e's detailed routes, every instance's location and every net's wire compared before and after (scratch, four threads)
+     - f7bb6ae
+     - 1,521 violations, 4,707 diodes in 74 s; no other cell moved; the repair took the wire off 1,521 nets
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route_r6.rst
+   * - ``repair_antennas -iterations 5 -ratio_margin 30 -diode_only`` on b142c0e's global routes, rules taken off (scratch, four threads)
+     - f7bb6ae
+     - 4,778, 2,299 and about 2,900 diodes in three iterations, then GRT-0232 (congestion) after 639 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route_r6.rst
+   * - ``repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion`` on b142c0e's global routes, rules taken off (scratch, four threads)
+     - f7bb6ae
+     - 914 jumpers, 3,821 diodes, then GRT-0183 on ``_12400_`` after 107 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route_r6.rst
+   * - closure stage of 6070971 on b142c0e's routes as stand-in final routes (scratch, three threads); two earlier attempts stopped with EST-0104 and on a SPEF name, both mended in 6070971
+     - 6070971
+     - 4,707 diodes, repairs as the repair stage, 7,564 nets routed again, incremental global routing after 676 s, detailed router started
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route_r6.rst

@@ -122,11 +122,16 @@ empty HOME it took 12 minutes alone and 22 minutes beside a routing run
 
 `make place`, `make cts`, `make route`, `make gds` and `make views` run the
 later stages. The routing stage (`flow/route.tcl`) routes globally and in
-detail, the antenna stage (`flow/antenna.tcl`) inserts diodes on the detailed
-routes and routes them, and the closure stage then repairs setup, hold, slew
-and capacitance on parasitics extracted from the routed database (by
-`flow/closure_extract.tcl`, in a session of its own) and routes the changed
-nets again (`flow/closure.tcl`), before fill and GDS. `make signoff` (run as `make -j2 signoff`, so that the ECO routes
+detail; its routes are a trial. The repair stage (`flow/repair.tcl`) puts in
+the diodes that the trial routes' antenna ratios call for and repairs slew,
+capacitance, setup and hold on their parasitics (extracted by
+`flow/closure_extract.tcl` in a session of its own), then takes every wire
+off, and the reroute stage (`flow/reroute.tcl`) routes the repaired block from
+the start with the routing stage's settings. The closure stage
+(`flow/closure.tcl`) then puts in the diodes that the final routes still call
+for and repairs timing on their extracted parasitics, routes those nets in one
+detailed route, and ends with a second diode round only if that route breaks
+antenna rules, before fill and GDS. `make signoff` (run as `make -j2 signoff`, so that the ECO routes
 beside the base revision's sign-off) rebuilds both revisions from a clean
 checkout to GDS. For `hca` it runs `signoff run signoff/hca.toml --record` and
 the project's own checks: the scan flush through all eight chains and the
