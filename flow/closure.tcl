@@ -101,6 +101,37 @@ proc diode_round {block label} {
   puts "closure: $label: [expr {[llength [$block getInsts]] - $cells}] diodes, wires taken off [llength $unwired] nets"
   return $unwired
 }
+# repair_antennas places its diodes without the conb_1 padding (one site each side, flow/setup.tcl):
+# on the final routes of d2d45d5 two diodes abutted a conb_1, and legalization then failed its
+# padding check (DPL-0033), locked or not, since it moves no cell that is legal by overlap. Each
+# diode that repair put within a site of a conb_1 is set onto that conb_1, so that legalization
+# must move it, and the list of those diodes is returned.
+proc diodes_off_padding {block} {
+  set site 460
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} continue
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} continue
+    foreach span [dict get $rows [$box yMin]] {
+      lassign $span x0 x1
+      if {[$box xMax] > $x0 - $site && [$box xMin] < $x1 + $site} {
+        $inst setLocation $x0 [$box yMin]
+        lappend moved $inst
+        break
+      }
+    }
+  }
+  puts "closure: [llength $moved] diodes within a site of a conb_1 set aside for legalization"
+  return $moved
+}
+
 set_thread_count $::env(HCA_ROUTE_THREADS)
 set diode_nets {}
 if {[check_antennas -report_file $build/reports/closure_antennas_before.rpt]} {
@@ -131,10 +162,12 @@ elapsed "repair"
 # fails (DPL-0036, as on the frozen outline's full rows, where legalizing with no cell locked then
 # moved 28,916 cells), it runs again with the other cells free. The cells that moved are found
 # afterwards either way, and their nets routed again.
+set aside [dict create]
+foreach inst [diodes_off_padding $block] { dict set aside [$inst getName] 1 }
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] || [dict exists $aside $name]} continue
   if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
@@ -188,6 +221,19 @@ elapsed "detailed routing"
 # Nets that the route broke the antenna rules on get a second diode round and its route.
 if {[check_antennas -report_file $build/reports/closure_antennas_round1.rpt]} {
   foreach name [diode_round $block "second diode round"] { dict set touched $name 1 }
+  # Legalization of the diodes set aside, every other cell locked.
+  set aside [diodes_off_padding $block]
+  if {[llength $aside]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $aside $inst] >= 0} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    detailed_placement -max_displacement {600 400}
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement
+  }
   detailed_route -output_drc $build/reports/closure_drc_round2.rpt -drc_report_iter_step 1 -droute_end_iter 14 -verbose 1
   elapsed "second detailed routing"
 }
