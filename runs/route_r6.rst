@@ -120,3 +120,53 @@ Reroute stage, global routing (886 s)::
     overflow     1,072             1,390  (met1 238, met2 786, met3 184, met4 182)
     wire length  5,276,361 um      5,389,955 um
     WNS / hold   -3.42 / -0.09 ns  -1.69 / 0.03 ns  (global-route parasitics)
+
+Reroute stage, detailed routing (twelve threads; the stage took 8,407 s)::
+
+    pass          1       2       3      4      5      6      7    8    9   10   11   12   13   14   15
+    trial    62,526  35,107  32,291  8,220  3,100  1,439  1,005  902  734  616  311  229  181  148  118
+    reroute  62,583  36,005  32,440  7,883  2,710  1,467  1,041  815  682  576  324  198  194  163  116
+
+The 116 left are met1 shorts 49, met2 shorts 26, met3 shorts 13 and metal
+spacing 28 (met2 13, met1 8, met3 7); wire length 4,126,437 um (met1
+1,558,989, met2 1,351,820, met3 906,699, met4 308,929). With the trial's
+4,707 diodes and the repair stage's 676 cells in place, the full route
+converged as the trial had, pass for pass.
+
+The final routes, before closure
+================================
+
+The closure stage's first session extracted the final routes (58 s); the
+second read them::
+
+    extracted              setup WNS -1.541 ns, TNS -23.50 ns, hold WNS 0.021 ns,
+                           841 slew and 25 capacitance violations (both corners)
+    antenna check          430 nets and 507 pins over the ratio (no margin)
+    diode repair (30%)     763 violations, 2,336 diodes, wires taken off 763 nets
+
+So the trial's diodes cover most but not all of the final routes: their
+repair had aimed at 70% of each ratio on the trial's wires, and 430 nets of
+the final routes still break the full ratio. The worst setup path
+(``u_moments.u_cordic.u_last.data[28]`` to
+``u_moments.u_magnitude_slot.data[44]``, -1.541 ns) ends on a net that
+``bridge_repaired_302`` (buf_4) drives into 0.610 pF with twelve loads (2.54 ns
+of slew, 1.22 ns of wire delay): a net that the repair stage's placement
+estimate had judged far shorter than it was routed. TNS fell from -93.71 ns
+on the trial routes to -23.50 ns; the forty worst endpoints run from -1.54 to
+-0.16 ns (a scratch session read the same SPEF and listed them), most in the
+phase filters' pair stages, the CORDIC and the ZPHI forward product.
+
+Repairs then ran (504 slew and 28 capacitance violations found, 70 buffers
+and 286 resized; setup 133 buffers and 220 resized, repair incomplete,
+RSZ-0062; hold 5 buffers), and legalization stopped: ``DPL-0011 Padding check
+failed (2)``, then ``DPL-0033`` with every cell free. A scratch session listed
+the conb_1 cells' neighbours after the repairs: the diode repair had put
+``ANTENNA_5939`` and ``ANTENNA_5042`` against the SRAM tie cells
+``u_classifier.u_table1.u_macro_339`` and ``u_classifier.u_table0.u_macro_332``,
+inside the one-site padding that conb_1 keeps (npc.2). repair_antennas
+places its diodes without that padding, and legalization moves no cell that
+does not overlap another, so it could not mend them. e7d69aa sets such diodes
+onto their conb_1 before legalization, so that legalization must move them,
+in both diode rounds. The repair stage (f846eea) can meet the same case; on
+the trial routes it did not.
+

@@ -1200,3 +1200,33 @@ the figure.
      - -
      - -
      - route_r6.rst
+   * - closure stage of d2d45d5 on its final routes, stopped at legalization: every conb_1 cell's row neighbours listed after the repairs (scratch, eight threads)
+     - d2d45d5
+     - ANTENNA_5939 and ANTENNA_5042 from the diode repair abut the SRAM tie cells u_macro_339 and u_macro_332, inside their padding
+     - -1.541 (extracted, before repair)
+     - -23.50
+     - 0.021
+     - -
+     - -
+     - -
+     - route_r6.rst
+   * - worst setup endpoints on the final routes' extracted SPEF (scratch, four threads)
+     - d2d45d5
+     - the forty worst from -1.54 to -0.16 ns; the worst through bridge_repaired_302 into 0.610 pF
+     - -1.541
+     - -23.50
+     - -
+     - -
+     - -
+     - -
+     - route_r6.rst
+   * - CI path from a clean clone, empty HOME (beside the reroute stage's last passes)
+     - 6c4979f
+     - ``bash .ci/run`` exited 0 in 722 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
