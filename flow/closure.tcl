@@ -132,16 +132,22 @@ proc diodes_off_padding {block} {
   return $moved
 }
 
-set_thread_count $::env(HCA_ROUTE_THREADS)
-set diode_nets {}
-if {[check_antennas -report_file $build/reports/closure_antennas_before.rpt]} {
-  set diode_nets [diode_round $block "diodes on the final routes"]
-  # The diodes joined the nets after their parasitics were read (EST-0104 in the resizer
-  # otherwise): estimates and the SPEF again.
-  estimate_parasitics -placement
-  extracted_timing diodes before
+# Legalizes the diodes set aside, every other cell locked.
+proc legalize_aside {block} {
+  set aside [diodes_off_padding $block]
+  if {![llength $aside]} return
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $aside $inst] >= 0} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement -max_displacement {600 400}
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement
 }
-elapsed "diodes"
+
+set_thread_count $::env(HCA_ROUTE_THREADS)
 
 # REPAIRS
 set before [dict create]
@@ -162,12 +168,10 @@ elapsed "repair"
 # fails (DPL-0036, as on the frozen outline's full rows, where legalizing with no cell locked then
 # moved 28,916 cells), it runs again with the other cells free. The cells that moved are found
 # afterwards either way, and their nets routed again.
-set aside [dict create]
-foreach inst [diodes_off_padding $block] { dict set aside [$inst getName] 1 }
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] || [dict exists $aside $name]} continue
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
   if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
@@ -195,7 +199,6 @@ puts "closure: [llength $changed] cells added, resized or moved ($moved moved on
 
 # Nets of the changed cells lose their wiring and get new guides; the others keep theirs.
 set touched [dict create]
-foreach name $diode_nets { dict set touched $name 1 }
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -209,10 +212,25 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "closure: [dict size $touched] nets routed again ([llength $diode_nets] of them for diodes)"
+puts "closure: [dict size $touched] nets routed again for the repairs"
 global_route -end_incremental -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $build/reports/closure_congestion.rpt
 elapsed "global routing"
+
+# Diodes for what the final routes still break, after the repairs' incremental global routing and
+# right before the detailed router, as in the antenna stage that routed its diodes without a
+# stop: with the diode repair ahead of the repairs and their incremental global routing, the
+# router stopped twice in its first passes with DRT-1231 (a reset pin of an unchanged scan flop
+# without an access point), on b142c0e's routes and on the final routes of d2d45d5
+# (runs/route_r6.rst). Nets that the repairs took the wire off are not checked here; the check
+# after the route covers them.
+set diode_nets {}
+if {[check_antennas -report_file $build/reports/closure_antennas_before.rpt]} {
+  set diode_nets [diode_round $block "diodes on the final routes"]
+  foreach name $diode_nets { dict set touched $name 1 }
+  legalize_aside $block
+}
+elapsed "diodes"
 
 # The routing stage's fifteen passes: the repairs of b142c0e's routes touched 6,526 nets, and the
 # router's first pass over them reported 91,054 violations (runs/route_r5.rst).
@@ -221,19 +239,7 @@ elapsed "detailed routing"
 # Nets that the route broke the antenna rules on get a second diode round and its route.
 if {[check_antennas -report_file $build/reports/closure_antennas_round1.rpt]} {
   foreach name [diode_round $block "second diode round"] { dict set touched $name 1 }
-  # Legalization of the diodes set aside, every other cell locked.
-  set aside [diodes_off_padding $block]
-  if {[llength $aside]} {
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $aside $inst] >= 0} continue
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-    detailed_placement -max_displacement {600 400}
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    check_placement
-  }
+  legalize_aside $block
   detailed_route -output_drc $build/reports/closure_drc_round2.rpt -drc_report_iter_step 1 -droute_end_iter 14 -verbose 1
   elapsed "second detailed routing"
 }
