@@ -92,7 +92,10 @@ proc diode_round {block label} {
   set wired [wired_nets $block]
   set cells [llength [$block getInsts]]
   set rules [take_off_rules $block]
-  repair_antennas -ratio_margin 30
+  # -allow_congestion: after the repairs' incremental global routing, which leaves overflow, the
+  # repair's own incremental routing otherwise writes its guides marked congested, and the
+  # detailed router refuses them (DRT-0352, closure stage of 7ef0f65, runs/route_r6.rst).
+  repair_antennas -ratio_margin 30 -allow_congestion
   put_back_rules $block $rules
   set unwired {}
   dict for {name _} $wired {
