@@ -170,3 +170,58 @@ onto their conb_1 before legalization, so that legalization must move them,
 in both diode rounds. The repair stage (f846eea) can meet the same case; on
 the trial routes it did not.
 
+The nets over the antenna ratio on the final routes
+---------------------------------------------------
+
+The closure stage's check on the final routes (430 nets, 524 violations)
+breaks met3 335 times, met2 83, met1 65 and met4 41; the worst is
+``net5200`` into the GATE pin of a clock gate in ``u_kdp`` (met3 side-area
+ratio 6,957 against 400), and the pins are mostly scan flops' D pins (236 on
+sdfxtp_1) and clock gates' GATE pins (147). A scratch session looked the 430
+names up in the trial routes' database: 395 of them were nets there, and 35
+are new since (the repair stage's buffers). So most of these nets were under
+70% of their ratio on the trial's wires and are over 100% on the final ones:
+a net's antenna ratio does not carry over from one full route to the next,
+and the diodes of the final routes have to be placed on the final routes.
+
+DRT-1231 in the closure stage's route
+-------------------------------------
+
+With the legalization mended, the closure stage of e7d69aa routed 2,632 nets
+again (763 of them for diodes) and its detailed router stopped in its first
+pass::
+
+    [ERROR DRT-1231] Pin g_filter\[0\].u_phase_filter.g_lead\[8\].u_slot.ctl\[7\]$_DFF_PN0_/RESET_B does not have access point
+
+The scratch run of 6070971's closure stage on b142c0e's routes (three
+threads) had stopped the same way in its third pass, on
+``g_filter[1].u_phase_filter.g_lead[7].u_slot.ctl[10]`` (RESET_B), a flop that
+neither the diode repair nor the timing repair had changed or moved (its
+neighbours and its location were the same in the trial and the repaired
+databases). The router raises this error when none of a pin's access points
+lies in the route box of the worker that holds the pin's net. The antenna
+stage of session 13, which routed right after its repair, ran ten passes and
+more without it, as did the closure scratch of route_r5.rst with repairs and
+no diodes; only the diode repair followed by the repairs' incremental global
+routing stopped. 7ef0f65 therefore puts the diode round after the repairs'
+incremental global routing, right before the detailed router, as the antenna
+stage had it. The cause inside the router was not found.
+
+DRT-0352 after the reordering
+-----------------------------
+
+The closure stage of 7ef0f65 repaired first (701 cells added, resized or
+moved; 1,941 nets routed again, incremental global routing after 175 s), then
+checked the antennas and put in 2,311 diodes (692 nets lost their wire; two
+diodes set aside from a conb_1 and legalized), and the detailed router
+stopped right after pin access::
+
+    [ERROR DRT-0352] Input route guides are congested.
+
+The router refuses any guide that the global router marked congested, and the
+global router so marks the guides that it writes while overflow remains,
+unless it runs with congestion allowed. The repairs' incremental routing
+allows it (``-allow_congestion``, as the routing stage does); the diode
+repair's own incremental routing, which now ran on top of it, did not. 5eab5c8
+gives ``repair_antennas`` the same option.
+
