@@ -32,21 +32,23 @@ checks on each. Its last run (clean clone of cbc8bf3, runs/route_r2c.rst) was
 on the frozen outline and fails routing, DRC, LVS, antennas, timing, clocks
 and electrical limits on both revisions, because global routing overflowed and
 the detailed router left shorts and opens. On the larger outline the flow now
-routes in detail (clean runs of b142c0e and da83546, runs/route_r4.rst and
-runs/route_r5.rst): global routing overflows 441 gcell edges at placement and
-1,072 at the routing stage, against a budget of zero, and the detailed router
-ends at 118 violations after its fifteen passes (84 minutes for b142c0e). The
-two tool stops after routing are understood, and the flow now avoids both:
-diode repair runs once the clock tree's non-default rules are taken off
-around it (GRT-0183 otherwise), and the detailed router routes the block again
-once extraction, which reorders the wires into paths that the router misreads
-(DRT-1010 and wires read on the wrong layers), runs in a session of its own
-(runs/route_r5.rst). The antenna stage's router converges slowly after the
-first round's 4,707 diodes (3,542 violations after five passes, 2,235 after
-nine), and the clean run of da83546 had not finished that stage when this was
-written, so there is no closure result or sign-off run of the larger outline
-yet. On parasitics extracted from its detailed routes, before any
-closure, setup is -1.465 ns and hold -0.087 ns at the slow corner. The clock
+routes in detail (clean runs of b142c0e, da83546 and d2d45d5,
+runs/route_r4.rst to runs/route_r6.rst): global routing overflows 441 gcell
+edges at placement and 1,072 at the routing stage, against a budget of zero,
+and the detailed router ends at 118 violations after its fifteen passes (84
+minutes for b142c0e). Repairs that the detailed router had to mend in place
+converged far more slowly (2,176 violations after ten passes of a diode
+round), so the routing stage's routes are now a trial: the repair stage puts
+in the diodes and the timing and electrical repairs that they call for, and
+the reroute stage routes the repaired block again from the start, which ended
+at 116 violations (d2d45d5, 8,407 s). On those final routes 430 nets still
+break the antenna ratio, and setup is -1.541 ns (TNS -23.50 ns) with hold met,
+on extracted parasitics. The closure stage, which puts in the last diodes and
+timing repairs and mends them in one detailed route, has not completed: its
+detailed router stopped with DRT-1231 (a pin without an access point) in
+three forms tried (runs/route_r6.rst), so there is no sign-off run of the
+larger outline yet. On parasitics extracted from the trial routes, before any
+repair, setup was -1.465 ns (TNS -93.71 ns) and hold -0.087 ns at the slow corner. The clock
 tree of revision 3 has six cells from the pin to every register and meets its
 insertion-delay and skew limits at the end of the tree stage, on placement
 parasitics (3.453 ns and 0.474 ns against 3.5 and 0.6 ns, runs/clock_r3.rst).
