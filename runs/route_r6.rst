@@ -225,3 +225,14 @@ allows it (``-allow_congestion``, as the routing stage does); the diode
 repair's own incremental routing, which now ran on top of it, did not. 5eab5c8
 gives ``repair_antennas`` the same option.
 
+With congestion allowed the guides passed, and the router stopped in its
+first pass once more (5eab5c8, 423 s into the stage)::
+
+    [ERROR DRT-1231] Pin u_classifier_address_clock_2_leaf_1/X does not have access point
+
+this time on a clock-tree leaf buffer's output. So the order of the diode
+round is not the cause: every closure route that carried both the diodes and
+the timing repairs stopped with DRT-1231 (three runs), while the antenna
+stage's route (diodes alone, route_r5.rst) and the closure scratch of
+route_r5.rst (repairs alone) did not, both on the trial routes.
+

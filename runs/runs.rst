@@ -1230,3 +1230,43 @@ the figure.
      - -
      - -
      - -
+   * - make signoff from a clean clone of f846eea with the databases and stamps of the clean run of da83546 up to the trial routes (eight threads, twelve for routing); brought to d2d45d5 during the reroute stage
+     - d2d45d5
+     - repair stage: 4,707 diodes, 676 cells added and 1,883 resized or moved (175 s); reroute: overflow 1,390, router 62,583 after the first pass and 116 after the fifteenth (8,407 s); closure stage stopped at legalization (DPL-0033)
+     - -1.541 (extracted, final routes)
+     - -23.50
+     - 0.021
+     - 1,390 at the reroute
+     - 116 (router)
+     - -
+     - route_r6.rst
+   * - closure stage again in the same clone, at e7d69aa (diodes near a conb_1 legalized again)
+     - e7d69aa
+     - 2,336 diodes, 704 cells changed, 2,632 nets routed again; DRT-1231 in the router's first pass
+     - -1.541 (before repair)
+     - -23.50
+     - 0.021
+     - -
+     - -
+     - -
+     - route_r6.rst
+   * - closure stage again, at 7ef0f65 (diode round after the repairs' incremental global routing)
+     - 7ef0f65
+     - 701 cells changed, 1,941 nets routed again, 2,311 diodes; DRT-0352 (congested guides) as the router read its guides
+     - -1.541 (before repair)
+     - -23.50
+     - 0.021
+     - -
+     - -
+     - -
+     - route_r6.rst
+   * - closure stage again, at 5eab5c8 (diode repair with congestion allowed)
+     - 5eab5c8
+     - as 7ef0f65, then DRT-1231 on a clock leaf buffer's output in the router's first pass
+     - -1.541 (before repair)
+     - -23.50
+     - 0.021
+     - -
+     - -
+     - -
+     - route_r6.rst
