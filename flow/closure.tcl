@@ -235,17 +235,28 @@ if {[check_antennas -report_file $build/reports/closure_antennas_before.rpt]} {
 }
 elapsed "diodes"
 
-# The routing stage's fifteen passes: the repairs of b142c0e's routes touched 6,526 nets, and the
-# router's first pass over them reported 91,054 violations (runs/route_r5.rst).
+# The detailed router does not mend the block in place: on the final routes of d2d45d5 every
+# route that kept the other nets' wires stopped in its first pass with DRT-1231 (a pin with no
+# access point in its worker, on nets that were not touched), with the diodes alone, the repairs
+# alone or both (runs/route_r6.rst), and the kit's closing notes report the same stop in ECO
+# routes. As those notes advise, every signal wire comes off and the router routes the whole
+# block from its guides: the untouched nets keep the reroute stage's guides, the changed ones have
+# new guides from the incremental global routing above. The routing stage's fifteen passes, with
+# a report after each.
+set wires 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr wires
+  }
+  dict set touched [$net getName] 1
+}
+puts "closure: wires taken off $wires more nets; the router routes every net from its guides"
 detailed_route -output_drc $build/reports/closure_drc.rpt -drc_report_iter_step 1 -droute_end_iter 14 -verbose 1
 elapsed "detailed routing"
-# Nets that the route broke the antenna rules on get a second diode round and its route.
-if {[check_antennas -report_file $build/reports/closure_antennas_round1.rpt]} {
-  foreach name [diode_round $block "second diode round"] { dict set touched $name 1 }
-  legalize_aside $block
-  detailed_route -output_drc $build/reports/closure_drc_round2.rpt -drc_report_iter_step 1 -droute_end_iter 14 -verbose 1
-  elapsed "second detailed routing"
-}
+# What the route still breaks of the antenna rules is reported (closure_antennas.rpt below) and
+# not repaired here: a second diode round would need another route of the whole block.
 restore_rule_wires $block $build/reports/closure_routed.def $touched closure 1
 check_antennas -report_file $build/reports/closure_antennas.rpt
 
