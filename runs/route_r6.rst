@@ -236,3 +236,38 @@ the timing repairs stopped with DRT-1231 (three runs), while the antenna
 stage's route (diodes alone, route_r5.rst) and the closure scratch of
 route_r5.rst (repairs alone) did not, both on the trial routes.
 
+Two scratch sessions then ran the closure stage of 5eab5c8 on the same final
+routes with one of the two left out, each for four router passes (seven
+threads each, side by side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Left out
+     - Before the router
+     - Result
+   * - the diode round
+     - 701 cells changed, 1,941 nets routed again
+     - DRT-1231 in the first pass, on
+       ``g_filter[0].u_phase_filter.g_lead[8].u_slot.ctl[7]`` (RESET_B)
+   * - the timing repairs
+     - 2,336 diodes, 763 nets routed again
+     - DRT-1231 in the first pass, on the same pin
+
+So on the final routes any route that keeps the other nets' wires stops,
+whatever it carries; the pin belongs to an unchanged flop on an unchanged net
+(sdfrtp_1, whose RESET_B has three pin shapes and three stored access points).
+Two more scratch sessions tried, on the diode-only case, clearing every
+instance pin's stored preferred access points (214,689 pins) before the
+router (DRT-1231 again, on the same pin) and the router's ``-no_pin_access``
+(the tool aborted, signal 6). The kit's closing notes report DRT-1231 in ECO
+routes on nets that were not touched, and two cures: take those nets' wires
+off too and route again, or take every wire off and keep the guides, which
+they found slower but within 7 ps of the slack. The first needs the pin's
+name from the log after each stop; 0a87a14 takes the second: after the
+repairs and the diode round the closure stage takes every signal wire off and
+routes the whole block from its guides (the untouched nets keep the reroute
+stage's guides), with the routing stage's fifteen passes. A second diode round
+would need another such route, so 0a87a14 leaves it out and reports what the
+route still breaks.
+

@@ -1270,3 +1270,43 @@ the figure.
      - -
      - -
      - route_r6.rst
+   * - closure stage of 5eab5c8 on the final routes of d2d45d5 without the diode round, four router passes (scratch, seven threads)
+     - 5eab5c8
+     - 701 cells changed, 1,941 nets routed again; DRT-1231 in the first pass (RESET_B of g_lead[8].u_slot.ctl[7])
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route_r6.rst
+   * - closure stage of 5eab5c8 on the final routes of d2d45d5 without the timing repairs, four router passes (scratch, seven threads)
+     - 5eab5c8
+     - 2,336 diodes, 763 nets routed again; DRT-1231 in the first pass, same pin
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route_r6.rst
+   * - as the run above, with every instance pin's stored preferred access points cleared before the router (scratch, seven threads)
+     - 5eab5c8
+     - 214,689 pins cleared; DRT-1231 in the first pass, same pin
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route_r6.rst
+   * - as the run above, with the router's -no_pin_access (scratch, seven threads)
+     - 5eab5c8
+     - the tool aborted (signal 6) after 114 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route_r6.rst

@@ -43,11 +43,13 @@ in the diodes and the timing and electrical repairs that they call for, and
 the reroute stage routes the repaired block again from the start, which ended
 at 116 violations (d2d45d5, 8,407 s). On those final routes 430 nets still
 break the antenna ratio, and setup is -1.541 ns (TNS -23.50 ns) with hold met,
-on extracted parasitics. The closure stage, which puts in the last diodes and
-timing repairs and mends them in one detailed route, has not completed: its
-detailed router stopped with DRT-1231 (a pin without an access point) in
-three forms tried (runs/route_r6.rst), so there is no sign-off run of the
-larger outline yet. On parasitics extracted from the trial routes, before any
+on extracted parasitics. The closure stage puts in the last diodes and timing
+repairs; routing them in place, with the other nets' wires kept, stopped with
+DRT-1231 (a pin without an access point, on an untouched net) in every form
+tried, so it now takes every wire off and routes the whole block from its
+guides, as the kit's closing notes advise (0a87a14, runs/route_r6.rst). That
+route had not finished when this was written, so there is no closure result
+or sign-off run of the larger outline yet. On parasitics extracted from the trial routes, before any
 repair, setup was -1.465 ns (TNS -93.71 ns) and hold -0.087 ns at the slow corner. The clock
 tree of revision 3 has six cells from the pin to every register and meets its
 insertion-delay and skew limits at the end of the tree stage, on placement
@@ -130,10 +132,10 @@ capacitance, setup and hold on their parasitics (extracted by
 `flow/closure_extract.tcl` in a session of its own), then takes every wire
 off, and the reroute stage (`flow/reroute.tcl`) routes the repaired block from
 the start with the routing stage's settings. The closure stage
-(`flow/closure.tcl`) then puts in the diodes that the final routes still call
-for and repairs timing on their extracted parasitics, routes those nets in one
-detailed route, and ends with a second diode round only if that route breaks
-antenna rules, before fill and GDS. `make signoff` (run as `make -j2 signoff`, so that the ECO routes
+(`flow/closure.tcl`) then repairs timing on the final routes' extracted
+parasitics, puts in the diodes that those routes still call for, takes every
+wire off and routes the whole block from its guides, and reports what that
+route still breaks of the antenna rules, before fill and GDS. `make signoff` (run as `make -j2 signoff`, so that the ECO routes
 beside the base revision's sign-off) rebuilds both revisions from a clean
 checkout to GDS. For `hca` it runs `signoff run signoff/hca.toml --record` and
 the project's own checks: the scan flush through all eight chains and the
