@@ -215,23 +215,30 @@ without a colon.
   taken off around the repair and put back before detailed routing (59bd9a7),
   repair_antennas runs on the detailed routes: 4,707 diodes for 1,007 nets
   and 1,170 pins over the ratio. On global routes, where the kit's notes place
-  it, it still stops the same way (scratch, runs/route_r5.rst). After the
-  first round and five router passes 164 nets were still over the ratio, and
-  the router converges slowly through the diodes (2,235 violations after nine
-  passes in the clean run of da83546).
-- The closure stage (`flow/closure.tcl`) has not completed a run. The
-  detailed router stopped in its first pass there (DRT-1010) because the
-  stage had extracted first: extraction reorders each wire into chained
-  paths, which the router misreads, and it then reads wires of other nets on
-  the wrong layers (874,669 violations in one pass over unchanged routes,
-  against 658 without extraction, runs/route_r5.rst). The extraction now runs
-  in a session of its own (`flow/closure_extract.tcl`). In a scratch run of
-  the stage on b142c0e's routes (no diodes, three threads), repair took the
-  extracted setup of -1.465 ns (TNS -93.71 ns) to -0.033 ns by the resizer's
-  own estimate with 124 buffers and 456 resized cells, slew and capacitance
-  with 446 buffers and 1,456 resized cells, and hold with 64 buffers; the
-  6,526 nets that it changed gave the router 91,054 violations in its first
-  pass and 40,508 after its fourth. So every DRC, LVS, antenna, parasitics,
+  it, it still stops the same way (scratch, runs/route_r5.rst), and with
+  `-diode_only` it put in about 10,000 diodes in three iterations before
+  stopping on congestion (GRT-0232, scratch, runs/route_r6.rst). The repair
+  moves no other cell but takes the whole wire off each net that it gives a
+  diode (1,521 nets on b142c0e's routes), and the router then mends those
+  nets in place slowly (2,176 violations after ten passes), so the repair
+  stage now places the trial routes' diodes before a full route. A net's
+  antenna ratio does not carry over from one full route to the next: on the
+  final routes of d2d45d5, with the trial's 4,707 diodes in, 430 nets are
+  over the ratio, 395 of which the trial routes did not break.
+- The closure stage (`flow/closure.tcl`) has not completed a run. Its
+  router stopped in its first pass at first (DRT-1010) because the stage had
+  extracted first: extraction reorders each wire into chained paths, which
+  the router misreads, and it then reads wires of other nets on the wrong
+  layers (874,669 violations in one pass over unchanged routes, against 658
+  without extraction, runs/route_r5.rst); the extraction now runs in a session
+  of its own (`flow/closure_extract.tcl`). On the final routes of d2d45d5
+  every route that kept the untouched nets' wires then stopped in its first
+  pass with DRT-1231 (a pin with no access point, on an unchanged flop's
+  reset pin or a clock leaf buffer's output), with the diodes, the timing
+  repairs or both (runs/route_r6.rst), so the stage now routes the whole
+  block from its guides after its repairs (0a87a14). On the final routes,
+  before its repairs, setup is -1.541 ns (TNS -23.50 ns) and hold 0.021 ns;
+  its repairs change 701 cells. So every DRC, LVS, antenna, parasitics,
   slack, clock and electrical figure in the table still comes from the frozen
   outline's run (cbc8bf3).
 - The clock tree misses both limits: 5.29 ns of insertion and 1.44 ns of skew
