@@ -1310,3 +1310,13 @@ the figure.
      - -
      - -
      - route_r6.rst
+   * - CI path from a clean clone, empty HOME (beside the closure stage's repairs and route)
+     - 0a87a14
+     - ``bash .ci/run`` exited 0 in 902 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
