@@ -271,3 +271,10 @@ stage's guides), with the routing stage's fifteen passes. A second diode round
 would need another such route, so 0a87a14 leaves it out and reports what the
 route still breaks.
 
+The first cure needs the pin's name; a scratch session tried to catch it
+in the same session, with the router's output sent to a file by
+``log_begin`` around a ``catch`` of ``detailed_route``: the router stopped
+with DRT-1231 as before, the Tcl error held only ``DRT-1231``, and the file
+stayed empty, so the loop had no net to take the wire off. A driver outside
+the OpenROAD session, reading its log, would be needed.
+

@@ -1320,3 +1320,13 @@ the figure.
      - -
      - -
      - -
+   * - diode-only closure route on the final routes of d2d45d5, the router's log to be read after DRT-1231 with ``log_begin`` so that the named net could lose its wire and the router run again (scratch, three threads)
+     - 0a87a14
+     - DRT-1231 in the first pass; ``log_begin`` wrote an empty file, so the pin's name was not at hand and the loop stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route_r6.rst
