@@ -278,3 +278,28 @@ with DRT-1231 as before, the Tcl error held only ``DRT-1231``, and the file
 stayed empty, so the loop had no net to take the wire off. A driver outside
 the OpenROAD session, reading its log, would be needed.
 
+The closure stage of 0a87a14
+============================
+
+The same clone, brought to 0a87a14, ran the closure stage on the final
+routes: extraction in its own session, the repairs (701 cells added, resized
+or moved, 1,941 nets routed again globally, 188 s), the diode round (2,311
+diodes, 692 nets; two diodes set aside from a conb_1 and legalized), then
+every wire off (63,478 more nets) and the router on the guides::
+
+    pass          1       2       3      4      5      6      7      8
+    closure  64,101  34,662  32,704  8,359  4,050  2,842  2,314  2,033
+    reroute  62,583  36,005  32,440  7,883  2,710  1,467  1,041    815
+
+From the fifth pass it falls more slowly than the reroute did. After the
+eighth pass the 2,033 violations are mostly met1 and met2 shorts (778 and
+639), and they gather: 471 in the 100 um square at x 700-800, y 1,500-1,600
+(the north band where the west street meets it), 222 and 166 at x 900-1,000,
+y 500-700 (the ray-buffer street under the middle SRAM of row M, the
+trial's hot spot too), 200 at x 1,800-1,900, y 1,500-1,600 and 189 at
+x 600-700, y 1,500-1,600. The nets named most often are repair buffers'
+nets (``bridge_repaired_net_245`` 64, ``net6888`` 59, ``net3429`` 57) and
+the supply nets (VDD 61, VSS 35). The stage was still routing when this
+record was written; its end and the sign-off run that would follow it are
+not known.
+

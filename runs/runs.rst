@@ -1330,3 +1330,13 @@ the figure.
      - -
      - -
      - route_r6.rst
+   * - closure stage in the clean clone of d2d45d5's databases, at 0a87a14 (repairs, diodes, every wire off, full route from the guides)
+     - 0a87a14
+     - 701 cells changed, 2,311 diodes; router at 64,101 after its first pass and 2,033 after its eighth, still running when this row was written
+     - -1.541 (extracted, before repair)
+     - -23.50
+     - 0.021
+     - -
+     - 2,033 (router, pass 8)
+     - -
+     - route_r6.rst
