@@ -75,11 +75,11 @@ sign-off extracted from a layout with shorts and opens.
 | Insertion delay, skew (clk_core, ss) | at most 3.5 ns, 0.6 ns | 3.453 ns, 0.474 ns on placement parasitics at the end of the tree stage (own script), not yet routed; 5.708 ns, 1.737 ns on the extracted SPEF of the frozen outline | 5.708 ns, 1.737 ns on the frozen outline (own script, extracted SPEF) | clock_r3.rst, tree of 1dc47f1 on trial 14r (82c4473); route_r2c.rst, cbc8bf3 |
 | Port skew, clock slew | sign-off limits | port skew 0.648 ns against 0.5 ns; clock slew 331 ps against 150 ps at tt on 372 pins | port skew 0.652 ns; clock slew 331 ps at tt on 372 pins | route_r2c.rst, cbc8bf3 |
 | Slew, capacitance | Liberty and SDC limits | slew over on 6,104 pins at ss, capacitance over on 122 | slew over on 6,113 pins at ss (worst 5.033 ns at an ECO repair buffer), capacitance over on 125 | route_r2c.rst, cbc8bf3 |
-| Global routing | no overflow | 441 overflowing gcell edges at placement and 1,072 at the routing stage on the 4.28 mm2 outline (564 and 1,271 before 2c48456); 197,516 after the tree on the frozen outline | the base's, with the changed nets routed again | route_r4.rst, clean run of b142c0e; route_r2c.rst, cbc8bf3 |
+| Global routing | no overflow | 441 overflowing gcell edges at placement and 1,072 at the routing stage on the 4.28 mm2 outline (564 and 1,271 before 2c48456), 1,390 at the reroute stage of d2d45d5 (route_r6.rst); 197,516 after the tree on the frozen outline | the base's, with the changed nets routed again | route_r4.rst, clean run of b142c0e; route_r2c.rst, cbc8bf3 |
 | Detailed routing | no violation | 4.28 mm2 outline: 62,526 router violations after the first pass, 734 after the ninth, 118 after the fifteenth and last (met1 shorts 69, met2 23, met3 14), not yet checked by sign-off; frozen outline: 1,809,535 after one pass, sign-off check fails 21 of 25 items with 47,579 markers | the base's, with the changed nets routed again; 47,683 markers | route_r4.rst, clean run of b142c0e; route_r2c.rst, cbc8bf3 |
 | DRC | clean | 23 of 26 items fail, 211,932 results (m1.7 97,753, m1.2 59,897, m2.2 29,108, m2.7 14,173) | 23 of 26 items fail, 212,067 results | route_r2c.rst, cbc8bf3 |
 | LVS | clean | 1,933 shorts, 486,907 wires touching SRAM inner metal | 1,900 shorts, 486,911 wires touching SRAM inner metal | route_r2c.rst, cbc8bf3 |
-| Antennas | clean | 933 nets; 4.28 mm2 outline: 1,007 nets and 1,170 pins over the ratio on the detailed routes by the flow's own check; 4,707 diodes in the first round, after which 164 nets were still over (scratch, five router passes); not yet checked by sign-off | 934 nets | route_r2c.rst, cbc8bf3; route_r5.rst, da83546 and scratch on b142c0e |
+| Antennas | clean | 933 nets; 4.28 mm2 outline: 1,007 nets and 1,170 pins over the ratio on the detailed routes by the flow's own check; 4,707 diodes in the first round, after which 164 nets were still over (scratch, five router passes); on the final routes of d2d45d5, with the trial's 4,707 diodes in, 430 nets and 507 pins over; not yet checked by sign-off | 934 nets | route_r2c.rst, cbc8bf3; route_r5.rst, da83546 and scratch on b142c0e; route_r6.rst, d2d45d5 |
 | Static IR drop | at most 3% per rail | 0.44% VDD, 0.40% VSS (SRAM power estimated) | 0.44% VDD, 0.40% VSS | route_r2c.rst, cbc8bf3 |
 | Power | (figure only) | 150.6 mW on the workload (estimate) | 150.6 mW | route_r2c.rst, cbc8bf3 |
 | Frozen base | no change outside `except` | - | pass (only the removed gate `_73423_` changes) | route_r2c.rst, cbc8bf3 |
