@@ -1332,11 +1332,21 @@ the figure.
      - route_r6.rst
    * - closure stage in the clean clone of d2d45d5's databases, at 0a87a14 (repairs, diodes, every wire off, full route from the guides)
      - 0a87a14
-     - 701 cells changed, 2,311 diodes; router at 64,101 after its first pass and 2,033 after its eighth, still running when this row was written
+     - 701 cells changed, 2,311 diodes; router at 64,101 after its first pass, 2,033 after its eighth and 1,877 after its ninth, still running when this row was written
      - -1.541 (extracted, before repair)
      - -23.50
      - 0.021
      - -
-     - 2,033 (router, pass 8)
+     - 1,877 (router, pass 9)
      - -
      - route_r6.rst
+   * - CI path from a clean clone, empty HOME (beside the closure stage's route)
+     - 3c8b6d5
+     - ``bash .ci/run`` exited 0 in 649 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
