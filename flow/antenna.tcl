@@ -133,8 +133,8 @@ elapsed "diodes"
 # On the final routes of d2d45d5 every route that kept the other nets' wires stopped in its first
 # pass with DRT-1231 (no access point), each time on the reset pin of a scan flop with a reset
 # (sdfrtp_1 RESET_B) whose net had not been touched, in the same session as the repairs and in a
-# session of its own alike. The library draws that pin as more than one shape, as it draws 56
-# other pins of 48 masters. The kit's closing notes take the wire off such nets too.
+# session of its own alike. The flow platform's LEF of the library draws that pin as three ports
+# (two on li1, one on met1), as it draws 56 signal pins of 48 masters with more than one. The kit's closing notes take the wire off such nets too.
 # Every net that reaches a signal pin of more than one shape loses its wire and is routed again
 # with the diodes' nets: so, in a scratch route of the reroute stage's diodes (765 such nets besides
 # the diodes' 763), the router ran its first three passes with no stop (runs/route_r7.rst).
