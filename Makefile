@@ -131,18 +131,19 @@ $(BUILD)/closed.odb: $(BUILD)/stamps/closure.md5
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/closure.tcl 2>&1 | tee $(BUILD)/logs/closure.log
 
 # Two antenna rounds on the detailed routes, each in a session of its own: diodes for what the
-# routes break, and the router on the routed block with every other wire kept.
-ANTENNA_INPUTS := flow/antenna.tcl flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc
+# routes break, and the router on the routed block with every other wire kept. The driver runs a
+# round again after a DRT-1231 stop, with the named pin's net unwired too.
+ANTENNA_INPUTS := flow/antenna.tcl flow/antenna_round.sh flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc
 
 $(BUILD)/stamps/antenna1.md5: $(ANTENNA_INPUTS) $(BUILD)/closed.odb
 
 $(BUILD)/antenna1.odb: $(BUILD)/stamps/antenna1.md5
-	HCA_ANTENNA_ROUND=1 HCA_ANTENNA_INPUT=closed.odb HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/logs/antenna1.log
+	HCA_ROUTE_THREADS=$(ROUTE_CORES) flow/antenna_round.sh 1 closed.odb $(TIMED) $(OPENROAD) flow/antenna.tcl
 
 $(BUILD)/stamps/antenna2.md5: $(ANTENNA_INPUTS) $(BUILD)/antenna1.odb
 
 $(BUILD)/antenna2.odb: $(BUILD)/stamps/antenna2.md5
-	HCA_ANTENNA_ROUND=2 HCA_ANTENNA_INPUT=antenna1.odb HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/logs/antenna2.log
+	HCA_ROUTE_THREADS=$(ROUTE_CORES) flow/antenna_round.sh 2 antenna1.odb $(TIMED) $(OPENROAD) flow/antenna.tcl
 
 $(BUILD)/stamps/finish.md5: flow/finish.tcl $(BUILD)/antenna2.odb
 

@@ -163,6 +163,23 @@ foreach inst [$block getInsts] {
 }
 puts "$label: wires taken off $extra more nets that reach a pin of more than one shape"
 
+# Pins on which an earlier attempt of this round stopped with DRT-1231 (flow/antenna_round.sh):
+# their nets lose their wires too. A pin that is not found fails the round.
+set f [open $::env(HCA_ANTENNA_PINS)]
+foreach line [split [string trim [read $f]] "\n"] {
+  if {$line eq ""} continue
+  set cut [string last "/" $line]
+  set inst [$block findInst [string range $line 0 [expr {$cut - 1}]]]
+  if {$inst eq "NULL"} { error "$label: instance of pin $line not found" }
+  set iterm [$inst findITerm [string range $line [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "$label: pin $line or its net not found" }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  dict set touched [$net getName] 1
+  puts "$label: wire taken off [$net getName] for $line (DRT-1231 in an earlier attempt)"
+}
+close $f
+
 set_thread_count $::env(HCA_ROUTE_THREADS)
 detailed_route -output_drc $build/reports/antenna${round}_drc.rpt -drc_report_iter_step 1 -droute_end_iter 14 -verbose 1
 elapsed "detailed routing"
