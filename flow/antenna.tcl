@@ -131,13 +131,14 @@ elapsed "diodes"
 
 # DRT-1231 ON ROUTES KEPT
 # On the final routes of d2d45d5 every route that kept the other nets' wires stopped in its first
-# pass with DRT-1231 (no access point), each time on the reset pin of a scan flop with a reset
-# (sdfrtp_1 RESET_B) whose net had not been touched, in the same session as the repairs and in a
-# session of its own alike. The flow platform's LEF of the library draws that pin as three ports
-# (two on li1, one on met1), as it draws 56 signal pins of 48 masters with more than one. The kit's closing notes take the wire off such nets too.
-# Every net that reaches a signal pin of more than one shape loses its wire and is routed again
-# with the diodes' nets: so, in a scratch route of the reroute stage's diodes (765 such nets besides
-# the diodes' 763), the router ran its first three passes with no stop (runs/route_r7.rst).
+# pass with DRT-1231 (no access point) on a net that had not been touched: every time but one on the
+# same reset pin of a scan flop with a reset (sdfrtp_1 RESET_B), in the same session as the repairs
+# and in a session of its own alike, and once on a clock leaf buffer's output. The flow platform's LEF of
+# the library draws that RESET_B as three ports (two on li1, one on met1), and 57 signal pins of
+# 48 masters with more than one. Every net that reaches such a pin loses its wire and is routed
+# again with the diodes' nets: so, in a scratch route of the reroute stage's diodes (765 such nets
+# besides the diodes' 763), the router ran its first three passes with no stop
+# (runs/route_r7.rst). Any other pin that stops the router is handled by flow/antenna_round.sh.
 set multi [dict create]
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

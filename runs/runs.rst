@@ -1350,3 +1350,63 @@ the figure.
      - -
      - -
      - -
+   * - closure stage of 0a87a14 run again in the same clean clone after the session that started it ended (the stages before it unchanged by their stamps)
+     - 0a87a14
+     - same cells, diodes and router counts as the row above through the ninth pass (deterministic at twelve threads); 1,658, 1,180, 1,044 and 889 after passes 10 to 13 of 15 (the thirteenth took about an hour, most of it in one worker); the last two passes, the antenna check and the extraction after them were still running when this was landed
+     - -1.541 (extracted, before repair)
+     - -23.50
+     - 0.021
+     - -
+     - 889 (router, pass 13)
+     - -
+     - route_r7.rst
+   * - diode round alone on the final routes of d2d45d5, database written, then the router in an OpenROAD session of its own (scratch ip1/ip2, three threads)
+     - d4a23ac
+     - 430 nets over the ratio, 2,336 diodes, 763 nets unwired; DRT-1231 at 50% of the first pass on the same RESET_B pin and at the same count (5,593) as in the same-session routes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route_r7.rst
+   * - as the run above, with every net that reaches a signal pin of more than one port unwired too (765 nets; scratch ip3, three threads, three router passes)
+     - d4a23ac
+     - no stop; router 21,132 / 5,133 / 4,491 after passes 1 to 3 (25 min); 47 nets and 50 pins over the ratio after it
+     - -
+     - -
+     - -
+     - -
+     - 4,491 (router, pass 3)
+     - -
+     - route_r7.rst
+   * - flow/antenna.tcl with its router cut to one pass, on the routes of the run above (scratch ant_smoke, three threads)
+     - f206294
+     - 703 diodes, 122 nets and 770 multi-port nets unwired; one pass with no stop (11,558); 13 nets and 14 pins over the ratio; 1,330 s
+     - -
+     - -
+     - -
+     - -
+     - 11,558 (router, pass 1)
+     - -
+     - route_r7.rst
+   * - flow/antenna.tcl of c7325c0 through its driver, round 1 with fifteen router passes, on the reroute stage's routes of d2d45d5 (scratch ar, eight threads)
+     - c7325c0
+     - 430 nets over the ratio, 2,336 diodes, 763 + 765 nets unwired, no DRT-1231; router 21,132 / 5,133 / 4,491 / 1,972 / 1,447 / 1,270 / 1,172 / 1,110 / 1,049 / 1,047 / 691 after passes 1 to 11; still running when this was landed
+     - -
+     - -
+     - -
+     - -
+     - 691 (router, pass 11)
+     - -
+     - route_r7.rst
+   * - CI path from a clean clone, empty HOME (beside the closure stage's route and the scratch round)
+     - c7325c0
+     - ``bash .ci/run`` exited 0 in 994 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -47,9 +47,17 @@ on extracted parasitics. The closure stage puts in the last diodes and timing
 repairs; routing them in place, with the other nets' wires kept, stopped with
 DRT-1231 (a pin without an access point, on an untouched net) in every form
 tried, so it now takes every wire off and routes the whole block from its
-guides, as the kit's closing notes advise (0a87a14, runs/route_r6.rst). That
-route had not finished when this was written, so there is no closure result
-or sign-off run of the larger outline yet. On parasitics extracted from the trial routes, before any
+guides, as the kit's closing notes advise (0a87a14, runs/route_r6.rst); in
+its clean run it stood at 889 router violations after thirteen of its fifteen
+passes. Routes kept in place stop with DRT-1231 only on nets that reach a pin
+drawn as more than one port (RESET_B of the reset flops, among others); with
+those nets unwired, an antenna round routed in place on the final routes ran
+with no stop and took the nets over the antenna ratio from 430 to 47 in three
+passes, and the antenna stage (c7325c0) now runs two such rounds after the
+closure stage. Both routes still leave several hundred violations, gathered
+at the north-east corner of the table SRAM `u_table0` (runs/route_r7.rst), and
+neither had finished when this was written, so there is no closure result or
+sign-off run of the larger outline yet. On parasitics extracted from the trial routes, before any
 repair, setup was -1.465 ns (TNS -93.71 ns) and hold -0.087 ns at the slow corner. The clock
 tree of revision 3 has six cells from the pin to every register and meets its
 insertion-delay and skew limits at the end of the tree stage, on placement
@@ -76,10 +84,10 @@ sign-off extracted from a layout with shorts and opens.
 | Port skew, clock slew | sign-off limits | port skew 0.648 ns against 0.5 ns; clock slew 331 ps against 150 ps at tt on 372 pins | port skew 0.652 ns; clock slew 331 ps at tt on 372 pins | route_r2c.rst, cbc8bf3 |
 | Slew, capacitance | Liberty and SDC limits | slew over on 6,104 pins at ss, capacitance over on 122 | slew over on 6,113 pins at ss (worst 5.033 ns at an ECO repair buffer), capacitance over on 125 | route_r2c.rst, cbc8bf3 |
 | Global routing | no overflow | 441 overflowing gcell edges at placement and 1,072 at the routing stage on the 4.28 mm2 outline (564 and 1,271 before 2c48456), 1,390 at the reroute stage of d2d45d5 (route_r6.rst); 197,516 after the tree on the frozen outline | the base's, with the changed nets routed again | route_r4.rst, clean run of b142c0e; route_r6.rst, clean run of d2d45d5; route_r2c.rst, cbc8bf3 |
-| Detailed routing | no violation | 4.28 mm2 outline: 62,526 router violations after the first pass, 734 after the ninth, 118 after the fifteenth and last (met1 shorts 69, met2 23, met3 14); the final full route after the repair stage (d2d45d5) 116; the closure stage's route of 0a87a14 1,877 after its ninth pass, unfinished; not yet checked by sign-off; frozen outline: 1,809,535 after one pass, sign-off check fails 21 of 25 items with 47,579 markers | the base's, with the changed nets routed again; 47,683 markers | route_r4.rst, clean run of b142c0e; route_r6.rst, clean run of d2d45d5 and closure at 0a87a14; route_r2c.rst, cbc8bf3 |
+| Detailed routing | no violation | 4.28 mm2 outline: 62,526 router violations after the first pass, 734 after the ninth, 118 after the fifteenth and last (met1 shorts 69, met2 23, met3 14); the final full route after the repair stage (d2d45d5) 116; the closure stage's route of 0a87a14 889 after its thirteenth pass, unfinished; an in-place antenna round on d2d45d5's final routes 691 after its eleventh (scratch), unfinished; not yet checked by sign-off; frozen outline: 1,809,535 after one pass, sign-off check fails 21 of 25 items with 47,579 markers | the base's, with the changed nets routed again; 47,683 markers | route_r4.rst, clean run of b142c0e; route_r6.rst, clean run of d2d45d5 and closure at 0a87a14; route_r7.rst, closure at 0a87a14 and scratch round of c7325c0; route_r2c.rst, cbc8bf3 |
 | DRC | clean | 23 of 26 items fail, 211,932 results (m1.7 97,753, m1.2 59,897, m2.2 29,108, m2.7 14,173) | 23 of 26 items fail, 212,067 results | route_r2c.rst, cbc8bf3 |
 | LVS | clean | 1,933 shorts, 486,907 wires touching SRAM inner metal | 1,900 shorts, 486,911 wires touching SRAM inner metal | route_r2c.rst, cbc8bf3 |
-| Antennas | clean | 933 nets; 4.28 mm2 outline: 1,007 nets and 1,170 pins over the ratio on the detailed routes by the flow's own check; 4,707 diodes in the first round, after which 164 nets were still over (scratch, five router passes); on the final routes of d2d45d5, with the trial's 4,707 diodes in, 430 nets and 507 pins over; not yet checked by sign-off | 934 nets | route_r2c.rst, cbc8bf3; route_r5.rst, da83546 and scratch on b142c0e; route_r6.rst, d2d45d5 |
+| Antennas | clean | 933 nets; 4.28 mm2 outline: 1,007 nets and 1,170 pins over the ratio on the detailed routes by the flow's own check; 4,707 diodes in the first round, after which 164 nets were still over (scratch, five router passes); on the final routes of d2d45d5, with the trial's 4,707 diodes in, 430 nets and 507 pins over, 47 nets and 50 pins after one diode round routed in place for three passes (scratch); not yet checked by sign-off | 934 nets | route_r2c.rst, cbc8bf3; route_r5.rst, da83546 and scratch on b142c0e; route_r6.rst, d2d45d5; route_r7.rst, scratch on d2d45d5 |
 | Static IR drop | at most 3% per rail | 0.44% VDD, 0.40% VSS (SRAM power estimated) | 0.44% VDD, 0.40% VSS | route_r2c.rst, cbc8bf3 |
 | Power | (figure only) | 150.6 mW on the workload (estimate) | 150.6 mW | route_r2c.rst, cbc8bf3 |
 | Frozen base | no change outside `except` | - | pass (only the removed gate `_73423_` changes) | route_r2c.rst, cbc8bf3 |
@@ -134,8 +142,13 @@ off, and the reroute stage (`flow/reroute.tcl`) routes the repaired block from
 the start with the routing stage's settings. The closure stage
 (`flow/closure.tcl`) then repairs timing on the final routes' extracted
 parasitics, puts in the diodes that those routes still call for, takes every
-wire off and routes the whole block from its guides, and reports what that
-route still breaks of the antenna rules, before fill and GDS. `make signoff` (run as `make -j2 signoff`, so that the ECO routes
+wire off and routes the whole block from its guides. Two antenna rounds
+(`flow/antenna.tcl`, driven by `flow/antenna_round.sh`) follow, each in a
+session of its own: diodes for what the routes still break, and the router on
+the routed block with every other wire kept, apart from the nets that reach a
+pin drawn as more than one port, on which routes kept in place stopped with
+DRT-1231 (runs/route_r7.rst); a round that stops with DRT-1231 all the same
+runs again with the named pin's net unwired. Fill and GDS follow. `make signoff` (run as `make -j2 signoff`, so that the ECO routes
 beside the base revision's sign-off) rebuilds both revisions from a clean
 checkout to GDS. For `hca` it runs `signoff run signoff/hca.toml --record` and
 the project's own checks: the scan flush through all eight chains and the
@@ -225,7 +238,13 @@ without a colon.
   antenna ratio does not carry over from one full route to the next: on the
   final routes of d2d45d5, with the trial's 4,707 diodes in, 430 nets are
   over the ratio, 395 of which the trial routes did not break.
-- The closure stage (`flow/closure.tcl`) has not completed a run. Its
+- The closure stage (`flow/closure.tcl`) has not completed a run (its clean
+  run at 0a87a14 stood at 889 router violations after thirteen of fifteen
+  passes when this was written), nor has the antenna stage that follows it
+  (`flow/antenna.tcl`; a scratch round of it on the final routes of d2d45d5
+  stood at 691 after eleven passes, runs/route_r7.rst). The closure stage's
+  comment that no diode round follows its route predates the antenna stage
+  and was left so that its inputs stayed unchanged. Its
   router stopped in its first pass at first (DRT-1010) because the stage had
   extracted first: extraction reorders each wire into chained paths, which
   the router misreads, and it then reads wires of other nets on the wrong
