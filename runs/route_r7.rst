@@ -93,12 +93,12 @@ how far an in-place round converges: 430 nets over the ratio, 2,336 diodes,
 pass, beside the closure stage's full route of the same routes::
 
     pass         1       2       3      4      5      6      7      8      9     10     11     12    13
-    in place 21,132   5,133   4,491  1,972  1,447  1,270  1,172  1,110  1,049  1,047    691      -     -
+    in place 21,132   5,133   4,491  1,972  1,447  1,270  1,172  1,110  1,049  1,047    691    503     -
     closure  64,101  34,662  32,704  8,359  4,050  2,842  2,314  2,033  1,877  1,658  1,180  1,044   889
 
 The in-place round is ahead of the full route pass for pass; it stood near
-1,050 for three passes and fell to 691 in the eleventh, still some six times
-what the reroute stage left (116), and its later passes take longer (14 and
+1,050 for three passes and fell to 691 in the eleventh and 503 in the
+twelfth, still over four times what the reroute stage left (116), and its later passes take longer (14 and
 19 minutes for the ninth and tenth). Both runs were still routing when this
 record was landed, so neither's end, antenna count or timing is known. After
 its eighth pass 305 of its 1,110 violations lie in one 100 um square, x 700 to

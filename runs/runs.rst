@@ -1392,17 +1392,27 @@ the figure.
      - route_r7.rst
    * - flow/antenna.tcl of c7325c0 through its driver, round 1 with fifteen router passes, on the reroute stage's routes of d2d45d5 (scratch ar, eight threads)
      - c7325c0
-     - 430 nets over the ratio, 2,336 diodes, 763 + 765 nets unwired, no DRT-1231; router 21,132 / 5,133 / 4,491 / 1,972 / 1,447 / 1,270 / 1,172 / 1,110 / 1,049 / 1,047 / 691 after passes 1 to 11; still running when this was landed
+     - 430 nets over the ratio, 2,336 diodes, 763 + 765 nets unwired, no DRT-1231; router 21,132 / 5,133 / 4,491 / 1,972 / 1,447 / 1,270 / 1,172 / 1,110 / 1,049 / 1,047 / 691 / 503 after passes 1 to 12; still running when this was landed
      - -
      - -
      - -
      - -
-     - 691 (router, pass 11)
+     - 503 (router, pass 12)
      - -
      - route_r7.rst
    * - CI path from a clean clone, empty HOME (beside the closure stage's route and the scratch round)
      - c7325c0
      - ``bash .ci/run`` exited 0 in 994 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - CI path from a clean clone, empty HOME (beside the closure stage's route and the scratch round)
+     - 13af43f
+     - ``bash .ci/run`` exited 0 in 1,132 s
      - -
      - -
      - -
