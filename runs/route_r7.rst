@@ -110,14 +110,42 @@ It holds 40 diodes of the 7,043 in the block, so the diodes do not crowd it;
 the nets named in it are long nets through the north band (for example
 ``net3429``, driven from x 522 um and loading pins near x 1,891 um).
 
+Where the violations lie
+------------------------
+
+.. image:: route_r7_violations.png
+
+``runs/route_r7_violations.png``, drawn by ``scripts/drc_map.py`` from the
+router's per-pass reports and the reroute stage's DEF (macros in blue, each
+20 um square from white to red by its count, full red at ten): left, the
+reroute stage after its eighth pass (682); middle, the closure stage's full
+route after its thirteenth (889); right, the scratch in-place round after its
+twelfth (503). Counts from the same reports::
+
+    report                         all   in the corner x 580-800,   inside u_table0's   shorts with
+                                         y 1,400-1,620 um          outline (met1-3)    u_table0 itself
+    reroute, pass 8                682     150                        35                  13
+    closure full route, pass 13    889     515                       278                  99
+    in-place round, pass 12        503     106                         8                   1
+
+So the closure stage's full route does not only crowd the corner: over half
+of what it leaves lies there, 278 of it inside the outline of the SRAM, on
+met1 to met3 where the SRAM's obstructions stand, and 99 are shorts with the
+macro itself. The in-place round, which keeps the reroute's wires, puts almost
+nothing there. Why the full route from the closure stage's guides enters the
+macro when the reroute's full route did not was not found this session; the
+guides of the nets named there are the next thing to read.
+
 Where this leaves closure
 =========================
 
 Both ways of routing the closure stage's repairs and diodes, the full route
 from the guides and the in-place round, leave several hundred violations
-where the reroute stage's full route left 116, and both gather them at the
-same macro corner, on long north-band nets. The next step is at that cause:
-less demand at the north-east corner of ``u_table0`` (a partial placement
-blockage or a wider keep-out there, judged at global route by the congestion
-map and the census of nets through it), then the stages from placement on.
+where the reroute stage's full route left 116, and both have their worst
+square at the north-east corner of ``u_table0``, on long north-band nets;
+the full route's are mostly inside the macro's outline. The next steps are
+the guides of the nets that the full route takes into the macro, and less
+demand at that corner (a partial placement blockage or a wider keep-out
+there, judged at global route by the congestion map and the census of nets
+through it), then the stages from placement on.
 No sign-off run of the 4.28 mm2 outline has been made yet.
