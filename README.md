@@ -55,7 +55,9 @@ those nets unwired, an antenna round routed in place on the final routes ran
 with no stop and took the nets over the antenna ratio from 430 to 47 in three
 passes, and the antenna stage (c7325c0) now runs two such rounds after the
 closure stage. Both routes still leave several hundred violations, gathered
-at the north-east corner of the table SRAM `u_table0` (runs/route_r7.rst), and
+at the north-east corner of the table SRAM `u_table0`, where 278 of the full
+route's 889 lie inside the macro's outline (runs/route_r7.rst,
+runs/route_r7_violations.png), and
 neither had finished when this was written, so there is no closure result or
 sign-off run of the larger outline yet. On parasitics extracted from the trial routes, before any
 repair, setup was -1.465 ns (TNS -93.71 ns) and hold -0.087 ns at the slow corner. The clock
@@ -183,7 +185,7 @@ serve integration trials only.
 | `tb/` | self-checking top-level bench (thirteen runs in sign-off), scan-flush and reset benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, and generators of the pictures under runs/ (`layout_picture.py`, `drc_map.py`) |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | plan (`spec.rst`), interface specification, design review |
 | `runs/` | run table and records |
