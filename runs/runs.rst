@@ -1420,3 +1420,13 @@ the figure.
      - -
      - -
      - -
+   * - CI path from a clean clone, empty HOME (alone)
+     - f129e7b
+     - ``bash .ci/run`` exited 0 in 1,064 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
