@@ -57,7 +57,7 @@ set estimator_inputs [get_ports {est_valid est_data[*] est_last}]
 set estimator_outputs [get_ports est_ready]
 set formatter_inputs [get_ports fmt_ready]
 set formatter_outputs [get_ports {fmt_valid fmt_data[*] fmt_last}]
-set ahb_inputs [get_ports {hsel haddr[*] hwrite hsize[*] htrans[*] hready hwdata[*]}]
+set ahb_inputs [get_ports {hresetn hsel haddr[*] hwrite hsize[*] htrans[*] hready hwdata[*]}]
 set ahb_outputs [get_ports {hreadyout hresp hrdata[*]}]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
@@ -70,13 +70,13 @@ if {$mode eq "func"} {
   set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X $estimator_inputs
   set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X $formatter_inputs
   set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X $ahb_inputs
-  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {rst_core_n hresetn test_mode scan_en scan_in[*]}]
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {rst_core_n test_mode scan_en scan_in[*]}]
   set_load 0.020 $estimator_outputs
   set_load 0.040 $formatter_outputs
   set_load 0.030 $ahb_outputs
   set_load 0.020 [get_ports {scan_out[*]}]
 } else {
-  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [get_ports {rst_core_n hresetn test_mode scan_en scan_in[*] est_valid est_data[*] est_last fmt_ready hsel haddr[*] hwrite hsize[*] htrans[*] hready hwdata[*]}]
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [get_ports {rst_core_n test_mode scan_en scan_in[*] est_valid est_data[*] est_last fmt_ready hresetn hsel haddr[*] hwrite hsize[*] htrans[*] hready hwdata[*]}]
   set_load 0.040 [all_outputs]
 }
 
@@ -121,13 +121,13 @@ if {$mode eq "func"} {
   set other_output_delay 20.0
 }
 
-# Scan, test and the AHB reset
+# Scan and test
 set_input_delay {*}$core_edge -min 0.0 $core_scan_inputs
 set_input_delay {*}$core_edge -max $other_input_delay $core_scan_inputs
 set_output_delay {*}$core_edge -min 0.0 $core_scan_outputs
 set_output_delay {*}$core_edge -max $other_output_delay $core_scan_outputs
-set_input_delay {*}$host_edge -min 0.0 [concat $host_scan_inputs [get_ports hresetn]]
-set_input_delay {*}$host_edge -max $other_input_delay [concat $host_scan_inputs [get_ports hresetn]]
+set_input_delay {*}$host_edge -min 0.0 $host_scan_inputs
+set_input_delay {*}$host_edge -max $other_input_delay $host_scan_inputs
 set_output_delay {*}$host_edge -min 0.0 $host_scan_outputs
 set_output_delay {*}$host_edge -max $other_output_delay $host_scan_outputs
 set_input_delay {*}$core_edge -min 0.0 [get_ports {test_mode scan_en}]

@@ -22,7 +22,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export ABC_CLOCK_PERIOD_IN_PS = 12500
 
-# The delay-oriented ABC script with no adder map keeps slow-corner paths short on sky130hd, since the
+# The flow's area ABC script with no adder map keeps slow-corner paths short on sky130hd, since the
 # kit's full adders ripple at 1.2 ns a bit there. Yosys's own ABC pass runs first, which gave 13% fewer
 # cells and 7% less area than leaving it out, at 0.2 ns of placed slack (runs/synth_trial.rst).
 export ABC_AREA = 1

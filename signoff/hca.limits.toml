@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 76000
+cells = 38000
 
 [[corner]]
 name = "ss_100C_1v60"
@@ -71,7 +71,7 @@ driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 40
 
 [[timing.port]]
-name = ["hsel", "haddr*", "hwrite", "hsize*", "htrans*", "hready", "hwdata*", "hreadyout", "hresp", "hrdata*"]
+name = ["hresetn", "hsel", "haddr*", "hwrite", "hsize*", "htrans*", "hready", "hwdata*", "hreadyout", "hresp", "hrdata*"]
 modes = ["func"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 9.0]
