@@ -53,7 +53,10 @@
       "+test=ecc",
       "+test=resets",
       "+test=reset_cycles",
-      "+test=scan"
+      "+test=scan",
+      "+test=zphi_cell",
+      "+test=host_reset_view",
+      "+test=run_stop_race"
     ]
   },
   "spec": "doc/spec.rst",

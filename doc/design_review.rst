@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. Each fault below was
-shown with a failing case. The plan (``doc/spec.rst``) carries every fix. The
+shown with a failing case. The plan carries every fix. The
 last column names the test or run that covers the case; "open" means that it
 has not run yet.
 
@@ -64,8 +64,12 @@ has not run yet.
        was lost with OKAY.
      - medium
      - The AHB interface takes ``hresetn`` directly; only the copy to the core
-       is synchronized.
-     - bench run ``resets``
+       is synchronized. ``hresetn`` does not reset the synchronizer that brings
+       the host side the core's state, so the host never answers from a
+       reset value.
+     - bench runs ``resets`` and ``host_reset_view`` (a commit, a table access
+       and a clear in the first ``hclk`` cycle after ``hresetn`` alone, with
+       ``CORE_RESET`` reading 0 throughout)
    * - R7
      - ``rst_core_n`` during a table write: a toggle handshake answered OKAY
        for a write that never happened, or a reset toggle looked like a

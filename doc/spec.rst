@@ -13,7 +13,7 @@ first, each carrying its gate index.
 Everything except the AHB host interface runs on ``clk_core`` at 80 MHz. The
 block is implemented flat as one level, ``hca``, in sky130hd with nine
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Ports and registers are given in
-the interface specification (``doc/interface.rst``). This document fixes the
+the interface specification. This document fixes the
 function bit by bit, so that the reference model and the RTL can be compared
 on every bit of ``fmt_data``.
 
@@ -396,35 +396,47 @@ ZPHI backward pass
 ------------------
 
 The backward pass reads the ray from its last gate down to gate 0. With
-``I(L) = 0`` and ``S(L) = 0`` for a ray of ``L`` gates, each gate ``g`` gives:
+``I(L) = 0`` and ``S(L) = 0`` for a ray of ``L`` gates and ``L0 = LOG2(I0, 25)``
+for the ray, each gate ``g`` gives:
 
 ::
 
    I(g) = usat_25(I(g+1) + T(g))                             reflectivity integral from g out
    if ATT and T(g) != 0:
        LI = LOG2(I(g), 25)
-       CI = EXP2(LI + LC - 2048, 26)                         C * I(g)
-       LD = LOG2(usat_27(I0 + CI), 27)
-       A  = EXP2(LOG2(T(g), 16) + LC - LD + ZPHI_KA, 20)     specific attenuation term, 1/4096 dB
+       CN = EXP2(LI + LC - L0 + 512, 26)                     1024 C I(g) / I0
+       D  = LOG2(1024 + CN, 27) - 2563                       log2(1 + C I(g) / I0), 1/256 octave
+       SN = D > 0 ? EXP2(LOG2(D, 13) + ZPHI_KA - 135, 20) : 0
+       S(g) = max(S(g+1), SN)
    else:
-       A  = 0
-   S(g)   = usat_28(S(g+1) + A)
+       S(g) = S(g+1)
    PIA(g) = ATT ? max(0, (PIAT << 8) - S(g)) >> 8 : 0
    Zc(g)  = sat_12(Z(g) + PIA(g))
    Zdrc(g) = sat_10(Zdr(g) + ((PIA(g) * ZDR_FRAC) >> 8))
 
 The exponent sums are signed, and EXP2 of a negative value is 0. ``ZPHI_KA``
-(12 bits) is ``round(256 log2(69.49 / b))``, the two-way scale ``10/(b ln 10)``
-in 1/16 dB with the extra 8 fraction bits of ``A``. ``ZDR_FRAC`` (8 bits) is the
-fraction of PIA applied to Zdr, in 1/256.
+(12 bits) is ``round(256 log2(69.49 / b))``, the logarithm of the two-way
+scale ``10/(b ln 10)`` in 1/16 dB, and the constant 135 is ``-256 log2(ln 2)``,
+which turns ``D`` from octaves to natural logarithms. With ``D`` in 1/256 octave,
+``S`` comes out in 1/4096 dB.
+``LOG2(1024)`` is 2563, so ``D`` is 0 when ``CN`` is. ``LOG2`` falls by up to
+3 where ``CORR`` steps down between segments, so ``SN`` can fall by a few LSB
+from one gate to the next, and the maximum keeps ``S`` and ``PIA`` monotonic in
+range. ``ZDR_FRAC`` (8 bits) is the fraction of PIA applied to Zdr, in 1/256.
 
 ``S(g)`` is twice the integral of the specific attenuation from ``g`` to the
-far end of the rain segment, so ``PIA(g) = alpha dPhi - S(g)``, clamped at zero.
-A gate beyond the rain cell gets the full ``PIAT``, and a gate before it gets
-almost none. Because ``I(g)`` includes the gate's own term, the sum takes the
-upper end of each gate's interval, which leaves part of ``PIAT`` before a very
-short cell (51 of 157 for a cell of three gates, traced by hand in the model's
-self-test) and under 1/16 of it for cells of 40 gates and more.
+far end of the rain segment, in 1/4096 dB. The integral has the closed form
+``(10/b) log10(1 + C I(g)/I0)``, so ``S`` follows from ``I(g)`` at each gate and
+no sum of per-gate terms is needed. ``PIA(g) = alpha dPhi - S(g)``, clamped at
+zero. A gate beyond the rain cell has ``I = 0`` and gets the full ``PIAT``. A
+gate in front of it has ``I(g) = I0`` and gets no PIA. That residual is 0 while
+``CM`` is below its saturation
+(``E`` under 4096, that is ``b PIAT`` under 48.2 dB, or ``PIAT`` up to 989 at
+b = 0.78), which the model's self-test checks for every such ``PIAT`` over a
+spread of ``I0`` from 1 to ``2^25 - 1``. Beyond it ``LC`` is capped, and the
+residual grows with ``PIAT``. The ratio ``C I(g)/I0`` is formed in the log
+domain, so ``C I`` never saturates. Inside the cell ``S`` carries the error of
+the piecewise-linear ``LOG2`` and ``EXP2``.
 
 The base revision uses a gate with an uncorrectable word as read, and flags it
 in the output record only.
@@ -598,7 +610,7 @@ Latency and throughput
      - 9
    * - ZPHI constants after the last write
      - 4
-   * - backward pass: read, capture, decode, accumulate, A, PIA, correction
+   * - backward pass: read, capture, decode, integral, S, PIA, correction
      - 13
    * - classifier: quantize, table read, capture, sums, argmax, output register
      - 7
@@ -626,9 +638,10 @@ Configuration
 =============
 
 The host programs configuration fields in the hclk domain and commits them.
-The core keeps two banks of committed configuration. Each ray takes the active
-bank when its first gate is accepted and uses it to its last output, so a ray
-always runs under one configuration from end to end (R5).
+The core keeps two banks of committed configuration. Each ray takes the bank
+that was active in the cycle before its first gate is accepted, the bank whose
+``RUN`` let ``est_ready`` rise, and uses it to its last output, so a ray always
+runs under one configuration from end to end (R5).
 
 A commit copies the host registers into the inactive bank and makes it active.
 It waits until no ray in flight, from the input register to the output
@@ -638,8 +651,9 @@ as pending until it completes.
 
 After ``rst_core_n`` the core holds no configuration. ``est_ready`` stays low
 until the first commit completes, and the status shows it (case 5 of the second
-review). The unit accepts rays only while the active configuration's ``RUN`` bit
-is set.
+review). The unit starts a ray only under a bank whose ``RUN`` bit is set. A first
+gate accepted in the cycle after a commit has made a bank with ``RUN`` 0 active
+starts its ray under the bank before, and that ray is counted against it.
 
 Clocks, resets and crossings
 ============================
@@ -674,7 +688,8 @@ Resets
   the second review). A reset in mid-write damages at most the addressed word.
 - ``hresetn`` resets the host interface directly, since AMBA releases it
   synchronously to ``hclk``, so a transfer in the first cycle after release is
-  taken (R6).
+  taken (R6). It does not reset the synchronizer that brings the host the
+  core's state, which goes on sampling while ``hresetn`` is low.
 - Each reset reaches its partner's half of every handshake through a
   synchronizer, as a synchronous clear. A pending access then ends with an
   AHB ERROR, and held data is taken only on a completed handshake, so either
@@ -731,20 +746,19 @@ pass takes
    T'(g) = U(g) ? 0 : T(g)
 
 in place of ``T(g)`` in every equation of the ZPHI backward pass, both in the
-sum for ``I(g)`` and in the condition ``T(g) != 0`` that gives ``A``. For a
-withheld gate this gives:
+sum for ``I(g)`` and in the condition ``T(g) != 0``. For a withheld gate, as
+for any gate with ``T(g) = 0``, this gives:
 
 - ``I(g) = I(g+1)``, so its term is left out of the reflectivity integral
-- ``A = 0``, so ``S(g) = S(g+1)`` and its term is left out of the attenuation
-  integral
+- ``S(g) = S(g+1)``, so its term is left out of the attenuation integral
 - ``PIA(g)``, ``Zc(g)`` and ``Zdrc(g)`` from ``S(g+1)`` by the usual equations,
   with ``Z(g)`` and ``Zdr(g)`` as read
 
 A withheld far gate gives ``I = 0`` and ``S = 0``. Gates between a withheld gate
 and the radar see ``I`` and ``S`` without its term, so their ``PIA``, ``Zc`` and
 ``Zdrc`` may differ from those of ``hca``. Gates beyond it are the same. When
-``ATT`` is 0, every ``A`` and ``PIA`` is 0 in both revisions and the corrected
-values do not differ.
+``ATT`` is 0, every ``PIA`` is 0 in both revisions and the corrected values do
+not differ.
 
 The class stage forces the unknown class for a withheld gate:
 
@@ -753,7 +767,9 @@ The class stage forces the unknown class for a withheld gate:
    class = 15 (unknown) if dv = 0 or U(g) = 1 or sum_best < UNKNOWN_MIN, else best
 
 The table addresses, the class sums and the confidence ``sum_best[10:3]`` are
-formed from the values as read, as in ``hca``.
+formed from the gate's own corrected values (features 0 and 1), as in ``hca``,
+so for a withheld gate and the gates nearer the radar they may differ from
+those of ``hca``.
 
 Output record
 -------------
@@ -767,12 +783,9 @@ Output record
    * - 3:0, class
      - from the sums, 15 if ``dv = 0`` or below ``UNKNOWN_MIN``
      - 15
-   * - 24:13, 34:25, 66:55, corrected Z and Zdr, PIA
+   * - 24:13, 34:25, 66:55, 74:67, corrected Z and Zdr, PIA, confidence
      - with ``T(g)`` as read
      - with ``T'(g) = 0``
-   * - 74:67, confidence
-     - ``sum_best[10:3]``
-     - ``sum_best[10:3]``
    * - 75, 76
      - corrected and uncorrectable flags
      - corrected and uncorrectable flags
@@ -780,8 +793,9 @@ Output record
      - as read
      - as read
 
-Gates with ``U(g) = 0`` keep the base fields, except the corrected values of
-gates nearer the radar than a withheld gate of the same ray, as above. The
+Gates with ``U(g) = 0`` keep the base fields, except the corrected values, class
+and confidence of gates nearer the radar than a withheld gate of the same ray,
+as above. The
 order, timing and number of records are the same in both revisions.
 
 Sticky status bit
@@ -807,9 +821,9 @@ Implementation
 The base revision carries what the ECO needs, so that the change fits the
 spare cells beside the ray-buffer read path and the status logic:
 
-- ``U(g)`` travels with the gate from the decoder to the addend registers of
-  both accumulators, to the class stage and to the output record
-- both accumulators take registered addends (``T`` and ``A``)
+- ``U(g)`` travels with the gate from the decoder to the addend register of
+  the reflectivity integral, to the class stage and to the output record
+- the integral takes a registered addend (``T``)
 - the class stage has a forced-unknown input, driven by ``dv = 0`` in ``hca``
 - the core keeps a sticky bit for ``STATUS`` bit 13 whose set input is tied
   low in ``hca``, cleared by the clear-sticky command and carried by the
@@ -825,8 +839,8 @@ because the sticky bit and both of its snapshot bits already exist in ``hca``.
      - Change
    * - ``hca_zphi_bwd``
      - the registered ``T`` addend is masked with ``U(g)`` in front of the
-       integral adder, and the masked value gives ``T(g) != 0``, so the
-       registered ``A`` addend of the gate is 0
+       integral adder, and the masked value gives ``T(g) != 0``, so the gate
+       keeps ``S(g) = S(g+1)``
    * - ``hca_classifier``
      - ``U(g)`` is ORed into the forced-unknown input
    * - ``hca``

@@ -55,8 +55,8 @@
       "+test=reset_cycles",
       "+test=scan",
       "+test=eco_withheld",
-      "+test=eco_sticky",
-      "+test=eco_clear"
+      "+test=eco_sticky,eco_clear",
+      "+test=zphi_cell,host_reset_view,run_stop_race"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,8 +1,8 @@
 --- a/tb/hca_tb.sv
 +++ b/tb/hca_tb.sv
-@@ -15,6 +15,14 @@
-   localparam int TABLE_LIMIT = 24;
-   localparam real RESET_MIN_NS = 60.0;
+@@ -22,6 +22,14 @@
+   localparam int RUN_Z_CAL = -800;
+   localparam int STOP_Z_CAL = -704;
  
 +  // ECO RUNS
 +  localparam int CELL_INSIDE = 0;
@@ -15,7 +15,7 @@
    // REGISTER MAP (word index)
    localparam int R_ID = 0;
    localparam int R_CTRL = 1;
-@@ -45,7 +53,8 @@
+@@ -52,7 +60,8 @@
    localparam int S_IDLE = 10;
    localparam int S_BANK = 11;
    localparam int S_ECC = 12;
@@ -25,7 +25,7 @@
  
    // TRANSFER RESULTS
    localparam int OKAY = 0;
-@@ -449,9 +458,13 @@
+@@ -458,9 +467,13 @@
    // ECC STICKY TRACKING
    localparam int STICKY_UNKNOWN = 2;
    int      sticky_expect = 0;
@@ -39,7 +39,7 @@
  
    function automatic string record_text(bit [79:0] r);
      return $sformatf("class %0d gate %0d Zc %0d Zdrc %0d rho %0d KDP %0d PIA %0d conf %0d corr %0d unc %0d rain %0d ray %0d",
-@@ -577,6 +590,8 @@
+@@ -586,6 +599,8 @@
        uncorrectable_records++;
      if (data[75] && sticky_expect != STICKY_UNKNOWN)
        sticky_expect = 1;
@@ -48,7 +48,7 @@
      foreach (r.options[k])
        if (r.options[k].ok && (r.options[k].records[index] !== data || last != (index == r.length - 1))) begin
          r.options[k].ok = 1'b0;
-@@ -587,12 +602,27 @@
+@@ -596,12 +611,27 @@
        finish_ray(r);
    endfunction
  
@@ -76,7 +76,7 @@
      chosen = -1;
      foreach (r.options[k])
        if (r.options[k].ok && r.options[k].cfg >= cfg_floor && (chosen < 0 || r.options[k].cfg < r.options[chosen].cfg))
-@@ -991,6 +1021,10 @@
+@@ -1003,6 +1033,10 @@
        end
        if (fmt_valid && fmt_ready && fmt_data[75])
          last_corrected_cycle = core_cycle;
@@ -87,7 +87,7 @@
        if (fmt_valid && fmt_ready) begin
          records_out++;
          take_record(fmt_data, fmt_last);
-@@ -1056,6 +1090,7 @@
+@@ -1068,6 +1102,7 @@
      previous_length = 0;
      wait_run = 0;
      sticky_expect = 0;
@@ -95,7 +95,7 @@
    endfunction
  
    // AHB MASTER
-@@ -1389,8 +1424,10 @@
+@@ -1406,8 +1441,10 @@
          cfg_pending = -1;
        else if (result == OKAY) begin
          cfg_pending = id;
@@ -107,7 +107,7 @@
        end else if (result == ERROR || result == TIMEOUT)
          cfg_pending = previous;
      endtask
-@@ -1569,8 +1606,8 @@
+@@ -1586,8 +1623,8 @@
        hclk_wait(STATUS_DELAY + 2);
        status_read(status);
        if (check_state) begin
@@ -118,7 +118,7 @@
            miss($sformatf("STATUS 0x%08h after a core reset: expected not configured, idle, no ECC, ray count 0", status));
        end
        expected_bank = status[S_BANK];
-@@ -1630,13 +1667,17 @@
+@@ -1647,13 +1684,17 @@
          miss($sformatf("%s: RAY_COUNT %0d, expected %0d", where, status[23:16], rays_done % 256));
        if (sticky_expect != STICKY_UNKNOWN && status[S_ECC] != sticky_expect[0])
          miss($sformatf("%s: ECC_CORRECTED %0d, expected %0d", where, status[S_ECC], sticky_expect));
@@ -137,7 +137,7 @@
      endtask
  
      // PERFORMANCE WINDOWS
-@@ -2322,7 +2363,7 @@
+@@ -2339,7 +2380,7 @@
        if (uncorrectable_records - before_uncorrectable != (uncorrectable ? hits : 0))
          miss($sformatf("%s: %0d records flagged uncorrectable, expected %0d", what,
                         uncorrectable_records - before_uncorrectable, uncorrectable ? hits : 0));
@@ -146,7 +146,7 @@
          clear_sticky();
          check_quiet({what, ", after CLEAR_STICKY"});
        end
-@@ -2392,6 +2433,7 @@
+@@ -2409,6 +2450,7 @@
          reg_write(R_COMMAND, 32'd2, OKAY, result);
          clear_cycle = core_cycle;
          sticky_expect = STICKY_UNKNOWN;
@@ -154,7 +154,7 @@
          drain();
          // a corrected record taken well after the clear was read after it
          if (out_rays.size() == 0) begin
-@@ -2537,6 +2579,7 @@
+@@ -2554,6 +2596,7 @@
          default: begin
            reg_write(R_COMMAND, 32'd2, -1, op_result);
            sticky_expect = STICKY_UNKNOWN;
@@ -162,7 +162,7 @@
          end
        endcase
      endtask
-@@ -2612,6 +2655,7 @@
+@@ -2629,6 +2672,7 @@
            resolve_bank_after_host_reset();
          check_all_registers();
          sticky_expect = STICKY_UNKNOWN;
@@ -170,9 +170,9 @@
        end
        if (op == OP_TABLE_WRITE || op == OP_TABLE_READ) begin
          if (op == OP_TABLE_WRITE && op_result != OKAY)
-@@ -2790,6 +2834,437 @@
-       send_rays(4, 200, PROFILE_WEATHER);
-       check_quiet("after shift");
+@@ -3154,6 +3198,427 @@
+                      entered, stops_entered));
+       check_quiet("stops");
      endtask
 +
 +    // ECO REVISION
@@ -204,16 +204,6 @@
 +      set_reg(R_MASK + 1, mask1);
 +      set_reg(R_MASK + 2, mask2);
 +      commit();
-+    endtask
-+
-+    task feed_ray(bit [95:0] gates[$]);
-+      feed_t entry;
-+      foreach (gates[g]) begin
-+        entry.data = gates[g];
-+        entry.last = g == gates.size() - 1;
-+        entry.idle = 0;
-+        feed.push_back(entry);
-+      end
 +    endtask
 +
 +    // A weather ray whose rain cell gives ATT and spans at least six gates: well
@@ -608,22 +598,22 @@
    endclass
  
    bench_c bench;
-@@ -2797,7 +3272,7 @@
-   // RUN SELECTION
+@@ -3173,7 +3638,7 @@
    initial begin
      int seed;
+     string names[$];
 -    model = new;
 +    model = new(1'b1);
      bench = new;
      host_reg_reset();
      for (int t = 0; t < 3; t++)
-@@ -2821,6 +3296,9 @@
-       "resets": bench.test_resets();
-       "reset_cycles": bench.test_reset_cycles();
-       "scan": bench.test_scan();
-+      "eco_withheld": bench.test_eco_withheld();
-+      "eco_sticky": bench.test_eco_sticky();
-+      "eco_clear": bench.test_eco_clear();
-       default: miss($sformatf("unknown test %s", test_name));
-     endcase
-     note($sformatf("%0d rays and %0d records checked against the model", rays_checked, records_checked));
+@@ -3203,6 +3668,9 @@
+         "zphi_cell": bench.test_zphi_cell();
+         "host_reset_view": bench.test_host_reset_view();
+         "run_stop_race": bench.test_run_stop_race();
++        "eco_withheld": bench.test_eco_withheld();
++        "eco_sticky": bench.test_eco_sticky();
++        "eco_clear": bench.test_eco_clear();
+         default: miss($sformatf("unknown test %s", test_name));
+       endcase
+     end

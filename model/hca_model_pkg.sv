@@ -174,8 +174,8 @@ package hca_model_pkg;
     bit         gate_corrected[MAX_GATES];
     bit         gate_uncorrectable[MAX_GATES];
     int         gate_integral[MAX_GATES];
+    int         gate_octaves[MAX_GATES];
     int         gate_attenuation[MAX_GATES];
-    int         gate_attenuation_sum[MAX_GATES];
     int         gate_pia[MAX_GATES];
     int         gate_z_corrected[MAX_GATES];
     int         gate_zdr_corrected[MAX_GATES];
@@ -586,22 +586,34 @@ package hca_model_pkg;
     endfunction
 
     // ZPHI BACKWARD
-    // In hca_eco a withheld gate enters both integrals with T = 0, while its Z and Zdr
-    // are still corrected as read.
+    // S from I(g), with LOG2(I0) and LC of the ray, and D on the side
+    static function int attenuation_at(int integral, int log_total, int log_c, int ka, output int octaves);
+      int ratio;
+      ratio = int'(exp2q(longint'(log2q(longint'(integral), 25) + log_c - log_total + 512), 26));
+      octaves = log2q(longint'(1024 + ratio), 27) - 2563;
+      if (octaves <= 0)
+        return 0;
+      return int'(exp2q(longint'(log2q(longint'(octaves), 13) + ka - 135), 20));
+    endfunction
+
+    // S follows from I at each gate with a term, held at the largest value so far
+    // because LOG2 is not monotonic, and a gate without a term keeps S of the gate
+    // beyond. In hca_eco a withheld gate enters with T = 0, so it leaves I
+    // and S as they were, while its Z and Zdr are still corrected as read.
     function void correct_attenuation();
       int integral;
-      int attenuation_sum;
       int attenuation;
+      int next;
+      int octaves;
       int t_value;
-      int log_integral;
-      int scaled_integral;
-      int log_denominator;
-      int exponent;
+      int log_total;
       int pia;
       int z_read;
       int zdr_read;
       integral = 0;
-      attenuation_sum = 0;
+      attenuation = 0;
+      octaves = 0;
+      log_total = log2q(longint'(zphi_i0), 25);
       for (int g = ray_length - 1; g >= 0; g--) begin
         t_value = int'(gate_record_read[g][75:60]);
         if (gate_withheld(g))
@@ -610,28 +622,23 @@ package hca_model_pkg;
         zdr_read = int'($signed(gate_record_read[g][21:12]));
 
         integral = saturate_unsigned(integral + t_value, 25);
-        attenuation = 0;
         if (zphi_att && t_value != 0) begin
-          log_integral = log2q(longint'(integral), 25);
-          exponent = log_integral + zphi_lc - 2048;
-          scaled_integral = int'(exp2q(longint'(exponent), 26));
-          log_denominator = log2q(longint'(saturate_unsigned(zphi_i0 + scaled_integral, 27)), 27);
-          exponent = log2q(longint'(t_value), 16) + zphi_lc - log_denominator + config_in_use.zphi_ka;
-          attenuation = int'(exp2q(longint'(exponent), 20));
+          next = attenuation_at(integral, log_total, zphi_lc, config_in_use.zphi_ka, octaves);
+          if (next > attenuation)
+            attenuation = next;
         end
-        attenuation_sum = saturate_unsigned(attenuation_sum + attenuation, 28);
 
         pia = 0;
         if (zphi_att) begin
-          pia = (zphi_piat <<< 8) - attenuation_sum;
+          pia = (zphi_piat <<< 8) - attenuation;
           if (pia < 0)
             pia = 0;
           pia = pia >>> 8;
         end
 
         gate_integral[g] = integral;
+        gate_octaves[g] = octaves;
         gate_attenuation[g] = attenuation;
-        gate_attenuation_sum[g] = attenuation_sum;
         gate_pia[g] = pia;
         gate_z_corrected[g] = saturate_signed(z_read + pia, 12);
         gate_zdr_corrected[g] = saturate_signed(zdr_read + ((pia * config_in_use.zdr_frac) >>> 8), 10);

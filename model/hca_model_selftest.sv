@@ -369,17 +369,87 @@ module hca_model_selftest;
       model.gate_record_read[g][75:60] = 16'(model.gate_t[g]);
     end
     model.correct_attenuation();
-    check("A gate 4", model.gate_attenuation[4], 16288);
-    check("A gate 3", model.gate_attenuation[3], 7312);
-    check("A gate 2", model.gate_attenuation[2], 3296);
-    check("S gate 2", model.gate_attenuation_sum[2], 26896);
+    check("S gate 5", model.gate_attenuation[5], 0);
+    check("I gate 4", model.gate_integral[4], 3000);
+    check("D gate 4", model.gate_octaves[4], 485);
+    check("S gate 4", model.gate_attenuation[4], 30592);
+    check("D gate 3", model.gate_octaves[3], 620);
+    check("S gate 3", model.gate_attenuation[3], 40192);
+    check("D gate 2", model.gate_octaves[2], 687);
+    check("S gate 2", model.gate_attenuation[2], 44928);
+    check("S gate 0", model.gate_attenuation[0], 44928);
     check("PIA gate 5", model.gate_pia[5], 157);
-    check("PIA gate 4", model.gate_pia[4], 93);
-    check("PIA gate 3", model.gate_pia[3], 64);
-    check("PIA gate 2", model.gate_pia[2], 51);
-    check("PIA gate 0", model.gate_pia[0], 51);
-    check("Zc gate 4", model.gate_z_corrected[4], 93);
-    check("Zdrc gate 4", model.gate_zdr_corrected[4], 13);
+    check("PIA gate 4", model.gate_pia[4], 37);
+    check("PIA gate 3", model.gate_pia[3], 0);
+    check("PIA gate 2", model.gate_pia[2], 0);
+    check("PIA gate 0", model.gate_pia[0], 0);
+    check("Zc gate 4", model.gate_z_corrected[4], 37);
+    check("Zdrc gate 4", model.gate_zdr_corrected[4], 5);
+
+    // SN falls from I = 1661 to I = 1664 by a step of LOG2, and S keeps the larger.
+    model.ray_length = 2;
+    model.gate_rain[0:1] = '{1, 1};
+    model.gate_t[0:1] = '{3, 1661};
+    model.gate_phase_filtered[0:1] = '{0, 400};
+    model.derive_zphi();
+    check("two-gate cell PIAT", model.zphi_piat, 157);
+    for (int g = 0; g < 2; g++) begin
+      model.gate_record_read[g] = '0;
+      model.gate_record_read[g][75:60] = 16'(model.gate_t[g]);
+    end
+    model.correct_attenuation();
+    check("S gate 1 of the two-gate cell", model.gate_attenuation[1], 45056);
+    check("SN at I = I0", hca_model::attenuation_at(1664, hca_model::log2q(1664, 25), model.zphi_lc, 1658, shift), 44928);
+    check("S gate 0 held at the larger", model.gate_attenuation[0], 45056);
+
+    // A gate in front of the cell has I = I0, where S must leave no PIA for every
+    // PIAT below the saturation of CM, whatever I0.
+    begin
+      int spread[$];
+      int failures;
+      int worst;
+      int residual;
+      int octaves;
+      int attenuation;
+      int short_of;
+      spread = {1, 2, 3, 255, 256, 6000, 65535, 65536, 33553920, 33554431};
+      while (spread.size() < 40)
+        spread.push_back(1 + int'($urandom() % 33554431));
+      model.config_in_use = model_cfg_reset();
+      model.ray_length = 2;
+      model.gate_rain[0:1] = '{1, 1};
+      model.gate_t[0:1] = '{1, 1};
+      model.gate_phase_filtered[0] = 0;
+      failures = 0;
+      worst = 0;
+      short_of = 0;
+      for (int piat = 1; piat <= 989; piat++) begin
+        model.gate_phase_filtered[1] = (piat * 256 + 100) / 101;
+        model.derive_zphi();
+        if (model.zphi_piat != piat || model.zphi_e >= 4096 || !model.zphi_att) begin
+          check_true($sformatf("PIAT %0d reached with E %0d under 4096", piat, model.zphi_e), 1'b0);
+          continue;
+        end
+        foreach (spread[k]) begin
+          attenuation = hca_model::attenuation_at(spread[k], hca_model::log2q(spread[k], 25), model.zphi_lc,
+                                                  model.config_in_use.zphi_ka, octaves);
+          residual = (piat <<< 8) - attenuation;
+          if (residual > 0)
+            short_of++;
+          residual = residual < 0 ? 0 : residual >>> 8;
+          if (residual != 0) begin
+            failures++;
+            if (failures <= 4)
+              $display("PIA %0d in front of the cell: PIAT %0d, I0 %0d, S %0d", residual, piat, spread[k], attenuation);
+          end
+          if (residual > worst)
+            worst = residual;
+        end
+      end
+      check("PIA in front of the cell for PIAT 1 to 989 and 40 values of I0", failures, 0);
+      check("worst PIA in front of the cell", worst, 0);
+      $display("front of the cell: S under PIAT << 8 in %0d of %0d cases", short_of, 989 * 40);
+    end
 
     model.ray_length = 512;
     for (int g = 0; g < 512; g++) begin
@@ -512,20 +582,20 @@ module hca_model_selftest;
     six_gate_cell(eco_model, 3);
     check("withheld: PIAT as in hca", eco_model.zphi_piat, 157);
     check("withheld: PIA gate 5", eco_model.gate_pia[5], 157);
-    check("withheld: A gate 4", eco_model.gate_attenuation[4], 16288);
-    check("withheld: PIA gate 4", eco_model.gate_pia[4], 93);
+    check("withheld: S gate 4", eco_model.gate_attenuation[4], 30592);
+    check("withheld: PIA gate 4", eco_model.gate_pia[4], 37);
     check("withheld: I gate 3", eco_model.gate_integral[3], 3000);
-    check("withheld: A gate 3", eco_model.gate_attenuation[3], 0);
-    check("withheld: S gate 3", eco_model.gate_attenuation_sum[3], 16288);
-    check("withheld: PIA gate 3", eco_model.gate_pia[3], 93);
+    check("withheld: S gate 3", eco_model.gate_attenuation[3], 30592);
+    check("withheld: PIA gate 3", eco_model.gate_pia[3], 37);
     check("withheld: I gate 2", eco_model.gate_integral[2], 4000);
-    check("withheld: A gate 2", eco_model.gate_attenuation[2], 4304);
-    check("withheld: PIA gate 2", eco_model.gate_pia[2], 76);
-    check("withheld: PIA gate 0", eco_model.gate_pia[0], 76);
-    check("withheld: Zc gate 3 from Z as read", eco_model.gate_z_corrected[3], 93);
+    check("withheld: D gate 2", eco_model.gate_octaves[2], 558);
+    check("withheld: S gate 2", eco_model.gate_attenuation[2], 35200);
+    check("withheld: PIA gate 2", eco_model.gate_pia[2], 19);
+    check("withheld: PIA gate 0", eco_model.gate_pia[0], 19);
+    check("withheld: Zc gate 3 from Z as read", eco_model.gate_z_corrected[3], 37);
     six_gate_cell(model, 3);
-    check("hca ignores the flag: A gate 3", model.gate_attenuation[3], 7312);
-    check("hca ignores the flag: PIA gate 2", model.gate_pia[2], 51);
+    check("hca ignores the flag: S gate 3", model.gate_attenuation[3], 40192);
+    check("hca ignores the flag: PIA gate 2", model.gate_pia[2], 0);
 
     eco_model.ray_length = 5;
     for (int g = 0; g < 5; g++)
@@ -534,11 +604,12 @@ module hca_model_selftest;
     check("withheld far gate: PIAT", eco_model.zphi_piat, 157);
     eco_model.correct_attenuation();
     check("withheld far gate: I", eco_model.gate_integral[4], 0);
-    check("withheld far gate: S", eco_model.gate_attenuation_sum[4], 0);
+    check("withheld far gate: S", eco_model.gate_attenuation[4], 0);
     check("withheld far gate: PIA", eco_model.gate_pia[4], 157);
-    check("withheld far gate: A gate 3", eco_model.gate_attenuation[3], 14464);
-    check("withheld far gate: PIA gate 3", eco_model.gate_pia[3], 100);
-    check("withheld far gate: PIA gate 0", eco_model.gate_pia[0], 78);
+    check("withheld far gate: D gate 3", eco_model.gate_octaves[3], 374);
+    check("withheld far gate: S gate 3", eco_model.gate_attenuation[3], 24512);
+    check("withheld far gate: PIA gate 3", eco_model.gate_pia[3], 61);
+    check("withheld far gate: PIA gate 0", eco_model.gate_pia[0], 37);
 
     // Injected errors end to end. A corrected word gives the same records in both revisions.
     eco_model.table_mem = model.table_mem;

@@ -44,6 +44,7 @@ module hca_est_in (
   logic           first_next;
   logic           start_allowed;
   logic           ready_next;
+  logic           ready_bank;      // active bank when est_ready was decided
 
   tag_t           out_tag;
   logic [95:0]    out_data;
@@ -66,7 +67,7 @@ module hca_est_in (
         port_ray <= port_ray + 2'd1;
       end
       if (port_first) begin
-        port_bank <= active_bank;
+        port_bank <= ready_bank;
       end
     end
   end
@@ -77,7 +78,7 @@ module hca_est_in (
       ray_start_bank <= 1'b0;
     end else begin
       ray_start <= push && port_first;
-      ray_start_bank <= active_bank;
+      ray_start_bank <= ready_bank;
     end
   end
 
@@ -101,7 +102,7 @@ module hca_est_in (
       tag.last <= est_last;
       tag.index <= port_index;
       tag.ray <= port_ray;
-      tag.bank <= port_first ? active_bank : port_bank;
+      tag.bank <= port_first ? ready_bank : port_bank;
     end
   end
 
@@ -128,6 +129,9 @@ module hca_est_in (
   // Admission applies only when the next port gate starts a ray. A ray start
   // in this or the previous cycle is not yet in admit, so it blocks the next
   // first gate for two cycles.
+  // A commit can switch the active bank in the cycle est_ready is decided, so
+  // a ray takes the bank whose RUN admitted it, not the one active when its
+  // first gate is taken.
   assign first_next = push ? port_end : port_first;
   assign start_allowed = admit && configured && run && !(push && port_first) && !ray_start;
   assign ready_next = (count_next != 2'd2) && (!first_next || start_allowed);
@@ -135,8 +139,10 @@ module hca_est_in (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       est_ready <= 1'b0;
+      ready_bank <= 1'b0;
     end else begin
       est_ready <= ready_next;
+      ready_bank <= active_bank;
     end
   end
 

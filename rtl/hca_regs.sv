@@ -138,9 +138,12 @@ module hca_regs (
     end
   end
 
+  // No hresetn here, so the core's state is known in the first cycle after
+  // hresetn rises. The shortest hresetn, three hclk periods, gives the
+  // synchronizer the two edges it needs to see a core reset that came with it.
   hca_sync u_core_reset_sync (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (1'b1),
     .d     (core_ready),
     .q     (core_ready_sync)
   );

@@ -1,4 +1,4 @@
-// ZPHI backward pass: reflectivity integral, specific attenuation, PIA and corrected Z and Zdr.
+// ZPHI backward pass: reflectivity integral, attenuation integral, PIA and corrected Z and Zdr.
 module hca_zphi_bwd (
   input  logic               clk,
   input  logic               rst_n,
@@ -63,16 +63,18 @@ module hca_zphi_bwd (
   } tail_t;
 
   // EXP2 saturated to a given width, for widths up to 26 bits.
+  // The octave is compared at its own width, because Verilator 5.046 gets
+  // int'(octave) >= width wrong in a clocked block for octaves of 32 and more.
   function automatic logic [25:0] exp2(input logic signed [15:0] exponent, input int width);
-    logic [5:0]  octave;
+    logic [6:0]  octave;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [33:0] shifted;
     /* verilator lint_on UNUSEDSIGNAL */
     if (exponent < 0) begin
       return '0;
     end
-    octave = exponent[13:8];
-    if ((exponent[14] != 1'b0) || (int'(octave) >= width)) begin
+    octave = exponent[14:8];
+    if (octave >= 7'(width)) begin
       return 26'((34'd1 << width) - 34'd1);
     end
     shifted = 34'({1'b1, exponent[7:0]}) << octave;
@@ -144,18 +146,18 @@ module hca_zphi_bwd (
   logic             integral_far;
   logic [24:0]      integral;
   logic [25:0]      integral_sum;
-  logic [12:0]      t_log;
-  logic [12:0]      integral_t_log;
   logic             integral_t_nonzero;
-  hca_pkg::zphi_t   integral_zphi;
+  logic [12:0]      i0_log;
+  logic [12:0]      integral_l0;
+  late_t            integral_late;
   logic             integral_clock;
-  logic             integral_zphi_clock;
+  logic             integral_late_clock;
 
   assign integral_sum = (term_far ? 26'd0 : 26'(integral)) + 26'(term_t);
 
-  hca_log2 #(.WIDTH(16)) u_log_t (
-    .x   (term_t),
-    .log (t_log)
+  hca_log2 #(.WIDTH(25)) u_log_i0 (
+    .x   (term_zphi.i0),
+    .log (i0_log)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -178,32 +180,34 @@ module hca_zphi_bwd (
   always_ff @(posedge integral_clock) begin
     integral_gate <= term_gate;
     integral <= integral_sum[25] ? 25'h1ffffff : integral_sum[24:0];
-    integral_t_log <= t_log;
     integral_t_nonzero <= (term_t != 16'd0);
   end
 
-  hca_clock_gate u_integral_zphi_gate (
+  hca_clock_gate u_integral_late_gate (
     .clk     (clk),
     .enable  (adv && term_valid && term_far),
     .scan_en (scan_en),
-    .gclk    (integral_zphi_clock)
+    .gclk    (integral_late_clock)
   );
 
-  always_ff @(posedge integral_zphi_clock) begin
-    integral_zphi <= term_zphi;
+  always_ff @(posedge integral_late_clock) begin
+    integral_late.att <= term_zphi.att;
+    integral_late.lc <= term_zphi.lc;
+    integral_late.piat <= term_zphi.piat;
+    integral_l0 <= i0_log;
   end
 
   // LOG OF THE INTEGRAL
-  gate_t            li_gate;
-  logic             li_valid;
-  logic             li_far;
-  logic [12:0]      integral_log;
-  logic [12:0]      li_log;
-  logic [12:0]      li_t_log;
-  logic             li_t_nonzero;
-  hca_pkg::zphi_t   li_zphi;
-  logic             li_clock;
-  logic             li_zphi_clock;
+  gate_t              li_gate;
+  logic               li_valid;
+  logic               li_far;
+  logic [12:0]        integral_log;
+  logic [12:0]        li_log;
+  logic               li_t_nonzero;
+  logic signed [15:0] li_offset;        // LC - L0 + 512
+  tail_t              li_tail;
+  logic               li_clock;
+  logic               li_tail_clock;
 
   hca_log2 #(.WIDTH(25)) u_log_integral (
     .x   (integral),
@@ -230,134 +234,128 @@ module hca_zphi_bwd (
   always_ff @(posedge li_clock) begin
     li_gate <= integral_gate;
     li_log <= integral_log;
-    li_t_log <= integral_t_log;
     li_t_nonzero <= integral_t_nonzero;
   end
 
-  hca_clock_gate u_li_zphi_gate (
+  hca_clock_gate u_li_tail_gate (
     .clk     (clk),
     .enable  (adv && integral_valid && integral_far),
     .scan_en (scan_en),
-    .gclk    (li_zphi_clock)
+    .gclk    (li_tail_clock)
   );
 
-  always_ff @(posedge li_zphi_clock) begin
-    li_zphi <= integral_zphi;
+  always_ff @(posedge li_tail_clock) begin
+    li_offset <= $signed(16'(integral_late.lc) - 16'(integral_l0) + 16'd512);
+    li_tail.att <= integral_late.att;
+    li_tail.piat <= integral_late.piat;
   end
 
-  // C TIMES THE INTEGRAL
-  gate_t            ci_gate;
-  logic             ci_valid;
-  logic             ci_far;
-  logic [15:0]      ci_exponent;
-  logic [25:0]      ci_value;
-  logic [12:0]      ci_t_log;
-  logic             ci_t_nonzero;
-  hca_pkg::zphi_t   ci_zphi;
-  logic             ci_clock;
-  logic             ci_zphi_clock;
+  // RATIO TO I0
+  gate_t            ratio_gate;
+  logic             ratio_valid;
+  logic             ratio_far;
+  logic [15:0]      ratio_exponent;
+  logic [25:0]      ratio;
+  logic             ratio_t_nonzero;
+  tail_t            ratio_tail;
+  logic             ratio_clock;
+  logic             ratio_tail_clock;
 
-  assign ci_exponent = 16'(li_log) + 16'(li_zphi.lc) - 16'd2048;
+  assign ratio_exponent = 16'(li_log) + li_offset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ci_valid <= 1'b0;
-      ci_far <= 1'b0;
+      ratio_valid <= 1'b0;
+      ratio_far <= 1'b0;
     end else if (adv) begin
-      ci_valid <= li_valid;
-      ci_far <= li_far;
+      ratio_valid <= li_valid;
+      ratio_far <= li_far;
     end
   end
 
-  hca_clock_gate u_ci_gate (
+  hca_clock_gate u_ratio_gate (
     .clk     (clk),
     .enable  (adv && li_valid),
     .scan_en (scan_en),
-    .gclk    (ci_clock)
+    .gclk    (ratio_clock)
   );
 
-  always_ff @(posedge ci_clock) begin
-    ci_gate <= li_gate;
-    ci_value <= exp2(ci_exponent, 26);
-    ci_t_log <= li_t_log;
-    ci_t_nonzero <= li_t_nonzero;
+  always_ff @(posedge ratio_clock) begin
+    ratio_gate <= li_gate;
+    ratio <= exp2(ratio_exponent, 26);
+    ratio_t_nonzero <= li_t_nonzero;
   end
 
-  hca_clock_gate u_ci_zphi_gate (
+  hca_clock_gate u_ratio_tail_gate (
     .clk     (clk),
     .enable  (adv && li_valid && li_far),
     .scan_en (scan_en),
-    .gclk    (ci_zphi_clock)
+    .gclk    (ratio_tail_clock)
   );
 
-  always_ff @(posedge ci_zphi_clock) begin
-    ci_zphi <= li_zphi;
+  always_ff @(posedge ratio_tail_clock) begin
+    ratio_tail <= li_tail;
   end
 
-  // DENOMINATOR
-  // I0 + C*I stays below 2^27, so the sum needs no saturation.
+  // ONE PLUS THE RATIO
   gate_t            sum_gate;
   logic             sum_valid;
   logic             sum_far;
   logic [26:0]      sum_value;
-  logic [12:0]      sum_t_log;
   logic             sum_t_nonzero;
-  late_t            sum_late;
+  tail_t            sum_tail;
   logic             sum_clock;
-  logic             sum_late_clock;
+  logic             sum_tail_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
       sum_far <= 1'b0;
     end else if (adv) begin
-      sum_valid <= ci_valid;
-      sum_far <= ci_far;
+      sum_valid <= ratio_valid;
+      sum_far <= ratio_far;
     end
   end
 
   hca_clock_gate u_sum_gate (
     .clk     (clk),
-    .enable  (adv && ci_valid),
+    .enable  (adv && ratio_valid),
     .scan_en (scan_en),
     .gclk    (sum_clock)
   );
 
   always_ff @(posedge sum_clock) begin
-    sum_gate <= ci_gate;
-    sum_value <= 27'(ci_zphi.i0) + 27'(ci_value);
-    sum_t_log <= ci_t_log;
-    sum_t_nonzero <= ci_t_nonzero;
+    sum_gate <= ratio_gate;
+    sum_value <= 27'd1024 + 27'(ratio);
+    sum_t_nonzero <= ratio_t_nonzero;
   end
 
-  hca_clock_gate u_sum_late_gate (
+  hca_clock_gate u_sum_tail_gate (
     .clk     (clk),
-    .enable  (adv && ci_valid && ci_far),
+    .enable  (adv && ratio_valid && ratio_far),
     .scan_en (scan_en),
-    .gclk    (sum_late_clock)
+    .gclk    (sum_tail_clock)
   );
 
-  always_ff @(posedge sum_late_clock) begin
-    sum_late.att <= ci_zphi.att;
-    sum_late.lc <= ci_zphi.lc;
-    sum_late.piat <= ci_zphi.piat;
+  always_ff @(posedge sum_tail_clock) begin
+    sum_tail <= ratio_tail;
   end
 
-  // LOG OF THE DENOMINATOR
-  // The numerator's exponent LOG2(T) + LC + ZPHI_KA is summed alongside.
+  // LOG OF ONE PLUS THE RATIO
+  // The sum is at least 1024, whose LOG2 is 2563, so D is never negative.
   /* verilator lint_off UNUSEDSIGNAL */
-  hca_pkg::cfg_t    sum_cfg;
+  hca_pkg::cfg_t      sum_cfg;
   /* verilator lint_on UNUSEDSIGNAL */
-  gate_t            ld_gate;
-  logic             ld_valid;
-  logic             ld_far;
-  logic [12:0]      sum_log;
-  logic [12:0]      ld_log;
-  logic [14:0]      ld_numerator;
-  logic             ld_t_nonzero;
-  tail_t            ld_tail;
-  logic             ld_clock;
-  logic             ld_tail_clock;
+  gate_t              d_gate;
+  logic               d_valid;
+  logic               d_far;
+  logic [12:0]        sum_log;
+  logic [12:0]        d_value;
+  logic signed [13:0] d_scale;          // ZPHI_KA - 135
+  logic               d_t_nonzero;
+  tail_t              d_tail;
+  logic               d_clock;
+  logic               d_tail_clock;
 
   assign sum_cfg = cfg[sum_gate.bank];
 
@@ -368,116 +366,136 @@ module hca_zphi_bwd (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ld_valid <= 1'b0;
-      ld_far <= 1'b0;
+      d_valid <= 1'b0;
+      d_far <= 1'b0;
     end else if (adv) begin
-      ld_valid <= sum_valid;
-      ld_far <= sum_far;
+      d_valid <= sum_valid;
+      d_far <= sum_far;
     end
   end
 
-  hca_clock_gate u_ld_gate (
+  hca_clock_gate u_d_gate (
     .clk     (clk),
     .enable  (adv && sum_valid),
     .scan_en (scan_en),
-    .gclk    (ld_clock)
+    .gclk    (d_clock)
   );
 
-  always_ff @(posedge ld_clock) begin
-    ld_gate <= sum_gate;
-    ld_log <= sum_log;
-    ld_numerator <= 15'(sum_t_log) + 15'(sum_late.lc) + 15'(sum_cfg.zphi_ka);
-    ld_t_nonzero <= sum_t_nonzero;
+  always_ff @(posedge d_clock) begin
+    d_gate <= sum_gate;
+    d_value <= sum_log - 13'd2563;
+    d_scale <= $signed(14'(sum_cfg.zphi_ka) - 14'd135);
+    d_t_nonzero <= sum_t_nonzero;
   end
 
-  hca_clock_gate u_ld_tail_gate (
+  hca_clock_gate u_d_tail_gate (
     .clk     (clk),
     .enable  (adv && sum_valid && sum_far),
     .scan_en (scan_en),
-    .gclk    (ld_tail_clock)
+    .gclk    (d_tail_clock)
   );
 
-  always_ff @(posedge ld_tail_clock) begin
-    ld_tail.att <= sum_late.att;
-    ld_tail.piat <= sum_late.piat;
+  always_ff @(posedge d_tail_clock) begin
+    d_tail <= sum_tail;
   end
 
-  // A ADDEND
-  gate_t            a_gate;
-  logic             a_valid;
-  logic             a_far;
-  logic [15:0]      a_exponent;
-  logic [19:0]      a_value;
-  tail_t            a_tail;
-  logic             a_clock;
-  logic             a_tail_clock;
+  // EXPONENT OF S
+  gate_t              exponent_gate;
+  logic               exponent_valid;
+  logic               exponent_far;
+  logic [12:0]        d_log;
+  logic signed [13:0] exponent_value;
+  logic               exponent_update;  // ATT and T not zero
+  logic               exponent_positive;
+  tail_t              exponent_tail;
+  logic               exponent_clock;
+  logic               exponent_tail_clock;
 
-  assign a_exponent = 16'(ld_numerator) - 16'(ld_log);
+  hca_log2 #(.WIDTH(13)) u_log_d (
+    .x   (d_value),
+    .log (d_log)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_valid <= 1'b0;
-      a_far <= 1'b0;
+      exponent_valid <= 1'b0;
+      exponent_far <= 1'b0;
     end else if (adv) begin
-      a_valid <= ld_valid;
-      a_far <= ld_far;
+      exponent_valid <= d_valid;
+      exponent_far <= d_far;
     end
   end
 
-  hca_clock_gate u_a_gate (
+  hca_clock_gate u_exponent_gate (
     .clk     (clk),
-    .enable  (adv && ld_valid),
+    .enable  (adv && d_valid),
     .scan_en (scan_en),
-    .gclk    (a_clock)
+    .gclk    (exponent_clock)
   );
 
-  always_ff @(posedge a_clock) begin
-    a_gate <= ld_gate;
-    a_value <= (ld_tail.att && ld_t_nonzero) ? 20'(exp2(a_exponent, 20)) : 20'd0;
+  always_ff @(posedge exponent_clock) begin
+    exponent_gate <= d_gate;
+    exponent_value <= $signed({1'b0, d_log}) + d_scale;
+    exponent_update <= d_tail.att && d_t_nonzero;
+    exponent_positive <= (d_value != 13'd0);
   end
 
-  hca_clock_gate u_a_tail_gate (
+  hca_clock_gate u_exponent_tail_gate (
     .clk     (clk),
-    .enable  (adv && ld_valid && ld_far),
+    .enable  (adv && d_valid && d_far),
     .scan_en (scan_en),
-    .gclk    (a_tail_clock)
+    .gclk    (exponent_tail_clock)
   );
 
-  always_ff @(posedge a_tail_clock) begin
-    a_tail <= ld_tail;
+  always_ff @(posedge exponent_tail_clock) begin
+    exponent_tail <= d_tail;
   end
 
   // ATTENUATION INTEGRAL
   // S is held as PIAT * 256 - S, from which PIA follows with no further
-  // subtraction. S only grows, so the value stays at -1 once it turns
-  // negative, and without attenuation it starts there.
+  // subtraction. A negative value is held as -1, and without attenuation the
+  // ray starts there. A gate that does not update S keeps the last value of
+  // its ray, or the start value at the far gate.
+  // LOG2 is not monotonic, so S could fall by a few LSB from one gate to the
+  // next. The raw S is kept beside the result and compared in parallel with
+  // the subtraction, so that S never falls towards the radar.
   gate_t              rest_gate;
   logic               rest_valid;
+  logic [19:0]        s_value;
+  logic [19:0]        s_held;
+  logic [19:0]        s_previous;
+  logic               s_raise;
   logic signed [20:0] rest;
   logic signed [20:0] rest_start;
+  logic signed [20:0] rest_update;
   logic signed [20:0] rest_next;
   logic               rest_clock;
 
-  assign rest_start = a_tail.att ? $signed({1'b0, a_tail.piat, 8'd0}) : -21'sd1;
-  assign rest_next = (a_far ? rest_start : rest) - $signed({1'b0, a_value});
+  assign s_value = exponent_positive ? 20'(exp2(16'(exponent_value), 20)) : 20'd0;
+  assign s_previous = exponent_far ? 20'd0 : s_held;
+  assign s_raise = exponent_update && (s_value > s_previous);
+  assign rest_start = exponent_tail.att ? $signed({1'b0, exponent_tail.piat, 8'd0}) : -21'sd1;
+  assign rest_update = rest_start - $signed({1'b0, s_value});
+  assign rest_next = s_raise ? rest_update : (exponent_far ? rest_start : rest);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rest_valid <= 1'b0;
     end else if (adv) begin
-      rest_valid <= a_valid;
+      rest_valid <= exponent_valid;
     end
   end
 
   hca_clock_gate u_rest_gate (
     .clk     (clk),
-    .enable  (adv && a_valid),
+    .enable  (adv && exponent_valid),
     .scan_en (scan_en),
     .gclk    (rest_clock)
   );
 
   always_ff @(posedge rest_clock) begin
-    rest_gate <= a_gate;
+    rest_gate <= exponent_gate;
+    s_held <= s_raise ? s_value : s_previous;
     rest <= rest_next[20] ? -21'sd1 : rest_next;
   end
 
@@ -587,7 +605,7 @@ module hca_zphi_bwd (
     corr_bank <= zc_gate.bank;
   end
 
-  assign busy = term_valid || integral_valid || li_valid || ci_valid || sum_valid || ld_valid || a_valid
+  assign busy = term_valid || integral_valid || li_valid || ratio_valid || sum_valid || d_valid || exponent_valid
     || rest_valid || zc_valid || corr_valid;
 
 endmodule

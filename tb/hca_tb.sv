@@ -15,6 +15,13 @@ module hca_tb;
   localparam int TABLE_LIMIT = 24;
   localparam real RESET_MIN_NS = 60.0;
 
+  // CELL AND STOP RUNS
+  localparam int CELL_FRONT = 20;
+  localparam int CELL_BEYOND = 30;
+  localparam int CELLS = 7;
+  localparam int RUN_Z_CAL = -800;
+  localparam int STOP_Z_CAL = -704;
+
   // REGISTER MAP (word index)
   localparam int R_ID = 0;
   localparam int R_CTRL = 1;
@@ -423,6 +430,8 @@ module hca_tb;
   longint  records_checked = 0;
   int      rays_ambiguous = 0;
   int      previous_length = 0;       // of the last ray since the core reset
+  bit      keep_rays = 1'b0;
+  ray_c    kept_rays[$];              // rays that matched the model, while keep_rays is set
 
   // PERFORMANCE
   bit      perf_on = 1'b0;
@@ -620,6 +629,8 @@ module hca_tb;
       return;
     end
     cfg_floor = r.options[chosen].cfg;
+    if (keep_rays)
+      kept_rays.push_back(r);
     check_pia(r, cfg_list[r.options[chosen].cfg]);
     if (zphi_probe)
       probe_zphi(r, cfg_list[r.options[chosen].cfg]);
@@ -749,7 +760,8 @@ module hca_tb;
       add_ray(pick(traffic_min, traffic_max), traffic_profile, pick(0, traffic_idle_max), traffic_gap_percent, 1'b1);
 
   // GATE PROFILES
-  function automatic bit [95:0] gate_word(int g, real z_dbz, real zdr_db, real rho, real phidp_deg);
+  function automatic bit [95:0] gate_word(int g, real z_dbz, real zdr_db, real rho, real phidp_deg,
+                                          real z_cal_db = -50.0);
     real power_db;
     real ph;
     real pv;
@@ -757,7 +769,7 @@ module hca_tb;
     real angle;
     int  re;
     int  im;
-    power_db = z_dbz - 20.0 * $log10(real'(g + 1)) + 50.0;
+    power_db = z_dbz - 20.0 * $log10(real'(g + 1)) - z_cal_db;
     ph = $pow(10.0, power_db / 10.0);
     pv = ph / $pow(10.0, zdr_db / 10.0);
     if (ph < 1.0) ph = 1.0;
@@ -1062,6 +1074,11 @@ module hca_tb;
   event        address_taken;
   bit          data_phase = 1'b0;
   bit          host_settled = 1'b0;
+
+  longint      host_release_cycle = 0;
+
+  always @(posedge hresetn)
+    host_release_cycle = host_cycle;
 
   always @(negedge hresetn) begin
     hsel = 1'b0;
@@ -2790,13 +2807,372 @@ module hca_tb;
       send_rays(4, 200, PROFILE_WEATHER);
       check_quiet("after shift");
     endtask
+
+    // FEWER TABLE WORDS
+    task feed_ray(bit [95:0] gates[$]);
+      feed_t entry;
+      foreach (gates[g]) begin
+        entry.data = gates[g];
+        entry.last = g == gates.size() - 1;
+        entry.idle = 0;
+        feed.push_back(entry);
+      end
+    endtask
+
+    // Writes the table words that the model reads for these gates, so that a run
+    // needs no full table load. RUN must be 0 and the unit idle.
+    task load_words(model_cfg_t c, bit [95:0] gates[$]);
+      bit [79:0] records[$];
+      int t;
+      int w;
+      model.process_ray(c, gates, 0, ITERATIONS, records);
+      for (int g = 0; g < gates.size(); g++)
+        for (int f = 0; f < 6; f++) begin
+          t = f / 2;
+          w = (f % 2) * 256 + model.gate_index_q[g][f];
+          if (table_unknown[t][w])
+            table_write(t, w, membership_word(t, w));
+        end
+    endtask
+
+    // Zc reads one of words 0 to 15 of table 0, every other feature word 0 of its port.
+    task narrow_quant();
+      set_reg(R_QUANT, {12'd0, 4'd8, 16'(-2048)});
+      for (int f = 1; f < 6; f++)
+        set_reg(R_QUANT + f, {12'd0, 4'd15, 16'd0});
+      for (int w = 0; w < 16; w++)
+        if (table_unknown[0][w])
+          table_write(0, w, membership_word(0, w));
+      for (int t = 0; t < 3; t++) begin
+        if (table_unknown[t][256])
+          table_write(t, 256, membership_word(t, 256));
+        if (table_unknown[t][0])
+          table_write(t, 0, membership_word(t, 0));
+      end
+    endtask
+
+    // ZPHI IN FRONT OF A CELL
+    // Gates 0 to 19 and the 30 gates beyond the cell are light echo with rhoHV
+    // 0.5 and constant PhiDP. The cell's PhiDP rises evenly, so that PIAT is
+    // alpha times the rise over the cell's first to last gate.
+    function automatic void cell_ray(int cell_length, real z_dbz, real rise_deg, ref bit [95:0] gates[$]);
+      real phase;
+      gates.delete();
+      for (int g = 0; g < CELL_FRONT + cell_length + CELL_BEYOND; g++) begin
+        if (g < CELL_FRONT || g >= CELL_FRONT + cell_length) begin
+          phase = g < CELL_FRONT ? 30.0 : 30.0 + rise_deg;
+          gates.push_back(gate_word(g, 10.0, 0.0, 0.5, phase, -40.0));
+        end else begin
+          phase = 30.0 + rise_deg * real'(g - CELL_FRONT) / real'(cell_length);
+          gates.push_back(gate_word(g, z_dbz, 1.0, 0.995, phase, -40.0));
+        end
+      end
+    endfunction
+
+    task test_zphi_cell();
+      int cell_gates [CELLS] = '{40, 40, 60, 100, 100, 200, 200};
+      real cell_dbz [CELLS] = '{30.0, 45.0, 45.0, 30.0, 30.0, 30.0, 30.0};
+      real cell_rise [CELLS] = '{100.0, 60.0, 100.0, 100.0, 150.0, 150.0, 100.0};
+      bit [95:0] gates[$];
+      int pia [];
+      int piat;
+      int length;
+      int rain_first;
+      int rain_last;
+      ray_c r;
+      bring_up(1'b0, 1'b0);
+      sink_mode = SINK_ALWAYS;
+
+      // reset values but for Z_CAL, the filter thresholds and UNWRAP_RHO
+      set_reg(R_CAL, 32'(12'(-640)));
+      set_reg(R_THR01, {4'd0, 12'd4095, 4'd0, 12'd4095});
+      set_reg(R_THR23, {4'd0, 12'd4095, 4'd0, 12'd4095});
+      set_reg(R_UNWRAP, 32'd200);
+      for (int k = 0; k < CELLS; k++) begin
+        cell_ray(cell_gates[k], cell_dbz[k], cell_rise[k], gates);
+        load_words(cfg_from_regs(), gates);
+      end
+      set_reg(R_CTRL, 32'd1);
+      commit();
+
+      keep_rays = 1'b1;
+      kept_rays.delete();
+      for (int k = 0; k < CELLS; k++) begin
+        cell_ray(cell_gates[k], cell_dbz[k], cell_rise[k], gates);
+        feed_ray(gates);
+      end
+      drain();
+      keep_rays = 1'b0;
+      if (kept_rays.size() != CELLS)
+        miss($sformatf("%0d of %0d cell rays matched the model", kept_rays.size(), CELLS));
+
+      // PIA at the ports: PIAT beyond the cell, under PIAT/16 in front of it
+      foreach (kept_rays[k]) begin
+        r = kept_rays[k];
+        length = r.length;
+        pia = new[length];
+        rain_first = -1;
+        rain_last = -1;
+        for (int i = 0; i < length; i++) begin
+          pia[length - 1 - i] = int'(r.got[i][66:55]);
+          if (r.got[i][77]) begin
+            if (rain_last < 0)
+              rain_last = length - 1 - i;
+            rain_first = length - 1 - i;
+          end
+        end
+        piat = pia[length - 1];
+        note($sformatf("cell of %0d gates, %0.0f dBZ, PhiDP rise %0.0f degrees: rain gates %0d to %0d, PIAT %0d, PIA %0d at gate %0d",
+                       cell_gates[k], cell_dbz[k], cell_rise[k], rain_first, rain_last, piat, pia[CELL_FRONT - 1],
+                       CELL_FRONT - 1));
+        if (rain_first != CELL_FRONT || rain_last != CELL_FRONT + cell_gates[k] - 1 || piat < 200)
+          miss($sformatf("cell of %0d gates: rain gates %0d to %0d and PIAT %0d, expected gates %0d to %0d and PIAT above 200",
+                         cell_gates[k], rain_first, rain_last, piat, CELL_FRONT, CELL_FRONT + cell_gates[k] - 1));
+        for (int g = CELL_FRONT - 1; g >= 0; g--)
+          if (pia[g] * 16 >= piat) begin
+            miss($sformatf("cell of %0d gates, %0.0f dBZ, rise %0.0f degrees: PIA %0d at gate %0d in front of the cell, limit PIAT/16 with PIAT %0d",
+                           cell_gates[k], cell_dbz[k], cell_rise[k], pia[g], g, piat));
+            break;
+          end
+      end
+      check_quiet("cells");
+    endtask
+
+    // HOST RESET ALONE
+    // hresetn is low for three hclk periods and rises just after a rising edge,
+    // so the next transfer has its address phase in the first cycle after it.
+    task host_reset_pulse();
+      @(posedge hclk);
+      hresetn = 1'b0;
+      repeat (3) @(posedge hclk);
+      hresetn = 1'b1;
+    endtask
+
+    // STATUS read in every hclk cycle, NONSEQ after NONSEQ. CORE_RESET must read 0
+    // and COMMIT_PENDING as wanted in the first read (-1: either).
+    task status_every_cycle(int cycles, string what, int pending = -1);
+      bit taken;
+      int reads;
+      taken = 1'b0;
+      reads = 0;
+      @(negedge hclk);
+      hsel = 1'b1;
+      htrans = 2'b10;
+      haddr = 14'(R_STATUS * 4);
+      hwrite = 1'b0;
+      hsize = 3'd2;
+      for (int i = 0; i <= cycles; i++) begin
+        @(posedge hclk);
+        if (taken) begin
+          if (!hreadyout || hresp)
+            miss($sformatf("%s: STATUS read with hreadyout %0d hresp %0d", what, hreadyout, hresp));
+          else begin
+            if (hrdata[S_CORE_RESET])
+              miss($sformatf("%s: STATUS 0x%08h shows CORE_RESET %0d hclk cycles after hresetn rose, rst_core_n high",
+                             what, hrdata, host_cycle - host_release_cycle));
+            if (reads == 0 && pending >= 0 && hrdata[S_PENDING] != pending[0])
+              miss($sformatf("%s: COMMIT_PENDING %0d, expected %0d", what, hrdata[S_PENDING], pending));
+            reads++;
+          end
+        end
+        taken = hready && hsel && htrans[1];
+        @(negedge hclk);
+        if (i == cycles - 1) begin
+          hsel = 1'b0;
+          htrans = 2'b00;
+        end
+      end
+      if (reads < cycles)
+        miss($sformatf("%s: %0d STATUS reads in %0d cycles", what, reads, cycles));
+    endtask
+
+    // The first access needs the core. A commit is tracked as in commit_start,
+    // but must get OKAY with no wait state.
+    task first_cycle_commit(string what, output int result);
+      logic [31:0] rdata;
+      int waits;
+      int id;
+      cfg_list.push_back(cfg_from_regs());
+      id = cfg_list.size() - 1;
+      cfg_pending = id;
+      ahb_transfer(1'b1, 14'(R_COMMAND * 4), 32'd1, rdata, result, waits);
+      if (result != OKAY || waits != 0) begin
+        miss($sformatf("%s: commit in the first cycle after hresetn: %s after %0d wait states, expected OKAY with none",
+                       what, result_name(result), waits));
+        if (result != OKAY)
+          cfg_pending = -1;
+      end
+    endtask
+
+    task test_host_reset_view();
+      logic [31:0] rdata;
+      logic [31:0] status;
+      logic [31:0] word;
+      bit [95:0] gates[$];
+      int result;
+      int waits;
+      int cycles;
+      int start;
+      bring_up(1'b0, 1'b0);
+      sink_mode = SINK_ALWAYS;
+
+      // (a) commit with RUN 0 and no ray in flight
+      host_reset_pulse();
+      first_cycle_commit("commit", result);
+      status_every_cycle(24, "after the commit", result == OKAY);
+      if (result == OKAY) begin
+        commit_wait(COMMIT_LIMIT + 2, cycles);
+        if (cycles < 0)
+          miss("commit in the first cycle after hresetn did not complete");
+        else
+          check_committed();
+      end
+
+      // (b) table write, then read back, each in the first cycle after hresetn
+      word = rnd();
+      host_reset_pulse();
+      table_data_access(1'b1, 0, 0, word, OKAY, rdata, result);
+      status_every_cycle(24, "after the table write");
+      host_reset_pulse();
+      table_data_access(1'b0, 0, 0, 32'h0, OKAY, rdata, result);
+      status_every_cycle(24, "after the table read");
+
+      // STATUS itself from the first cycle
+      host_reset_pulse();
+      status_every_cycle(32, "from the first cycle");
+      resolve_bank_after_host_reset();
+
+      // (c) clear of a set ECC_CORRECTED, no gate sent after it
+      program_defaults(1'b0);
+      narrow_quant();
+      set_reg(R_INJECT, {7'd0, 9'd3, 15'd0, 1'b1});
+      set_reg(R_MASK, 32'h0000_0100);
+      set_reg(R_CTRL, 32'd1);
+      commit();
+      make_gates(24, PROFILE_WEATHER, gates);
+      feed_ray(gates);
+      check_quiet("ECC_CORRECTED set");
+      if (sticky_expect != 1)
+        miss("no corrected word before the clear");
+      host_reset_pulse();
+      start = int'(host_cycle);
+      ahb_transfer(1'b1, 14'(R_COMMAND * 4), 32'd2, rdata, result, waits);
+      if (result != OKAY || waits != 0)
+        miss($sformatf("clear in the first cycle after hresetn: %s after %0d wait states, expected OKAY with none",
+                       result_name(result), waits));
+      sticky_expect = 0;
+      status_every_cycle(24, "after the clear");
+      while (int'(host_cycle) < start + 60)
+        @(posedge hclk);
+      status_read(status);
+      if (status[S_ECC] || !status[S_CONFIGURED])
+        miss($sformatf("STATUS 0x%08h 60 hclk cycles after a clear in the first cycle after hresetn", status));
+      resolve_bank_after_host_reset();
+      check_quiet("clear after hresetn");
+
+      // Both resets low and hresetn rising first: a commit and a table read in
+      // the first cycle must not be taken while the core is in reset.
+      for (int k = 0; k < 2; k++) begin
+        @(posedge hclk);
+        hresetn = 1'b0;
+        core_reset_assert();
+        repeat (3) @(posedge hclk);
+        hresetn = 1'b1;
+        if (k == 0)
+          commit_start(-1, 1'b0, result);
+        else
+          table_data_access(1'b0, 0, 0, 32'h0, -1, rdata, result);
+        if (result == OKAY)
+          miss($sformatf("%s taken in the first cycle after hresetn while rst_core_n is low", k == 0 ? "commit" : "table read"));
+        if (!rst_core_n)
+          hclk_wait(2);
+        core_reset_release();
+        wait_core_ready();
+      end
+      program_defaults(1'b1);
+      narrow_quant();
+      set_reg(R_CTRL, 32'd1);
+      commit();
+      send_rays(2, 30, PROFILE_WEATHER);
+      check_quiet("both resets");
+    endtask
+
+    // RUN CLEARED BETWEEN SHORT RAYS
+    // Rays of one to four gates follow each other with est_valid high throughout
+    // while a commit clears RUN and moves Z_CAL. A ray that starts runs under the
+    // bank with RUN set that admitted it, which the scoreboard's candidates check,
+    // and no ray starts once the host has seen the commit complete.
+    task test_run_stop_race();
+      int result;
+      int cycles;
+      int entered;
+      int stops_entered;
+      longint started;
+      bring_up(1'b0, 1'b0);
+      sink_mode = SINK_ALWAYS;
+      program_defaults(1'b0);
+      narrow_quant();
+      set_reg(R_CAL, 32'(12'(RUN_Z_CAL)));
+      set_reg(R_CTRL, 32'd1);
+      commit();
+      expect_stop = 1'b1;
+      traffic_profile = PROFILE_MIXED;
+      traffic_min = 1;
+      traffic_max = 4;
+      traffic_idle_max = 0;
+      traffic_gap_percent = 0;
+      traffic_on = 1'b1;
+      entered = 0;
+      stops_entered = 0;
+      for (int stop = 0; stop < 48; stop++) begin
+        repeat (pick(40, 160)) @(posedge clk_core);
+        hclk_wait(stop % 4);
+        set_reg(R_CAL, 32'(12'(STOP_Z_CAL - 16 * (stop % 3))));
+        set_reg(R_CTRL, 32'd0);
+        commit_start(OKAY, 1'b0, result);
+        started = rays_started;
+        commit_wait(4000, cycles);
+        for (int wait_cycles = 0; out_rays.size() != 0 || cur_ray != null; wait_cycles++) begin
+          @(posedge clk_core);
+          if (wait_cycles == 4000) begin
+            miss($sformatf("stop %0d: rays still in flight 4000 cycles after RUN was cleared", stop));
+            break;
+          end
+        end
+        repeat (60) @(posedge clk_core);
+        if (out_rays.size() != 0 || cur_ray != null)
+          miss($sformatf("stop %0d: a ray started after the commit that cleared RUN was seen complete", stop));
+        entered += int'(rays_started - started);
+        stops_entered += rays_started != started;
+        set_reg(R_CAL, 32'(12'(RUN_Z_CAL)));
+        set_reg(R_CTRL, 32'd1);
+        commit();
+      end
+      traffic_on = 1'b0;
+      expect_stop = 1'b0;
+      note($sformatf("48 stops, %0d rays started between the commit write and its completion, in %0d stops",
+                     entered, stops_entered));
+      check_quiet("stops");
+    endtask
   endclass
 
   bench_c bench;
 
   // RUN SELECTION
+  // A run may name several tests, separated by commas, which follow each other.
+  function automatic void split_names(string text, ref string names[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
   initial begin
     int seed;
+    string names[$];
     model = new;
     bench = new;
     host_reg_reset();
@@ -2811,18 +3187,25 @@ module hca_tb;
     void'($value$plusargs("seed=%d", seed));
     rng = rng ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     void'(rnd());
-    case (test_name)
-      "workload": bench.test_workload();
-      "lengths": bench.test_lengths();
-      "backpressure": bench.test_backpressure();
-      "commit": bench.test_commit();
-      "host": bench.test_host();
-      "ecc": bench.test_ecc();
-      "resets": bench.test_resets();
-      "reset_cycles": bench.test_reset_cycles();
-      "scan": bench.test_scan();
-      default: miss($sformatf("unknown test %s", test_name));
-    endcase
+    split_names(test_name, names);
+    foreach (names[i]) begin
+      test_name = names[i];
+      case (test_name)
+        "workload": bench.test_workload();
+        "lengths": bench.test_lengths();
+        "backpressure": bench.test_backpressure();
+        "commit": bench.test_commit();
+        "host": bench.test_host();
+        "ecc": bench.test_ecc();
+        "resets": bench.test_resets();
+        "reset_cycles": bench.test_reset_cycles();
+        "scan": bench.test_scan();
+        "zphi_cell": bench.test_zphi_cell();
+        "host_reset_view": bench.test_host_reset_view();
+        "run_stop_race": bench.test_run_stop_race();
+        default: miss($sformatf("unknown test %s", test_name));
+      endcase
+    end
     note($sformatf("%0d rays and %0d records checked against the model", rays_checked, records_checked));
     end_run();
   end
