@@ -136,12 +136,16 @@ mid-traffic.
   until the host commits a configuration, and table accesses and commits get
   ERROR until ``STATUS.CORE_RESET`` reads 0.
 - While ``hresetn`` is low, the core goes on with its committed configuration.
-  A transfer in the first ``hclk`` cycle after release is taken.
+  A transfer in the first ``hclk`` cycle after release is taken, and
+  ``STATUS.CORE_RESET`` reads 0 if ``rst_core_n`` stays high. The host side
+  samples the core's state while ``hresetn`` is low, so it answers that
+  transfer as the core stands.
 - In shift mode ``test_mode`` takes the reset synchronizer out of the path, so
   the tester drives the core reset directly.
 
 The SDC bounds ``rst_core_n`` by 12.5 ns to the core without a hold check and
-gives ``hresetn`` a 5 ns input delay on ``hclk``.
+gives ``hresetn`` the AHB budget, 10 ns of input delay on ``hclk`` from a
+``buf_2`` driver.
 
 Port budgets
 ============
@@ -176,7 +180,7 @@ each output with no more than the given capacitance.
      - 0 / 6.25
      - ``buf_2``
      - 40 fF
-   * - AHB-Lite
+   * - AHB-Lite, ``hresetn`` included
      - ``hclk``
      - 0 / 10.0
      - 0 / 9.0
@@ -188,7 +192,7 @@ each output with no more than the given capacitance.
      - 0 / 5.0
      - ``buf_4``
      - 20 fF
-   * - Scan chain 7, ``hresetn``
+   * - Scan chain 7
      - ``hclk``
      - 0 / 5.0
      - 0 / 5.0
@@ -298,11 +302,12 @@ in the interface specification, section "STATUS".
    * - ``fmt_data[3:0]`` (class) of a gate with an uncorrectable word
      - from the class sums
      - 15 (unknown)
-   * - ``fmt_data[24:13]``, ``[34:25]``, ``[66:55]`` (corrected Z and Zdr,
-       PIA) of that gate and of the gates of its ray nearer the radar
+   * - ``fmt_data[24:13]``, ``[34:25]``, ``[66:55]``, ``[74:67]`` (corrected
+       Z and Zdr, PIA, confidence) of that gate and of the gates of its ray
+       nearer the radar, and ``fmt_data[3:0]`` (class) of those nearer gates
      - with the gate's term as read
      - with the gate's term taken as 0
-   * - ``fmt_data[74:67]`` (confidence), ``[75]`` and ``[76]`` (ECC flags)
+   * - ``fmt_data[75]`` and ``[76]`` (ECC flags)
      - same
      - same
    * - ``STATUS[13]``

@@ -4,7 +4,7 @@ HCA interface specification
 
 This is what the HCA unit shows at its ports and registers. The function of
 the datapath (moments, filters, ZPHI, classes) and every number format are in
-the plan (``doc/spec.rst``).
+the plan.
 
 Ports
 =====
@@ -111,8 +111,9 @@ Ports
 Both streams follow valid/ready rules: a transfer takes place on a rising
 ``clk_core`` edge with valid and ready high. Once ``fmt_valid`` is high it stays
 high, with ``fmt_data`` and ``fmt_last`` unchanged, until the record is taken.
-``est_ready`` may change in any cycle, and the unit does not wait for
-``est_valid`` before raising it.
+The estimator likewise keeps ``est_valid`` high, with ``est_data`` and
+``est_last`` unchanged, until the gate is taken. ``est_ready`` may change in
+any cycle, and the unit does not wait for ``est_valid`` before raising it.
 
 Output order
 ============
@@ -141,7 +142,7 @@ Register map
 ============
 
 Addresses are byte offsets on ``haddr``. Bits not listed read as 0 and are
-ignored on write.
+ignored on write. Fields are unsigned unless the plan calls them signed.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +242,9 @@ STATUS
      - a commit has been requested and has not completed
    * - 1
      - ``CORE_RESET``
-     - the core is in reset, as seen through the synchronizer
+     - the core is in reset, as seen through the synchronizer. It follows
+       ``rst_core_n`` within 8 ``hclk`` cycles of either edge, and ``hresetn``
+       alone leaves it 0
    * - 8
      - ``CONFIGURED``
      - the core holds a committed configuration
@@ -253,7 +256,8 @@ STATUS
      - no gate is in flight anywhere in the unit
    * - 11
      - ``ACTIVE_BANK``
-     - bank taken by the next ray
+     - bank taken by the next ray. It reads 0 after a core reset, so the
+       first commit fills bank 1
    * - 12
      - ``ECC_CORRECTED``
      - sticky: a word was corrected since the last clear
@@ -271,8 +275,10 @@ STATUS
 
 Bits 8 to 23 are a snapshot of the core's status word, carried by the status
 crossing. The host side requests a snapshot continuously, so a change in the
-core shows in ``STATUS`` within 16 ``hclk`` cycles. While the core is in reset
-bits 8 to 23 read 0.
+core shows in ``STATUS`` within 16 ``hclk`` cycles. Bits 8 to 23 read 0 from
+the second ``hclk`` cycle in which ``CORE_RESET`` reads 1 until the first
+snapshot after it reads 0 again, and after ``hresetn`` until the first
+snapshot, within 16 ``hclk`` cycles of the release.
 
 The two revisions differ only in bit 13. In ``hca_eco`` the core sets
 ``ECC_WITHHELD`` on the ``clk_core`` edge on which a gate with an uncorrectable
@@ -295,8 +301,8 @@ handshake completes.
 - A write of 1 to ``COMMIT`` while a commit is pending gets ERROR.
 - With no traffic, a commit completes within 16 ``hclk`` cycles.
 - A commit that meets a ray in flight on the bank it needs waits for that ray's
-  last record to leave. Rays keep their own bank, so a commit never changes a
-  ray already started.
+  last record to leave, and completes within 16 ``hclk`` cycles after it.
+  Rays keep their own bank, so a commit never changes a ray already started.
 - If ``rst_core_n`` asserts while a commit is pending, the commit is dropped,
   ``COMMIT_PENDING`` clears, and ``STATUS.CONFIGURED`` reads 0 until a new
   commit completes.
@@ -306,16 +312,20 @@ handshake completes.
 
 ``COMMAND.CLEAR_STICKY`` clears ``ECC_CORRECTED`` and ``ECC_WITHHELD`` together
 through the command crossing, in one ``clk_core`` cycle. It gets OKAY at once.
-A second clear while the first is in flight is merged with it.
+The clear shows in ``STATUS`` within 40 ``hclk`` cycles of the write. A second
+clear while the first is in flight is merged with it.
 
-When both bits are written as 1 in one transfer, both take place.
+When both bits are written as 1 in one transfer, both take place, unless the
+write gets ERROR, which changes nothing, the clear included.
 
 Run and stop
 ============
 
 ``RUN`` is part of the configuration. While the active bank's ``RUN`` is 0,
-no new ray starts (``est_ready`` is low before a ray's first gate). A ray
-already started is taken to its end. ``STATUS.IDLE`` shows when the last gate
+no new ray starts under it (``est_ready`` is low before a ray's first gate
+from the second cycle after the commit that made it active). A first gate
+taken in the cycle right after that commit starts its ray under the bank
+before, whose ``RUN`` is 1. A ray already started is taken to its end. ``STATUS.IDLE`` shows when the last gate
 has left.
 
 Table access
@@ -323,10 +333,11 @@ Table access
 
 The membership tables are written and read by the host through port 0 of the
 table SRAMs, one 32-bit word per access, at ``TABLE_ADDR``. A table access is
-taken only while the core is out of reset, ``STATUS.RUNNING`` is 0 and
-``STATUS.IDLE`` is 1. Otherwise it gets ERROR and changes nothing. A table
-access to ``TABLE = 3`` gets ERROR. The access holds ``hreadyout`` low until
-the core answers, at most 24 ``hclk`` cycles.
+taken only while the core is out of reset, not running and idle, as the core
+has them when it takes the access (``STATUS`` shows them up to 16 ``hclk``
+cycles later). Otherwise it gets ERROR and changes nothing. A table access to
+``TABLE = 3`` gets ERROR. The access holds ``hreadyout`` low until the core
+answers, at most 24 ``hclk`` cycles.
 
 - A table write writes the whole word. A read after a write of the same word
   returns the written value.
@@ -358,10 +369,10 @@ A gate with an uncorrectable word is treated differently by the two revisions:
   and ``STATUS.ECC_WITHHELD`` stays 0.
 - ``hca_eco`` withholds the gate's term from the reflectivity and attenuation
   integrals of the backward pass, gives the gate class 15 (unknown) in bits 3:0
-  of its record, and sets ``STATUS.ECC_WITHHELD``. Bits 75 and 76 and the
-  confidence are as in ``hca``. The corrected Z, Zdr and PIA of the gate and of
-  the gates of its ray nearer the radar follow the equations of the plan,
-  section ECO provisions.
+  of its record, and sets ``STATUS.ECC_WITHHELD``. Bits 75 and 76 are as in
+  ``hca``. The corrected Z, Zdr and PIA of the gate and of the gates of its
+  ray nearer the radar, and the class and confidence formed from them, follow
+  the equations of the plan, section ECO provisions.
 
 Requests that meet
 ==================

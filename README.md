@@ -169,7 +169,7 @@ the base revision's sign-off command, most of them in its DRC check
 `make views` writes the hand-off views of both revisions into
 `build/hca/views` and `build/hca_eco/views`: the abstract LEF, the netlist, the
 SDC of each mode, and a Liberty timing model and extracted SPEF for each of the
-three corners, each corner in a session of its own (doc/integration.rst). The
+three corners, each corner in a session of its own (integration notes, "Hand-off views"). The
 platform's extraction rules have a single RC corner, so the three SPEF files
 hold the same parasitics. The views of both revisions were last written from
 the final databases of the cbc8bf3 run, the `hca_eco` one after the ECO's
