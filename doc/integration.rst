@@ -46,21 +46,21 @@ Coordinates are in um from the southwest corner of the die.
      - met2, 0.28 x 2.0 um
    * - ``est_valid``, ``est_ready``, ``est_data[95:0]``, ``est_last``
      - south, west half
-     - x = 40.12 to 1,142.88
+     - x = 40.12 to 1,246.84
      - met2
    * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - south, east half
-     - x = 1,182.88 to 2,285.64
+     - x = 1,286.84 to 2,493.56
      - met2
    * - ``fmt_valid``, ``fmt_ready``, ``fmt_data[79:0]``, ``fmt_last``
      - east
-     - y = 989.60 to 1,141.56 (the table street, 60 um either side)
+     - y = 962.00 to 1,189.86 (the table street, 60 um either side)
      - met3
    * - ``hclk``, ``hresetn``, ``hsel``, ``haddr[13:0]``, ``hwrite``,
        ``hsize[2:0]``, ``htrans[1:0]``, ``hready``, ``hwdata[31:0]``,
        ``hreadyout``, ``hresp``, ``hrdata[31:0]``
-     - north
-     - x = 40.12 to 2,285.64
+     - north, east of the middle column
+     - x = 1,641.38 to 2,493.56
      - met2
    * - ``VDD``, ``VSS``
      - west and east

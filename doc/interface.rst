@@ -325,8 +325,8 @@ Run and stop
 no new ray starts under it (``est_ready`` is low before a ray's first gate
 from the second cycle after the commit that made it active). A first gate
 taken in the cycle right after that commit starts its ray under the bank
-before, whose ``RUN`` is 1. A ray already started is taken to its end. ``STATUS.IDLE`` shows when the last gate
-has left.
+before, whose ``RUN`` is 1. A ray already started is taken to its end.
+``STATUS.IDLE`` shows when the last gate has left.
 
 Table access
 ============

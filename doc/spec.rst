@@ -966,7 +966,8 @@ macros (runs/floorplan_r3.rst).
 Pins: the estimator bus on the west half of the south edge, ``clk_core`` and
 ``rst_core_n`` at the west end of the south edge, the test ports on the east
 half of the south edge, the formatter bus on the east edge, and the AHB bus
-with ``hclk`` and ``hresetn`` on the north edge.
+with ``hclk`` and ``hresetn`` on the north edge east of the middle column, so
+that the host registers gather on one side of it.
 
 Clock tree
 ==========

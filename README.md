@@ -12,7 +12,12 @@ clock holds the configuration, the tables and the status.
 The block is implemented flat in sky130hd at 80 MHz, with nine
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros. It comes in two revisions, `hca`
 and `hca_eco` (a functional ECO on the routed `hca` database), and **neither is
-signed off**. RTL freeze is declared at commit 35b119d (runs/freeze.rst).
+signed off**. RTL freeze is declared at commit 35b119d (runs/freeze.rst), and
+three faults found after it are mended at 11ab686: PIA left in front of
+strong rain cells by the ZPHI backward pass, the host taking the core for in
+reset after `hresetn` alone, and a ray admitted under `RUN` = 1 that ran under a
+`RUN` = 0 bank (runs/rtl_mends.rst). Every layout figure below comes from the
+RTL before those mends; the layout of the mended RTL is running.
 
 The block misses two targets of the specification, its die area and its
 starting utilization. It is implemented on a die of 2,533.68 x 1,689.12 um
@@ -94,7 +99,7 @@ sign-off extracted from a layout with shorts and opens.
 | Power | (figure only) | 150.6 mW on the workload (estimate) | 150.6 mW | route_r2c.rst, cbc8bf3 |
 | Frozen base | no change outside `except` | - | pass (only the removed gate `_73423_` changes) | route_r2c.rst, cbc8bf3 |
 | ECO size | at most 200 cells added or moved | - | 121 (120 added, 1 removed, 0 moved), own script | route_r2c.rst, cbc8bf3 |
-| Cells | about 38,000 (estimate) | 53,226 synthesized at two filter iterations | 30 gates, 2 buffers and 88 repair buffers added, 1 gate removed | runs/freeze.rst, 35b119d; route_r2c.rst, cbc8bf3 |
+| Cells | 38,000 (sign-off's size bar at 1.5 times) | 53,588 synthesized at two filter iterations, 1.41 times (53,226 at 35b119d) | 30 gates, 2 buffers and 88 repair buffers added, 1 gate removed (on the RTL of 35b119d) | clean run of fb4dec8 (runs.rst); runs/freeze.rst, 35b119d; route_r2c.rst, cbc8bf3 |
 | Die area | 3,570,000 to 3,642,000 um2 | 4,279,690 um2 (17.5% over), listed in `signoff/pending`; 3,605,858 um2 on the frozen outline | same outline | floorplan_r3.rst, trial 14r (82c4473); route_r2c.rst, cbc8bf3 |
 | Starting utilization | 46% | 27.27%, listed in `signoff/pending`; 46.14% on the frozen outline, final 70.06% (71.67% with taps) | - | floorplan_r3.rst, trial 14r (82c4473); route_r2c.rst, cbc8bf3 |
 | Die aspect ratio | 1.49 to 1.51 | 1.5000 (2,533.68 x 1,689.12 um); 1.5001 on the frozen outline | same outline | floorplan_r3.rst, trial 14r (82c4473); route_r2c.rst, cbc8bf3 |
@@ -102,8 +107,8 @@ sign-off extracted from a layout with shorts and opens.
 | Gap between rays | at most 16 cycles | 7 cycles | - | route_r2c.rst, cbc8bf3 |
 | Stalls inside rays | 0 | 0 | - | route_r2c.rst, cbc8bf3 |
 | Coverage | 90% of lines and branches | pass (99.1% lines, 97.8% branches) | pass | route_r2c.rst, cbc8bf3 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | pass | route_r2c.rst, cbc8bf3 |
-| Bench, gate-level bench | pass | 13 of 13; gate-level pass (18 of 18) | 16 of 16; gate-level pass (24 of 24) | route_r2c.rst, cbc8bf3 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (at 11ab686 as at cbc8bf3) | pass | rtl_mends.rst, 11ab686; route_r2c.rst, cbc8bf3 |
+| Bench, gate-level bench | pass | RTL bench 16 of 16 items, twelve runs, at 11ab686 (`make function`); gate-level pass (18 of 18) at cbc8bf3 | 16 of 16; gate-level pass (24 of 24) | rtl_mends.rst, 11ab686; route_r2c.rst, cbc8bf3 |
 | Crossings, equivalence, structure, RTL match | pass | pass | pass | route_r2c.rst, cbc8bf3 |
 | Scan flush, four-state reset | pass | pass: 11,311 flops on 8 chains; 5 outputs known after reset | pass: 8 chains flushed; 5 outputs known after reset | route_r2c.rst, cbc8bf3 |
 
@@ -182,7 +187,7 @@ serve integration trials only.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-accurate reference model and its self-test |
-| `tb/` | self-checking top-level bench (thirteen runs in sign-off), scan-flush and reset benches |
+| `tb/` | self-checking top-level bench (twelve runs in sign-off), scan-flush and reset benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
 | `scripts/` | the project's own checks, and generators of the pictures under runs/ (`layout_picture.py`, `drc_map.py`) |
@@ -287,8 +292,9 @@ without a colon.
   registers may not be resized (runs/route_r2.rst, runs/route_r2c.rst). No
   base cell moves to make room, and 11 repair buffers aimed at points on a
   macro stand 340 to 470 um from their targets (runs/route_r2c.rst).
-- The synthesized cell count is 1.4 times the planned 38,000, at the smallest
-  number of filter iterations.
+- The synthesized cell count, 53,588, is 1.41 times the specification's
+  38,000 at the smallest number of filter iterations, inside sign-off's size
+  bar of 1.5 times.
 - The latency and gap limits hold for rays of equal length. For a ray D gates
   shorter than the one before it, the specification bounds latency by 128 + D
   and the gap by 16 + D, and the bench checks those bounds.
