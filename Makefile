@@ -122,28 +122,30 @@ $(BUILD)/rerouted.odb: $(BUILD)/stamps/reroute.md5
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/reroute.tcl 2>&1 | tee $(BUILD)/logs/reroute.log
 
 # Closure on the final routes (flow/closure.tcl): diodes where the final routes still break the
-# antenna rules, and the timing ECO on parasitics extracted in a session of its own, in one
-# detailed route.
-$(BUILD)/stamps/closure.md5: flow/closure.tcl flow/closure_extract.tcl flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/rerouted.odb
+# antenna rules, and the timing ECO on parasitics extracted in a session of its own, routed in
+# place in one detailed route.
+$(BUILD)/stamps/closure.md5: flow/closure.tcl flow/closure_extract.tcl flow/in_place.tcl flow/route_round.sh flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/rerouted.odb
 
 $(BUILD)/closed.odb: $(BUILD)/stamps/closure.md5
 	HCA_EXTRACT_DB=rerouted.odb HCA_EXTRACT_SPEF=closure_before.spef $(TIMED) $(OPENROAD) flow/closure_extract.tcl 2>&1 | tee $(BUILD)/logs/closure_extract.log
-	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/closure.tcl 2>&1 | tee $(BUILD)/logs/closure.log
+	HCA_ROUTE_THREADS=$(ROUTE_CORES) flow/route_round.sh closure $(TIMED) $(OPENROAD) flow/closure.tcl
 
 # Two antenna rounds on the detailed routes, each in a session of its own: diodes for what the
 # routes break, and the router on the routed block with every other wire kept. The driver runs a
 # round again after a DRT-1231 stop, with the named pin's net unwired too.
-ANTENNA_INPUTS := flow/antenna.tcl flow/antenna_round.sh flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc
+ANTENNA_INPUTS := flow/antenna.tcl flow/in_place.tcl flow/route_round.sh flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc
 
 $(BUILD)/stamps/antenna1.md5: $(ANTENNA_INPUTS) $(BUILD)/closed.odb
 
 $(BUILD)/antenna1.odb: $(BUILD)/stamps/antenna1.md5
-	HCA_ROUTE_THREADS=$(ROUTE_CORES) flow/antenna_round.sh 1 closed.odb $(TIMED) $(OPENROAD) flow/antenna.tcl
+	HCA_ROUTE_THREADS=$(ROUTE_CORES) HCA_ANTENNA_ROUND=1 HCA_ANTENNA_INPUT=closed.odb \
+	  flow/route_round.sh antenna1 $(TIMED) $(OPENROAD) flow/antenna.tcl
 
 $(BUILD)/stamps/antenna2.md5: $(ANTENNA_INPUTS) $(BUILD)/antenna1.odb
 
 $(BUILD)/antenna2.odb: $(BUILD)/stamps/antenna2.md5
-	HCA_ROUTE_THREADS=$(ROUTE_CORES) flow/antenna_round.sh 2 antenna1.odb $(TIMED) $(OPENROAD) flow/antenna.tcl
+	HCA_ROUTE_THREADS=$(ROUTE_CORES) HCA_ANTENNA_ROUND=2 HCA_ANTENNA_INPUT=antenna1.odb \
+	  flow/route_round.sh antenna2 $(TIMED) $(OPENROAD) flow/antenna.tcl
 
 $(BUILD)/stamps/finish.md5: flow/finish.tcl $(BUILD)/antenna2.odb
 

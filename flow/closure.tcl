@@ -14,12 +14,14 @@ read_sdc $flow/../constraints/hca.sdc
 source $flow/routing_layers.tcl
 source $flow/wires.tcl
 file mkdir $build/reports
+set label closure
+source $flow/in_place.tcl
 
 # CLOSURE ON THE ROUTED DATABASE
 # What the final routes still break is mended here in one detailed route: the antenna ratios that
 # the trial's diodes (flow/repair.tcl) do not cover, and the last setup, hold, slew and capacitance
-# violations on extracted parasitics. Only new and resized cells move, and only their nets and the
-# nets that get diodes are routed again. The detailed router mends a routed block far more slowly
+# violations on extracted parasitics. Only new and resized cells move, and only their nets, the
+# nets that get diodes and the nets that reach a pin of more than one shape are routed again. The detailed router mends a routed block far more slowly
 # than it routes one (2,176 violations after ten passes of an antenna round on b142c0e's routes,
 # runs/route_r5.rst), so the two repairs share one route instead of a route each.
 # The kit's extraction rules hold one RC corner, and sign-off extracts the slow corner with
@@ -53,102 +55,6 @@ extracted_timing before before
 # The wires of the nets with a non-default rule that reach a port, as routed: the detailed router
 # writes the clock trunk's port stub back as a single point when it runs again on a routed block.
 write_def $build/reports/closure_routed.def
-
-# DIODES
-# The run-time copy of the SRAM LEF gives every macro input a gate area, so nets into the macros
-# are checked too. Repair aims at 70% of each ratio limit (-ratio_margin 30), as the kit's closing
-# notes advise, and runs one iteration on detailed routes (GRT-0121). The clock tree's non-default
-# rules come off while the global router routes the diodes' nets and go back on after: with them
-# on it stopped with GRT-0183 (heap underflow during 3D maze routing) in all six repairs tried on
-# b142c0e's routes, each after it had dropped the rule of trunk branches (GRT-0273); with them
-# off the same repair ran through (runs/route_r5.rst). The repair takes the wire off each net that
-# it gives a diode; those nets are routed again with the others below.
-proc take_off_rules {block} {
-  set rules [dict create]
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL"} continue
-    dict set rules [$net getName] $rule
-    $net setNonDefaultRule NULL
-  }
-  puts "closure: non-default rule taken off [dict size $rules] nets for the diode repair"
-  return $rules
-}
-proc put_back_rules {block rules} {
-  dict for {name rule} $rules {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "closure: net $name with a non-default rule is gone after the diode repair" }
-    $net setNonDefaultRule $rule
-  }
-}
-proc wired_nets {block} {
-  set wired [dict create]
-  foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} { dict set wired [$net getName] 1 }
-  }
-  return $wired
-}
-proc diode_round {block label} {
-  set wired [wired_nets $block]
-  set cells [llength [$block getInsts]]
-  set rules [take_off_rules $block]
-  # -allow_congestion: after the repairs' incremental global routing, which leaves overflow, the
-  # repair's own incremental routing otherwise writes its guides marked congested, and the
-  # detailed router refuses them (DRT-0352, closure stage of 7ef0f65, runs/route_r6.rst).
-  repair_antennas -ratio_margin 30 -allow_congestion
-  put_back_rules $block $rules
-  set unwired {}
-  dict for {name _} $wired {
-    if {[[$block findNet $name] getWire] eq "NULL"} { lappend unwired $name }
-  }
-  puts "closure: $label: [expr {[llength [$block getInsts]] - $cells}] diodes, wires taken off [llength $unwired] nets"
-  return $unwired
-}
-# repair_antennas places its diodes without the conb_1 padding (one site each side, flow/setup.tcl):
-# on the final routes of d2d45d5 two diodes abutted a conb_1, and legalization then failed its
-# padding check (DPL-0033), locked or not, since it moves no cell that is legal by overlap. Each
-# diode that repair put within a site of a conb_1 is set onto that conb_1, so that legalization
-# must move it, and the list of those diodes is returned.
-proc diodes_off_padding {block} {
-  set site 460
-  set rows [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
-  }
-  set moved {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} continue
-    set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} continue
-    foreach span [dict get $rows [$box yMin]] {
-      lassign $span x0 x1
-      if {[$box xMax] > $x0 - $site && [$box xMin] < $x1 + $site} {
-        $inst setLocation $x0 [$box yMin]
-        lappend moved $inst
-        break
-      }
-    }
-  }
-  puts "closure: [llength $moved] diodes within a site of a conb_1 set aside for legalization"
-  return $moved
-}
-
-# Legalizes the diodes set aside, every other cell locked.
-proc legalize_aside {block} {
-  set aside [diodes_off_padding $block]
-  if {![llength $aside]} return
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $aside $inst] >= 0} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement -max_displacement {600 400}
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  check_placement
-}
 
 set_thread_count $::env(HCA_ROUTE_THREADS)
 
@@ -229,34 +135,25 @@ elapsed "global routing"
 # after the route covers them.
 set diode_nets {}
 if {[check_antennas -report_file $build/reports/closure_antennas_before.rpt]} {
-  set diode_nets [diode_round $block "diodes on the final routes"]
+  set diode_nets [diode_round $block]
   foreach name $diode_nets { dict set touched $name 1 }
   legalize_aside $block
 }
 elapsed "diodes"
 
-# The detailed router does not mend the block in place: on the final routes of d2d45d5 every
-# route that kept the other nets' wires stopped in its first pass with DRT-1231 (a pin with no
-# access point in its worker, on nets that were not touched), with the diodes alone, the repairs
-# alone or both (runs/route_r6.rst), and the kit's closing notes report the same stop in ECO
-# routes. As those notes advise, every signal wire comes off and the router routes the whole
-# block from its guides: the untouched nets keep the reroute stage's guides, the changed ones have
-# new guides from the incremental global routing above. The routing stage's fifteen passes, with
-# a report after each.
-set wires 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr wires
-  }
-  dict set touched [$net getName] 1
-}
-puts "closure: wires taken off $wires more nets; the router routes every net from its guides"
+# The router mends the block in place, every other wire kept. Routes kept in place stopped with
+# DRT-1231 only on nets that reach a pin of more than one shape, so those nets are routed again too,
+# and flow/route_round.sh runs the stage again with the net of any other pin that stops it. An
+# in-place round on the reroute stage's routes of d2d45d5 stood at 503 router violations after its
+# twelfth pass, where the full route from the guides that this stage ran before stood at 889
+# after its thirteenth and took over five hours (runs/route_r7.rst). The routing stage's fifteen
+# passes, with a report after each.
+unwire_multi_port $block touched
+unwire_listed_pins $block $::env(HCA_UNWIRED_PINS) touched
 detailed_route -output_drc $build/reports/closure_drc.rpt -drc_report_iter_step 1 -droute_end_iter 14 -verbose 1
 elapsed "detailed routing"
 # What the route still breaks of the antenna rules is reported (closure_antennas.rpt below) and
-# not repaired here: a second diode round would need another route of the whole block.
+# repaired by the antenna stage.
 restore_rule_wires $block $build/reports/closure_routed.def $touched closure 1
 check_antennas -report_file $build/reports/closure_antennas.rpt
 

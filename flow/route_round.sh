@@ -1,0 +1,40 @@
+#!/bin/bash
+# Runs a stage that routes a routed block in place (flow/closure.tcl, flow/antenna.tcl) and, when
+# the detailed router stops with DRT-1231 (a pin with no access point), runs it again from the same
+# input with that pin's net unwired as well, as the kit's closing notes advise for ECO routes. The
+# pin is read from the session's log, since the Tcl error carries only the message's number
+# (runs/route_r6.rst). A stop for any other reason, a DRT-1231 line that does not parse, or the
+# same pin twice ends the stage with a failure.
+# Usage: flow/route_round.sh NAME COMMAND...   (NAME names the log and the pin list)
+set -u -o pipefail
+name=$1
+shift
+log=$HCA_BUILD/logs/$name.log
+pins=$HCA_BUILD/reports/${name}_unwired_pins.txt
+mkdir -p "$HCA_BUILD/logs" "$HCA_BUILD/reports"
+: > "$pins"
+for attempt in 1 2 3 4 5 6; do
+  HCA_UNWIRED_PINS=$pins "$@" 2>&1 | tee "$log.$attempt"
+  status=$?
+  cp "$log.$attempt" "$log"
+  if [ $status -eq 0 ]; then
+    exit 0
+  fi
+  if ! grep -q 'DRT-1231' "$log.$attempt"; then
+    echo "$name: attempt $attempt stopped (status $status) without DRT-1231"
+    exit 1
+  fi
+  pin=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$log.$attempt" | head -1)
+  if [ -z "$pin" ]; then
+    echo "$name: attempt $attempt stopped with a DRT-1231 line that does not parse"
+    exit 1
+  fi
+  if grep -qxF -- "$pin" "$pins"; then
+    echo "$name: DRT-1231 again on $pin, whose net was already unwired"
+    exit 1
+  fi
+  echo "$pin" >> "$pins"
+  echo "$name: attempt $attempt stopped with DRT-1231 on $pin; again with its net unwired"
+done
+echo "$name: six attempts stopped with DRT-1231"
+exit 1

@@ -54,12 +54,14 @@ DRT-1231 (a pin without an access point, on an untouched net) in every form
 tried, so it now takes every wire off and routes the whole block from its
 guides, as the kit's closing notes advise (0a87a14, runs/route_r6.rst); in
 its clean run it stood at 889 router violations after thirteen of its fifteen
-passes. Routes kept in place stop with DRT-1231 only on nets that reach a pin
-drawn as more than one port (RESET_B of the reset flops, among others); with
-those nets unwired, an antenna round routed in place on the final routes ran
-with no stop and took the nets over the antenna ratio from 430 to 47 in three
-passes, and the antenna stage (c7325c0) now runs two such rounds after the
-closure stage. Both routes still leave several hundred violations, gathered
+passes, after more than five hours. Routes kept in place stop with DRT-1231
+only on nets that reach a pin drawn as more than one port (RESET_B of the
+reset flops, among others); with those nets unwired, an antenna round routed
+in place on the final routes ran with no stop and took the nets over the
+antenna ratio from 430 to 47 in three passes, and stood at 503 router
+violations after twelve passes. The antenna stage (c7325c0) runs two such
+rounds after the closure stage, and the closure stage now routes in place
+the same way instead of from its guides. Both routes still leave several hundred violations, gathered
 at the north-east corner of the table SRAM `u_table0`, where 278 of the full
 route's 889 lie inside the macro's outline (runs/route_r7.rst,
 runs/route_r7_violations.png), and
@@ -101,7 +103,7 @@ sign-off extracted from a layout with shorts and opens.
 | ECO size | at most 200 cells added or moved | - | 121 (120 added, 1 removed, 0 moved), own script | route_r2c.rst, cbc8bf3 |
 | Cells | 38,000 (sign-off's size bar at 1.5 times) | 53,588 synthesized at two filter iterations, 1.41 times (53,226 at 35b119d) | 30 gates, 2 buffers and 88 repair buffers added, 1 gate removed (on the RTL of 35b119d) | clean run of fb4dec8 (runs.rst); runs/freeze.rst, 35b119d; route_r2c.rst, cbc8bf3 |
 | Die area | 3,570,000 to 3,642,000 um2 | 4,279,690 um2 (17.5% over), listed in `signoff/pending`; 3,605,858 um2 on the frozen outline | same outline | floorplan_r3.rst, trial 14r (82c4473); route_r2c.rst, cbc8bf3 |
-| Starting utilization | 46% | 27.27%, listed in `signoff/pending`; 46.14% on the frozen outline, final 70.06% (71.67% with taps) | - | floorplan_r3.rst, trial 14r (82c4473); route_r2c.rst, cbc8bf3 |
+| Starting utilization | 46% | 27.29% (27.27% before the mends), listed in `signoff/pending`; 46.14% on the frozen outline, final 70.06% (71.67% with taps) | - | CI of e4df486 (runs.rst); floorplan_r3.rst, trial 14r (82c4473); route_r2c.rst, cbc8bf3 |
 | Die aspect ratio | 1.49 to 1.51 | 1.5000 (2,533.68 x 1,689.12 um); 1.5001 on the frozen outline | same outline | floorplan_r3.rst, trial 14r (82c4473); route_r2c.rst, cbc8bf3 |
 | Ray latency | at most 128 cycles | 79 cycles | - | route_r2c.rst, cbc8bf3 |
 | Gap between rays | at most 16 cycles | 7 cycles | - | route_r2c.rst, cbc8bf3 |
@@ -148,14 +150,15 @@ capacitance, setup and hold on their parasitics (extracted by
 off, and the reroute stage (`flow/reroute.tcl`) routes the repaired block from
 the start with the routing stage's settings. The closure stage
 (`flow/closure.tcl`) then repairs timing on the final routes' extracted
-parasitics, puts in the diodes that those routes still call for, takes every
-wire off and routes the whole block from its guides. Two antenna rounds
-(`flow/antenna.tcl`, driven by `flow/antenna_round.sh`) follow, each in a
-session of its own: diodes for what the routes still break, and the router on
-the routed block with every other wire kept, apart from the nets that reach a
-pin drawn as more than one port, on which routes kept in place stopped with
-DRT-1231 (runs/route_r7.rst); a round that stops with DRT-1231 all the same
-runs again with the named pin's net unwired. Fill and GDS follow. `make signoff` (run as `make -j2 signoff`, so that the ECO routes
+parasitics, puts in the diodes that those routes still call for, and routes
+the changed nets in place, with every other wire kept apart from the nets
+that reach a pin drawn as more than one port, on which routes kept in place
+stopped with DRT-1231 (runs/route_r7.rst). Two antenna rounds
+(`flow/antenna.tcl`) follow in the same way, each in a session of its own:
+diodes for what the routes still break, and the router on the routed block.
+These three stages share `flow/in_place.tcl` and run under
+`flow/route_round.sh`, which runs a stage again with the named pin's net
+unwired when it stops with DRT-1231 all the same. Fill and GDS follow. `make signoff` (run as `make -j2 signoff`, so that the ECO routes
 beside the base revision's sign-off) rebuilds both revisions from a clean
 checkout to GDS. For `hca` it runs `signoff run signoff/hca.toml --record` and
 the project's own checks: the scan flush through all eight chains and the
@@ -246,12 +249,12 @@ without a colon.
   final routes of d2d45d5, with the trial's 4,707 diodes in, 430 nets are
   over the ratio, 395 of which the trial routes did not break.
 - The closure stage (`flow/closure.tcl`) has not completed a run (its clean
-  run at 0a87a14 stood at 889 router violations after thirteen of fifteen
-  passes when this was written), nor has the antenna stage that follows it
-  (`flow/antenna.tcl`; a scratch round of it on the final routes of d2d45d5
-  stood at 691 after eleven passes, runs/route_r7.rst). The closure stage's
-  comment that no diode round follows its route predates the antenna stage
-  and was left so that its inputs stayed unchanged. Its
+  run at 0a87a14, which routed from its guides, stood at 889 router
+  violations after thirteen of fifteen passes when it was stopped), nor has
+  the antenna stage that follows it (`flow/antenna.tcl`; a scratch round of
+  it on the final routes of d2d45d5 stood at 503 after twelve passes,
+  runs/route_r7.rst). The closure stage now routes in place as the antenna
+  stage does, and that form has not yet run on the final routes. Its
   router stopped in its first pass at first (DRT-1010) because the stage had
   extracted first: extraction reorders each wire into chained paths, which
   the router misreads, and it then reads wires of other nets on the wrong
@@ -261,8 +264,9 @@ without a colon.
   every route that kept the untouched nets' wires then stopped in its first
   pass with DRT-1231 (a pin with no access point, on an unchanged flop's
   reset pin or a clock leaf buffer's output), with the diodes, the timing
-  repairs or both (runs/route_r6.rst), so the stage now routes the whole
-  block from its guides after its repairs (0a87a14). On the final routes,
+  repairs or both (runs/route_r6.rst), so the stage routed the whole
+  block from its guides after its repairs (0a87a14), until the nets of
+  pins of more than one shape were found to be the cause. On the final routes,
   before its repairs, setup is -1.541 ns (TNS -23.50 ns) and hold 0.021 ns;
   its repairs change 701 cells. So every DRC, LVS, antenna, parasitics,
   slack, clock and electrical figure in the table still comes from the frozen
