@@ -881,7 +881,7 @@ reaches both and each read word is captured beside its macro.
 
 The die is 2,533.68 x 1,689.12 um (4.280 mm2, aspect 1.500) and the core
 2,513.44 x 1,667.36 um, of which 1.630 mm2 is left after the macros. The
-synthesized cells (0.4445 mm2) fill 27.3% of that, or 31.5% with scan flops.
+synthesized cells (0.4449 mm2) fill 27.3% of that, or 31.5% with scan flops.
 The block therefore misses two targets of the specification, the die area
 (3.570 to 3.642 mm2, 17.5% over its maximum) and the starting utilization
 (46%), and both stand in the pending list. We first implemented the outline

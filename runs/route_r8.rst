@@ -70,3 +70,16 @@ above the table street and the classifier's output clocks and several bridge
 nets turn into the 23 um east channel. The scratch run of 60642d6 had no
 overflow there, so this is placement variance rather than a new cause, and it
 is left for the routing stage's figures to judge.
+
+hresetn with the AHB budget
+===========================
+
+With ``hresetn`` at 10 ns of input delay from a ``buf_2`` (60642d6), a scratch
+session on the tree stage's database of the scratch run of 60642d6 (placement
+parasitics, slow corner) reported for paths from ``hresetn``::
+
+    Endpoint: u_regs.u_core_reset_sync.q$_DFF_PN0_ (recovery check against rising-edge clock hclk)
+              7.140   slack (MET)
+
+That synchronizer no longer has a reset at 11ab686. Sign-off has not yet
+timed ``hresetn`` on a routed database.
