@@ -1430,3 +1430,63 @@ the figure.
      - -
      - -
      - -
+   * - scratch: synthesis to the tree stage of 60642d6 (RTL before the mends, ``hresetn`` with the AHB budget), eight threads
+     - 60642d6
+     - tree stage; 53,226 cells; ``hresetn`` recovery slack 7.140 ns on placement parasitics (scratch session)
+     - 0.008 / 1.139 (tree stage, placement parasitics)
+     - -
+     - 0.088
+     - 408 (placement)
+     - -
+     - 0.634 (placed)
+     - route_r8.rst
+   * - ``make function`` (lock, design, bench, mutants, coverage) on the mended RTL
+     - 11ab686
+     - bench 16 of 16 items in twelve runs, coverage 99.1% lines and 97.9% branches, mutants 29 of 30 and 19 of 20 (survivors 19 and 110); model self-test 1,979 checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rtl_mends.rst
+   * - clean run of fb4dec8 (``make signoff``), stopped in the routing stage's global route
+     - fb4dec8
+     - 53,588 cells; AHB pins x 837 to 2,493 um and the host registers on both sides of ``u_table1``; tree stage reached
+     - 0.003 / 0.363 (placement, ideal clocks)
+     - -
+     - -
+     - 3,619 (placement; 2,362 over macros)
+     - -
+     - 0.640 (placed)
+     - route_r8.rst
+   * - scratch: the placement stage of the clean clone of fb4dec8 again, with the AHB pins east of the middle column (``flow/pins.tcl`` as committed at e4df486)
+     - fb4dec8 + pins
+     - placement; AHB pins x 1,641 to 2,493 um
+     - -0.001 / 2.282 (placement, ideal clocks)
+     - -0.001
+     - -
+     - 899 (placement; 276 over macros)
+     - -
+     - 0.639 (placed)
+     - route_r8.rst
+   * - CI path from a clean clone, empty HOME (beside the clean run of fb4dec8)
+     - fb4dec8
+     - ``bash .ci/run`` exited 0 in 537 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - CI path from a clean clone, empty HOME (beside the routing stage of the clean run)
+     - e4df486
+     - ``bash .ci/run`` exited 0 in 412 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

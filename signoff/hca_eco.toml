@@ -16,7 +16,7 @@ gds = "build/hca_eco/final.gds"
 start = "build/hca/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["met5", "via4"]
-except = ["_73423_"]
+except = ["_74634_"]
 reason = "the functional ECO removes the one gate that formed the next state of status bit 13, which the ECO's logic replaces"
 
 # At most 200 cells added or moved, with a removed or resized cell counted as well.
