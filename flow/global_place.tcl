@@ -11,17 +11,23 @@ set block [ord::get_db_block]
 source $flow/setup.tcl
 source $flow/zones.tcl
 
-# GLOBAL PLACEMENT
+# PINS AND GLOBAL PLACEMENT
+# The pins take places in their regions before the first placement, so that each unit is laid out
+# towards its ports from the start, and are placed again once the cells have places. With the
+# first placement run without pins, the same netlist overflowed 899 gcell edges at placement and
+# 4,655 at the routing stage, against 405 and 757 with the pins first (runs/route_r8.rst).
+source $flow/pins.tcl
+set pin_options {-hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks -corner_avoidance 20}
+place_pins {*}$pin_options
 set density 0.40
-global_placement -skip_io -density $density
+global_placement -density $density
 elapsed "first global placement"
 
 # SCAN
 source $flow/scan.tcl
 
-# PINS
-source $flow/pins.tcl
-place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks -corner_avoidance 20
+# PINS AFTER SCAN
+place_pins {*}$pin_options
 
 # Synthesis buffers go, since the placer buffers by distance, and every port gets its own buffer.
 # buffer_ports passes over test_mode, which is under case analysis.

@@ -83,3 +83,46 @@ parasitics, slow corner) reported for paths from ``hresetn``::
 
 That synchronizer no longer has a reset at 11ab686. Sign-off has not yet
 timed ``hresetn`` on a routed database.
+
+Global routing after the tree
+=============================
+
+The clean run of e4df486 (the clone of fb4dec8, its synthesis and floorplan
+stamps kept) built the tree (setup -0.075 ns, hold +0.093 ns on placement
+parasitics) and routed globally in 992 s, with eleven trunk branches losing
+their double-width rule (``GRT-0273``), against seven in b142c0e's run::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            380214        236891           62.30%             5 /  1 / 1400
+    met2            371287        206672           55.66%             1 /  8 / 2021
+    met3            306971        135834           44.25%             3 /  1 / 991
+    met4            201853         49663           24.60%             0 /  4 / 243
+    Total          1260325        629060           49.91%             9 / 14 / 4655
+
+That is four times the 1,072 of b142c0e's routing stage. Setup on global-route
+parasitics is -2.41 ns and hold -0.12 ns. Half of the overflow (2,324 of
+3,971 congested gcells) lies over macros. The worst nets there cross
+``u_table0`` from the west edge channel to the north band: bridge buffers
+that placement put in the 28 um channel at the table street's west end drive
+loads in the north band above the macro (``bridge_repaired_net_250`` from
+(11, 1,142) to (222, 1,553) um, through 62 gcells without capacity), where the
+texture unit (``u_texture_z``) stands split between the table street and the
+north band on either side of ``u_table0``. Bridge nets from street_n1 to the
+north band east of ``u_table1`` run along the inside of that macro's top edge
+(``bridge_legalized_net_11``, 66 such gcells). The texture unit stood in the
+same places in the scratch run of 60642d6, whose routing stage did not run,
+so the comparison stops at placement there.
+
+Trial: no rows in the edge channels beside the macro rows
+=========================================================
+
+The worst gcells over ``u_table0`` carried nets from bridge buffers in the
+28 um west edge channel, so a scratch trial (clone of 7638392, three threads)
+drew keep-outs without rows over both edge channels beside all three macro
+rows, leaving those channels to routing as the plan's macro faces intend.
+Placement then overflowed 2,631 gcell edges (north band 676, table street 408,
+over macros 1,393) against 899 without the keep-outs, so the trial was
+stopped at the tree stage and the change left out. The edge channels carry
+the side-face pins of the west and east columns, and their cells serve those
+pins; without rows there the drivers stand further off and their nets cross
+the macros instead.
