@@ -126,3 +126,54 @@ stopped at the tree stage and the change left out. The edge channels carry
 the side-face pins of the west and east columns, and their cells serve those
 pins; without rows there the drivers stand further off and their nets cross
 the macros instead.
+
+Pins placed before the first placement
+======================================
+
+The first global placement ran with the pins left out (``-skip_io``), so
+nothing tied the forward pass, the host logic or the output stage to a side
+of the die, and the pins were then placed where that placement had put their
+cells. The host split of the clean run of fb4dec8 was one result, and the
+texture unit split around ``u_table0`` another. ``flow/global_place.tcl`` now
+places the pins inside their regions first, runs the first placement with
+them, and places them again after scan as before. A scratch run of this change
+on the mended RTL (three threads, clone of 7638392) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pins after the first placement (AHB east)
+     - pins before it
+   * - overflow at placement (gcell edges)
+     - 899 (276 over macros)
+     - 405 (22 over macros)
+   * - overflow at the routing stage's global route
+     - 4,655 (met1 1,400, met2 2,021, met3 991, met4 243)
+     - 757 (met1 207, met2 381, met3 129, met4 40)
+   * - global-route wire demand (tracks)
+     - 629,060
+     - 561,314
+   * - trunk branches that lost their rule (``GRT-0273``)
+     - 11
+     - 4
+   * - setup at placement, clk_core (ns, ideal clocks)
+     - -0.001
+     - -0.426
+   * - setup and hold at the tree stage (ns, placement parasitics)
+     - -0.075 and +0.093
+     - -0.670 and +0.087
+   * - setup and hold on global-route parasitics (ns)
+     - -2.41 and -0.12
+     - -2.39 and +0.02
+   * - standard-cell area after placement (um2)
+     - 638,666
+     - 630,231
+
+The overflow at the routing stage is the lowest of any run on this outline
+(1,072 for b142c0e). Setup at the tree stage is 0.6 ns worse, so the repair
+stages have more to do. The clean run of fb4dec8 with the AHB pins east had
+reached pass 11 of its detailed route at 4,298 violations (85,016, 52,974,
+47,093, 20,224, 12,296, 8,969, 7,586, 6,541, 5,662, 4,693 and 4,298 after
+passes 1 to 11, against 62,526 to 311 for b142c0e) and was stopped for a clean
+run of the change (12567c6).

@@ -1490,3 +1490,43 @@ the figure.
      - -
      - -
      - -
+   * - clean run of e4df486 (AHB pins east; the clone of fb4dec8 with its synthesis and floorplan stamps), stopped in the routing stage's detailed route
+     - e4df486
+     - routing stage: global route 4,655 overflow (met2 2,021), setup -2.41 ns and hold -0.12 ns on global-route parasitics; detailed router 85,016 / 52,974 / 47,093 / 20,224 / 12,296 / 8,969 / 7,586 / 6,541 / 5,662 / 4,693 / 4,298 after passes 1 to 11
+     - -0.075 / 0.902 (tree stage, placement parasitics)
+     - -0.075
+     - 0.093
+     - 899 (placement), 4,655 (routing stage)
+     - 4,298 (router, pass 11)
+     - 0.639 (placed)
+     - route_r8.rst
+   * - scratch E1: no rows in the edge channels beside the macro rows (clone of 7638392, three threads), stopped after placement
+     - 7638392 + keep-outs
+     - placement
+     - 0.025 / 0.987 (placement, ideal clocks)
+     - 0.000
+     - -
+     - 2,631 (placement; 1,393 over macros)
+     - -
+     - 0.641 (placed)
+     - route_r8.rst
+   * - scratch E2: pins placed in their regions before the first global placement (clone of 7638392, three threads), to the routing stage's global route
+     - 7638392 + pins first
+     - global route after the tree: 757 overflow (met1 207, met2 381, met3 129, met4 40), setup -2.39 ns and hold +0.02 ns on global-route parasitics
+     - -0.670 / 1.789 (tree stage, placement parasitics)
+     - -
+     - 0.087
+     - 405 (placement), 757 (routing stage)
+     - -
+     - 0.630 (placed)
+     - route_r8.rst
+   * - CI path from a clean clone, empty HOME (beside the clean run of 12567c6)
+     - 12567c6
+     - ``bash .ci/run`` exited 0 in 640 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
