@@ -16,8 +16,16 @@ signed off**. RTL freeze is declared at commit 35b119d (runs/freeze.rst), and
 three faults found after it are mended at 11ab686: PIA left in front of
 strong rain cells by the ZPHI backward pass, the host taking the core for in
 reset after `hresetn` alone, and a ray admitted under `RUN` = 1 that ran under a
-`RUN` = 0 bank (runs/rtl_mends.rst). Every layout figure below comes from the
-RTL before those mends; the layout of the mended RTL is running.
+`RUN` = 0 bank (runs/rtl_mends.rst). The layout figures below come from the
+RTL before those mends unless a row names the mended RTL.
+
+On the mended RTL the first placement, run without its pins, laid the host
+registers out on both sides of `u_table1` and the texture unit around
+`u_table0`, and placement overflowed 3,619 gcell edges. The AHB pins now stand
+east of the middle column, and the pins take places in their regions before
+the first global placement (12567c6). With that, placement overflows 405
+gcell edges and the routing stage's global route 757, against 441 and 1,072
+for b142c0e, the lowest on this outline (runs/route_r8.rst).
 
 The block misses two targets of the specification, its die area and its
 starting utilization. It is implemented on a die of 2,533.68 x 1,689.12 um
@@ -92,7 +100,7 @@ sign-off extracted from a layout with shorts and opens.
 | Insertion delay, skew (clk_core, ss) | at most 3.5 ns, 0.6 ns | 3.453 ns, 0.474 ns on placement parasitics at the end of the tree stage (own script), not yet routed; 5.708 ns, 1.737 ns on the extracted SPEF of the frozen outline | 5.708 ns, 1.737 ns on the frozen outline (own script, extracted SPEF) | clock_r3.rst, tree of 1dc47f1 on trial 14r (82c4473); route_r2c.rst, cbc8bf3 |
 | Port skew, clock slew | sign-off limits | port skew 0.648 ns against 0.5 ns; clock slew 331 ps against 150 ps at tt on 372 pins | port skew 0.652 ns; clock slew 331 ps at tt on 372 pins | route_r2c.rst, cbc8bf3 |
 | Slew, capacitance | Liberty and SDC limits | slew over on 6,104 pins at ss, capacitance over on 122 | slew over on 6,113 pins at ss (worst 5.033 ns at an ECO repair buffer), capacitance over on 125 | route_r2c.rst, cbc8bf3 |
-| Global routing | no overflow | mended RTL: 899 overflowing gcell edges at placement and 4,655 at the routing stage (3,619 at placement with the AHB pins free along the north edge); RTL of 35b119d: 441 at placement and 1,072 at the routing stage on the 4.28 mm2 outline (564 and 1,271 before 2c48456), 1,390 at the reroute stage of d2d45d5 (route_r6.rst); 197,516 after the tree on the frozen outline | the base's, with the changed nets routed again | route_r8.rst, clean run of e4df486; route_r4.rst, clean run of b142c0e; route_r6.rst, clean run of d2d45d5; route_r2c.rst, cbc8bf3 |
+| Global routing | no overflow | mended RTL: 405 overflowing gcell edges at placement and 757 at the routing stage with the pins placed first (12567c6); 899 and 4,655 before that, and 3,619 at placement with the AHB pins free along the north edge; RTL of 35b119d: 441 at placement and 1,072 at the routing stage on the 4.28 mm2 outline (564 and 1,271 before 2c48456), 1,390 at the reroute stage of d2d45d5 (route_r6.rst); 197,516 after the tree on the frozen outline | the base's, with the changed nets routed again | route_r8.rst, clean runs of e4df486 and 12567c6; route_r4.rst, clean run of b142c0e; route_r6.rst, clean run of d2d45d5; route_r2c.rst, cbc8bf3 |
 | Detailed routing | no violation | 4.28 mm2 outline: 62,526 router violations after the first pass, 734 after the ninth, 118 after the fifteenth and last (met1 shorts 69, met2 23, met3 14); the final full route after the repair stage (d2d45d5) 116; the closure stage's route of 0a87a14 889 after its thirteenth pass, unfinished; an in-place antenna round on d2d45d5's final routes 691 after its eleventh (scratch), unfinished; not yet checked by sign-off; frozen outline: 1,809,535 after one pass, sign-off check fails 21 of 25 items with 47,579 markers | the base's, with the changed nets routed again; 47,683 markers | route_r4.rst, clean run of b142c0e; route_r6.rst, clean run of d2d45d5 and closure at 0a87a14; route_r7.rst, closure at 0a87a14 and scratch round of c7325c0; route_r2c.rst, cbc8bf3 |
 | DRC | clean | 23 of 26 items fail, 211,932 results (m1.7 97,753, m1.2 59,897, m2.2 29,108, m2.7 14,173) | 23 of 26 items fail, 212,067 results | route_r2c.rst, cbc8bf3 |
 | LVS | clean | 1,933 shorts, 486,907 wires touching SRAM inner metal | 1,900 shorts, 486,911 wires touching SRAM inner metal | route_r2c.rst, cbc8bf3 |
