@@ -177,3 +177,36 @@ reached pass 11 of its detailed route at 4,298 violations (85,016, 52,974,
 47,093, 20,224, 12,296, 8,969, 7,586, 6,541, 5,662, 4,693 and 4,298 after
 passes 1 to 11, against 62,526 to 311 for b142c0e) and was stopped for a clean
 run of the change (12567c6).
+
+Clean run of 12567c6: routing and repair stages
+===============================================
+
+The clean run of 12567c6 (the clone of fb4dec8 with its synthesis and
+floorplan stamps, everything from global placement on run again) gave the
+same placement and tree as the scratch trial (405 and 757 overflowing edges,
+tree stage setup -0.670 ns). Global routing took 289 s (992 s before), and the
+detailed router's fifteen passes took 3,641 s at twelve threads::
+
+    pass        1       2       3      4      5      6    7    8    9   10   11   12   13   14   15
+    b142c0e  62,526  35,107  32,291  8,220  3,100  1,439 1,005  902  734  616  311  229  181  148  118
+    12567c6  58,634  32,309  30,133  7,242  2,236  1,208  947  814  642  612  482  292  191  128  109
+
+The 109 left after the last pass are met1 shorts 45, met1 spacing 25, met2
+shorts 17, met3 shorts 12, met2 spacing 7 and met3 spacing 3; 63 of them lie
+in one 200 um square at x 1,600 to 1,800 um, y 1,400 to 1,600 um, where
+``street_n2`` meets the north band beside the host registers. Wire length is
+3.90 m (met1 1.48, met2 1.24, met3 0.88, met4 0.29 m), against 4.13 m on the
+final routes of d2d45d5. The routed picture is runs/route_12567c6.png
+(``scripts/layout_picture.py --routes`` on the routed DEF, violations red).
+
+The repair stage then extracted the trial routes and put in 4,885 diodes.
+Its lines::
+
+    repair: trial: setup WNS -1.693 ns, TNS -66.65 ns, hold WNS 0.002 ns, 4213 slew and 106 capacitance violations (both corners)
+    repair: repaired: setup WNS -0.030 ns, TNS -0.06 ns, hold WNS 0.053 ns, 89 slew and 3 capacitance violations (both corners)
+    repair: 656 cells added and 1743 resized or moved by the timing and electrical repairs
+
+The "repaired" figures are the resizer's, on placement estimates for the
+changed nets. The reroute stage, which would route the repaired block from
+the start (2.3 hours for d2d45d5), was not started, since it could not finish
+within this session.

@@ -1530,3 +1530,13 @@ the figure.
      - -
      - -
      - -
+   * - clean run of 12567c6 (``make build/hca/repaired.odb`` in the clone of fb4dec8, stamps kept through the floorplan), to the repair stage
+     - 12567c6
+     - routing stage: global route 757 overflow in 289 s; detailed router 58,634 / 32,309 / 30,133 / 7,242 / 2,236 / 1,208 / 947 / 814 / 642 / 612 / 482 / 292 / 191 / 128 / 109 after passes 1 to 15 (3,641 s, twelve threads); repair stage: 4,885 diodes, 656 cells added and 1,743 resized or moved, resizer estimate -0.030 ns setup and 0.053 ns hold after repair; reroute not started
+     - -1.693 (extracted trial routes, before repair)
+     - -66.65
+     - 0.002
+     - 405 (placement), 757 (routing stage)
+     - 109 (router, pass 15)
+     - 0.630 (placed)
+     - route_r8.rst

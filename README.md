@@ -25,7 +25,12 @@ registers out on both sides of `u_table1` and the texture unit around
 east of the middle column, and the pins take places in their regions before
 the first global placement (12567c6). With that, placement overflows 405
 gcell edges and the routing stage's global route 757, against 441 and 1,072
-for b142c0e, the lowest on this outline (runs/route_r8.rst).
+for b142c0e, the lowest on this outline. The clean run of 12567c6 routed
+the trial routes to 109 router violations after fifteen passes (61 minutes at
+twelve threads), and its repair stage put in 4,885 diodes and repaired setup
+from -1.693 ns (TNS -66.65 ns) on the extracted trial routes to -0.030 ns by
+the resizer's estimate. The stages after it (reroute, closure, antenna
+rounds, GDS and sign-off) have not run on the mended RTL (runs/route_r8.rst).
 
 The block misses two targets of the specification, its die area and its
 starting utilization. It is implemented on a die of 2,533.68 x 1,689.12 um
@@ -80,7 +85,7 @@ tree of revision 3 has six cells from the pin to every register and meets its
 insertion-delay and skew limits at the end of the tree stage, on placement
 parasitics (3.453 ns and 0.474 ns against 3.5 and 0.6 ns, runs/clock_r3.rst).
 
-![Detailed routes of the clean run of b142c0e after fifteen passes: met1 to met4 wires, SRAMs grey, keep-outs hatched, the 118 remaining router violations red](runs/route_b142c0e.png)
+![Detailed routes of the clean run of 12567c6 (mended RTL, trial routes) after fifteen passes: met1 to met4 wires, SRAMs grey, keep-outs hatched, the 109 remaining router violations red](runs/route_12567c6.png)
 
 ## Targets and results
 
@@ -95,13 +100,13 @@ sign-off extracted from a layout with shorts and opens.
 | Target | Specification | `hca` | `hca_eco` | Run, commit |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: routing, antenna, drc, lvs, slack, clocks, electrical open, each in `signoff/pending` | SIGNOFF OPEN: the same seven open, frozen passes | route_r2c.rst, cbc8bf3 |
-| Setup, every mode and corner | no negative slack | -19.331 ns at ss in func, 707 endpoints; -3.022 ns at tt (frozen outline); 4.28 mm2 outline, not yet signed off: -1.541 ns (TNS -23.50 ns) on the flow's extraction of the final routes before closure | -19.331 ns at ss, 712 endpoints | route_r2c.rst, cbc8bf3; route_r6.rst, clean run of d2d45d5 |
-| Hold, every mode and corner | no negative slack | -0.572 ns at ss, -0.435 ns at tt, -0.293 ns at ff (frozen outline); 4.28 mm2 outline, not yet signed off: 0.021 ns on the flow's extraction of the final routes before closure | -0.572 ns at ss | route_r2c.rst, cbc8bf3; route_r6.rst, clean run of d2d45d5 |
+| Setup, every mode and corner | no negative slack | mended RTL, not yet signed off: -1.693 ns (TNS -66.65 ns) on the flow's extraction of the trial routes of 12567c6, before repair; -19.331 ns at ss in func, 707 endpoints; -3.022 ns at tt (frozen outline); 4.28 mm2 outline, not yet signed off: -1.541 ns (TNS -23.50 ns) on the flow's extraction of the final routes before closure | -19.331 ns at ss, 712 endpoints | route_r8.rst, clean run of 12567c6; route_r2c.rst, cbc8bf3; route_r6.rst, clean run of d2d45d5 |
+| Hold, every mode and corner | no negative slack | mended RTL, not yet signed off: 0.002 ns on the flow's extraction of the trial routes of 12567c6; -0.572 ns at ss, -0.435 ns at tt, -0.293 ns at ff (frozen outline); 4.28 mm2 outline, not yet signed off: 0.021 ns on the flow's extraction of the final routes before closure | -0.572 ns at ss | route_r8.rst, clean run of 12567c6; route_r2c.rst, cbc8bf3; route_r6.rst, clean run of d2d45d5 |
 | Insertion delay, skew (clk_core, ss) | at most 3.5 ns, 0.6 ns | 3.453 ns, 0.474 ns on placement parasitics at the end of the tree stage (own script), not yet routed; 5.708 ns, 1.737 ns on the extracted SPEF of the frozen outline | 5.708 ns, 1.737 ns on the frozen outline (own script, extracted SPEF) | clock_r3.rst, tree of 1dc47f1 on trial 14r (82c4473); route_r2c.rst, cbc8bf3 |
 | Port skew, clock slew | sign-off limits | port skew 0.648 ns against 0.5 ns; clock slew 331 ps against 150 ps at tt on 372 pins | port skew 0.652 ns; clock slew 331 ps at tt on 372 pins | route_r2c.rst, cbc8bf3 |
 | Slew, capacitance | Liberty and SDC limits | slew over on 6,104 pins at ss, capacitance over on 122 | slew over on 6,113 pins at ss (worst 5.033 ns at an ECO repair buffer), capacitance over on 125 | route_r2c.rst, cbc8bf3 |
 | Global routing | no overflow | mended RTL: 405 overflowing gcell edges at placement and 757 at the routing stage with the pins placed first (12567c6); 899 and 4,655 before that, and 3,619 at placement with the AHB pins free along the north edge; RTL of 35b119d: 441 at placement and 1,072 at the routing stage on the 4.28 mm2 outline (564 and 1,271 before 2c48456), 1,390 at the reroute stage of d2d45d5 (route_r6.rst); 197,516 after the tree on the frozen outline | the base's, with the changed nets routed again | route_r8.rst, clean runs of e4df486 and 12567c6; route_r4.rst, clean run of b142c0e; route_r6.rst, clean run of d2d45d5; route_r2c.rst, cbc8bf3 |
-| Detailed routing | no violation | 4.28 mm2 outline: 62,526 router violations after the first pass, 734 after the ninth, 118 after the fifteenth and last (met1 shorts 69, met2 23, met3 14); the final full route after the repair stage (d2d45d5) 116; the closure stage's route of 0a87a14 889 after its thirteenth pass, unfinished; an in-place antenna round on d2d45d5's final routes 691 after its eleventh (scratch), unfinished; not yet checked by sign-off; frozen outline: 1,809,535 after one pass, sign-off check fails 21 of 25 items with 47,579 markers | the base's, with the changed nets routed again; 47,683 markers | route_r4.rst, clean run of b142c0e; route_r6.rst, clean run of d2d45d5 and closure at 0a87a14; route_r7.rst, closure at 0a87a14 and scratch round of c7325c0; route_r2c.rst, cbc8bf3 |
+| Detailed routing | no violation | mended RTL, trial routes of 12567c6: 58,634 after the first pass, 642 after the ninth, 109 after the fifteenth (met1 shorts 45, met1 spacing 25, met2 shorts 17, met3 shorts 12); RTL of 35b119d, 4.28 mm2 outline: 62,526 router violations after the first pass, 734 after the ninth, 118 after the fifteenth and last (met1 shorts 69, met2 23, met3 14); the final full route after the repair stage (d2d45d5) 116; the closure stage's route of 0a87a14 889 after its thirteenth pass, unfinished; an in-place antenna round on d2d45d5's final routes 691 after its eleventh (scratch), unfinished; not yet checked by sign-off; frozen outline: 1,809,535 after one pass, sign-off check fails 21 of 25 items with 47,579 markers | the base's, with the changed nets routed again; 47,683 markers | route_r8.rst, clean run of 12567c6; route_r4.rst, clean run of b142c0e; route_r6.rst, clean run of d2d45d5 and closure at 0a87a14; route_r7.rst, closure at 0a87a14 and scratch round of c7325c0; route_r2c.rst, cbc8bf3 |
 | DRC | clean | 23 of 26 items fail, 211,932 results (m1.7 97,753, m1.2 59,897, m2.2 29,108, m2.7 14,173) | 23 of 26 items fail, 212,067 results | route_r2c.rst, cbc8bf3 |
 | LVS | clean | 1,933 shorts, 486,907 wires touching SRAM inner metal | 1,900 shorts, 486,911 wires touching SRAM inner metal | route_r2c.rst, cbc8bf3 |
 | Antennas | clean | 933 nets; 4.28 mm2 outline: 1,007 nets and 1,170 pins over the ratio on the detailed routes by the flow's own check; 4,707 diodes in the first round, after which 164 nets were still over (scratch, five router passes); on the final routes of d2d45d5, with the trial's 4,707 diodes in, 430 nets and 507 pins over, 47 nets and 50 pins after one diode round routed in place for three passes (scratch); not yet checked by sign-off | 934 nets | route_r2c.rst, cbc8bf3; route_r5.rst, da83546 and scratch on b142c0e; route_r6.rst, d2d45d5; route_r7.rst, scratch on d2d45d5 |
