@@ -1540,3 +1540,13 @@ the figure.
      - 109 (router, pass 15)
      - 0.630 (placed)
      - route_r8.rst
+   * - CI path from a clean clone, empty HOME (beside the scratch closure test)
+     - 192f33e
+     - ``bash .ci/run`` exited 0 in 429 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
