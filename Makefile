@@ -122,13 +122,13 @@ $(BUILD)/rerouted.odb: $(BUILD)/stamps/reroute.md5
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/reroute.tcl 2>&1 | tee $(BUILD)/logs/reroute.log
 
 # Closure on the final routes (flow/closure.tcl): diodes where the final routes still break the
-# antenna rules, and the timing ECO on parasitics extracted in a session of its own, routed in
-# place in one detailed route.
-$(BUILD)/stamps/closure.md5: flow/closure.tcl flow/closure_extract.tcl flow/in_place.tcl flow/route_round.sh flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/rerouted.odb
+# antenna rules, and the timing ECO on parasitics extracted in a session of its own, in one
+# detailed route of the whole block from its guides.
+$(BUILD)/stamps/closure.md5: flow/closure.tcl flow/closure_extract.tcl flow/in_place.tcl flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/rerouted.odb
 
 $(BUILD)/closed.odb: $(BUILD)/stamps/closure.md5
 	HCA_EXTRACT_DB=rerouted.odb HCA_EXTRACT_SPEF=closure_before.spef $(TIMED) $(OPENROAD) flow/closure_extract.tcl 2>&1 | tee $(BUILD)/logs/closure_extract.log
-	HCA_ROUTE_THREADS=$(ROUTE_CORES) flow/route_round.sh closure $(TIMED) $(OPENROAD) flow/closure.tcl
+	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/closure.tcl 2>&1 | tee $(BUILD)/logs/closure.log
 
 # Two antenna rounds on the detailed routes, each in a session of its own: diodes for what the
 # routes break, and the router on the routed block with every other wire kept. The driver runs a

@@ -20,10 +20,10 @@ source $flow/in_place.tcl
 # CLOSURE ON THE ROUTED DATABASE
 # What the final routes still break is mended here in one detailed route: the antenna ratios that
 # the trial's diodes (flow/repair.tcl) do not cover, and the last setup, hold, slew and capacitance
-# violations on extracted parasitics. Only new and resized cells move, and only their nets, the
-# nets that get diodes and the nets that reach a pin of more than one shape are routed again. The detailed router mends a routed block far more slowly
-# than it routes one (2,176 violations after ten passes of an antenna round on b142c0e's routes,
-# runs/route_r5.rst), so the two repairs share one route instead of a route each.
+# violations on extracted parasitics. Only new and resized cells move. The detailed router mends
+# a routed block far more slowly than it routes one (2,176 violations after ten passes of an
+# antenna round on b142c0e's routes, runs/route_r5.rst), so the two repairs share one route
+# instead of a route each.
 # The kit's extraction rules hold one RC corner, and sign-off extracts the slow corner with
 # maximum and the fast one with minimum RC, so the repairs keep margins for the difference.
 set setup_margin 0.1
@@ -141,15 +141,23 @@ if {[check_antennas -report_file $build/reports/closure_antennas_before.rpt]} {
 }
 elapsed "diodes"
 
-# The router mends the block in place, every other wire kept. Routes kept in place stopped with
-# DRT-1231 only on nets that reach a pin of more than one shape, so those nets are routed again too,
-# and flow/route_round.sh runs the stage again with the net of any other pin that stops it. An
-# in-place round on the reroute stage's routes of d2d45d5 stood at 503 router violations after its
-# twelfth pass, where the full route from the guides that this stage ran before stood at 889
-# after its thirteenth and took over five hours (runs/route_r7.rst). The routing stage's fifteen
-# passes, with a report after each.
-unwire_multi_port $block touched
-unwire_listed_pins $block $::env(HCA_UNWIRED_PINS) touched
+# Every signal wire comes off and the router routes the whole block from its guides: the
+# untouched nets keep the reroute stage's guides, the changed ones have new guides from the
+# incremental global routing above. Routed in place, with the nets of multi-port pins unwired as
+# the antenna stage does, the closure stage stopped with DRT-1231 in the router's first pass on
+# pins of the cells that its repairs add or resize (3, 7, 1 and 9 more pins in four attempts on the
+# trial routes of 12567c6, runs/route_r8.rst), which diodes alone do not meet. The routing stage's
+# fifteen passes, with a report after each.
+set wires 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr wires
+  }
+  dict set touched [$net getName] 1
+}
+puts "closure: wires taken off $wires more nets; the router routes every net from its guides"
 detailed_route -output_drc $build/reports/closure_drc.rpt -drc_report_iter_step 1 -droute_end_iter 14 -verbose 1
 elapsed "detailed routing"
 # What the route still breaks of the antenna rules is reported (closure_antennas.rpt below) and

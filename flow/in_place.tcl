@@ -1,6 +1,7 @@
 # ROUTES MENDED IN PLACE
-# Procedures of the stages that change a routed block and route it again with every other wire
-# kept (flow/closure.tcl, flow/antenna.tcl). Messages start with the caller's global label.
+# Procedures of the stages that change a routed block and route it again (flow/closure.tcl, which
+# routes the whole block, and flow/antenna.tcl, which keeps every other wire). Messages start with
+# the caller's global label.
 
 # NON-DEFAULT RULES
 # The clock tree's non-default rules come off while the global router routes the diodes' nets: with

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Runs a stage that routes a routed block in place (flow/closure.tcl, flow/antenna.tcl) and, when
+# Runs a stage that routes a routed block in place (flow/antenna.tcl) and, when
 # the detailed router stops with DRT-1231 (a pin with no access point), runs it again from the same
 # input with the nets of the named pins unwired as well, as the kit's closing notes advise for ECO
 # routes. The pins are read from the session's log, since the Tcl error carries only the message's

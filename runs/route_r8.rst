@@ -210,3 +210,31 @@ The "repaired" figures are the resizer's, on placement estimates for the
 changed nets. The reroute stage, which would route the repaired block from
 the start (2.3 hours for d2d45d5), was not started, since it could not finish
 within this session.
+
+Closure stage routed in place: scratch test on the trial routes
+===============================================================
+
+efc43e4 made the closure stage route in place, as the antenna stage does,
+with the nets of multi-port pins unwired and ``flow/route_round.sh`` to run
+it again after a DRT-1231 stop. It was tested in a scratch build on the
+routing stage's trial routes of 12567c6 (copied as the stage's input, ten and
+then twelve threads), the only routed database of the mended RTL. The
+extraction, the repairs (2,308 cells added or resized, 5,968 nets unwired),
+the diode round (4,398 diodes, 905 nets unwired), the multi-port unwiring
+(555 nets) and the listed-pin unwiring all ran. The router then stopped in
+its first pass with DRT-1231 in every attempt, on new pins each time::
+
+    closure: attempt 1 stopped with DRT-1231 on load_slew1673/X u_kdp_g_lead__3___u_slot_gclk_2_leaf_2/X u_kdp_g_lead__5___u_slot_gclk_1_leaf_2/X; again with their nets unwired
+    closure: attempt 2 stopped with DRT-1231 on _52207_/Y _66214_/Y g_filter__1___u_phase_filter_g_lead__6___u_slot_gclk_5_leaf_1/X load_slew4756/X load_slew7091/X wire6813/X wire6865/X; again with their nets unwired
+    closure: attempt 3 stopped with DRT-1231 on u_regs_g_register__26___g_stored_register_clock_leaf_1/X; again with their nets unwired
+    closure: attempt 4 stopped with DRT-1231 on _42840_/A _43619_/B _81540_/Y g_filter__1___u_phase_filter_u_pair_gclk_6_leaf_2/X load_slew2251/X rebuffer3865/A rebuffer7207/A wire2725/X wire877/A; again with their nets unwired
+
+The first attempt's driver took one pin an attempt, and 0f9d685 made it take
+every pin that an attempt names. The pins are those of buffers and gates that
+the repairs add, resize or move, with other nets' wires kept over them, which
+the antenna stage's diodes alone had not met. Each attempt repeats the repairs
+and diodes (about ten minutes), and the fifth was stopped. The closure stage
+routes the whole block from its guides again (flow/closure.tcl after
+0f9d685), while the diode and unwiring procedures that the test ran stay
+shared in ``flow/in_place.tcl``. Taking off the wires that lie over every
+changed cell, not only its own nets', is the next form to try.

@@ -73,8 +73,10 @@ reset flops, among others); with those nets unwired, an antenna round routed
 in place on the final routes ran with no stop and took the nets over the
 antenna ratio from 430 to 47 in three passes, and stood at 503 router
 violations after twelve passes. The antenna stage (c7325c0) runs two such
-rounds after the closure stage, and the closure stage now routes in place
-the same way instead of from its guides. Both routes still leave several hundred violations, gathered
+rounds after the closure stage. The closure stage routed in place the same
+way in a scratch test on the trial routes of 12567c6, and stopped with
+DRT-1231 in four attempts on pins of the cells that its timing repairs add
+or resize (runs/route_r8.rst), so it still routes from its guides. Both routes still leave several hundred violations, gathered
 at the north-east corner of the table SRAM `u_table0`, where 278 of the full
 route's 889 lie inside the macro's outline (runs/route_r7.rst,
 runs/route_r7_violations.png), and
@@ -163,15 +165,16 @@ capacitance, setup and hold on their parasitics (extracted by
 off, and the reroute stage (`flow/reroute.tcl`) routes the repaired block from
 the start with the routing stage's settings. The closure stage
 (`flow/closure.tcl`) then repairs timing on the final routes' extracted
-parasitics, puts in the diodes that those routes still call for, and routes
-the changed nets in place, with every other wire kept apart from the nets
-that reach a pin drawn as more than one port, on which routes kept in place
-stopped with DRT-1231 (runs/route_r7.rst). Two antenna rounds
-(`flow/antenna.tcl`) follow in the same way, each in a session of its own:
-diodes for what the routes still break, and the router on the routed block.
-These three stages share `flow/in_place.tcl` and run under
-`flow/route_round.sh`, which runs a stage again with the named pin's net
-unwired when it stops with DRT-1231 all the same. Fill and GDS follow. `make signoff` (run as `make -j2 signoff`, so that the ECO routes
+parasitics, puts in the diodes that those routes still call for, takes every
+wire off and routes the whole block from its guides. Two antenna rounds
+(`flow/antenna.tcl`) follow, each in a session of its own: diodes for what
+the routes still break, and the router on the routed block with every other
+wire kept, apart from the nets that reach a pin drawn as more than one port,
+on which routes kept in place stopped with DRT-1231 (runs/route_r7.rst). Both
+stages take their diode and unwiring procedures from `flow/in_place.tcl`, and
+each antenna round runs under `flow/route_round.sh`, which runs it again with
+the nets of the named pins unwired when it stops with DRT-1231 all the same.
+Fill and GDS follow. `make signoff` (run as `make -j2 signoff`, so that the ECO routes
 beside the base revision's sign-off) rebuilds both revisions from a clean
 checkout to GDS. For `hca` it runs `signoff run signoff/hca.toml --record` and
 the project's own checks: the scan flush through all eight chains and the
@@ -266,8 +269,10 @@ without a colon.
   violations after thirteen of fifteen passes when it was stopped), nor has
   the antenna stage that follows it (`flow/antenna.tcl`; a scratch round of
   it on the final routes of d2d45d5 stood at 503 after twelve passes,
-  runs/route_r7.rst). The closure stage now routes in place as the antenna
-  stage does, and that form has not yet run on the final routes. Its
+  runs/route_r7.rst). Routed in place as the antenna stage does, it stopped
+  with DRT-1231 on pins of the cells that its repairs add or resize, in four
+  attempts with 3, 7, 1 and 9 new pins (scratch on the trial routes of
+  12567c6, runs/route_r8.rst), so it routes from its guides. Its
   router stopped in its first pass at first (DRT-1010) because the stage had
   extracted first: extraction reorders each wire into chained paths, which
   the router misreads, and it then reads wires of other nets on the wrong
@@ -277,9 +282,8 @@ without a colon.
   every route that kept the untouched nets' wires then stopped in its first
   pass with DRT-1231 (a pin with no access point, on an unchanged flop's
   reset pin or a clock leaf buffer's output), with the diodes, the timing
-  repairs or both (runs/route_r6.rst), so the stage routed the whole
-  block from its guides after its repairs (0a87a14), until the nets of
-  pins of more than one shape were found to be the cause. On the final routes,
+  repairs or both (runs/route_r6.rst), so the stage routes the whole
+  block from its guides after its repairs (0a87a14). On the final routes,
   before its repairs, setup is -1.541 ns (TNS -23.50 ns) and hold 0.021 ns;
   its repairs change 701 cells. So every DRC, LVS, antenna, parasitics,
   slack, clock and electrical figure in the table still comes from the frozen
