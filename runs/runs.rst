@@ -1550,3 +1550,23 @@ the figure.
      - -
      - -
      - -
+   * - scratch: the closure stage of efc43e4 (routed in place) on the trial routes of 12567c6, ten then twelve threads
+     - efc43e4, 0f9d685
+     - repairs (2,308 cells), 4,398 diodes, 5,968 + 905 + 555 nets unwired; DRT-1231 in the router's first pass in four attempts (3, 7, 1 and 9 new pins); stopped
+     - -1.693 (extracted trial routes, before repair)
+     - -66.65
+     - 0.002
+     - -
+     - -
+     - -
+     - route_r8.rst
+   * - CI path from a clean clone, empty HOME
+     - d81191f
+     - ``bash .ci/run`` exited 0 in 412 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
