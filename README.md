@@ -153,8 +153,8 @@ pin, on one with a zone over its density limit, and on the same database with
 no pending list. The check prints the starting utilization as a miss while
 `signoff/pending` lists it, and fails if the row is missing or the figure
 meets the target. From a clean clone with an
-empty HOME it took 12 minutes alone and 22 minutes beside a routing run
-(b142c0e and 9dacd84, runs/runs.rst).
+empty HOME it took 7 to 11 minutes beside this session's layout runs (fb4dec8
+to d81191f, runs/runs.rst).
 
 `make place`, `make cts`, `make route`, `make gds` and `make views` run the
 later stages. The routing stage (`flow/route.tcl`) routes globally and in
