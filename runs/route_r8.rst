@@ -238,3 +238,12 @@ routes the whole block from its guides again (flow/closure.tcl after
 0f9d685), while the diode and unwiring procedures that the test ran stay
 shared in ``flow/in_place.tcl``. Taking off the wires that lie over every
 changed cell, not only its own nets', is the next form to try.
+
+Pictures
+========
+
+``scripts/layout_picture.py`` on the placed DEF with the placement stage's
+congestion report (overflowing gcells red): runs/place_fb4dec8.png (clean run
+of fb4dec8, 3,619 overflowing edges) and runs/place_12567c6.png (clean run of
+12567c6, 405). The routed picture of the trial routes of 12567c6 is
+runs/route_12567c6.png.

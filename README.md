@@ -288,6 +288,15 @@ without a colon.
   its repairs change 701 cells. So every DRC, LVS, antenna, parasitics,
   slack, clock and electrical figure in the table still comes from the frozen
   outline's run (cbc8bf3).
+- The layout of the mended RTL stops at the repair stage (clean run of
+  12567c6, runs/route_r8.rst): the reroute, closure, antenna, GDS and
+  sign-off stages and the ECO revision have not run on it, so every sign-off
+  figure in the table still comes from the RTL of 35b119d. Its placement
+  with the pins placed first is runs/place_12567c6.png, and the placement of
+  fb4dec8 that split the host registers across `u_table1` is
+  runs/place_fb4dec8.png (overflowing gcells red). Setup at the tree stage is
+  -0.670 ns on placement parasitics (classifier class sums into the class
+  gate).
 - The clock tree misses both limits: 5.29 ns of insertion and 1.44 ns of skew
   on placement parasitics at the end of the tree stage, and 5.708 ns and
   1.737 ns on the extracted slow SPEF (runs/clock_r2.rst, runs/route_r2c.rst).
