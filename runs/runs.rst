@@ -1570,3 +1570,13 @@ the figure.
      - -
      - -
      - -
+   * - CI path from a clean clone, empty HOME (alone, the landing commit's parent)
+     - a4a65e5
+     - ``bash .ci/run`` exited 0 in 388 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
