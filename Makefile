@@ -123,22 +123,29 @@ $(BUILD)/rerouted.odb: $(BUILD)/stamps/reroute.md5
 
 # Closure on the final routes (flow/closure.tcl): diodes where the final routes still break the
 # antenna rules, and the timing ECO on parasitics extracted in a session of its own, in one
-# detailed route of the whole block from its guides.
+# detailed route of the whole block from its guides. Its one full run (0a87a14) stood at 889
+# router violations after thirteen of fifteen passes and more than five hours, and its in-place
+# form stopped with DRT-1231 on the pins of cells that its repairs add or resize (runs/route_r8.rst),
+# so the layout of the mended RTL goes from the reroute stage to the antenna rounds, and this stage
+# stays outside the build and CI: 'make closure' runs it as of d81191f.
+.PHONY: closure
+closure: $(BUILD)/closed.odb
+
 $(BUILD)/stamps/closure.md5: flow/closure.tcl flow/closure_extract.tcl flow/in_place.tcl flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/rerouted.odb
 
 $(BUILD)/closed.odb: $(BUILD)/stamps/closure.md5
 	HCA_EXTRACT_DB=rerouted.odb HCA_EXTRACT_SPEF=closure_before.spef $(TIMED) $(OPENROAD) flow/closure_extract.tcl 2>&1 | tee $(BUILD)/logs/closure_extract.log
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/closure.tcl 2>&1 | tee $(BUILD)/logs/closure.log
 
-# Two antenna rounds on the detailed routes, each in a session of its own: diodes for what the
+# Two antenna rounds on the final routes, each in a session of its own: diodes for what the
 # routes break, and the router on the routed block with every other wire kept. The driver runs a
 # round again after a DRT-1231 stop, with the named pin's net unwired too.
 ANTENNA_INPUTS := flow/antenna.tcl flow/in_place.tcl flow/route_round.sh flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc
 
-$(BUILD)/stamps/antenna1.md5: $(ANTENNA_INPUTS) $(BUILD)/closed.odb
+$(BUILD)/stamps/antenna1.md5: $(ANTENNA_INPUTS) $(BUILD)/rerouted.odb
 
 $(BUILD)/antenna1.odb: $(BUILD)/stamps/antenna1.md5
-	HCA_ROUTE_THREADS=$(ROUTE_CORES) HCA_ANTENNA_ROUND=1 HCA_ANTENNA_INPUT=closed.odb \
+	HCA_ROUTE_THREADS=$(ROUTE_CORES) HCA_ANTENNA_ROUND=1 HCA_ANTENNA_INPUT=rerouted.odb \
 	  flow/route_round.sh antenna1 $(TIMED) $(OPENROAD) flow/antenna.tcl
 
 $(BUILD)/stamps/antenna2.md5: $(ANTENNA_INPUTS) $(BUILD)/antenna1.odb

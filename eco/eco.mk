@@ -75,11 +75,12 @@ ECO_CORES := 6
 
 # The routed base database is edited in place of a new flow: only the changed nets are routed
 # again, and macros, pins and the clock tree stay as they are.
-$(ECO_BUILD)/stamps/eco.md5: eco/eco.tcl $(ECO_BUILD)/eco_edits.tcl $(BUILD)/final.odb $(BUILD)/final.def flow/setup.tcl flow/libraries.tcl flow/routing_layers.tcl flow/wires.tcl constraints/hca.sdc
+$(ECO_BUILD)/stamps/eco.md5: eco/eco.tcl $(ECO_BUILD)/eco_edits.tcl $(BUILD)/final.odb $(BUILD)/final.def flow/setup.tcl flow/libraries.tcl flow/routing_layers.tcl flow/wires.tcl flow/in_place.tcl flow/route_round.sh constraints/hca.sdc
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/stamps/eco.md5
 	mkdir -p $(ECO_BUILD)/reports
-	HCA_ECO_BUILD=$(abspath $(ECO_BUILD)) HCA_ROUTE_THREADS=$(ECO_CORES) $(TIMED) $(OPENROAD) eco/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco.log
+	HCA_ECO_BUILD=$(abspath $(ECO_BUILD)) HCA_ROUND_DIR=$(abspath $(ECO_BUILD)) HCA_ROUTE_THREADS=$(ECO_CORES) \
+	  flow/route_round.sh eco $(TIMED) $(OPENROAD) eco/eco.tcl
 
 # The flow's stream-out reads the DEF from its results folder, where its layer map expects it.
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb

@@ -17,6 +17,8 @@ set ::clock_tree_built [expr {!$place_only}]
 read_sdc $flow/../constraints/hca.sdc
 source $flow/routing_layers.tcl
 source $flow/wires.tcl
+set label eco
+source $flow/in_place.tcl
 source $eco_build/eco_edits.tcl
 
 # OPEN THE ROUTED DATABASE
@@ -743,8 +745,10 @@ if {$place_only} {
 }
 
 # ROUTING OF THE CHANGED NETS
-# Each net whose pins changed loses its wiring and is routed again from new guides. The other
-# nets keep theirs.
+# Each net whose pins changed loses its wiring and is routed again from new guides, with the nets
+# of pins on which an earlier attempt stopped with DRT-1231 (eco/eco.mk runs this script through
+# flow/route_round.sh). The other nets keep theirs.
+unwire_listed_pins $block $::env(HCA_UNWIRED_PINS) touched_nets
 foreach name [dict keys $touched_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
@@ -753,15 +757,15 @@ foreach name [dict keys $touched_nets] {
     odb::dbWire_destroy $wire
   }
 }
-# The base block overflows, so the incremental router takes the base flow's settings. With its
-# default 50 rounds of rip-up it was still in maze routing after 47 minutes.
+# The base block overflows global routing, so the incremental router takes the base flow's
+# settings. With its default 50 rounds of rip-up it was still in maze routing after 47 minutes.
 global_route -end_incremental -allow_congestion -congestion_iterations 5 \
   -congestion_report_file $eco_build/reports/eco_congestion.rpt
 elapsed "global routing"
 
 set_thread_count [expr {[info exists ::env(HCA_ROUTE_THREADS)] ? $::env(HCA_ROUTE_THREADS) : 4}]
-# The base block still overflows, so the router stops after its first pass as in the base flow.
-detailed_route -output_drc $eco_build/reports/eco_route_drc.rpt -droute_end_iter 0 -verbose 1
+# The base flow's fifteen detailed passes.
+detailed_route -output_drc $eco_build/reports/eco_route_drc.rpt -droute_end_iter 14 -verbose 1
 elapsed "detailed routing"
 
 # BASE WIRES OF THE CLOCK TRUNK
@@ -770,7 +774,8 @@ elapsed "detailed routing"
 restore_rule_wires $block $build/final.def $touched_nets eco 0
 
 # ANTENNAS
-# Diode insertion stays out as in the base flow, since its legalization fails in the full rows.
+# The ECO puts in no diodes: a diode round on routed nets takes a route of its own
+# (flow/antenna.tcl), and sign-off's antenna check judges the ECO's nets.
 check_antennas -report_file $eco_build/reports/eco_antenna.rpt
 
 # FILL

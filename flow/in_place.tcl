@@ -1,7 +1,7 @@
 # ROUTES MENDED IN PLACE
 # Procedures of the stages that change a routed block and route it again (flow/closure.tcl, which
-# routes the whole block, and flow/antenna.tcl, which keeps every other wire). Messages start with
-# the caller's global label.
+# routes the whole block, and flow/antenna.tcl and eco/eco.tcl, which keep every other wire).
+# Messages start with the caller's global label.
 
 # NON-DEFAULT RULES
 # The clock tree's non-default rules come off while the global router routes the diodes' nets: with

@@ -1,17 +1,19 @@
 #!/bin/bash
-# Runs a stage that routes a routed block in place (flow/antenna.tcl) and, when
+# Runs a stage that routes a routed block in place (flow/antenna.tcl, eco/eco.tcl) and, when
 # the detailed router stops with DRT-1231 (a pin with no access point), runs it again from the same
 # input with the nets of the named pins unwired as well, as the kit's closing notes advise for ECO
 # routes. The pins are read from the session's log, since the Tcl error carries only the message's
 # number (runs/route_r6.rst). A stop for any other reason, a DRT-1231 line that does not parse, or the
 # same pin twice ends the stage with a failure.
-# Usage: flow/route_round.sh NAME COMMAND...   (NAME names the log and the pin list)
+# Usage: flow/route_round.sh NAME COMMAND...   (NAME names the log and the pin list, which go
+# under HCA_ROUND_DIR, by default HCA_BUILD)
 set -u -o pipefail
 name=$1
 shift
-log=$HCA_BUILD/logs/$name.log
-pins=$HCA_BUILD/reports/${name}_unwired_pins.txt
-mkdir -p "$HCA_BUILD/logs" "$HCA_BUILD/reports"
+dir=${HCA_ROUND_DIR:-$HCA_BUILD}
+log=$dir/logs/$name.log
+pins=$dir/reports/${name}_unwired_pins.txt
+mkdir -p "$dir/logs" "$dir/reports"
 : > "$pins"
 for attempt in 1 2 3 4 5 6; do
   HCA_UNWIRED_PINS=$pins "$@" 2>&1 | tee "$log.$attempt"
