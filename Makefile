@@ -138,8 +138,10 @@ $(BUILD)/closed.odb: $(BUILD)/stamps/closure.md5
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/closure.tcl 2>&1 | tee $(BUILD)/logs/closure.log
 
 # Two antenna rounds on the final routes, each in a session of its own: diodes for what the
-# routes break, and the router on the routed block with every other wire kept. The driver runs a
-# round again after a DRT-1231 stop, with the named pin's net unwired too.
+# routes break, and the router on the routed block with every other wire kept. The first takes the
+# reroute stage's routes, the second the timing ECO's, so that the nets that the timing ECO routes
+# again get their diodes too. The driver runs a round again after a DRT-1231 stop, with the named
+# pin's net unwired too.
 ANTENNA_INPUTS := flow/antenna.tcl flow/in_place.tcl flow/route_round.sh flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc
 
 $(BUILD)/stamps/antenna1.md5: $(ANTENNA_INPUTS) $(BUILD)/rerouted.odb
@@ -148,10 +150,21 @@ $(BUILD)/antenna1.odb: $(BUILD)/stamps/antenna1.md5
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) HCA_ANTENNA_ROUND=1 HCA_ANTENNA_INPUT=rerouted.odb \
 	  flow/route_round.sh antenna1 $(TIMED) $(OPENROAD) flow/antenna.tcl
 
-$(BUILD)/stamps/antenna2.md5: $(ANTENNA_INPUTS) $(BUILD)/antenna1.odb
+# Timing ECO on the first round's routes (flow/timing_eco.tcl): setup, hold, slew and capacitance
+# repairs on parasitics extracted in a session of its own, routed in place through the same driver.
+TIMING_ECO_INPUTS := flow/timing_eco.tcl flow/closure_extract.tcl flow/in_place.tcl flow/route_round.sh flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc
+
+$(BUILD)/stamps/timing_eco.md5: $(TIMING_ECO_INPUTS) $(BUILD)/antenna1.odb
+
+$(BUILD)/timing_eco.odb: $(BUILD)/stamps/timing_eco.md5
+	HCA_EXTRACT_DB=antenna1.odb HCA_EXTRACT_SPEF=timing_eco_before.spef $(TIMED) $(OPENROAD) flow/closure_extract.tcl 2>&1 | tee $(BUILD)/logs/timing_eco_extract.log
+	HCA_ROUTE_THREADS=$(ROUTE_CORES) HCA_TIMING_INPUT=antenna1.odb \
+	  flow/route_round.sh timing_eco $(TIMED) $(OPENROAD) flow/timing_eco.tcl
+
+$(BUILD)/stamps/antenna2.md5: $(ANTENNA_INPUTS) $(BUILD)/timing_eco.odb
 
 $(BUILD)/antenna2.odb: $(BUILD)/stamps/antenna2.md5
-	HCA_ROUTE_THREADS=$(ROUTE_CORES) HCA_ANTENNA_ROUND=2 HCA_ANTENNA_INPUT=antenna1.odb \
+	HCA_ROUTE_THREADS=$(ROUTE_CORES) HCA_ANTENNA_ROUND=2 HCA_ANTENNA_INPUT=timing_eco.odb \
 	  flow/route_round.sh antenna2 $(TIMED) $(OPENROAD) flow/antenna.tcl
 
 $(BUILD)/stamps/finish.md5: flow/finish.tcl $(BUILD)/antenna2.odb
