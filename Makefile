@@ -137,11 +137,12 @@ $(BUILD)/closed.odb: $(BUILD)/stamps/closure.md5
 	HCA_EXTRACT_DB=rerouted.odb HCA_EXTRACT_SPEF=closure_before.spef $(TIMED) $(OPENROAD) flow/closure_extract.tcl 2>&1 | tee $(BUILD)/logs/closure_extract.log
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/closure.tcl 2>&1 | tee $(BUILD)/logs/closure.log
 
-# Two antenna rounds on the final routes, each in a session of its own: diodes for what the
-# routes break, and the router on the routed block with every other wire kept. The first takes the
-# reroute stage's routes, the second the timing ECO's, so that the nets that the timing ECO routes
-# again get their diodes too. The driver runs a round again after a DRT-1231 stop, with the named
-# pin's net unwired too.
+# Antenna rounds on the final routes, each in a session of its own: diodes for what the routes
+# break, and the router on the routed block with every other wire kept. The driver runs a round
+# again after a DRT-1231 stop, with the named pin's net unwired too. The first round takes the
+# reroute stage's routes. A second round on the timing ECO's routes would give diodes to the nets
+# that the timing ECO routes again, but each round took about an hour on the mended RTL
+# (runs/route_r9.rst), so it stays outside the build: 'make antenna2' runs it.
 ANTENNA_INPUTS := flow/antenna.tcl flow/in_place.tcl flow/route_round.sh flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc
 
 $(BUILD)/stamps/antenna1.md5: $(ANTENNA_INPUTS) $(BUILD)/rerouted.odb
@@ -161,13 +162,16 @@ $(BUILD)/timing_eco.odb: $(BUILD)/stamps/timing_eco.md5
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) HCA_TIMING_INPUT=antenna1.odb \
 	  flow/route_round.sh timing_eco $(TIMED) $(OPENROAD) flow/timing_eco.tcl
 
+.PHONY: antenna2
+antenna2: $(BUILD)/antenna2.odb
+
 $(BUILD)/stamps/antenna2.md5: $(ANTENNA_INPUTS) $(BUILD)/timing_eco.odb
 
 $(BUILD)/antenna2.odb: $(BUILD)/stamps/antenna2.md5
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) HCA_ANTENNA_ROUND=2 HCA_ANTENNA_INPUT=timing_eco.odb \
 	  flow/route_round.sh antenna2 $(TIMED) $(OPENROAD) flow/antenna.tcl
 
-$(BUILD)/stamps/finish.md5: flow/finish.tcl $(BUILD)/antenna2.odb
+$(BUILD)/stamps/finish.md5: flow/finish.tcl $(BUILD)/timing_eco.odb
 
 $(BUILD)/final.odb: $(BUILD)/stamps/finish.md5
 	$(TIMED) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log

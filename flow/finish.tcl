@@ -1,5 +1,5 @@
 set build $::env(HCA_BUILD)
-read_db $build/antenna2.odb
+read_db $build/timing_eco.odb
 set block [ord::get_db_block]
 
 # FILL
