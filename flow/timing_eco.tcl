@@ -105,7 +105,11 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "timing ECO: [dict size $touched] nets routed again for the repairs"
+set ruled 0
+foreach name [dict keys $touched] {
+  if {[[$block findNet $name] getNonDefaultRule] ne "NULL"} { incr ruled }
+}
+puts "timing ECO: [dict size $touched] nets routed again for the repairs, $ruled of them with a non-default rule"
 global_route -end_incremental -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $build/reports/timing_eco_congestion.rpt
 elapsed "global routing"
@@ -115,7 +119,9 @@ elapsed "global routing"
 # that its repairs had added or resized, where other nets' wires were kept over them (3, 7, 1 and
 # 9 pins in four attempts on the trial routes of 12567c6, runs/route_r8.rst). Every net with a
 # wire or via on li1, met1 or met2 within half a micron of a changed cell loses its wire too, and
-# is routed again on its guides.
+# is routed again on its guides, apart from the nets with a non-default rule (the clock trunk),
+# which keep their wires: in the stage's first run, which did not spare them, the router's fourth
+# pass left 14 of them open and stopped with DRT-0206 (checkConnectivity, runs/route_r9.rst).
 proc unwire_over_cells {block cells touched_name} {
   global label
   upvar $touched_name touched
@@ -140,6 +146,7 @@ proc unwire_over_cells {block cells touched_name} {
   set count 0
   foreach net [$block getNets] {
     if {[dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getNonDefaultRule] ne "NULL"} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set hit 0
