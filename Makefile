@@ -153,13 +153,15 @@ $(BUILD)/antenna1.odb: $(BUILD)/stamps/antenna1.md5
 
 # Timing ECO on the first round's routes (flow/timing_eco.tcl): setup, hold, slew and capacitance
 # repairs on parasitics extracted in a session of its own, routed in place through the same driver.
+# The clock trunk's wires come from the reroute stage's routes, which the first round writes as a
+# DEF at its start.
 TIMING_ECO_INPUTS := flow/timing_eco.tcl flow/closure_extract.tcl flow/in_place.tcl flow/route_round.sh flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc
 
 $(BUILD)/stamps/timing_eco.md5: $(TIMING_ECO_INPUTS) $(BUILD)/antenna1.odb
 
 $(BUILD)/timing_eco.odb: $(BUILD)/stamps/timing_eco.md5
 	HCA_EXTRACT_DB=antenna1.odb HCA_EXTRACT_SPEF=timing_eco_before.spef $(TIMED) $(OPENROAD) flow/closure_extract.tcl 2>&1 | tee $(BUILD)/logs/timing_eco_extract.log
-	HCA_ROUTE_THREADS=$(ROUTE_CORES) HCA_TIMING_INPUT=antenna1.odb \
+	HCA_ROUTE_THREADS=$(ROUTE_CORES) HCA_TIMING_INPUT=antenna1.odb HCA_RULE_WIRES_DEF=$(HCA_BUILD)/reports/antenna1_routed.def \
 	  flow/route_round.sh timing_eco $(TIMED) $(OPENROAD) flow/timing_eco.tcl
 
 .PHONY: antenna2

@@ -50,8 +50,20 @@ read_spef -corner fast $spef
 extracted_timing "before (extracted)"
 report_checks -path_delay max -group_path_count 5 -format end > $build/reports/timing_eco_before.rpt
 
-# The wires of the nets with a non-default rule that reach a port, as routed: the detailed router
-# writes the clock trunk's port stub back as a single point when it runs again on a routed block.
+# CLOCK TRUNK WIRES
+# The nets with a non-default rule (the clock trunk, 31 nets) take their wires from the reroute
+# stage's routes, as the first antenna round wrote them at its start (HCA_RULE_WIRES_DEF): that
+# round's router leaves 19 of them open or partly routed (clk_core_root and trunk branches;
+# sign-off's parasitics check in a scratch run on its routes, runs/route_r9.rst), since it puts
+# back only the wire of the net that reaches a port. No diode of that round sits on these nets.
+# The DEF written here then holds every such wire as routed, for the end of the stage.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  rebuild_wire $net [def_net_route $::env(HCA_RULE_WIRES_DEF) [$net getName]]
+  incr ruled
+}
+puts "timing ECO: wires of $ruled nets with a non-default rule put back from $::env(HCA_RULE_WIRES_DEF)"
 write_def $build/reports/timing_eco_routed.def
 
 # REPAIRS
@@ -191,7 +203,9 @@ unwire_listed_pins $block $::env(HCA_UNWIRED_PINS) touched
 set_thread_count $::env(HCA_ROUTE_THREADS)
 detailed_route -output_drc $build/reports/timing_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 14 -verbose 1
 elapsed "detailed routing"
-restore_rule_wires $block $build/reports/timing_eco_routed.def $touched "timing ECO" 1
+# Every net with a non-default rule that the stage did not route again gets its wire back, since
+# the detailed router, run again on a routed block, leaves such nets open.
+restore_rule_wires $block $build/reports/timing_eco_routed.def $touched "timing ECO" 0
 check_antennas -report_file $build/reports/timing_eco_antennas.rpt
 write_db $build/timing_eco.odb
 elapsed "stage"
