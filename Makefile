@@ -176,7 +176,7 @@ $(BUILD)/antenna2.odb: $(BUILD)/stamps/antenna2.md5
 $(BUILD)/stamps/finish.md5: flow/finish.tcl $(BUILD)/timing_eco.odb
 
 $(BUILD)/final.odb: $(BUILD)/stamps/finish.md5
-	$(TIMED) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log
+	HCA_RULE_WIRES_DEF=$(HCA_BUILD)/reports/antenna1_routed.def $(TIMED) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log
 
 # finish.tcl writes the DEF beside the database.
 $(BUILD)/final.def: $(BUILD)/final.odb ;
