@@ -137,12 +137,10 @@ $(BUILD)/closed.odb: $(BUILD)/stamps/closure.md5
 	HCA_EXTRACT_DB=rerouted.odb HCA_EXTRACT_SPEF=closure_before.spef $(TIMED) $(OPENROAD) flow/closure_extract.tcl 2>&1 | tee $(BUILD)/logs/closure_extract.log
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/closure.tcl 2>&1 | tee $(BUILD)/logs/closure.log
 
-# Antenna rounds on the final routes, each in a session of its own: diodes for what the routes
-# break, and the router on the routed block with every other wire kept. The driver runs a round
-# again after a DRT-1231 stop, with the named pin's net unwired too. The first round takes the
-# reroute stage's routes. A second round on the timing ECO's routes would give diodes to the nets
-# that the timing ECO routes again, but each round took about an hour on the mended RTL
-# (runs/route_r9.rst), so it stays outside the build: 'make antenna2' runs it.
+# An antenna round on the final routes, in a session of its own: diodes for what the routes
+# break, and the router on the routed block with every other wire kept. The driver runs the round
+# again after a DRT-1231 stop, with the named pin's net unwired too. The round takes the reroute
+# stage's routes and took about an hour on the mended RTL (runs/route_r9.rst).
 ANTENNA_INPUTS := flow/antenna.tcl flow/in_place.tcl flow/route_round.sh flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc
 
 $(BUILD)/stamps/antenna1.md5: $(ANTENNA_INPUTS) $(BUILD)/rerouted.odb
@@ -154,7 +152,14 @@ $(BUILD)/antenna1.odb: $(BUILD)/stamps/antenna1.md5
 # Timing ECO on the first round's routes (flow/timing_eco.tcl): setup, hold, slew and capacitance
 # repairs on parasitics extracted in a session of its own, routed in place through the same driver.
 # The clock trunk's wires come from the reroute stage's routes, which the first round writes as a
-# DEF at its start.
+# DEF at its start. In its clean run (8e59339) the in-place route of the 6,473 nets that it
+# unwires left some of them with long detours: sign-off read setup -2.871 ns and hold -0.076 ns
+# at 8e59339, against -1.538 ns and -0.068 ns on the reroute stage's routes (scratch sign-off,
+# runs/route_r9.rst), so it stays outside the build: 'make timing-eco' runs it, and
+# 'make antenna2' a second antenna round after it.
+.PHONY: timing-eco
+timing-eco: $(BUILD)/timing_eco.odb
+
 TIMING_ECO_INPUTS := flow/timing_eco.tcl flow/closure_extract.tcl flow/in_place.tcl flow/route_round.sh flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc
 
 $(BUILD)/stamps/timing_eco.md5: $(TIMING_ECO_INPUTS) $(BUILD)/antenna1.odb
@@ -173,7 +178,9 @@ $(BUILD)/antenna2.odb: $(BUILD)/stamps/antenna2.md5
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) HCA_ANTENNA_ROUND=2 HCA_ANTENNA_INPUT=timing_eco.odb \
 	  flow/route_round.sh antenna2 $(TIMED) $(OPENROAD) flow/antenna.tcl
 
-$(BUILD)/stamps/finish.md5: flow/finish.tcl $(BUILD)/timing_eco.odb
+# The finish stage puts back the clock trunk's wires from the DEF that the antenna round wrote of
+# the reroute stage's routes, takes out the round's diodes on them, and fills.
+$(BUILD)/stamps/finish.md5: flow/finish.tcl flow/wires.tcl $(BUILD)/antenna1.odb
 
 $(BUILD)/final.odb: $(BUILD)/stamps/finish.md5
 	HCA_RULE_WIRES_DEF=$(HCA_BUILD)/reports/antenna1_routed.def $(TIMED) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log

@@ -1,15 +1,19 @@
 set build $::env(HCA_BUILD)
-read_db $build/timing_eco.odb
+read_db $build/antenna1.odb
 set block [ord::get_db_block]
+source [file dirname [file normalize [info script]]]/wires.tcl
 
-# DIODES ON THE CLOCK TRUNK
-# The timing ECO puts back the wires of the nets with a non-default rule (the clock trunk) as the
-# reroute stage routed them (flow/timing_eco.tcl), but the first antenna round had given seven of
-# them a diode, which those wires do not reach: sign-off then found the seven nets partly routed
-# (runs/route_r9.rst). Each diode on such a net that the net did not have on the reroute stage's
-# routes (HCA_RULE_WIRES_DEF, the DEF that the first round wrote at its start) is taken out, so
-# that the net is again the one that its wire was routed for. Any other difference in the net's
-# pins fails the stage.
+# CLOCK TRUNK
+# The antenna round's router, run again on the routed block, leaves 19 of the 31 nets with a
+# non-default rule (the clock trunk) open or partly routed, and the round puts back only the wire
+# of the net that reaches a port (sign-off's parasitics check on the round's routes, scratch,
+# runs/route_r9.rst). Each such net gets its wire back as the reroute stage routed it, from the
+# DEF that the round wrote at its start (HCA_RULE_WIRES_DEF). The round had also given seven of
+# them ten diodes, which those wires do not reach: each diode on such a net that the net did not
+# have on the reroute stage's routes is taken out, so that the net is again the one that its wire
+# was routed for, and any other difference in the net's pins fails the stage. Those seven nets
+# were over the antenna ratio on the reroute stage's routes, so sign-off's antenna check counts
+# them again.
 proc def_net_pins {def_file name} {
   set channel [open $def_file]
   set text ""
@@ -34,6 +38,7 @@ proc def_net_pins {def_file name} {
 }
 
 set removed 0
+set rebuilt 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] eq "NULL"} continue
   set before [def_net_pins $::env(HCA_RULE_WIRES_DEF) [$net getName]]
@@ -49,8 +54,10 @@ foreach net [$block getNets] {
     odb::dbInst_destroy $inst
     incr removed
   }
+  rebuild_wire $net [def_net_route $::env(HCA_RULE_WIRES_DEF) [$net getName]]
+  incr rebuilt
 }
-puts "finish: $removed diodes taken off the nets with a non-default rule"
+puts "finish: wires of $rebuilt nets with a non-default rule put back, $removed diodes taken off them"
 
 # FILL
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
