@@ -55,8 +55,10 @@ report_checks -path_delay max -group_path_count 5 -format end > $build/reports/t
 # stage's routes, as the first antenna round wrote them at its start (HCA_RULE_WIRES_DEF): that
 # round's router leaves 19 of them open or partly routed (clk_core_root and trunk branches;
 # sign-off's parasitics check in a scratch run on its routes, runs/route_r9.rst), since it puts
-# back only the wire of the net that reaches a port. No diode of that round sits on these nets.
-# The DEF written here then holds every such wire as routed, for the end of the stage.
+# back only the wire of the net that reaches a port. That round gave seven of them ten diodes,
+# which these wires do not reach, so those seven stay partly routed in this stage's output
+# (runs/route_r9.rst). The DEF written here then holds every such wire as routed, for the end of
+# the stage.
 set ruled 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] eq "NULL"} continue

@@ -81,8 +81,89 @@ and one removed cell with 89 router violations left (the base's 109 among
 them) and 1,109 antenna pin violations (the base's, without diodes), in
 1,293 s at three threads.
 
+Sign-off of the reroute stage's routes
+======================================
+
+The same scratch tail (finish, stream-out, sign-off of the layout, decks,
+timing and logic groups at three threads, 919 s) on the reroute stage's
+routes, before any antenna round or timing ECO, in a scratch clone of cec953a:
+
+- routing: 54 shorts; met1 shorts 119, met1 spacing 53, met2 shorts 34, met2
+  spacing 27, met3 shorts 24, met3 spacing 2 in the violation list.
+- drc: m1.2 41, m2.2 17, m3.2 2, m1.7 1.
+- lvs: 24 shorts, and 11 places where a wire touches an SRAM's inner met1
+  (at the corners of ``u_sram_b1`` and ``u_table1`` next to the middle
+  street).
+- antenna: 417 nets, as the flow's own check counts.
+- slack: setup -1.538 ns at ss in func (265 endpoints, TNS -69.4 ns), the
+  class-sum path above; hold -0.034 ns at tt and -0.068 ns at ff (54
+  endpoints), a ``u_kdp`` slot register's output into the scan input of the
+  next slot.
+- electrical: slew over the limit on 1,048 pins and capacitance on 15 at ss.
+- clocks: passed, so the pending row ``hca:clocks`` had nothing under it and
+  the verdict was FAIL for that alone.
+
+The router's violations gather in two squares where the middle street
+meets the bands between the macro rows: 107 of the 268 around (1,600 to
+1,700, 1,500 to 1,600) um, at the north-east corner of ``u_table1``, and
+about 160 around (1,400 to 1,700, 1,000 to 1,200) um, between the north-east
+corner of ``u_sram_b1`` and the south-east corner of ``u_table1``. The trial
+routes' violations lay in the same squares.
+
+Antenna round 1
+===============
+
+``flow/antenna.tcl`` (round 1, twelve threads) on the reroute stage's routes:
+417 nets and 516 pins over the ratio, 2,314 diodes, the wires of 775 nets
+with diodes and 576 nets of multi-port pins taken off, no DRT-1231 stop. The
+router's violations after passes 1 to 15::
+
+    20,719  5,362  4,848  2,219  1,746  1,471  1,387  1,349  1,301  1,203  866  798  680  570  524
+
+54 nets and 73 pins were still over the ratio after it. The stage took
+4,457 s, about 13 minutes of it in one worker of the last pass. The
+violations lie in the same two squares as the reroute stage's (after its
+tenth pass about 450 of 1,203 in the 100 um square at (1,600, 1,000) um and about 200 in the one at (1,600,
+1,500) um): routing in place adds to what the full route left there, and
+does not clear it.
+
+Sign-off of the first antenna round's routes
+============================================
+
+The scratch tail on the first antenna round's routes (scratch clone of
+cec953a, three threads, 1,001 s) showed what the round gains and loses
+against the reroute stage's routes:
+
+- antenna: 54 nets (417 before the round).
+- parasitics: failed at every corner: 19 of the 31 nets with a non-default
+  rule (``clk_core_root`` and trunk branches) have no or partial parasitics.
+  The round's router, run on the routed block, leaves them open, and the round
+  puts back only the wire of the net that reaches a port (``clk_core``).
+  Their broken wires also leave met3 and met4 pieces under the minimum area
+  (m3.6 25, m4.4a 14 in the DRC).
+- routing: 35 LVS shorts (24 before), met1 shorts 208, met2 shorts 128,
+  met1 spacing 68, met2 spacing 41 in the violation list; DRC 134 results.
+- slack: setup -1.442 ns, hold -0.032 ns at ff (17 endpoints); electrical:
+  slew on 1,028 pins and capacitance on 14 at ss.
+
+The timing ECO's first run in the clean clone (cb14913) stopped with DRT-0206
+on 14 of the same trunk nets after four router passes (48,757 / 12,337 /
+10,474 / 3,368 violations; 824 cells changed, 2,152 + 3,849 + 473 nets
+unwired). 972d19c kept the wires of nets with a non-default rule out of the
+unwiring, and was stopped in its first pass once the scratch sign-off above
+showed that the round's output itself held the open trunk nets. 8e59339
+rebuilds all 31 such nets at the start of the timing ECO from the DEF that
+the antenna round wrote of the reroute stage's routes (no diode of the round
+sits on them), and puts every such net that the stage did not route again
+back after its route. ``flow/antenna.tcl`` keeps its port-only restore, so
+that the round's result stands as built; a second round (``make antenna2``)
+would leave the same nets open.
+
 Timing ECO in place
 ===================
+
+Scratch test
+------------
 
 The closure stage, routed in place, had stopped with DRT-1231 on pins of
 cells that its repairs add or resize (runs/route_r8.rst). flow/timing_eco.tcl
@@ -92,3 +173,35 @@ three threads) its repairs changed 2,308 cells (setup -1.693 ns to -0.030 ns
 by the resizer's estimate), and the router took pin access and its first
 pass with no DRT-1231 stop, with 5,968 + 6,495 + 301 nets unwired and
 100,122 violations after the first pass.
+
+Clean run
+---------
+
+The timing ECO of 8e59339 in the clean clone, twelve threads, on the first
+antenna round's routes: extracted before repair, setup -1.199 ns (TNS -22.20
+ns), hold -0.034 ns, 817 slew and 17 capacitance violations; the 31 trunk
+nets rebuilt from the reroute stage's routes; 824 cells added, resized or
+moved, with setup -0.142 ns (TNS -0.36 ns) and hold 0.050 ns by the resizer's
+estimate; 2,152 nets routed again for the repairs (none with a non-default
+rule), 3,848 more over the changed cells and 473 of multi-port pins. No
+DRT-1231. The router's violations after passes 1 to 15::
+
+    48,677  11,860  9,762  3,490  1,942  1,475  1,260  1,051  920  895  698  683  677  607  560
+
+98 nets and 120 pins over the antenna ratio after it (54 and 73 before), and
+3,654 s for the stage.
+
+Its sign-off (``make -j2 signoff``, stopped when the cause below was found)
+failed the parasitics check on 7 trunk nets (``clk_core_table_west_0_out``,
+``clk_core_table_east_0_out``, ``clk_core_ray_west_0_out``,
+``clk_core_ray_west_1_out``, ``clk_core_south_west_1_out`` and two more)
+and read setup -2.871 ns at ss on a clock-gate enable
+(``u_est_in.count[0]`` to ``u_config.u_answer_gate.u_cell_1/GATE``) with
+those clock nets partly extracted. The first antenna round had put 10 diodes
+on seven trunk nets, all of them over the ratio on the reroute stage's routes
+(antenna1_before.rpt lists them among its 417 nets), and the wires that the
+timing ECO puts back do not reach those diodes. The comment in
+flow/timing_eco.tcl at 8e59339 says that no diode of that round sits on these
+nets, which is wrong. 1e15908 makes the finish stage take out each diode on a
+trunk net that the net did not reach on the reroute stage's routes, and fail
+on any other difference: 10 diodes on 7 nets, in 25 s.
