@@ -140,7 +140,14 @@ $(BUILD)/closed.odb: $(BUILD)/stamps/closure.md5
 # An antenna round on the final routes, in a session of its own: diodes for what the routes
 # break, and the router on the routed block with every other wire kept. The driver runs the round
 # again after a DRT-1231 stop, with the named pin's net unwired too. The round takes the reroute
-# stage's routes and took about an hour on the mended RTL (runs/route_r9.rst).
+# stage's routes and took about an hour on the mended RTL. It stays outside the build, with the
+# timing ECO after it (runs/route_r9.rst): its router left 19 of the 31 clock trunk nets open,
+# and putting their wires back afterwards (the finish stage of f58b6c0) shorted them to the wires
+# that the round had routed in their place (165 shorts at sign-off, against 54 without the round).
+# 'make antenna1' runs it.
+.PHONY: antenna1
+antenna1: $(BUILD)/antenna1.odb
+
 ANTENNA_INPUTS := flow/antenna.tcl flow/in_place.tcl flow/route_round.sh flow/wires.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc
 
 $(BUILD)/stamps/antenna1.md5: $(ANTENNA_INPUTS) $(BUILD)/rerouted.odb
@@ -178,12 +185,11 @@ $(BUILD)/antenna2.odb: $(BUILD)/stamps/antenna2.md5
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) HCA_ANTENNA_ROUND=2 HCA_ANTENNA_INPUT=timing_eco.odb \
 	  flow/route_round.sh antenna2 $(TIMED) $(OPENROAD) flow/antenna.tcl
 
-# The finish stage puts back the clock trunk's wires from the DEF that the antenna round wrote of
-# the reroute stage's routes, takes out the round's diodes on them, and fills.
-$(BUILD)/stamps/finish.md5: flow/finish.tcl flow/wires.tcl $(BUILD)/antenna1.odb
+# The finish stage fills the reroute stage's routes.
+$(BUILD)/stamps/finish.md5: flow/finish.tcl $(BUILD)/rerouted.odb
 
 $(BUILD)/final.odb: $(BUILD)/stamps/finish.md5
-	HCA_RULE_WIRES_DEF=$(HCA_BUILD)/reports/antenna1_routed.def $(TIMED) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log
+	$(TIMED) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log
 
 # finish.tcl writes the DEF beside the database.
 $(BUILD)/final.def: $(BUILD)/final.odb ;
