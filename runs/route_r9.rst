@@ -205,3 +205,44 @@ flow/timing_eco.tcl at 8e59339 says that no diode of that round sits on these
 nets, which is wrong. 1e15908 makes the finish stage take out each diode on a
 trunk net that the net did not reach on the reroute stage's routes, and fail
 on any other difference: 10 diodes on 7 nets, in 25 s.
+
+With the trunk nets whole (1e15908), that sign-off read parasitics passed,
+setup -2.871 ns at ss in func (203 endpoints, TNS -81.13 ns), on the same
+clock-gate enable path: an ``or4_1`` (``_74132_``) takes 5.02 ns into a long
+route after a ``buf_12`` that drives 720 fF, where the in-place route of the
+nets that the stage unwires left a detour. Hold -0.076 ns at ff (60
+endpoints), slew over the limit on 815 pins at ss (worst 5.224 ns at a diode
+of the round) and capacitance on 18 (worst 816.6 fF on
+``u_regs.g_register[26].g_stored.value_q[26]``), and 98 nets over the antenna
+ratio. Against the reroute stage's routes (setup -1.538 ns, TNS -69.4 ns,
+hold -0.068 ns, 1,048 slew pins, 417 antenna nets) the timing ECO made the
+worst setup, total setup and hold slack worse, so f58b6c0 takes it out of
+the build (``make timing-eco`` keeps it) and moves the trunk repair into the
+finish stage, on the antenna round's routes: the 31 trunk nets take their
+wires from the reroute stage's routes and the round's 10 diodes on seven of
+them come out (47 s in a scratch session). The sign-off of 1e15908 was
+stopped before its routing, DRC and LVS checks had reported.
+
+Antenna round with the trunk put back
+=====================================
+
+f58b6c0 took the timing ECO out of the build and let the finish stage put
+back all 31 trunk nets on the antenna round's routes, from the DEF of the
+reroute stage's routes, with the round's 10 diodes on seven of them taken
+out (47 s). Its sign-off (the clean clone, ``make -j2 signoff``, the ECO
+revision and the own checks stopped) passed parasitics but found the trunk
+wires on top of what the round had routed in their place: 165 routing
+shorts (met3 shorts 175 and met3 spacing 198 in the violation list, many of
+them between a trunk net and a signal net), 42 LVS shorts, and DRC 235
+results (m3.2 134, m1.2 53, m2.2 35, m1.7 7, ct.2 2, m2.7 2, m4.2 2).
+Setup was -1.326 ns (TNS -60.89 ns), hold -0.064 ns at ff (58 endpoints),
+slew over the limit on 1,010 pins at ss and 52 nets over the antenna
+ratio. Its verdict was FAIL beyond the open items, since the pending rows
+``hca:clocks`` and ``hca:goals:die_area_um2`` had nothing under them (the
+goal's item is named ``die_area_um2/max`` in sign-off 1.6d).
+
+Against the reroute stage's routes (54 shorts, 61 DRC results, 24 LVS
+shorts, setup -1.538 ns, hold -0.068 ns, 417 antenna nets) the round trades
+363 antenna nets for three times the shorts and four times the DRC results,
+so 775b6a8 makes the reroute stage's routes the final ones and leaves the
+round outside the build (``make antenna1``).
