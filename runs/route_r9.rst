@@ -246,3 +246,53 @@ shorts, setup -1.538 ns, hold -0.068 ns, 417 antenna nets) the round trades
 363 antenna nets for three times the shorts and four times the DRC results,
 so 775b6a8 makes the reroute stage's routes the final ones and leaves the
 round outside the build (``make antenna1``).
+
+Sign-off of the final layout
+============================
+
+The clean clone's build was copied to a clone of 775b6a8 (the content stamps
+kept every stage up to the reroute stage; the finish stage, the stream-out
+and the ECO revision ran there), and ``make -j2 signoff`` ran. Its sign-off
+command for ``hca`` read the pending rows of 775b6a8, which still held
+``hca:clocks`` (clocks pass on these routes) and named the die-area item
+without its ``/max``, and was stopped; ``signoff run signoff/hca.toml -j 8
+--record --out build/signoff/hca_final`` ran again beside the make at
+e505597, whose pending rows were corrected, in 880 s. The make's own checks
+read the stopped run's slow-corner SPEF, which its parasitics check had
+written before it was stopped. The layout is the reroute stage's routes with
+fill, as the scratch sign-off above, and gave the same figures.
+
+``hca``: SIGNOFF OPEN, 21 checks passed::
+
+    PASS  design, size, structure, bench (16 of 16), crossings, parasitics, corners, equiv,
+          coverage (lines 99.077%, branches 97.887%), placement, clocks (16 of 16),
+          constrained, exceptions, sdc, grid, macros, power (141.7 mW), ir (VDD 0.35%,
+          VSS 0.33%), gatesim (24 of 24), rtl, mutants (29 of 30, 19 of 20)
+    OPEN  electrical  slew 1,048 pins at ss (worst 3.109 ns), capacitance 15 (512.2 fF)
+    OPEN  slack       setup -1.5384 ns at ss in func (265 endpoints, 69.4 ns in all);
+                      hold -0.0344 ns at tt (9), -0.0677 ns at ff (54)
+    OPEN  antenna     417 nets
+    OPEN  routing     54 shorts; met1 shorts 119, met1 spacing 53, met2 shorts 34,
+                      met2 spacing 27, met3 shorts 24, met3 spacing 2
+    OPEN  lvs         24 shorts; 11 wires touching SRAM inner met1
+    OPEN  drc         m1.2 41, m2.2 17, m3.2 2, m1.7 1
+    OPEN  goals       die_area_um2/max 4.2797e+06 (at most 3.642e+06)
+    figures: synth_cells 53579, cell_area_um2 6.8968e+05, wire_length_um 3.9291e+06,
+             setup_slack_ns -1.5384, hold_slack_ns -0.067676, timed_endpoints 50926
+
+The worst setup path at ss is the class-sum path of the reroute stage's
+routes: ``u_classifier.class_sum[70]`` is clocked at 3.497 ns and
+``u_classifier.class_gate[0]`` at 2.976 ns (both behind clock gates of the
+classifier), and the data spends 2.7 ns in six wire buffers (``wire838``,
+``wire4197``, ``wire4196``, ``wire4147``, ``wire412``, ``wire411``).
+
+Clock port skew passed at 0.291 ns for ``clk_core`` and 0.197 ns for
+``hclk`` at ss, and clock slew at 148.6 ps at tt. The project's own checks in
+the make: scan flush (11,180 flops on 8 chains, 1,532 pattern bits each) and
+its fault case, the four-state reset (5 outputs known for 50 cycles) and its
+fault case, the clock-tree fault case and the utilization fault case passed;
+the clock-tree script failed (insertion 3.840 ns at
+``u_kdp.g_lead[2].u_slot.data[14]``, earliest sink 3.004 ns, skew 0.836 ns;
+it lists 130 diodes of the repair stage on clock nets as no clock pins) and
+the utilization script failed on the starting utilization (27.29%; final
+42.31%, 43.85% with taps), both in ``signoff/pending``.
