@@ -296,3 +296,20 @@ the clock-tree script failed (insertion 3.840 ns at
 it lists 130 diodes of the repair stage on clock nets as no clock pins) and
 the utilization script failed on the starting utilization (27.29%; final
 42.31%, 43.85% with taps), both in ``signoff/pending``.
+
+``hca_eco`` (``make signoff-eco`` after the make above had stopped on the
+failed ``hca`` recipe; pending rows of e505597): eco/eco.tcl under
+flow/route_round.sh ran in one attempt, 41 cells added and 2 spare gates
+used, 1 removed, 0 moved, 355 nets routed again, router 194 after fifteen
+passes, 415 antenna nets after it, 2,959 s at six threads. SIGNOFF OPEN, 22
+checks passed (frozen 9 of 9 among them, gate-level 24 of 24, mutants 29 of
+30 and 19 of 20, clocks); open: routing (54 shorts; met1 shorts 110, met2
+shorts 48, met1 spacing 27, met2 spacing 16, met3 shorts 12, met3 spacing
+8), DRC 49 (m1.2 31, m2.2 9, m3.2 6, m1.7 2, m2.7 1), LVS 26 shorts (one
+between ``g_filter[0].u_phase_filter.pair_stage[87]`` and the trunk net
+``clk_core_trunk_north_out``, whose wire the ECO puts back from the base's
+DEF after its route) and 7 wires on SRAM inner met1, antenna 415 nets,
+setup -1.535 ns at ss (272 endpoints, TNS -81.93 ns), hold -0.068 ns at ff
+(55), slew on 1,045 pins at ss, and the die area. Own checks: cell count
+42 against at most 200 (pass) and its fault case, scan flush and reset X
+passed; the clock-tree script failed (3.840 ns, 0.838 ns), as on the base.

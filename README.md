@@ -16,8 +16,10 @@ signed off**. RTL freeze is declared at commit 35b119d (runs/freeze.rst), and
 three faults found after it are mended at 11ab686: PIA left in front of
 strong rain cells by the ZPHI backward pass, the host taking the core for in
 reset after `hresetn` alone, and a ray admitted under `RUN` = 1 that ran under a
-`RUN` = 0 bank (runs/rtl_mends.rst). The layout figures below come from the
-RTL before those mends unless a row names the mended RTL.
+`RUN` = 0 bank (runs/rtl_mends.rst). The layout and sign-off figures below
+come from the first sign-off run of the mended RTL (the clean run of 12567c6,
+brought to 775b6a8 stage by stage, runs/route_r9.rst) unless a row says
+otherwise.
 
 On the mended RTL the first placement, run without its pins, laid the host
 registers out on both sides of `u_table1` and the texture unit around
@@ -29,8 +31,13 @@ for b142c0e, the lowest on this outline. The clean run of 12567c6 routed
 the trial routes to 109 router violations after fifteen passes (61 minutes at
 twelve threads), and its repair stage put in 4,885 diodes and repaired setup
 from -1.693 ns (TNS -66.65 ns) on the extracted trial routes to -0.030 ns by
-the resizer's estimate. The stages after it (reroute, closure, antenna
-rounds, GDS and sign-off) have not run on the mended RTL (runs/route_r8.rst).
+the resizer's estimate. The reroute stage routed the repaired block from the
+start to 268 router violations in 70 minutes, and those routes are the final
+ones. Two stages that change the routed block in place were tried after it
+and stay outside the build: an antenna round (2,314 diodes, nets over the
+ratio from 417 to 54) whose router left 19 of the 31 clock trunk nets open,
+and a timing ECO that repaired 824 cells but made setup and hold worse
+through detours of the nets that it routed again (runs/route_r9.rst).
 
 The block misses two targets of the specification, its die area and its
 starting utilization. It is implemented on a die of 2,533.68 x 1,689.12 um
@@ -46,88 +53,72 @@ the larger outline they take about half. Both misses stand in
 
 `make signoff` builds both revisions from a clean checkout to GDS, routes the
 ECO on the base database, and runs the sign-off command and the project's own
-checks on each. Its last run (clean clone of cbc8bf3, runs/route_r2c.rst) was
-on the frozen outline and fails routing, DRC, LVS, antennas, timing, clocks
-and electrical limits on both revisions, because global routing overflowed and
-the detailed router left shorts and opens. On the larger outline the flow now
-routes in detail (clean runs of b142c0e, da83546 and d2d45d5,
-runs/route_r4.rst to runs/route_r6.rst): global routing overflows 441 gcell
-edges at placement and 1,072 at the routing stage, against a budget of zero,
-and the detailed router ends at 118 violations after its fifteen passes (84
-minutes for b142c0e). Repairs that the detailed router had to mend in place
-converged far more slowly (2,176 violations after ten passes of a diode
-round), so the routing stage's routes are now a trial: the repair stage puts
-in the diodes and the timing and electrical repairs that they call for, and
-the reroute stage routes the repaired block again from the start, which ended
-at 116 violations (d2d45d5, 8,407 s). On those final routes 430 nets still
-break the antenna ratio, and setup is -1.541 ns (TNS -23.50 ns) with hold met,
-on extracted parasitics. The closure stage puts in the last diodes and timing
-repairs; routing them in place, with the other nets' wires kept, stopped with
-DRT-1231 (a pin without an access point, on an untouched net) in every form
-tried, so it now takes every wire off and routes the whole block from its
-guides, as the kit's closing notes advise (0a87a14, runs/route_r6.rst); in
-its clean run it stood at 889 router violations after thirteen of its fifteen
-passes, after more than five hours. Routes kept in place stop with DRT-1231
-only on nets that reach a pin drawn as more than one port (RESET_B of the
-reset flops, among others); with those nets unwired, an antenna round routed
-in place on the final routes ran with no stop and took the nets over the
-antenna ratio from 430 to 47 in three passes, and stood at 503 router
-violations after twelve passes. The antenna stage (c7325c0) runs two such
-rounds after the closure stage. The closure stage routed in place the same
-way in a scratch test on the trial routes of 12567c6, and stopped with
-DRT-1231 in four attempts on pins of the cells that its timing repairs add
-or resize (runs/route_r8.rst), so it still routes from its guides. Both routes still leave several hundred violations, gathered
-at the north-east corner of the table SRAM `u_table0`, where 278 of the full
-route's 889 lie inside the macro's outline (runs/route_r7.rst,
-runs/route_r7_violations.png), and
-neither had finished when this was written, so there is no closure result or
-sign-off run of the larger outline yet. On parasitics extracted from the trial routes, before any
-repair, setup was -1.465 ns (TNS -93.71 ns) and hold -0.087 ns at the slow corner. The clock
-tree of revision 3 has six cells from the pin to every register and meets its
-insertion-delay and skew limits at the end of the tree stage, on placement
-parasitics (3.453 ns and 0.474 ns against 3.5 and 0.6 ns, runs/clock_r3.rst).
+checks on each. Its run on the mended RTL (the clean run's databases brought
+to 775b6a8, with the sign-off command of `hca` run again at e505597 after its
+pending rows were corrected, runs/route_r9.rst) is the first on the 4.28 mm2
+outline. For `hca` the sign-off command ends SIGNOFF OPEN: the function,
+logic, grid, placement, macro, power, IR-drop, parasitics, corner, clock and
+constraint checks pass, and routing, DRC, LVS, antennas, slack, electrical
+limits and the die area fail, each in `signoff/pending`. Of the project's own
+checks the scan flush and the four-state reset pass, and the clock tree (3.840
+ns of insertion and 0.836 ns of skew against 3.5 and 0.6 ns) and the starting
+utilization fail, both in `signoff/pending`. For `hca_eco` it ends SIGNOFF
+OPEN with the same open items and the frozen base passing; the ECO changes 42
+cells, and its own checks pass (cell count 42 against at most 200, scan flush,
+reset X) but for the clock tree (3.840 ns and 0.838 ns), listed. The detailed
+router's last 268 violations sit in two squares where the middle street meets
+the bands between the macro rows, beside `u_table1` and `u_sram_b1`, and leave
+54 shorts and 61 DRC results there. Setup misses by 1.538 ns at the slow
+corner on the classifier's class sums into its class gate, a path that is
+launched 0.52 ns later on the clock tree than it is captured (3.497 against
+2.976 ns) and spends 2.7 ns in six wire buffers; hold misses by 0.068 ns at
+the fast corner on slot registers of `u_kdp` into the scan input of the next
+slot. 417 nets break the antenna ratio on the final routes, although the
+repair stage put in 4,885 diodes for the trial routes: a net's ratio does not
+carry over from one full route to the next, and the stages that route in place
+after the final route have not served (runs/route_r9.rst).
 
-![Detailed routes of the clean run of 12567c6 (mended RTL, trial routes) after fifteen passes: met1 to met4 wires, SRAMs grey, keep-outs hatched, the 109 remaining router violations red](runs/route_12567c6.png)
+![Final routes of the mended RTL (reroute stage of the clean run of 12567c6, 775b6a8): met1 to met4 wires, SRAMs grey, keep-outs hatched, the 268 remaining router violations red](runs/route_775b6a8.png)
 
 ## Targets and results
 
-Figures are from the last `make signoff` run (runs/route_r2c.rst, clean clone
-of cbc8bf3, on the frozen outline) unless the row says otherwise. Figures of
-the 4.28 mm2 outline come from the clean runs (placement to detailed routing)
-or scratch runs of the flow at the commit named, and none from a routed,
-signed-off database of that outline; every target that they or the cbc8bf3 run miss is
-open and stands in `signoff/pending`. Slack is on the parasitics that
-sign-off extracted from a layout with shorts and opens.
+Figures of `hca` are from the sign-off of the mended RTL's final layout (the
+clean run of 12567c6 brought to 775b6a8: `make -j2 signoff`, with the
+sign-off command run again at e505597 after its pending rows were corrected,
+runs/route_r9.rst); figures of `hca_eco` are from the same run. Every target
+that they miss is open and stands in `signoff/pending`. Slack is on the
+parasitics that sign-off extracted from the final layout, which has 54
+shorts.
 
 | Target | Specification | `hca` | `hca_eco` | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: routing, antenna, drc, lvs, slack, clocks, electrical open, each in `signoff/pending` | SIGNOFF OPEN: the same seven open, frozen passes | route_r2c.rst, cbc8bf3 |
-| Setup, every mode and corner | no negative slack | mended RTL, not yet signed off: -1.693 ns (TNS -66.65 ns) on the flow's extraction of the trial routes of 12567c6, before repair; -19.331 ns at ss in func, 707 endpoints; -3.022 ns at tt (frozen outline); 4.28 mm2 outline, not yet signed off: -1.541 ns (TNS -23.50 ns) on the flow's extraction of the final routes before closure | -19.331 ns at ss, 712 endpoints | route_r8.rst, clean run of 12567c6; route_r2c.rst, cbc8bf3; route_r6.rst, clean run of d2d45d5 |
-| Hold, every mode and corner | no negative slack | mended RTL, not yet signed off: 0.002 ns on the flow's extraction of the trial routes of 12567c6; -0.572 ns at ss, -0.435 ns at tt, -0.293 ns at ff (frozen outline); 4.28 mm2 outline, not yet signed off: 0.021 ns on the flow's extraction of the final routes before closure | -0.572 ns at ss | route_r8.rst, clean run of 12567c6; route_r2c.rst, cbc8bf3; route_r6.rst, clean run of d2d45d5 |
-| Insertion delay, skew (clk_core, ss) | at most 3.5 ns, 0.6 ns | 3.453 ns, 0.474 ns on placement parasitics at the end of the tree stage (own script), not yet routed; 5.708 ns, 1.737 ns on the extracted SPEF of the frozen outline | 5.708 ns, 1.737 ns on the frozen outline (own script, extracted SPEF) | clock_r3.rst, tree of 1dc47f1 on trial 14r (82c4473); route_r2c.rst, cbc8bf3 |
-| Port skew, clock slew | sign-off limits | port skew 0.648 ns against 0.5 ns; clock slew 331 ps against 150 ps at tt on 372 pins | port skew 0.652 ns; clock slew 331 ps at tt on 372 pins | route_r2c.rst, cbc8bf3 |
-| Slew, capacitance | Liberty and SDC limits | slew over on 6,104 pins at ss, capacitance over on 122 | slew over on 6,113 pins at ss (worst 5.033 ns at an ECO repair buffer), capacitance over on 125 | route_r2c.rst, cbc8bf3 |
-| Global routing | no overflow | mended RTL: 405 overflowing gcell edges at placement and 757 at the routing stage with the pins placed first (12567c6); 899 and 4,655 before that, and 3,619 at placement with the AHB pins free along the north edge; RTL of 35b119d: 441 at placement and 1,072 at the routing stage on the 4.28 mm2 outline (564 and 1,271 before 2c48456), 1,390 at the reroute stage of d2d45d5 (route_r6.rst); 197,516 after the tree on the frozen outline | the base's, with the changed nets routed again | route_r8.rst, clean runs of e4df486 and 12567c6; route_r4.rst, clean run of b142c0e; route_r6.rst, clean run of d2d45d5; route_r2c.rst, cbc8bf3 |
-| Detailed routing | no violation | mended RTL, trial routes of 12567c6: 58,634 after the first pass, 642 after the ninth, 109 after the fifteenth (met1 shorts 45, met1 spacing 25, met2 shorts 17, met3 shorts 12); RTL of 35b119d, 4.28 mm2 outline: 62,526 router violations after the first pass, 734 after the ninth, 118 after the fifteenth and last (met1 shorts 69, met2 23, met3 14); the final full route after the repair stage (d2d45d5) 116; the closure stage's route of 0a87a14 889 after its thirteenth pass, unfinished; an in-place antenna round on d2d45d5's final routes 691 after its eleventh (scratch), unfinished; not yet checked by sign-off; frozen outline: 1,809,535 after one pass, sign-off check fails 21 of 25 items with 47,579 markers | the base's, with the changed nets routed again; 47,683 markers | route_r8.rst, clean run of 12567c6; route_r4.rst, clean run of b142c0e; route_r6.rst, clean run of d2d45d5 and closure at 0a87a14; route_r7.rst, closure at 0a87a14 and scratch round of c7325c0; route_r2c.rst, cbc8bf3 |
-| DRC | clean | 23 of 26 items fail, 211,932 results (m1.7 97,753, m1.2 59,897, m2.2 29,108, m2.7 14,173) | 23 of 26 items fail, 212,067 results | route_r2c.rst, cbc8bf3 |
-| LVS | clean | 1,933 shorts, 486,907 wires touching SRAM inner metal | 1,900 shorts, 486,911 wires touching SRAM inner metal | route_r2c.rst, cbc8bf3 |
-| Antennas | clean | 933 nets; 4.28 mm2 outline: 1,007 nets and 1,170 pins over the ratio on the detailed routes by the flow's own check; 4,707 diodes in the first round, after which 164 nets were still over (scratch, five router passes); on the final routes of d2d45d5, with the trial's 4,707 diodes in, 430 nets and 507 pins over, 47 nets and 50 pins after one diode round routed in place for three passes (scratch); not yet checked by sign-off | 934 nets | route_r2c.rst, cbc8bf3; route_r5.rst, da83546 and scratch on b142c0e; route_r6.rst, d2d45d5; route_r7.rst, scratch on d2d45d5 |
-| Static IR drop | at most 3% per rail | 0.44% VDD, 0.40% VSS (SRAM power estimated) | 0.44% VDD, 0.40% VSS | route_r2c.rst, cbc8bf3 |
-| Power | (figure only) | 150.6 mW on the workload (estimate) | 150.6 mW | route_r2c.rst, cbc8bf3 |
-| Frozen base | no change outside `except` | - | pass (only the removed gate `_73423_` changes) | route_r2c.rst, cbc8bf3 |
-| ECO size | at most 200 cells added or moved | - | 121 (120 added, 1 removed, 0 moved), own script | route_r2c.rst, cbc8bf3 |
-| Cells | 38,000 (sign-off's size bar at 1.5 times) | 53,588 synthesized at two filter iterations, 1.41 times (53,226 at 35b119d) | 30 gates, 2 buffers and 88 repair buffers added, 1 gate removed (on the RTL of 35b119d) | clean run of fb4dec8 (runs.rst); runs/freeze.rst, 35b119d; route_r2c.rst, cbc8bf3 |
-| Die area | 3,570,000 to 3,642,000 um2 | 4,279,690 um2 (17.5% over), listed in `signoff/pending`; 3,605,858 um2 on the frozen outline | same outline | floorplan_r3.rst, trial 14r (82c4473); route_r2c.rst, cbc8bf3 |
-| Starting utilization | 46% | 27.29% (27.27% before the mends), listed in `signoff/pending`; 46.14% on the frozen outline, final 70.06% (71.67% with taps) | - | CI of e4df486 (runs.rst); floorplan_r3.rst, trial 14r (82c4473); route_r2c.rst, cbc8bf3 |
-| Die aspect ratio | 1.49 to 1.51 | 1.5000 (2,533.68 x 1,689.12 um); 1.5001 on the frozen outline | same outline | floorplan_r3.rst, trial 14r (82c4473); route_r2c.rst, cbc8bf3 |
-| Ray latency | at most 128 cycles | 79 cycles | - | route_r2c.rst, cbc8bf3 |
-| Gap between rays | at most 16 cycles | 7 cycles | - | route_r2c.rst, cbc8bf3 |
-| Stalls inside rays | 0 | 0 | - | route_r2c.rst, cbc8bf3 |
-| Coverage | 90% of lines and branches | pass (99.1% lines, 97.8% branches) | pass | route_r2c.rst, cbc8bf3 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (at 11ab686 as at cbc8bf3) | pass | rtl_mends.rst, 11ab686; route_r2c.rst, cbc8bf3 |
-| Bench, gate-level bench | pass | RTL bench 16 of 16 items, twelve runs, at 11ab686 (`make function`); gate-level pass (18 of 18) at cbc8bf3 | 16 of 16; gate-level pass (24 of 24) | rtl_mends.rst, 11ab686; route_r2c.rst, cbc8bf3 |
-| Crossings, equivalence, structure, RTL match | pass | pass | pass | route_r2c.rst, cbc8bf3 |
-| Scan flush, four-state reset | pass | pass: 11,311 flops on 8 chains; 5 outputs known after reset | pass: 8 chains flushed; 5 outputs known after reset | route_r2c.rst, cbc8bf3 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; routing, antenna, drc, lvs, slack, electrical and goals (die area) open, each in `signoff/pending` | SIGNOFF OPEN: 22 checks pass (frozen among them); the same seven open, each in `signoff/pending` | route_r9.rst, 775b6a8, e505597 |
+| Setup, every mode and corner | no negative slack | -1.538 ns at ss in func (265 endpoints, TNS -69.4 ns): classifier class sums into the class gate | -1.535 ns at ss in func (272 endpoints, TNS -81.93 ns), the same path | route_r9.rst, 775b6a8 |
+| Hold, every mode and corner | no negative slack | -0.034 ns at tt (9 endpoints) and -0.068 ns at ff (54): `u_kdp` slot registers into the next slot's scan input | -0.034 ns at tt, -0.068 ns at ff (55 endpoints) | route_r9.rst, 775b6a8 |
+| Insertion delay, skew (clk_core, ss) | at most 3.5 ns, 0.6 ns | 3.840 ns, 0.836 ns on sign-off's slow SPEF (own script) | 3.840 ns, 0.838 ns (own script) | route_r9.rst, 775b6a8 |
+| Port skew, clock slew | sign-off limits | pass: port skew 0.291 ns (clk_core) and 0.197 ns (hclk) at ss; clock slew 148.6 ps at tt | pass | route_r9.rst, 775b6a8 |
+| Slew, capacitance | Liberty and SDC limits | slew over on 1,048 pins at ss (worst 3.109 ns), capacitance over on 15 (worst 512.2 fF) | slew over on 1,045 pins at ss, capacitance over on 15 | route_r9.rst, 775b6a8 |
+| Global routing | no overflow | 405 overflowing gcell edges at placement, 757 at the routing stage and 1,155 at the reroute stage | the base's, with the changed nets routed again | route_r8.rst, route_r9.rst, clean run of 12567c6 |
+| Detailed routing | no violation | 268 router violations after fifteen passes of the reroute stage; sign-off: 54 shorts, met1 shorts 119, met1 spacing 53, met2 shorts 34, met2 spacing 27, met3 shorts 24, met3 spacing 2 | 194 router violations after the ECO route's fifteen passes (the base's 268 among those it mended); sign-off: 54 shorts, met1 shorts 110, met2 shorts 48, met1 spacing 27, met2 spacing 16, met3 shorts 12, met3 spacing 8 | route_r9.rst, 775b6a8 |
+| DRC | clean | 61 results (m1.2 41, m2.2 17, m3.2 2, m1.7 1) | 49 results (m1.2 31, m2.2 9, m3.2 6, m1.7 2, m2.7 1) | route_r9.rst, 775b6a8 |
+| LVS | clean | 24 shorts; 11 wires touching SRAM inner met1 | 26 shorts (one of them between a signal net and the clock trunk net `clk_core_trunk_north_out`); 7 wires touching SRAM inner met1 | route_r9.rst, 775b6a8 |
+| Antennas | clean | 417 nets over the ratio, with the repair stage's 4,885 diodes from the trial routes | 415 nets over the ratio | route_r9.rst, 775b6a8 |
+| Static IR drop | at most 3% per rail | 0.35% VDD, 0.33% VSS | 0.35% VDD, 0.33% VSS | route_r9.rst, 775b6a8 |
+| Power | (figure only) | 141.7 mW on the workload at tt | 141.7 mW | route_r9.rst, 775b6a8 |
+| Frozen base | no change outside `except` | - | pass (9 of 9 items) | route_r9.rst, 775b6a8 |
+| ECO size | at most 200 cells added or moved | - | 42 (41 added, 1 removed, 0 moved), own script; 355 nets routed again | route_r9.rst, 775b6a8 |
+| Cells | 38,000 (sign-off's size bar at 1.5 times) | 53,579 synthesized (sign-off's count), 1.41 times | 41 cells added and 2 spare gates used, 1 removed, 0 moved (eco.tcl) | route_r9.rst, 775b6a8 |
+| Die area | 3,570,000 to 3,642,000 um2 | 4,279,690 um2 (17.5% over), listed in `signoff/pending` | same outline | route_r9.rst, 775b6a8 |
+| Starting utilization | 46% | 27.29%, listed in `signoff/pending`; final 42.31% (43.85% with taps) | - | route_r9.rst, 775b6a8 (own script) |
+| Die aspect ratio | 1.49 to 1.51 | 1.5000 (2,533.68 x 1,689.12 um) | same outline | route_r9.rst, 775b6a8 |
+| Ray latency | at most 128 cycles | 79 cycles | - | route_r9.rst, 775b6a8 |
+| Gap between rays | at most 16 cycles | 7 cycles | - | route_r9.rst, 775b6a8 |
+| Stalls inside rays | 0 | 0 | - | route_r9.rst, 775b6a8 |
+| Coverage | 90% of lines and branches | pass (99.1% lines, 97.9% branches) | pass | route_r9.rst, 775b6a8 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | route_r9.rst, 775b6a8 |
+| Bench, gate-level bench | pass | 16 of 16 items, twelve runs; gate-level 24 of 24 (synthesized and final netlists) | 16 of 16 with the ECO bench; gate-level 24 of 24 | route_r9.rst, 775b6a8 |
+| Crossings, equivalence, structure, RTL match | pass | pass | pass | route_r9.rst, 775b6a8 |
+| Scan flush, four-state reset | pass | pass: 11,180 flops on 8 chains, 1,532 pattern bits each; 5 outputs known for 50 cycles after reset | pass: 8 chains flushed, 1,532 pattern bits each; 5 outputs known after reset | route_r9.rst, 775b6a8 |
 
 ## Tools
 
@@ -153,8 +144,8 @@ pin, on one with a zone over its density limit, and on the same database with
 no pending list. The check prints the starting utilization as a miss while
 `signoff/pending` lists it, and fails if the row is missing or the figure
 meets the target. From a clean clone with an
-empty HOME it took 7 to 11 minutes beside this session's layout runs (fb4dec8
-to d81191f, runs/runs.rst).
+empty HOME it took 339 s at cb14913 and 374 s at 6935857, beside the layout
+runs of the mended RTL (runs/runs.rst).
 
 `make place`, `make cts`, `make route`, `make gds` and `make views` run the
 later stages. The routing stage (`flow/route.tcl`) routes globally and in
@@ -163,32 +154,44 @@ the diodes that the trial routes' antenna ratios call for and repairs slew,
 capacitance, setup and hold on their parasitics (extracted by
 `flow/closure_extract.tcl` in a session of its own), then takes every wire
 off, and the reroute stage (`flow/reroute.tcl`) routes the repaired block from
-the start with the routing stage's settings. The closure stage
-(`flow/closure.tcl`) then repairs timing on the final routes' extracted
-parasitics, puts in the diodes that those routes still call for, takes every
-wire off and routes the whole block from its guides. Two antenna rounds
-(`flow/antenna.tcl`) follow, each in a session of its own: diodes for what
-the routes still break, and the router on the routed block with every other
-wire kept, apart from the nets that reach a pin drawn as more than one port,
-on which routes kept in place stopped with DRT-1231 (runs/route_r7.rst). Both
-stages take their diode and unwiring procedures from `flow/in_place.tcl`, and
-each antenna round runs under `flow/route_round.sh`, which runs it again with
-the nets of the named pins unwired when it stops with DRT-1231 all the same.
-Fill and GDS follow. `make signoff` (run as `make -j2 signoff`, so that the ECO routes
-beside the base revision's sign-off) rebuilds both revisions from a clean
-checkout to GDS. For `hca` it runs `signoff run signoff/hca.toml --record` and
-the project's own checks: the scan flush through all eight chains and the
-four-state reset simulation on `build/hca/final.v`, the clock insertion-delay
-and skew script on the sign-off run's slow-corner SPEF, and the utilization
-script, each with the fault case that it must fail on. For `hca_eco` it builds
-the patched RTL and bench, synthesizes them, makes the edit list, runs
-`eco/eco.tcl` on `build/hca/final.odb` and streams the GDS, then runs
-`signoff run signoff/hca_eco.toml --record`, the ECO cell count
-(`scripts/eco_cells.tcl`) with its fault case, and the scan flush, reset and
-clock-tree checks on the ECO database. It fails if any of them fails. The last
-run took 4 h 42 min, of which 92 minutes were routing and about 124 minutes
-the base revision's sign-off command, most of them in its DRC check
-(runs/route_r2c.rst).
+the start with the routing stage's settings; its routes are the final ones,
+and the finish stage fills them. Three stages that change the routed block
+stay in the tree outside the build and CI, each with its run in
+runs/route_r9.rst or runs/route_r7.rst: an antenna round (`make antenna1`, as
+run at 819846f, `flow/antenna.tcl`: diodes for what the final routes break,
+and the router on the routed block with every other wire kept, apart from the
+nets that reach a pin drawn as more than one port, on which routes kept in
+place stopped with DRT-1231), whose router left 19 clock trunk nets open; a
+timing ECO after it (`make timing-eco`, as run at 8e59339,
+`flow/timing_eco.tcl`: repairs on the extracted routes, the changed nets and
+every net with a wire on li1 to met2 within half a micron of a changed cell
+routed in place, the clock trunk's wires put back), which made setup and hold
+worse; and the closure stage (`make closure`, `flow/closure.tcl`, as of
+d81191f), which routes the whole block from its guides after its repairs and
+took more than five hours. The first two run under `flow/route_round.sh`,
+which runs a stage again with the nets of the named pins unwired when it stops
+with DRT-1231, and take their diode and unwiring procedures from
+`flow/in_place.tcl`. The GDS is streamed from the filled database. `make
+signoff` (run as `make -j2 signoff`, so that the ECO routes beside the base
+revision's sign-off) rebuilds both revisions from a clean checkout to GDS. For
+`hca` it runs `signoff run signoff/hca.toml --record` and the project's own
+checks: the scan flush through all eight chains and the four-state reset
+simulation on `build/hca/final.v`, the clock insertion-delay and skew script
+on the sign-off run's slow-corner SPEF, and the utilization script, each with
+the fault case that it must fail on. For `hca_eco` it builds the patched RTL
+and bench, synthesizes them, makes the edit list, runs `eco/eco.tcl` on
+`build/hca/final.odb` (under `flow/route_round.sh`, with the routing stage's
+fifteen passes) and streams the GDS, then runs `signoff run
+signoff/hca_eco.toml --record`, the ECO cell count (`scripts/eco_cells.tcl`)
+with its fault case, and the scan flush, reset and clock-tree checks on the
+ECO database. It fails if any of them fails. On the mended RTL the stages took
+88 s (synthesis) and 12 s (floorplan and grid) in the clean run of fb4dec8,
+then 94 s (global placement), 574 s (placement), 530 s (tree), 3,643 s
+(routing stage at twelve threads), 110 s (extraction and repair), 4,174 s
+(reroute), 13 s (fill and GDS) and 880 s (the base revision's sign-off command
+at eight threads) in the clean run of 12567c6 as brought to 775b6a8, and
+2,959 s for the ECO's edit and route at six threads and about 18 minutes for
+its sign-off command (runs/route_r8.rst, runs/route_r9.rst).
 
 `make views` writes the hand-off views of both revisions into
 `build/hca/views` and `build/hca_eco/views`: the abstract LEF, the netlist, the
@@ -197,8 +200,9 @@ three corners, each corner in a session of its own (integration notes, "Hand-off
 platform's extraction rules have a single RC corner, so the three SPEF files
 hold the same parasitics. The views of both revisions were last written from
 the final databases of the cbc8bf3 run, the `hca_eco` one after the ECO's
-repair round (runs/route_r2c.rst). Both revisions fail sign-off, so the views
-serve integration trials only.
+repair round (runs/route_r2c.rst); `make views` has not run on the mended
+RTL's layout. Both revisions fail sign-off, so the views serve integration
+trials only.
 
 ## Layout of the repository
 
@@ -238,16 +242,15 @@ without a colon.
   vertical edges in the gcell rows that hold a macro row's edge, which global
   routing counts as blocked; most of the rest lies in the first street beside
   the middle macro row and where the streets meet the bands.
-- Detailed routing ends with violations. Before 2c48456 the router's
-  violations fell from 66,369 after the first pass to 1,837 after the twelfth
-  while a pass grew to 29 minutes; they gathered beside the north-middle SRAM,
-  where repair's buffers had been legalized at the edges of a macro and a
-  keep-out (50 um bins at 76% to 93% of their rows). With those cells placed
-  again by an incremental global placement, the clean run of b142c0e ends at
-  118 after fifteen passes in 84 minutes (runs/route_r4.rst), in the
-  ray-buffer street under the middle SRAM of row M and along the west edge
-  channel, where global routing had dropped a trunk branch's double-width
-  rule (seven branches lose it, GRT-0273).
+- Detailed routing ends with violations. On the mended RTL the trial route
+  ends at 109 after fifteen passes and the reroute stage, after the repair
+  stage's cells and diodes, at 268 (runs/route_r8.rst, runs/route_r9.rst),
+  gathered in two squares where the middle street meets the bands between
+  the macro rows: at the north-east corner of `u_table1`, beside the host
+  registers and the AHB pins, and between `u_sram_b1` and `u_table1`. The
+  same squares hold what every in-place route left. On the RTL of 35b119d
+  the clean run of b142c0e ended at 118 after an incremental global
+  placement of repair's cells (runs/route_r4.rst).
 - Diode repair stopped in the tool's incremental global routing (GRT-0183,
   heap underflow in 3D maze routing) in every form tried with the clock
   tree's non-default rules on the nets (runs/route_r4.rst). With the rules
@@ -264,57 +267,42 @@ without a colon.
   antenna ratio does not carry over from one full route to the next: on the
   final routes of d2d45d5, with the trial's 4,707 diodes in, 430 nets are
   over the ratio, 395 of which the trial routes did not break.
-- The closure stage (`flow/closure.tcl`) has not completed a run (its clean
-  run at 0a87a14, which routed from its guides, stood at 889 router
-  violations after thirteen of fifteen passes when it was stopped), nor has
-  the antenna stage that follows it (`flow/antenna.tcl`; a scratch round of
-  it on the final routes of d2d45d5 stood at 503 after twelve passes,
-  runs/route_r7.rst). Routed in place as the antenna stage does, it stopped
-  with DRT-1231 on pins of the cells that its repairs add or resize, in four
-  attempts with 3, 7, 1 and 9 new pins (scratch on the trial routes of
-  12567c6, runs/route_r8.rst), so it routes from its guides. Its
-  router stopped in its first pass at first (DRT-1010) because the stage had
-  extracted first: extraction reorders each wire into chained paths, which
-  the router misreads, and it then reads wires of other nets on the wrong
-  layers (874,669 violations in one pass over unchanged routes, against 658
-  without extraction, runs/route_r5.rst); the extraction now runs in a session
-  of its own (`flow/closure_extract.tcl`). On the final routes of d2d45d5
-  every route that kept the untouched nets' wires then stopped in its first
-  pass with DRT-1231 (a pin with no access point, on an unchanged flop's
-  reset pin or a clock leaf buffer's output), with the diodes, the timing
-  repairs or both (runs/route_r6.rst), so the stage routes the whole
-  block from its guides after its repairs (0a87a14). On the final routes,
-  before its repairs, setup is -1.541 ns (TNS -23.50 ns) and hold 0.021 ns;
-  its repairs change 701 cells. So every DRC, LVS, antenna, parasitics,
-  slack, clock and electrical figure in the table still comes from the frozen
-  outline's run (cbc8bf3).
-- The layout of the mended RTL stops at the repair stage (clean run of
-  12567c6, runs/route_r8.rst): the reroute, closure, antenna, GDS and
-  sign-off stages and the ECO revision have not run on it, so every sign-off
-  figure in the table still comes from the RTL of 35b119d. Its placement
-  with the pins placed first is runs/place_12567c6.png, and the placement of
-  fb4dec8 that split the host registers across `u_table1` is
-  runs/place_fb4dec8.png (overflowing gcells red). Setup at the tree stage is
-  -0.670 ns on placement parasitics (classifier class sums into the class
-  gate).
-- The clock tree misses both limits: 5.29 ns of insertion and 1.44 ns of skew
-  on placement parasitics at the end of the tree stage, and 5.708 ns and
-  1.737 ns on the extracted slow SPEF (runs/clock_r2.rst, runs/route_r2c.rst).
-  Each register hangs on a leaf buffer under its gate, and the sign-off clock
-  slew limit still fails on 372 pins (331 ps against 150 ps at tt), on the
-  parasitics of the overflowing routing. A tree without the leaf level
-  (3438893) gave 4.688 ns and 0.915 ns at the tree stage, but 5.726 ns and
-  1.677 ns after routing, and failed the clock slew limit on 5,459 pins
-  (runs/route_r2b.rst), so the leaves came back. A tree that meets both limits
-  needs a faster upper tree than the builder's H-tree, whose leaves reach the
-  zone taps over up to 1,211 um across the macros (runs/cts_r2.png,
-  runs/cts_r2_drivers.png).
-- On the frozen outline diode insertion was left out of routing, since its
-  legalization failed in the full rows, so antenna violations remained there.
-  The routing stage now inserts diodes after detailed routing (up to two
-  rounds); repair on global routes was tried on the 4.28 mm2 outline and
-  stopped, since it rerouted 16,380 nets for over 25 minutes
-  (runs/route_r3.rst).
+- The stages that change the routed block in place have not served on the
+  mended RTL, so the final routes are the reroute stage's and carry 417 nets
+  over the antenna ratio and the setup and hold misses above with no repair
+  after them (runs/route_r9.rst). The antenna round (`make antenna1`) took
+  the antenna nets to 54, but its router, run again on the routed block, left
+  19 of the 31 clock trunk nets open; putting their wires back from the
+  reroute stage's routes (the finish stage of f58b6c0) shorted them to what
+  the round had routed in their place (165 shorts, 235 DRC results). The
+  timing ECO (`make timing-eco`, flow/timing_eco.tcl) repaired 824 cells on
+  the round's routes and routed them in place with no DRT-1231 stop, taking
+  off the wires over every changed cell as well, but the in-place route left
+  detours that made setup -2.871 ns and hold -0.076 ns at sign-off. The
+  closure stage (`make closure`, as of d81191f) routes the whole block from
+  its guides after its repairs and took more than five hours in its one run
+  (0a87a14, runs/route_r7.rst). Routed in place, every one of these stages
+  leaves several hundred router violations in the same two squares where the
+  middle street meets the bands, which a full route leaves at 268.
+- The layout of the mended RTL keeps its placement with the pins placed
+  first (runs/place_12567c6.png; the placement of fb4dec8 that split the
+  host registers across `u_table1` is runs/place_fb4dec8.png). Setup at the
+  tree stage is -0.670 ns on placement parasitics, on the same class-sum
+  path that misses at sign-off.
+- The clock tree misses both of the plan's limits on the final layout:
+  3.840 ns of insertion and 0.836 ns of skew on sign-off's slow SPEF (the
+  project's script, runs/route_r9.rst), against 3.453 ns and 0.474 ns on
+  placement parasitics at the end of the tree stage (runs/clock_r3.rst).
+  The sign-off command's own clock checks (port skew, clock slew) pass. The
+  tree of revision 3 has six cells from the pin to every register; its
+  branches cross the macro rows, and the sink that the routed tree reaches
+  last is a slot register of `u_kdp`.
+- Diodes go in at the repair stage, for the trial routes' antenna ratios, and
+  the reroute stage's full route then breaks the ratio on other nets (417 on
+  the final routes). Repair on global routes, where the kit's notes place
+  it, stopped with GRT-0183 or rerouted 16,380 nets for over 25 minutes
+  (runs/route_r3.rst, runs/route_r5.rst), and the in-place antenna round
+  broke the clock trunk (runs/route_r9.rst).
 - The ECO's repair round buffers its new nets with the base held, but the
   incremental router detours them through the overflowing base, so some ECO
   nets still miss slew on extracted parasitics, and 25 endpoints of
