@@ -154,8 +154,9 @@ index 0, and each further gate of the ray takes the next index. A ray ends
 with the gate that carries ``est_last``, or with its 512th gate (index 511),
 whichever comes first. After a 512th gate without ``est_last`` the next gate
 starts a new ray. Each ray takes the ray number (0 to 3, counting rays modulo
-4 from reset) and the active configuration bank when its first gate is
-accepted, and keeps both to its last output. Rays alternate between the
+4 from reset) and the configuration bank that was active in the cycle before
+its first gate is accepted (see Configuration), and keeps both to its last
+output. Rays alternate between the
 ray-buffer halves, ray number 0 and 2 in half A, 1 and 3 in half B.
 
 The input data fields are ``PH = est_data[23:0]`` and ``PV = est_data[47:24]``
@@ -429,12 +430,22 @@ far end of the rain segment, in 1/4096 dB. The integral has the closed form
 ``(10/b) log10(1 + C I(g)/I0)``, so ``S`` follows from ``I(g)`` at each gate and
 no sum of per-gate terms is needed. ``PIA(g) = alpha dPhi - S(g)``, clamped at
 zero. A gate beyond the rain cell has ``I = 0`` and gets the full ``PIAT``. A
-gate in front of it has ``I(g) = I0`` and gets no PIA. That residual is 0 while
-``CM`` is below its saturation
-(``E`` under 4096, that is ``b PIAT`` under 48.2 dB, or ``PIAT`` up to 989 at
-b = 0.78), which the model's self-test checks for every such ``PIAT`` over a
-spread of ``I0`` from 1 to ``2^25 - 1``. Beyond it ``LC`` is capped, and the
-residual grows with ``PIAT``. The ratio ``C I(g)/I0`` is formed in the log
+gate in front of it has ``I(g) = I0``, where ``SN`` depends on ``PIAT``,
+``ZPHI_B`` and ``ZPHI_KA`` alone, and gets ``PIAT`` less ``S``, the residual.
+That residual is 0 at b = 0.78 (the reset values) while ``CM`` is below its
+saturation (``E`` under 4096, that is ``b PIAT`` under 48.2 dB, or ``PIAT`` up
+to 989), which the model's self-test checks for every such ``PIAT`` over a
+spread of ``I0`` from 1 to ``2^25 - 1``. At other b the rounding of ``ZPHI_B``
+and ``ZPHI_KA`` and the piecewise-linear ``LOG2`` and ``EXP2`` leave ``SN``
+just under ``PIAT << 8`` at some ``PIAT``, and the residual is up to 6
+(0.4 dB) for b from 0.6 to 1.0 below the saturation. ``make zphi-front``
+(model/zphi_front_sweep.sv) gives the worst residual for every ``ZPHI_B`` from
+204 to 340 with ``ZPHI_KA`` by its formula from b = ``ZPHI_B`` / 340.2, and
+the residual at b = 0.84 (``ZPHI_B`` 286, ``ZPHI_KA`` 1631) for ``PIAT`` 510
+to 518. Its run at the commit that added it gives 6 at ``ZPHI_B`` 223 and
+``PIAT`` 1030 as the worst, 0 at ``ZPHI_B`` 265, and 1, 2, 2 and 3 at
+``PIAT`` 512 to 515 with b = 0.84. Beyond the saturation ``LC`` is capped, and
+the residual grows with ``PIAT``. The ratio ``C I(g)/I0`` is formed in the log
 domain, so ``C I`` never saturates. Inside the cell ``S`` carries the error of
 the piecewise-linear ``LOG2`` and ``EXP2``.
 

@@ -402,8 +402,9 @@ module hca_model_selftest;
     check("SN at I = I0", hca_model::attenuation_at(1664, hca_model::log2q(1664, 25), model.zphi_lc, 1658, shift), 44928);
     check("S gate 0 held at the larger", model.gate_attenuation[0], 45056);
 
-    // A gate in front of the cell has I = I0, where S must leave no PIA for every
-    // PIAT below the saturation of CM, whatever I0.
+    // A gate in front of the cell has I = I0, where S must leave no PIA at the
+    // reset values (b = 0.78) for every PIAT below the saturation of CM, whatever
+    // I0. At other b up to 6 is left (make zphi-front).
     begin
       int spread[$];
       int failures;

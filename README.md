@@ -12,14 +12,10 @@ clock holds the configuration, the tables and the status.
 The block is implemented flat in sky130hd at 80 MHz, with nine
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros. It comes in two revisions, `hca`
 and `hca_eco` (a functional ECO on the routed `hca` database), and **neither is
-signed off**. RTL freeze is declared at commit 35b119d (runs/freeze.rst), and
-three faults found after it are mended at 11ab686: PIA left in front of
-strong rain cells by the ZPHI backward pass, the host taking the core for in
-reset after `hresetn` alone, and a ray admitted under `RUN` = 1 that ran under a
-`RUN` = 0 bank (runs/rtl_mends.rst). The layout and sign-off figures below
-come from the first sign-off run of the mended RTL (the clean run of 12567c6,
-brought to 775b6a8 stage by stage, runs/route_r9.rst) unless a row says
-otherwise.
+signed off**. RTL freeze is declared at commit 35b119d (runs/freeze.rst). The
+layout and sign-off figures below come from the first sign-off run of the
+mended RTL (the clean run of 12567c6, brought to 775b6a8 stage by stage,
+runs/route_r9.rst) unless a row says otherwise.
 
 On the mended RTL the first placement, run without its pins, laid the host
 registers out on both sides of `u_table1` and the texture unit around
@@ -146,6 +142,11 @@ no pending list. The check prints the starting utilization as a miss while
 meets the target. From a clean clone with an
 empty HOME it took 339 s at cb14913 and 374 s at 6935857, beside the layout
 runs of the mended RTL (runs/runs.rst).
+
+`make zphi-front` builds the model's survey of the PIA that the ZPHI backward
+pass leaves in front of a rain cell, for every `ZPHI_B` from 204 to 340
+(doc/spec.rst, ZPHI backward pass). It has no pass or fail, and CI does not
+run it.
 
 `make place`, `make cts`, `make route`, `make gds` and `make views` run the
 later stages. The routing stage (`flow/route.tcl`) routes globally and in
