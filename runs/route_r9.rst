@@ -362,3 +362,17 @@ the end figure is taken before fill. On the databases of the tree stage and
 later the script's scan-chain checks fail (chains broken after 28 to 177
 flops). The cause was not looked into, and those lines are not used here.
 The scan flush of the final netlist passed in the same run (above).
+
+Hand-off views
+--------------
+
+``flow/views.tcl`` ran at 0763c10 on the final databases of both revisions
+of the same clean run, with the settings of the ``views`` and
+``eco-views`` recipes (``HCA_CORNER``, ``HCA_MODE``, ``HCA_REVISION``,
+``HCA_VIEWS_DB``), one OpenROAD session per corner and mode, two threads
+each, 33 to 38 s a session. Each revision got its abstract LEF, netlist, the
+SDC of both modes, and a Liberty model and SPEF for ss, tt and ff, outside
+the repository. The make targets were not run on this build. In the
+models the clock-to-output arc of ``est_ready`` at the smallest load and
+slew is 3.868 ns at ss, 2.147 ns at tt and 1.441 ns at ff, so each corner's
+model holds its own delays.

@@ -201,11 +201,12 @@ its sign-off command (runs/route_r8.rst, runs/route_r9.rst).
 SDC of each mode, and a Liberty timing model and extracted SPEF for each of the
 three corners, each corner in a session of its own (integration notes, "Hand-off views"). The
 platform's extraction rules have a single RC corner, so the three SPEF files
-hold the same parasitics. The views of both revisions were last written from
-the final databases of the cbc8bf3 run, the `hca_eco` one after the ECO's
-repair round (runs/route_r2c.rst); `make views` has not run on the mended
-RTL's layout. Both revisions fail sign-off, so the views serve integration
-trials only.
+hold the same parasitics. The views of both revisions were last written at
+0763c10 from the final databases of the clean run of 12567c6 brought to
+775b6a8, by `flow/views.tcl` with the settings of the two make recipes, one
+session per corner and mode (runs/route_r9.rst); the make target itself
+was not run on that build. Both revisions fail sign-off, so the views serve
+integration trials only.
 
 ## Layout of the repository
 
