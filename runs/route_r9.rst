@@ -376,3 +376,43 @@ the repository. The make targets were not run on this build. In the
 models the clock-to-output arc of ``est_ready`` at the smallest load and
 slew is 3.868 ns at ss, 2.147 ns at tt and 1.441 ns at ff, so each corner's
 model holds its own delays.
+
+Local density at the router's hot spots
+---------------------------------------
+
+``scripts/bin_density.tcl`` (cell area over row area in 40 um bins, fill
+aside, a cell counted in the bin of its centre) ran on the stage databases
+of the same clean run. Global placement peaks at 58.1%; the placement stage
+lifts the bins at the north keep-out's two edges and at the north-east
+corner of ``u_sram_b1`` to between 74% and 86%, and the later stages add to
+them, in the squares where the router's violations remain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin (um)
+     - global_placed
+     - placed
+     - cts
+     - rerouted
+   * - x 1,280 to 1,320, y 1,560 to 1,600 (keep-out, west edge)
+     - under 51.5%
+     - 85.8%
+     - 89.6%
+     - 96.1%
+   * - x 1,600 to 1,640, y 1,520 to 1,560 (keep-out, east edge)
+     - under 51.5%
+     - 80.0%
+     - 81.9%
+     - 88.5%
+   * - x 1,600 to 1,640, y 1,000 to 1,040 (``u_sram_b1``, north-east corner)
+     - under 51.5%
+     - 73.9%
+     - 80.0%
+     - 78.4%
+
+Of the 76 wire buffers in the first bin on placed.odb, 44 are not in
+place_repaired.odb, so the placement stage's second repair made them after
+the incremental global placement, and 18 lay inside the keep-out on
+place_repaired.odb; on rerouted.odb the bin also holds 37 of the repair
+stage's diodes (scratch queries on the two databases).
