@@ -252,9 +252,13 @@ without a colon.
   gathered in two squares where the middle street meets the bands between
   the macro rows: at the north-east corner of `u_table1`, beside the host
   registers and the AHB pins, and between `u_sram_b1` and `u_table1`. The
-  same squares hold what every in-place route left. On the RTL of 35b119d
-  the clean run of b142c0e ended at 118 after an incremental global
-  placement of repair's cells (runs/route_r4.rst).
+  same squares hold what every in-place route left, and the placement stage
+  stacks cells there (40 um bins at 74% to 86% of their rows after
+  placement, 96% at most after the reroute stage). Placing the later
+  repairs' cells over the keep-outs again, and padding every cell by a site,
+  did not lower the global route's overflow at placement (runs/route_r10.rst).
+  On the RTL of 35b119d the clean run of b142c0e ended at 118 after an
+  incremental global placement of repair's cells (runs/route_r4.rst).
 - Diode repair stopped in the tool's incremental global routing (GRT-0183,
   heap underflow in 3D maze routing) in every form tried with the clock
   tree's non-default rules on the nets (runs/route_r4.rst). With the rules
