@@ -72,3 +72,17 @@ peaks by 6 to 11 points, but the placement stage's global route overflows
 buffers do not make the hot spots alone, and neither change is worth a
 route. We did not run detailed routing on either trial, so their effect on
 the router's violations is not known.
+
+``place_s1.png`` and ``place_s2.png`` are the placement stage's pictures of
+the two trials (``scripts/layout_picture.py``, written by the make recipe):
+placed cells, the keep-outs, and the overflowing gcells of the placement
+stage's global route in red, along the macro edges and at the north-east
+corner of ``u_sram_b1`` in both. The placement report's lines for the
+overflowing zones::
+
+    s1  ray    10 477 2524 605    304808 133576 15440 43.8%  99  99
+    s1  table  10 1022 2524 1130  233807  99464 12601 42.5% 158 177
+    s1  north  10 1546 2524 1678  283346 118426 16846 41.8% 116 124
+    s2  ray    10 477 2524 605    304808 133584 15435 43.8% 138 142
+    s2  table  10 1022 2524 1130  233807  99732 12624 42.7% 172 201
+    s2  north  10 1546 2524 1678  283346 118780 16856 41.9% 127 136

@@ -106,8 +106,8 @@ shorts.
 | Cells | 38,000 (sign-off's size bar at 1.5 times) | 53,579 synthesized (sign-off's count), 1.41 times | 41 cells added and 2 spare gates used, 1 removed, 0 moved (eco.tcl) | route_r9.rst, 775b6a8 |
 | Die area | 3,570,000 to 3,642,000 um2 | 4,279,690 um2 (17.5% over), listed in `signoff/pending` | same outline | route_r9.rst, 775b6a8 |
 | Starting utilization | 46% | 27.29%, listed in `signoff/pending`; final 42.31% (43.85% with taps) | - | route_r9.rst, 775b6a8 (own script) |
-| Placed area | at most 1.15 times the scan-inserted netlist after placement, 1.20 times at the end | 1.180 times after placement (605,103 um2 against 512,642 um2), 1.345 times on the final routes (689,675 um2), listed in `signoff/pending` | - | route_r9.rst, measured at 0763c10 (own script) |
-| Zone density | no zone above 65% at the end | 41.2% at global placement, 52.7% after the tree stage, 53.7% on the final routes before fill (street_m1) | - | route_r9.rst, measured at 0763c10 (own script) |
+| Placed area | at most 1.15 times the scan-inserted netlist after placement, 1.20 times at the end | 1.180 times after placement (605,103 um2 against 512,642 um2), 1.345 times on the final routes (689,675 um2), listed in `signoff/pending` | - | route_r9.rst, clean run of 12567c6 at 775b6a8, measured at 0763c10 (own scripts) |
+| Zone density | no zone above 65% at the end | 41.2% at global placement, 52.7% after the tree stage, 53.7% on the final routes before fill (street_m1) | - | route_r9.rst, clean run of 12567c6 at 775b6a8, measured at 0763c10 (own scripts) |
 | Die aspect ratio | 1.49 to 1.51 | 1.5000 (2,533.68 x 1,689.12 um) | same outline | route_r9.rst, 775b6a8 |
 | Ray latency | at most 128 cycles | 79 cycles | - | route_r9.rst, 775b6a8 |
 | Gap between rays | at most 16 cycles | 7 cycles | - | route_r9.rst, 775b6a8 |
