@@ -242,13 +242,14 @@ model-test:
 	$(MODEL_OBJ)/Vhca_model_selftest | grep "MODEL SELFTEST PASS"
 
 # Survey of the PIA that the ZPHI backward pass leaves in front of a rain cell
-# over ZPHI_B 204 to 340 (doc/spec.rst, ZPHI backward pass); not a test.
+# for every pair of ZPHI_B and ZPHI_KA that b from 0.6 to 1.0 gives
+# (doc/spec.rst, ZPHI backward pass); not a test.
 .PHONY: zphi-front
 zphi-front:
 	mkdir -p $(BUILD)/logs
 	verilator --binary --timing -Wno-fatal -j $(NUM_CORES) --top-module zphi_front_sweep -Mdir $(BUILD)/zphi_front \
 	  rtl/hca_pkg.sv model/hca_model_pkg.sv model/zphi_front_sweep.sv > $(BUILD)/logs/zphi_front_build.log 2>&1
-	$(BUILD)/zphi_front/Vzphi_front_sweep | tee $(BUILD)/logs/zphi_front.log | grep -E "^(ZPHI_B (223|265|286|316) |SWEEP|B084)"
+	$(BUILD)/zphi_front/Vzphi_front_sweep | tee $(BUILD)/logs/zphi_front.log | grep -E "(worst ([7-9]|[1-9][0-9]) |^SWEEP)"
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench

@@ -437,15 +437,16 @@ saturation (``E`` under 4096, that is ``b PIAT`` under 48.2 dB, or ``PIAT`` up
 to 989), which the model's self-test checks for every such ``PIAT`` over a
 spread of ``I0`` from 1 to ``2^25 - 1``. At other b the rounding of ``ZPHI_B``
 and ``ZPHI_KA`` and the piecewise-linear ``LOG2`` and ``EXP2`` leave ``SN``
-just under ``PIAT << 8`` at some ``PIAT``, and the residual is up to 6
-(0.4 dB) for b from 0.6 to 1.0 below the saturation. ``make zphi-front``
-(model/zphi_front_sweep.sv) gives the worst residual for every ``ZPHI_B`` from
-204 to 340 with ``ZPHI_KA`` by its formula from b = ``ZPHI_B`` / 340.2, and
-the residual at b = 0.84 (``ZPHI_B`` 286, ``ZPHI_KA`` 1631) for ``PIAT`` 510
-to 518. Its run at the commit that added it gives 6 at ``ZPHI_B`` 223 and
-``PIAT`` 1030 as the worst, 0 at ``ZPHI_B`` 265, and 1, 2, 2 and 3 at
-``PIAT`` 512 to 515 with b = 0.84. Beyond the saturation ``LC`` is capped, and
-the residual grows with ``PIAT``. The ratio ``C I(g)/I0`` is formed in the log
+just under ``PIAT << 8`` at some ``PIAT``, and the residual is up to 8
+(0.5 dB) for b from 0.6 to 1.0 below the saturation, reached at b from 0.7031
+to 0.7040 (``ZPHI_B`` 239, ``ZPHI_KA`` 1696) and ``PIAT`` 1032. Those b give
+326 pairs of ``ZPHI_B`` and ``ZPHI_KA``, up to three for one ``ZPHI_B``, and
+``make zphi-front`` (model/zphi_front_sweep.sv) works out the residual of every
+pair at every ``PIAT`` below the saturation. Held at the largest value so far,
+``S(g)`` in front of the cell is never below the ``SN`` of ``I(g) = I0``, so
+this residual bounds the PIA there, and a cell whose nearest gate holds enough
+of ``I0`` reaches it. Beyond the saturation ``LC`` is capped, and the
+residual grows with ``PIAT``. The ratio ``C I(g)/I0`` is formed in the log
 domain, so ``C I`` never saturates. Inside the cell ``S`` carries the error of
 the piecewise-linear ``LOG2`` and ``EXP2``.
 

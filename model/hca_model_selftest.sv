@@ -404,7 +404,7 @@ module hca_model_selftest;
 
     // A gate in front of the cell has I = I0, where S must leave no PIA at the
     // reset values (b = 0.78) for every PIAT below the saturation of CM, whatever
-    // I0. At other b up to 6 is left (make zphi-front).
+    // I0. At other b from 0.6 to 1.0 up to 8 is left (make zphi-front).
     begin
       int spread[$];
       int failures;

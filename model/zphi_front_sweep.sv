@@ -1,28 +1,42 @@
 // PIA left at the near end of a rain cell (I(g) = I0) by the model's ZPHI
-// backward pass, for every ZPHI_B from 204 to 340 (b from 0.6 to 1.0) with
-// ZPHI_KA = round(256 log2(69.49 / b)), b = ZPHI_B / 340.2, and every PIAT
-// whose E stays under 4096, and at b = 0.84 for PIAT 510 to 518. Run by
-// 'make zphi-front'; it prints the worst residual for each ZPHI_B, over the
-// whole sweep, and at each of those b = 0.84 points. It is a survey, not a
+// backward pass, for every pair of ZPHI_B = round(340.2 b) and
+// ZPHI_KA = round(256 log2(69.49 / b)) that some b from 0.6 to 1.0 gives
+// (326 pairs), and every PIAT whose E stays under 4096. At I(g) = I0 the
+// ratio C I(g)/I0 is C whatever I0 is, so one I0 stands for all. Run by
+// 'make zphi-front'; it prints the worst residual of each pair with the span
+// of b that gives it, and the worst over all pairs. It is a survey, not a
 // test: it has no pass or fail.
 module zphi_front_sweep;
   import hca_model_pkg::*;
 
   hca_model model;
 
+  function automatic int ka_of(real b);
+    return int'($floor(256.0 * $ln(69.49 / b) / $ln(2.0) + 0.5));
+  endfunction
+
+  // b at which 256 log2(69.49 / b) equals x
+  function automatic real b_at_ka(real x);
+    return 69.49 / $pow(2.0, x / 256.0);
+  endfunction
+
   initial begin
-    int spread[5];
     int worst;
     int worst_b;
+    int worst_ka;
     int worst_piat;
+    int pairs;
     int octaves;
     int attenuation;
     int residual;
+    int i0;
     model = new();
-    spread = '{1, 255, 65536, 1000003, 33554431};
+    i0 = 1000003;
     worst = 0;
     worst_b = 0;
+    worst_ka = 0;
     worst_piat = 0;
+    pairs = 0;
     model.config_in_use = model_cfg_reset();
     model.config_in_use.zphi_alpha = 101;
     model.ray_length = 2;
@@ -30,63 +44,64 @@ module zphi_front_sweep;
     model.gate_t[0:1] = '{1, 1};
     model.gate_phase_filtered[0] = 0;
     for (int zphi_b = 204; zphi_b <= 340; zphi_b++) begin
-      int worst_here;
-      int piat_here;
-      int cases;
-      int piat_count;
-      real b;
-      b = zphi_b / 340.2;
-      model.config_in_use.zphi_b = zphi_b;
-      model.config_in_use.zphi_ka = int'($floor(256.0 * $ln(69.49 / b) / $ln(2.0) + 0.5));
-      worst_here = 0;
-      piat_here = 0;
-      cases = 0;
-      piat_count = 0;
-      for (int piat = 1; piat <= 4095; piat++) begin
-        model.gate_phase_filtered[1] = (piat * 256 + 100) / 101;
-        model.derive_zphi();
-        if (model.zphi_e >= 4096)
-          break;
-        if (model.zphi_piat != piat || !model.zphi_att) begin
-          $display("SWEEP ERROR: PIAT %0d not reached at ZPHI_B %0d", piat, zphi_b);
-          $fatal(1);
-        end
-        piat_count++;
-        foreach (spread[k]) begin
-          attenuation = hca_model::attenuation_at(spread[k], hca_model::log2q(spread[k], 25), model.zphi_lc,
-                                                  model.config_in_use.zphi_ka, octaves);
+      real b_low;
+      real b_high;
+      // round(340.2 b) = zphi_b for b from (zphi_b - 0.5) / 340.2 up to, not
+      // including, (zphi_b + 0.5) / 340.2; ZPHI_KA falls as b rises
+      b_low = (zphi_b - 0.5) / 340.2;
+      b_high = (zphi_b + 0.5) / 340.2;
+      if (b_low < 0.6)
+        b_low = 0.6;
+      if (b_high > 1.0)
+        b_high = 1.0;
+      for (int zphi_ka = ka_of(b_high); zphi_ka <= ka_of(b_low); zphi_ka++) begin
+        int worst_here;
+        int piat_here;
+        int piat_count;
+        real span_low;
+        real span_high;
+        span_low = b_at_ka(zphi_ka + 0.5);
+        span_high = b_at_ka(zphi_ka - 0.5);
+        if (span_low < b_low)
+          span_low = b_low;
+        if (span_high > b_high)
+          span_high = b_high;
+        pairs++;
+        model.config_in_use.zphi_b = zphi_b;
+        model.config_in_use.zphi_ka = zphi_ka;
+        worst_here = 0;
+        piat_here = 0;
+        piat_count = 0;
+        for (int piat = 1; piat <= 4095; piat++) begin
+          model.gate_phase_filtered[1] = (piat * 256 + 100) / 101;
+          model.derive_zphi();
+          if (model.zphi_e >= 4096)
+            break;
+          if (model.zphi_piat != piat || !model.zphi_att) begin
+            $display("SWEEP ERROR: PIAT %0d not reached at ZPHI_B %0d ZPHI_KA %0d", piat, zphi_b, zphi_ka);
+            $fatal(1);
+          end
+          piat_count++;
+          attenuation = hca_model::attenuation_at(i0, hca_model::log2q(i0, 25), model.zphi_lc, zphi_ka, octaves);
           residual = (piat <<< 8) - attenuation;
           residual = residual < 0 ? 0 : residual >>> 8;
-          if (residual != 0)
-            cases++;
           if (residual > worst_here) begin
             worst_here = residual;
             piat_here = piat;
           end
         end
-      end
-      $display("ZPHI_B %0d ZPHI_KA %0d: PIAT 1 to %0d, residual in %0d of %0d cases, worst %0d (PIAT %0d)",
-               zphi_b, model.config_in_use.zphi_ka, piat_count, cases, piat_count * 5, worst_here, piat_here);
-      if (worst_here > worst) begin
-        worst = worst_here;
-        worst_b = zphi_b;
-        worst_piat = piat_here;
+        $display("ZPHI_B %0d ZPHI_KA %0d (b %.5f to %.5f): PIAT 1 to %0d, worst %0d (PIAT %0d)",
+                 zphi_b, zphi_ka, span_low, span_high, piat_count, worst_here, piat_here);
+        if (worst_here > worst) begin
+          worst = worst_here;
+          worst_b = zphi_b;
+          worst_ka = zphi_ka;
+          worst_piat = piat_here;
+        end
       end
     end
-    $display("SWEEP WORST residual %0d at ZPHI_B %0d, PIAT %0d", worst, worst_b, worst_piat);
-    // b = 0.84 with both fields rounded from b itself: ZPHI_B = round(340.2 b),
-    // ZPHI_KA = round(256 log2(69.49 / b))
-    model.config_in_use.zphi_b = 286;
-    model.config_in_use.zphi_ka = 1631;
-    for (int piat = 510; piat <= 518; piat++) begin
-      model.gate_phase_filtered[1] = (piat * 256 + 100) / 101;
-      model.derive_zphi();
-      attenuation = hca_model::attenuation_at(1000003, hca_model::log2q(1000003, 25), model.zphi_lc,
-                                              model.config_in_use.zphi_ka, octaves);
-      residual = (piat <<< 8) - attenuation;
-      residual = residual < 0 ? 0 : residual >>> 8;
-      $display("B084 ZPHI_B 286 ZPHI_KA 1631 PIAT %0d (E %0d): residual %0d", model.zphi_piat, model.zphi_e, residual);
-    end
+    $display("SWEEP WORST residual %0d at ZPHI_B %0d ZPHI_KA %0d, PIAT %0d (%0d pairs)",
+             worst, worst_b, worst_ka, worst_piat, pairs);
     $finish;
   end
 endmodule

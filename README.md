@@ -146,9 +146,9 @@ empty HOME it took 339 s at cb14913 and 374 s at 6935857, beside the layout
 runs of the mended RTL (runs/runs.rst).
 
 `make zphi-front` builds the model's survey of the PIA that the ZPHI backward
-pass leaves in front of a rain cell, for every `ZPHI_B` from 204 to 340
-(doc/spec.rst, ZPHI backward pass). It has no pass or fail, and CI does not
-run it.
+pass leaves in front of a rain cell, for each of the 326 pairs of `ZPHI_B` and
+`ZPHI_KA` that b from 0.6 to 1.0 gives (doc/spec.rst, ZPHI backward pass). It
+has no pass or fail, and CI does not run it.
 
 `make place`, `make cts`, `make route`, `make gds` and `make views` run the
 later stages. The routing stage (`flow/route.tcl`) routes globally and in
