@@ -260,14 +260,17 @@ function:
 early: $(BUILD)/global_placed.odb
 	$(SIGNOFF) --early $(BUILD)/global_placed.odb --out build/signoff/early
 
-# The check must fail on a database with a macro turned and a pin on the wrong edge, on one with
-# a zone over its density limit, and on the real one when the starting utilization's row is gone.
+# The check must fail on a database with a macro turned, a pin on the wrong edge and a scan chain
+# cut (and follow a chain through a delay cell there), on one with a zone over its density limit,
+# and on the real one when the starting utilization's row is gone.
 check-floorplan-fault: $(BUILD)/global_placed.odb
 	$(OPENROAD) tests/cases/floorplan_rotated_macro.tcl > $(BUILD)/logs/floorplan_fault_build.log 2>&1
 	if CHECK_DB=$(BUILD)/bad_placed.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_fault.log 2>&1; then \
 	  echo "check_floorplan passed a bad database"; exit 1; fi
 	grep -E '^FAIL orientation_u_table1 ' $(BUILD)/logs/check_floorplan_fault.log
 	grep -E '^FAIL pin_sides ' $(BUILD)/logs/check_floorplan_fault.log
+	grep -E '^FAIL scan_chain_2 +broken after 1 flops' $(BUILD)/logs/check_floorplan_fault.log
+	grep -E '^ok +scan_chain_3 ' $(BUILD)/logs/check_floorplan_fault.log
 	$(OPENROAD) tests/cases/floorplan_zone_fault.tcl > $(BUILD)/logs/floorplan_zone_fault_build.log 2>&1
 	if CHECK_DB=$(BUILD)/bad_zones.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_zone_fault.log 2>&1; then \
 	  echo "check_floorplan passed a bad database"; exit 1; fi

@@ -359,8 +359,9 @@ zone-density row leaves the pending list, and both area ratios miss (1.180
 against 1.15 after placement, 1.345 against 1.20 at the end). On final.odb
 the zone check counts the fill cells and reads about 100% in every zone, so
 the end figure is taken before fill. On the databases of the tree stage and
-later the script's scan-chain checks fail (chains broken after 28 to 177
-flops). The cause was not looked into, and those lines are not used here.
+later the script's scan-chain checks failed (chains broken after 28 to 177
+flops), since it did not follow the hold repair's delay cells
+(runs/scan_check.rst), and those lines are not used here.
 The scan flush of the final netlist passed in the same run (above).
 
 Hand-off views

@@ -303,6 +303,9 @@ check routing_layers [expr {[lrange $names 0 1] eq {met1 met4} && [lindex $names
 # Eight chains: scan_in[i] to scan_out[i] through SCD and Q, buffers aside, with chains 0 to 6 on
 # clk_core and chain 7 on hclk. Before the chains are stitched every scan output is tied, and the
 # check says so without passing or failing.
+# Repair buffers a link and hold repair delays it, so a link may pass buffers and delay cells.
+set link_buffers {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -331,14 +334,14 @@ proc tied {net} {
     if {$driver eq "NULL"} { return 0 }
     set master [[$driver getMaster] getName]
     if {$master eq "sky130_fd_sc_hd__conb_1"} { return 1 }
-    if {![regexp {__(buf|clkbuf)_} $master]} { return 0 }
+    if {![regexp $::link_buffers $master]} { return 0 }
     set net [[$driver findITerm A] getNet]
   }
   return 0
 }
 
-# Follows one chain through the buffers that repair puts on its links; returns its flops'
-# clock ports, or an error text.
+# Follows one chain through the buffers and delay cells on its links; returns its flops' clock
+# ports, or an error text.
 proc next_link {net index} {
   set pending [list $net]
   set found {}
@@ -353,7 +356,7 @@ proc next_link {net index} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD"} {
         lappend found $inst
-      } elseif {$pin eq "A" && [regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+      } elseif {$pin eq "A" && [regexp $::link_buffers [[$inst getMaster] getName]]} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} { lappend pending $output }
       }

@@ -137,9 +137,9 @@ lock,design,bench,mutants,coverage` (coverage since RTL freeze), synthesis,
 floorplan, power grid and global placement with scan, `signoff run --early` on
 the globally placed database, and `scripts/check_floorplan.tcl` on that
 database (outline, macros, channels, obstructions, zone densities, pins, scan
-chains) and, to show that it fails, on a copy with a turned macro and a moved
-pin, on one with a zone over its density limit, and on the same database with
-no pending list. The check prints the starting utilization as a miss while
+chains, through buffers and delay cells) and, to show that it fails, on a
+copy with a turned macro, a moved pin and a cut scan chain, on one with a zone
+over its density limit, and on the same database with no pending list. The check prints the starting utilization as a miss while
 `signoff/pending` lists it, and fails if the row is missing or the figure
 meets the target. From a clean clone with an
 empty HOME it took 339 s at cb14913 and 374 s at 6935857, beside the layout
