@@ -924,7 +924,7 @@ gate copies use the zones.
 Area budgets are set against the scan-inserted netlist (about 0.513 mm2),
 because scan flops alone make the cells 1.155 times the synthesized area. The
 placed cells may take at most 1.15 times that, the final cells at most 1.20
-times (0.616 mm2, 41.7% of the rows less taps), and no zone may exceed 65% of
+times (0.616 mm2, 42.4% of the rows less taps), and no zone may exceed 65% of
 its row area at the end.
 
 .. list-table::
@@ -932,34 +932,34 @@ its row area at the end.
 
    * - Zone
      - Rows less taps (um2)
-     - Density at global placement (trial 14r)
+     - Density at global placement (run of the final layout)
    * - south band
-     - 115,496
-     - 22.4%
+     - 111,811
+     - 33.2%
    * - streets beside row S
-     - 2 x 82,966
-     - 36.0%, 34.7%
+     - 2 x 82,778
+     - 36.6%, 35.7%
    * - ray-buffer street
-     - 299,509
-     - 38.4%
+     - 291,871
+     - 38.2%
    * - streets beside row M
-     - 82,948 and 82,966
-     - 41.0%, 40.5%
+     - 2 x 82,778
+     - 39.5%, 37.5%
    * - table street
-     - 229,721
-     - 40.2%
+     - 222,309
+     - 37.3%
    * - streets beside row N
-     - 82,949 and 82,950
-     - 34.9%, 38.2%
+     - 2 x 82,778
+     - 27.8%, 35.5%
    * - north band
-     - 278,437
-     - 30.4%
+     - 274,705
+     - 33.4%
    * - edge channels (six)
      - 10,634 west, 8,143 east per row
-     - 0.0% to 37.9%
+     - 20.6% to 26.2%
    * - all zones
-     - 1,477,240
-     - 34.7%
+     - 1,453,696
+     - 35.2%
 
 Horizontal tracks below met5 exist only in the four bands, 418 um of the
 core's height, and vertical tracks only in the streets and edge channels. A
@@ -973,7 +973,11 @@ global placement and after each repair. Two keep-outs without rows, in the
 north band over the east 45.5% of the middle column and in the table street
 over its west 32.5%, stop the host register file and the phase filter's first
 iteration from gathering there, where their nets spilled over the middle
-macros (runs/floorplan_r3.rst).
+macros (runs/floorplan_r3.rst). A keep-out of 30 by 30 um, also without rows,
+stands diagonally outside each of the 24 macro corners that face a street.
+Routes from a band into a street turn there, and with cells packed into the
+corners the detailed router could not find room for the turn on met1 and
+met2 (runs/route_r11.rst).
 
 Pins: the estimator bus on the west half of the south edge, ``clk_core`` and
 ``rst_core_n`` at the west end of the south edge, the test ports on the east

@@ -123,6 +123,22 @@ set middle [lindex $column_x 1]
 set keep_outs [list \
   [expr {$middle + 0.545 * $macro_width}] $top_n [expr {$middle + $macro_width}] $core_top \
   $middle $top_m [expr {$middle + 0.325 * $macro_width}] $row_n]
+# Corner keep-outs: routes turn round the macro corners that face a street, and the router's last
+# violations gathered at two of them, among cells packed at 74 to 86% of the rows (runs/route_r10.rst).
+set corner 30.0
+foreach {pattern column row orientation} $macro_plan {
+  set x_low [lindex $column_x $column]
+  set x_high [expr {$x_low + $macro_width}]
+  set y_low [dict get $row_y $row]
+  set y_high [expr {$y_low + $macro_height}]
+  set sides {}
+  if {$column < 2} { lappend sides $x_high [expr {$x_high + $corner}] }
+  if {$column > 0} { lappend sides [expr {$x_low - $corner}] $x_low }
+  foreach {box_x1 box_x2} $sides {
+    lappend keep_outs $box_x1 [expr {$y_low - $corner}] $box_x2 $y_low
+    lappend keep_outs $box_x1 $y_high $box_x2 [expr {$y_high + $corner}]
+  }
+}
 foreach {x1 y1 x2 y2} $keep_outs {
   set box_x1 [expr {round($x1 * $dbu)}]
   set box_y1 [expr {round($y1 * $dbu)}]

@@ -1,0 +1,119 @@
+=====================================================
+Corner keep-outs and cell padding against hot spots
+=====================================================
+
+The router's last violations on the layout of 12567c6 gather at the north-east
+corners of ``u_table1`` and ``u_sram_b1``, where the east street meets the
+north band and the table street (runs/route_r9.rst, runs/route_r10.rst). Of
+the reroute stage's 268, 107 lie within x 1,617 to 1,643 um and y 1,552 to
+1,571 um, just past the corner of ``u_table1``, 80 of them on met1 between
+cells, and most of the rest within 30 um of the two corners and along the
+middle column's east edge in the table street. We tried two changes, at
+96a10a0 (k) and 28690e2 (p), which differ in records only, each in a scratch
+clone that took synthesis and the earlier stages from the clean run of
+12567c6 (the previous final layout), at the flow's eight threads and twelve
+for routing.
+
+Trial k: corner keep-outs
+=========================
+
+``flow/floorplan.tcl`` put a keep-out of 30 by 30 um, without rows,
+diagonally outside each of the 24 macro corners that face a street, beside
+the two existing keep-outs (26 in all). Judged at the placement stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 12567c6 (previous final layout)
+     - Trial k
+   * - Placement's global route, overflow summed over the zones
+     - 440 (ray 100, table 187, north 125, street_n2 6, macros 22)
+     - 437 (ray 142, table 177, north 107, street_n2 1, east_n 4, macros 6)
+   * - Bin x 1,600 to 1,640, y 1,560 to 1,600 um (rows, density)
+     - 1,090 um2, under 62%
+     - 623 um2, 90.8%
+   * - Bin x 1,600 to 1,640, y 1,520 to 1,560 um
+     - 1,071 um2, 80.0%
+     - 644 um2, 87.4%
+   * - Bin x 1,600 to 1,640, y 1,000 to 1,040 um
+     - 1,188 um2, 73.9%
+     - 656 um2, 87.7%
+   * - Setup at placement, clk_core, ss, ideal clocks (ns)
+     - -0.426
+     - -0.060
+
+The placer packed the rows left beside each corner keep-out tighter than it
+had packed the corner before, and the overflow stayed where it was, along the
+macros' pin faces and in a column of gcells at the east end of the table
+street. ``place_k.png`` is its placement picture (keep-outs hatched,
+overflowing gcells red). Since trial p (below) showed that the global route
+does not tell how the detailed router fares at these corners, trial k went on
+through the tree stage and the routing stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 12567c6 (previous final layout)
+     - Trial k
+   * - Setup at the end of the tree stage, clk_core, placement parasitics (ns)
+     - -0.670
+     - +0.024
+   * - Routing stage's global route: overflow
+     - 757
+     - 777
+   * - Router's violations after passes 1 to 15
+     - 58,634, 32,309, 30,133, 7,242 ... 612, 482, 292, 191, 128, 109
+     - 57,784, 31,236, 28,631, 5,895 ... 172, 55, 35, 21, 5, 5
+
+With the corners free of cells, the routes turn round them, and the trial
+routes end at 5 violations against 109. The corner keep-outs went into the
+flow, and the layout is built again from its floorplan stage.
+
+Trial p: one site of padding on every cell
+==========================================
+
+``flow/setup.tcl`` padded every cell by one site on either side (in place of
+``conb_1`` alone), so that every legalization keeps a site clear beside each
+cell. This is trial s2 of runs/route_r10.rst without the re-placement of
+the keep-outs' cells, and it was taken to the end of the routing stage this
+time, since the router's violations are met1 shorts between packed cells
+and the global route's overflow had not told whether padding helps there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 12567c6 (previous final layout)
+     - Trial p
+   * - Placement's global route, overflow summed over the zones
+     - 440
+     - 526 (ray 147, table 213, north 136, street_n2 7, macros 23)
+   * - Bins x 1,280 / 1,600 / 1,600 um, y 1,560 / 1,520 / 1,000 um
+     - 85.8%, 80.0%, 73.9%
+     - 75.9%, 69.8%, 67.7%
+   * - Setup at the end of the tree stage, clk_core, placement parasitics (ns)
+     - -0.670
+     - -0.167
+   * - Routing stage's global route: overflow, wire
+     - 757, 5.05 m
+     - 1,043, 5.19 m
+   * - Router's violations after passes 1 to 15
+     - 58,634 ... 612, 482, 292, 191, 128, 109
+     - 54,970 ... 658, 375, 301, 260, 189, 174
+   * - Detailed routing time, twelve threads
+     - 3,641 s
+     - 2,802 s
+
+Padding cleared the corner of ``u_table1``: the 100 um square at (1,600,
+1,500) um held 63 of the 109 violations before and none now. But the table
+street's east end and the north-east corner of ``u_sram_b1`` went from 46
+to 168. There two nets from the table street to the east street
+(``net4764``, from ``wire4773`` at (1,197, 1,055) um to ``wire3065`` at
+(1,614, 933) um, and ``_27350_``) were routed through the macro's
+obstruction at x 1,515 um, and seventeen nets crossed one another on met1 and
+met2 at the corner itself (1,609 to 1,614, 1,021 to 1,027 um). So the
+corner where the table street turns into the east street is the choke
+point, and it takes more of the padded cells' wire than before. Padding did
+not go into the flow. ``place_p.png`` is the trial's placement picture.
