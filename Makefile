@@ -110,7 +110,7 @@ $(BUILD)/detail_routed.odb: $(BUILD)/stamps/route.md5
 # Diodes and timing repairs on the trial routes (flow/repair.tcl), with the trial routes
 # extracted in a session of its own (flow/closure_extract.tcl); then the final route of the
 # repaired block (flow/reroute.tcl).
-$(BUILD)/stamps/repair.md5: flow/repair.tcl flow/closure_extract.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/detail_routed.odb
+$(BUILD)/stamps/repair.md5: flow/repair.tcl flow/in_place.tcl flow/closure_extract.tcl flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/detail_routed.odb
 
 $(BUILD)/repaired.odb: $(BUILD)/stamps/repair.md5
 	HCA_EXTRACT_DB=detail_routed.odb HCA_EXTRACT_SPEF=repair_trial.spef $(TIMED) $(OPENROAD) flow/closure_extract.tcl 2>&1 | tee $(BUILD)/logs/repair_extract.log

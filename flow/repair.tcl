@@ -57,6 +57,13 @@ set rules [take_off_rules $block]
 repair_antennas -ratio_margin 30
 put_back_rules $block $rules
 puts "repair: [expr {[llength [$block getInsts]] - $cells_before}] diodes inserted on the trial routes"
+
+# repair_antennas ignores the conb_1 padding, and with the corner keep-outs two diodes abutted a
+# conb_1 and failed the placement check below (DPL-0033). Such diodes are set onto their conb_1 and
+# legalized with the new cells.
+set label repair
+source $flow/in_place.tcl
+set aside [diodes_off_padding $block]
 elapsed "diodes"
 
 # Timing and electrical repairs on the trial routes' parasitics, from the SPEF that
@@ -99,6 +106,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
   if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[lsearch -exact $aside $inst] >= 0} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
