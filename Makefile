@@ -137,6 +137,18 @@ $(BUILD)/closed.odb: $(BUILD)/stamps/closure.md5
 	HCA_EXTRACT_DB=rerouted.odb HCA_EXTRACT_SPEF=closure_before.spef $(TIMED) $(OPENROAD) flow/closure_extract.tcl 2>&1 | tee $(BUILD)/logs/closure_extract.log
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/closure.tcl 2>&1 | tee $(BUILD)/logs/closure.log
 
+# The nets that the reroute stage's violation list names, routed again in place with every other
+# wire kept (flow/net_repair.tcl). On the routes of the corner keep-outs that list named one net,
+# which the router took through u_sram_b1's obstruction again (30 violations to 19,
+# runs/route_r11.rst), so the stage stays outside the build. 'make net-repair' runs it.
+.PHONY: net-repair
+net-repair: $(BUILD)/net_repaired.odb
+
+$(BUILD)/stamps/net_repair.md5: flow/net_repair.tcl flow/in_place.tcl flow/wires.tcl flow/route_round.sh flow/routing_layers.tcl flow/setup.tcl flow/libraries.tcl constraints/hca.sdc $(BUILD)/rerouted.odb
+
+$(BUILD)/net_repaired.odb: $(BUILD)/stamps/net_repair.md5
+	HCA_ROUTE_THREADS=$(ROUTE_CORES) flow/route_round.sh net_repair $(TIMED) $(OPENROAD) flow/net_repair.tcl
+
 # An antenna round on the final routes, in a session of its own: diodes for what the routes
 # break, and the router on the routed block with every other wire kept. The driver runs the round
 # again after a DRT-1231 stop, with the named pin's net unwired too. The round takes the reroute

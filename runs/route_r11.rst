@@ -117,3 +117,108 @@ met2 at the corner itself (1,609 to 1,614, 1,021 to 1,027 um). So the
 corner where the table street turns into the east street is the choke
 point, and it takes more of the padded cells' wire than before. Padding did
 not go into the flow. ``place_p.png`` is the trial's placement picture.
+
+The layout with the corner keep-outs
+====================================
+
+Trial k's clone went on from its routing stage with the flow of f94e3c3
+(the keep-outs of 640ff5b, and a repair-stage fix below), at the flow's
+thread counts, so its stages from the floorplan on are the layout of the
+keep-outs; synthesis is the clean run of 12567c6's, whose inputs are the
+same.
+
+Repair stage. Its first run stopped at the placement check::
+
+    [WARNING DPL-0011] Padding check failed (2).
+     u_ray_buffer.u_sram_b0.u_macro_316
+     u_ray_buffer.u_sram_b0.u_macro_369
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The two cells are ``conb_1`` ties, and the diodes ``ANTENNA_1865`` and
+``ANTENNA_4382`` that ``repair_antennas`` had put against them ignore the
+tie's padding. The stage now sets such diodes onto their tie, as the in-place
+stages do, and leaves them unlocked in the legalization of the repairs'
+cells (f94e3c3). It then put in 4,433 diodes (2 set aside) and repaired setup
+from -1.033 ns (TNS -68.86 ns) on the extracted trial routes to -0.244 ns by
+the resizer's estimate, with 676 cells added and 1,636 resized or moved.
+
+Reroute stage. Global routing overflowed 1,107 gcell edges (1,155 before);
+the router's violations after passes 1 to 15::
+
+    57,403  31,152  29,259  6,506  1,704  918  592  553  500  486  154  83  77  77  30
+
+against 268 after the fifteenth pass on the layout of 12567c6, in 2,322 s.
+All 30 lie on ``bridge_repaired_net_16``, from ``bridge_repaired_16`` at
+(1,614.6, 622.9) um in the east street to ``load_slew1740`` at (1,442.6,
+1,025.4) um in the table street, which the router took through the
+obstruction over ``u_sram_b1`` between x 1,495 and 1,525 um.
+
+Sign-off (``make -j2 signoff``, then the command of ``hca`` again after the
+pending row of DRC was taken out, since nothing failed under it and the
+first run's verdict was FAIL for that alone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 12567c6 at 775b6a8
+     - Corner keep-outs
+   * - routing (sign-off's shorts; violation list)
+     - 54; 268 lines in six rule groups
+     - 2; met1 shorts 14, met2 shorts 8, met3 shorts 14, one net
+   * - drc
+     - 61 results
+     - clean
+   * - lvs
+     - 24 shorts, 11 wires on SRAM inner met1
+     - 1 short, 7 wires on SRAM inner met1
+   * - antenna
+     - 417 nets
+     - 422 nets
+   * - setup at ss (ns, endpoints)
+     - -1.538, 265
+     - -1.620, 265 (TNS -82.44 ns)
+   * - hold at tt, ff (ns)
+     - -0.034, -0.068
+     - -0.098, -0.096
+   * - slew, capacitance at ss (pins)
+     - 1,048, 15
+     - 888, 24
+   * - clock tree, own script (insertion, skew, ns)
+     - 3.840, 0.836
+     - 3.967, 1.006
+   * - placed area after placement, at the end (times the scan netlist)
+     - 1.180, 1.345
+     - 1.195, 1.359
+   * - ECO (cells; sign-off shorts; DRC results)
+     - 42; 54; 49
+     - 48; 4; 9
+
+The worst setup path now runs from ``u_zphi_bwd.corr_bank`` into
+``u_classifier.g_address[1].addr0_q[0]``. The tree reaches its last sink,
+``u_config.cfg[590]``, at 3.967 ns and its first at 2.961 ns. The ECO's route
+took 509 s with its edits (2,959 s before) and left the base's 30 violations; putting the
+clock trunk's wires back after it shorted two of them to signal nets and left
+the 9 DRC results beside them. Both revisions end SIGNOFF OPEN, and every
+miss stands in signoff/pending with these figures.
+
+Routing the last net again
+==========================
+
+``flow/net_repair.tcl`` takes the wire off every signal net that the reroute
+stage's violation list names (here the one net), routes it again in place
+with every other wire kept, and puts the clock trunk's wires back from a DEF
+written at its start, as the ECO does. Run by ``flow/route_round.sh`` at four
+threads on a copy of the reroute stage's database, it took 602 s, and the
+router's violations after passes 1 to 15 were::
+
+    499  543  534  82  24  24  19  19  19  19  19  19  19  19  19
+
+all 19 again on ``bridge_repaired_net_16`` inside ``u_sram_b1`` (x 1,492 to
+1,496 um). The net's global route still crosses the macro's corner, so the
+stage stays outside the build (``make net-repair``). A bridge buffer in the
+junction of the table street and the east street, or a detour that the
+global router must take, is what the net needs next; neither was tried.
+
+``route_640ff5b.png`` is the final layout (met1 to met4, SRAMs grey,
+keep-outs hatched, the reroute stage's 30 violations red).

@@ -1,0 +1,59 @@
+set build $::env(HCA_BUILD)
+set started [clock seconds]
+proc elapsed {step} {
+  global started
+  puts [format "net_repair: %s done after %d s" $step [expr {[clock seconds] - $started}]]
+}
+set flow [file dirname [file normalize [info script]]]
+read_db $build/rerouted.odb
+set block [ord::get_db_block]
+
+source $flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc $flow/../constraints/hca.sdc
+source $flow/routing_layers.tcl
+source $flow/wires.tcl
+set label net_repair
+source $flow/in_place.tcl
+
+# RULE WIRES
+# The detailed router, run again on the routed block, takes wires off nets with a non-default rule
+# (runs/route_r9.rst), so their routes are written out here and put back after the route.
+write_def $build/reports/net_repair_before.def
+global_route -start_incremental
+
+# NETS WITH VIOLATIONS
+# The reroute stage's last violations lie on a few nets. Each signal net named in its violation
+# list loses its wire and is routed again in place, with the nets of pins on which an earlier
+# attempt stopped with DRT-1231 (flow/route_round.sh); every other net keeps its wire.
+set touched [dict create]
+set report [open $build/reports/reroute_drc.rpt]
+foreach line [split [read $report] "\n"] {
+  if {![regexp {^\s*srcs:} $line]} continue
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "net_repair: net $name of the violation list not found" }
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set touched $name 1
+  }
+}
+close $report
+unwire_listed_pins $block $::env(HCA_UNWIRED_PINS) touched
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "net_repair: [dict size $touched] nets routed again: [lrange [dict keys $touched] 0 9]"
+
+global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+  -congestion_report_file $build/reports/net_repair_congestion.rpt
+elapsed "global routing"
+
+set_thread_count [expr {[info exists ::env(HCA_ROUTE_THREADS)] ? $::env(HCA_ROUTE_THREADS) : 4}]
+detailed_route -output_drc $build/reports/net_repair_drc.rpt -droute_end_iter 14 -verbose 1
+elapsed "detailed routing"
+
+restore_rule_wires $block $build/reports/net_repair_before.def $touched net_repair 0
+check_antennas -report_file $build/reports/net_repair_antenna.rpt
+
+write_db $build/net_repaired.odb

@@ -13,27 +13,25 @@ The block is implemented flat in sky130hd at 80 MHz, with nine
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros. It comes in two revisions, `hca`
 and `hca_eco` (a functional ECO on the routed `hca` database), and **neither is
 signed off**. RTL freeze is declared at commit 35b119d (runs/freeze.rst). The
-layout and sign-off figures below come from the first sign-off run of the
-mended RTL (the clean run of 12567c6, brought to 775b6a8 stage by stage,
-runs/route_r9.rst) unless a row says otherwise.
+layout and sign-off figures below come from the run of the corner keep-outs
+(640ff5b, brought to f94e3c3 before the repair stage, runs/route_r11.rst)
+unless a row says otherwise.
 
-On the mended RTL the first placement, run without its pins, laid the host
-registers out on both sides of `u_table1` and the texture unit around
-`u_table0`, and placement overflowed 3,619 gcell edges. The AHB pins now stand
-east of the middle column, and the pins take places in their regions before
-the first global placement (12567c6). With that, placement overflows 405
-gcell edges and the routing stage's global route 757, against 441 and 1,072
-for b142c0e, the lowest on this outline. The clean run of 12567c6 routed
-the trial routes to 109 router violations after fifteen passes (61 minutes at
-twelve threads), and its repair stage put in 4,885 diodes and repaired setup
-from -1.693 ns (TNS -66.65 ns) on the extracted trial routes to -0.030 ns by
-the resizer's estimate. The reroute stage routed the repaired block from the
-start to 268 router violations in 70 minutes, and those routes are the final
-ones. Two stages that change the routed block in place were tried after it
-and stay outside the build: an antenna round (2,314 diodes, nets over the
-ratio from 417 to 54) whose router left 19 of the 31 clock trunk nets open,
-and a timing ECO that repaired 824 cells but made setup and hold worse
-through detours of the nets that it routed again (runs/route_r9.rst).
+The macros stand in three rows of three, and the logic lives in the channels
+between them. Routes from a band into a street turn at the macro corners, and
+on the earlier layout (the clean run of 12567c6, runs/route_r9.rst) the
+detailed router's last violations gathered at two of them, among packed
+cells. A keep-out of 30 by 30 um now stands outside each of the 24 corners
+that face a street. With it the trial routes end at 5 router violations
+after fifteen passes (109 before), the repair stage puts in 4,433 diodes and
+repairs setup from -1.033 ns on the extracted trial routes to -0.244 ns by
+the resizer's estimate, and the reroute stage routes the repaired block from
+the start to 30 router violations (268 before), all on one net
+(`bridge_repaired_net_16`) that the router took through the obstruction over
+`u_sram_b1`. Those routes are the final ones. Routed again in place, that
+net kept 19 violations (`make net-repair`, outside the build). The antenna
+round and the timing ECO that change the routed block in place stay outside
+the build, as on the earlier layout (runs/route_r9.rst).
 
 The block misses two targets of the specification, its die area and its
 starting utilization. It is implemented on a die of 2,533.68 x 1,689.12 um
@@ -49,74 +47,71 @@ the larger outline they take about half. Both misses stand in
 
 `make signoff` builds both revisions from a clean checkout to GDS, routes the
 ECO on the base database, and runs the sign-off command and the project's own
-checks on each. Its run on the mended RTL (the clean run's databases brought
-to 775b6a8, with the sign-off command of `hca` run again at e505597 after its
-pending rows were corrected, runs/route_r9.rst) is the first on the 4.28 mm2
-outline. For `hca` the sign-off command ends SIGNOFF OPEN: the function,
-logic, grid, placement, macro, power, IR-drop, parasitics, corner, clock and
-constraint checks pass, and routing, DRC, LVS, antennas, slack, electrical
+checks on each. In its run on the corner keep-outs (`make -j2 signoff`, with
+the sign-off command of `hca` run again after the pending row of DRC, under
+which nothing failed, was taken out) the sign-off command ends SIGNOFF OPEN
+for `hca`: DRC is clean, and the function, logic, grid, placement, macro,
+power, IR-drop, parasitics, corner, clock and constraint checks pass. Routing
+and LVS fail on the one net through `u_sram_b1` (2 shorts to the supplies,
+and wires touching the SRAM's inner met1), and antennas, slack, electrical
 limits and the die area fail, each in `signoff/pending`. Of the project's own
-checks the scan flush and the four-state reset pass, and the clock tree (3.840
-ns of insertion and 0.836 ns of skew against 3.5 and 0.6 ns) and the starting
+checks the scan flush and the four-state reset pass, and the clock tree (3.967
+ns of insertion and 1.006 ns of skew against 3.5 and 0.6 ns) and the starting
 utilization fail, both in `signoff/pending`. For `hca_eco` it ends SIGNOFF
-OPEN with the same open items and the frozen base passing; the ECO changes 42
-cells, and its own checks pass (cell count 42 against at most 200, scan flush,
-reset X) but for the clock tree (3.840 ns and 0.838 ns), listed. The detailed
-router's last 268 violations sit in two squares where the middle street meets
-the bands between the macro rows, beside `u_table1` and `u_sram_b1`, and leave
-54 shorts and 61 DRC results there. Setup misses by 1.538 ns at the slow
-corner on the classifier's class sums into its class gate, a path that is
-launched 0.52 ns later on the clock tree than it is captured (3.497 against
-2.976 ns) and spends 2.7 ns in six wire buffers; hold misses by 0.068 ns at
-the fast corner on slot registers of `u_kdp` into the scan input of the next
-slot. 417 nets break the antenna ratio on the final routes, although the
-repair stage put in 4,885 diodes for the trial routes: a net's ratio does not
-carry over from one full route to the next, and the stages that route in place
-after the final route have not served (runs/route_r9.rst).
+OPEN with the frozen base passing; the ECO changes 48 cells, and its own
+checks pass (cell count 48 against at most 200, scan flush, reset X) but for
+the clock tree (3.968 ns and 1.008 ns), listed. The ECO's route leaves the
+base's 30 router violations, and putting the clock trunk's wires back after it
+adds two shorts and 9 DRC results. Setup misses by 1.620 ns at the slow corner
+(265 endpoints) from the ZPHI backward pass's bank select into a classifier
+table address register, and hold by 0.098 ns at the typical corner and 0.096
+ns at the fast corner. 422 nets break the antenna ratio on the final routes,
+although the repair stage put in 4,433 diodes for the trial routes: a net's
+ratio does not carry over from one full route to the next, and the stages that
+route in place after the final route have not served (runs/route_r9.rst).
 
-![Final routes of the mended RTL (reroute stage of the clean run of 12567c6, 775b6a8): met1 to met4 wires, SRAMs grey, keep-outs hatched, the 268 remaining router violations red](runs/route_775b6a8.png)
+![Final routes with the corner keep-outs (reroute stage of the run of 640ff5b and f94e3c3): met1 to met4 wires, SRAMs grey, keep-outs hatched, the 30 remaining router violations red, all on one net inside u_sram_b1](runs/route_640ff5b.png)
 
 ## Targets and results
 
-Figures of `hca` are from the sign-off of the mended RTL's final layout (the
-clean run of 12567c6 brought to 775b6a8: `make -j2 signoff`, with the
-sign-off command run again at e505597 after its pending rows were corrected,
-runs/route_r9.rst); figures of `hca_eco` are from the same run. Every target
-that they miss is open and stands in `signoff/pending`. Slack is on the
-parasitics that sign-off extracted from the final layout, which has 54
-shorts.
+Figures of `hca` and `hca_eco` are from the sign-off of the layout with the
+corner keep-outs (`make -j2 signoff` on the run of 640ff5b, brought to f94e3c3
+before the repair stage, with the sign-off command of `hca` run again after
+its pending rows were corrected, runs/route_r11.rst). Every target that they
+miss is open and stands in `signoff/pending`. Slack is on the parasitics that
+sign-off extracted from the final layout.
 
 | Target | Specification | `hca` | `hca_eco` | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; routing, antenna, drc, lvs, slack, electrical and goals (die area) open, each in `signoff/pending` | SIGNOFF OPEN: 22 checks pass (frozen among them); the same seven open, each in `signoff/pending` | route_r9.rst, 775b6a8, e505597 |
-| Setup, every mode and corner | no negative slack | -1.538 ns at ss in func (265 endpoints, TNS -69.4 ns): classifier class sums into the class gate | -1.535 ns at ss in func (272 endpoints, TNS -81.93 ns), the same path | route_r9.rst, 775b6a8 |
-| Hold, every mode and corner | no negative slack | -0.034 ns at tt (9 endpoints) and -0.068 ns at ff (54): `u_kdp` slot registers into the next slot's scan input | -0.034 ns at tt, -0.068 ns at ff (55 endpoints) | route_r9.rst, 775b6a8 |
-| Insertion delay, skew (clk_core, ss) | at most 3.5 ns, 0.6 ns | 3.840 ns, 0.836 ns on sign-off's slow SPEF (own script) | 3.840 ns, 0.838 ns (own script) | route_r9.rst, 775b6a8 |
-| Port skew, clock slew | sign-off limits | pass: port skew 0.291 ns (clk_core) and 0.197 ns (hclk) at ss; clock slew 148.6 ps at tt | pass | route_r9.rst, 775b6a8 |
-| Slew, capacitance | Liberty and SDC limits | slew over on 1,048 pins at ss (worst 3.109 ns), capacitance over on 15 (worst 512.2 fF) | slew over on 1,045 pins at ss, capacitance over on 15 | route_r9.rst, 775b6a8 |
-| Global routing | no overflow | 405 overflowing gcell edges at placement, 757 at the routing stage and 1,155 at the reroute stage | the base's, with the changed nets routed again | route_r8.rst, route_r9.rst, clean run of 12567c6 |
-| Detailed routing | no violation | 268 router violations after fifteen passes of the reroute stage; sign-off: 54 shorts, met1 shorts 119, met1 spacing 53, met2 shorts 34, met2 spacing 27, met3 shorts 24, met3 spacing 2 | 194 router violations after the ECO route's fifteen passes (the base's 268 among those it mended); sign-off: 54 shorts, met1 shorts 110, met2 shorts 48, met1 spacing 27, met2 spacing 16, met3 shorts 12, met3 spacing 8 | route_r9.rst, 775b6a8 |
-| DRC | clean | 61 results (m1.2 41, m2.2 17, m3.2 2, m1.7 1) | 49 results (m1.2 31, m2.2 9, m3.2 6, m1.7 2, m2.7 1) | route_r9.rst, 775b6a8 |
-| LVS | clean | 24 shorts; 11 wires touching SRAM inner met1 | 26 shorts (one of them between a signal net and the clock trunk net `clk_core_trunk_north_out`); 7 wires touching SRAM inner met1 | route_r9.rst, 775b6a8 |
-| Antennas | clean | 417 nets over the ratio, with the repair stage's 4,885 diodes from the trial routes | 415 nets over the ratio | route_r9.rst, 775b6a8 |
-| Static IR drop | at most 3% per rail | 0.35% VDD, 0.33% VSS | 0.35% VDD, 0.33% VSS | route_r9.rst, 775b6a8 |
-| Power | (figure only) | 141.7 mW on the workload at tt | 141.7 mW | route_r9.rst, 775b6a8 |
-| Frozen base | no change outside `except` | - | pass (9 of 9 items) | route_r9.rst, 775b6a8 |
-| ECO size | at most 200 cells added or moved | - | 42 (41 added, 1 removed, 0 moved), own script; 355 nets routed again | route_r9.rst, 775b6a8 |
-| Cells | 38,000 (sign-off's size bar at 1.5 times) | 53,579 synthesized (sign-off's count), 1.41 times | 41 cells added and 2 spare gates used, 1 removed, 0 moved (eco.tcl) | route_r9.rst, 775b6a8 |
-| Die area | 3,570,000 to 3,642,000 um2 | 4,279,690 um2 (17.5% over), listed in `signoff/pending` | same outline | route_r9.rst, 775b6a8 |
-| Starting utilization | 46% | 27.29%, listed in `signoff/pending`; final 42.31% (43.85% with taps) | - | route_r9.rst, 775b6a8 (own script) |
-| Placed area | at most 1.15 times the scan-inserted netlist after placement, 1.20 times at the end | 1.180 times after placement (605,103 um2 against 512,642 um2), 1.345 times on the final routes (689,675 um2), listed in `signoff/pending` | - | route_r9.rst, clean run of 12567c6 at 775b6a8, measured at 0763c10 (own scripts) |
-| Zone density | no zone above 65% at the end | 41.2% at global placement, 52.7% after the tree stage, 53.7% on the final routes before fill (street_m1) | - | route_r9.rst, clean run of 12567c6 at 775b6a8, measured at 0763c10 (own scripts) |
-| Die aspect ratio | 1.49 to 1.51 | 1.5000 (2,533.68 x 1,689.12 um) | same outline | route_r9.rst, 775b6a8 |
-| Ray latency | at most 128 cycles | 79 cycles | - | route_r9.rst, 775b6a8 |
-| Gap between rays | at most 16 cycles | 7 cycles | - | route_r9.rst, 775b6a8 |
-| Stalls inside rays | 0 | 0 | - | route_r9.rst, 775b6a8 |
-| Coverage | 90% of lines and branches | pass (99.1% lines, 97.9% branches) | pass | route_r9.rst, 775b6a8 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | route_r9.rst, 775b6a8 |
-| Bench, gate-level bench | pass | 16 of 16 items, twelve runs; gate-level 24 of 24 (synthesized and final netlists) | 16 of 16 with the ECO bench; gate-level 24 of 24 | route_r9.rst, 775b6a8 |
-| Crossings, equivalence, structure, RTL match | pass | pass | pass | route_r9.rst, 775b6a8 |
-| Scan flush, four-state reset | pass | pass: 11,180 flops on 8 chains, 1,532 pattern bits each; 5 outputs known for 50 cycles after reset | pass: 8 chains flushed, 1,532 pattern bits each; 5 outputs known after reset | route_r9.rst, 775b6a8 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass, DRC among them; routing, antenna, lvs, slack, electrical and goals (die area) open, each in `signoff/pending` | SIGNOFF OPEN: 22 checks pass (frozen among them); routing, antenna, drc, lvs, slack, electrical and goals open, each in `signoff/pending` | route_r11.rst, 640ff5b, f94e3c3 |
+| Setup, every mode and corner | no negative slack | -1.620 ns at ss in func (265 endpoints, TNS -82.44 ns): `u_zphi_bwd.corr_bank` into `u_classifier.g_address[1].addr0_q[0]` | -1.621 ns at ss in func (292 endpoints, TNS -93.08 ns), the same path | route_r11.rst, 640ff5b, f94e3c3 |
+| Hold, every mode and corner | no negative slack | -0.048 ns at ss (6 endpoints), -0.098 ns at tt (69) and -0.096 ns at ff (77): `u_kdp` slot registers into a scan input, and `u_zphi_bwd.d_gate` into `exponent_gate` | -0.049 ns at ss, -0.098 ns at tt, -0.096 ns at ff (77 endpoints) | route_r11.rst, 640ff5b, f94e3c3 |
+| Insertion delay, skew (clk_core, ss) | at most 3.5 ns, 0.6 ns | 3.967 ns, 1.006 ns on sign-off's slow SPEF (own script) | 3.968 ns, 1.008 ns (own script) | route_r11.rst, 640ff5b, f94e3c3 |
+| Port skew, clock slew | sign-off limits | pass: port skew 0.490 ns (clk_core, at most 0.5) and 0.180 ns (hclk) at ss; clock slew 139.6 ps at tt | pass: port skew 0.491 ns and 0.180 ns; clock slew 139.6 ps | route_r11.rst, 640ff5b, f94e3c3 |
+| Slew, capacitance | Liberty and SDC limits | slew over on 888 pins at ss (worst 3.038 ns), capacitance over on 24 (worst 512.4 fF) | slew over on 884 pins at ss, capacitance over on 24 | route_r11.rst, 640ff5b, f94e3c3 |
+| Global routing | no overflow | 437 overflowing gcell edges at placement (summed over the zones), 777 at the routing stage and 1,107 at the reroute stage | the base's, with the changed nets routed again | route_r11.rst, 640ff5b, f94e3c3 |
+| Detailed routing | no violation | 30 router violations after fifteen passes of the reroute stage, all on `bridge_repaired_net_16`; sign-off: 2 shorts (that net to VDD and VSS), met1 shorts 14, met2 shorts 8, met3 shorts 14 | 30 router violations after the ECO route's fifteen passes (the base's); sign-off: 4 shorts (the base's two, and two signal nets to clock trunk wires put back after the route) | route_r11.rst, 640ff5b, f94e3c3 |
+| DRC | clean | clean | 9 results (m1.2 1, m2.2 3, m3.2 5) at the clock trunk wires put back after the ECO route | route_r11.rst, 640ff5b, f94e3c3 |
+| LVS | clean | 1 short (`bridge_repaired_net_16` to the supplies); 7 wires touching SRAM inner met1 | 3 shorts; 4 wires touching SRAM inner met1 or met2 | route_r11.rst, 640ff5b, f94e3c3 |
+| Antennas | clean | 422 nets over the ratio, with the repair stage's 4,433 diodes from the trial routes | 423 nets over the ratio | route_r11.rst, 640ff5b, f94e3c3 |
+| Static IR drop | at most 3% per rail | 0.36% VDD, 0.33% VSS | 0.36% VDD, 0.33% VSS | route_r11.rst, 640ff5b, f94e3c3 |
+| Power | (figure only) | 141.2 mW on the workload at tt | 141.2 mW | route_r11.rst, 640ff5b, f94e3c3 |
+| Frozen base | no change outside `except` | - | pass (9 of 9 items) | route_r11.rst, 640ff5b, f94e3c3 |
+| ECO size | at most 200 cells added or moved | - | 48 (47 added, 1 removed, 0 moved), own script; 197 nets routed again | route_r11.rst, 640ff5b, f94e3c3 |
+| Cells | 38,000 (sign-off's size bar at 1.5 times) | 53,579 synthesized (sign-off's count), 1.41 times | 47 cells added, 1 removed, 0 moved (eco.tcl) | route_r11.rst, 640ff5b, f94e3c3 |
+| Die area | 3,570,000 to 3,642,000 um2 | 4,279,690 um2 (17.5% over), listed in `signoff/pending` | same outline | route_r11.rst, 640ff5b, f94e3c3 |
+| Starting utilization | 46% | 27.29%, listed in `signoff/pending`; final 42.74% (44.29% with taps) | - | route_r11.rst, 640ff5b, f94e3c3 (own script) |
+| Placed area | at most 1.15 times the scan-inserted netlist after placement, 1.20 times at the end | 1.195 times after placement (612,361 um2 against 512,642 um2), 1.359 times on the final routes (696,682 um2), listed in `signoff/pending` | - | route_r11.rst, 640ff5b, f94e3c3 (own scripts) |
+| Zone density | no zone above 65% at the end | 39.5% at global placement, 55.5% after the tree stage, 56.7% on the final routes before fill (street_m1) | - | route_r11.rst, 640ff5b, f94e3c3 (own scripts) |
+| Die aspect ratio | 1.49 to 1.51 | 1.5000 (2,533.68 x 1,689.12 um) | same outline | route_r11.rst, 640ff5b, f94e3c3 |
+| Ray latency | at most 128 cycles | 79 cycles | - | route_r11.rst, 640ff5b, f94e3c3 |
+| Gap between rays | at most 16 cycles | 7 cycles | - | route_r11.rst, 640ff5b, f94e3c3 |
+| Stalls inside rays | 0 | 0 | - | route_r11.rst, 640ff5b, f94e3c3 |
+| Coverage | 90% of lines and branches | pass (99.1% lines, 97.9% branches) | pass | route_r11.rst, 640ff5b, f94e3c3 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | route_r11.rst, 640ff5b, f94e3c3 |
+| Bench, gate-level bench | pass | 16 of 16 items, twelve runs; gate-level 24 of 24 (synthesized and final netlists) | 16 of 16 with the ECO bench; gate-level 24 of 24 | route_r11.rst, 640ff5b, f94e3c3 |
+| Crossings, equivalence, structure, RTL match | pass | pass | pass | route_r11.rst, 640ff5b, f94e3c3 |
+| Scan flush, four-state reset | pass | pass: 11,180 flops on 8 chains, 1,532 pattern bits each; 5 outputs known for 50 cycles after reset | pass: 8 chains flushed, 1,532 pattern bits each; 5 outputs known after reset | route_r11.rst, 640ff5b, f94e3c3 |
 
 ## Tools
 
@@ -188,13 +183,14 @@ fifteen passes) and streams the GDS, then runs `signoff run
 signoff/hca_eco.toml --record`, the ECO cell count (`scripts/eco_cells.tcl`)
 with its fault case, and the scan flush, reset and clock-tree checks on the
 ECO database. It fails if any of them fails. On the mended RTL the stages took
-88 s (synthesis) and 12 s (floorplan and grid) in the clean run of fb4dec8,
-then 94 s (global placement), 574 s (placement), 530 s (tree), 3,643 s
-(routing stage at twelve threads), 110 s (extraction and repair), 4,174 s
-(reroute), 13 s (fill and GDS) and 880 s (the base revision's sign-off command
-at eight threads) in the clean run of 12567c6 as brought to 775b6a8, and
-2,959 s for the ECO's edit and route at six threads and about 18 minutes for
-its sign-off command (runs/route_r8.rst, runs/route_r9.rst).
+88 s (synthesis) in the clean run of fb4dec8, then 5 s and 2 s (floorplan and
+grid), 104 s (global placement), 260 s (placement), 309 s (tree), 1,822 s
+(routing stage, its detailed routing at twelve threads), 105 s (extraction
+and repair), 2,322 s (reroute), 13 s (fill and GDS) and 509 s for the ECO's
+edit and route at six threads in the run of the corner keep-outs
+(runs/route_r11.rst). The base revision's sign-off command took 880 s at
+eight threads on the earlier layout, and the ECO's about 18 minutes
+(runs/route_r9.rst).
 
 `make views` writes the hand-off views of both revisions into
 `build/hca/views` and `build/hca_eco/views`: the abstract LEF, the netlist, the
@@ -246,19 +242,21 @@ without a colon.
   vertical edges in the gcell rows that hold a macro row's edge, which global
   routing counts as blocked; most of the rest lies in the first street beside
   the middle macro row and where the streets meet the bands.
-- Detailed routing ends with violations. On the mended RTL the trial route
-  ends at 109 after fifteen passes and the reroute stage, after the repair
-  stage's cells and diodes, at 268 (runs/route_r8.rst, runs/route_r9.rst),
-  gathered in two squares where the middle street meets the bands between
-  the macro rows: at the north-east corner of `u_table1`, beside the host
-  registers and the AHB pins, and between `u_sram_b1` and `u_table1`. The
-  same squares hold what every in-place route left, and the placement stage
-  stacks cells there (40 um bins at 74% to 86% of their rows after
-  placement, 96% at most after the reroute stage). Placing the later
-  repairs' cells over the keep-outs again, and padding every cell by a site,
-  did not lower the global route's overflow at placement (runs/route_r10.rst).
-  On the RTL of 35b119d the clean run of b142c0e ended at 118 after an
-  incremental global placement of repair's cells (runs/route_r4.rst).
+- Detailed routing ends with violations. On the earlier layout the trial
+  route ended at 109 after fifteen passes and the reroute stage at 268
+  (runs/route_r8.rst, runs/route_r9.rst), gathered where the east street
+  meets the bands at the north-east corners of `u_table1` and `u_sram_b1`,
+  among cells packed to 74% to 86% of their rows. Placing the later repairs'
+  cells over the keep-outs again did not lower the global route's overflow
+  (runs/route_r10.rst), and padding every cell by a site cleared the corner
+  of `u_table1` but ended the trial route at 174 (runs/route_r11.rst). Keep-outs
+  at the 24 macro corners that face a street took the trial routes to 5 and
+  the final routes to 30, all on `bridge_repaired_net_16`, which runs from the
+  east street beside `u_sram_b1`'s south-east corner to the table street and
+  which the router took through the SRAM's obstruction. Routed again in place
+  with every other wire kept (`make net-repair`, flow/net_repair.tcl), the net
+  took the same way and kept 19 violations, so the stage stays outside the
+  build (runs/route_r11.rst).
 - Diode repair stopped in the tool's incremental global routing (GRT-0183,
   heap underflow in 3D maze routing) in every form tried with the clock
   tree's non-default rules on the nets (runs/route_r4.rst). With the rules
@@ -276,9 +274,9 @@ without a colon.
   final routes of d2d45d5, with the trial's 4,707 diodes in, 430 nets are
   over the ratio, 395 of which the trial routes did not break.
 - The stages that change the routed block in place have not served on the
-  mended RTL, so the final routes are the reroute stage's and carry 417 nets
+  mended RTL, so the final routes are the reroute stage's and carry 422 nets
   over the antenna ratio and the setup and hold misses above with no repair
-  after them (runs/route_r9.rst). The antenna round (`make antenna1`) took
+  after them (runs/route_r11.rst). On the earlier layout (runs/route_r9.rst): The antenna round (`make antenna1`) took
   the antenna nets to 54, but its router, run again on the routed block, left
   19 of the 31 clock trunk nets open; putting their wires back from the
   reroute stage's routes (the finish stage of f58b6c0) shorted them to what
@@ -291,22 +289,27 @@ without a colon.
   its guides after its repairs and took more than five hours in its one run
   (0a87a14, runs/route_r7.rst). Routed in place, every one of these stages
   leaves several hundred router violations in the same two squares where the
-  middle street meets the bands, which a full route leaves at 268.
-- The layout of the mended RTL keeps its placement with the pins placed
-  first (runs/place_12567c6.png; the placement of fb4dec8 that split the
-  host registers across `u_table1` is runs/place_fb4dec8.png). Setup at the
-  tree stage is -0.670 ns on placement parasitics, on the same class-sum
-  path that misses at sign-off.
+  middle street meets the bands, which a full route left at 268. None of
+  them has run on the routes of the corner keep-outs but the ECO's own route,
+  which left the base's 30 violations and took 8 minutes.
+- The layout keeps the pins placed first (runs/place_12567c6.png; the
+  placement of fb4dec8 that split the host registers across `u_table1` is
+  runs/place_fb4dec8.png). With the corner keep-outs setup at the end of the
+  tree stage is +0.024 ns on placement parasitics (-0.670 ns before), but
+  -1.033 ns on the extracted trial routes and -1.620 ns at sign-off, on a
+  path from the ZPHI backward pass's bank select into a classifier table
+  address register.
 - The clock tree misses both of the plan's limits on the final layout:
-  3.840 ns of insertion and 0.836 ns of skew on sign-off's slow SPEF (the
-  project's script, runs/route_r9.rst), against 3.453 ns and 0.474 ns on
+  3.967 ns of insertion and 1.006 ns of skew on sign-off's slow SPEF (the
+  project's script, runs/route_r11.rst; 3.840 ns and 0.836 ns on the earlier
+  layout), against 3.453 ns and 0.474 ns on
   placement parasitics at the end of the tree stage (runs/clock_r3.rst).
   The sign-off command's own clock checks (port skew, clock slew) pass. The
   tree of revision 3 has six cells from the pin to every register; its
   branches cross the macro rows, and the sink that the routed tree reaches
-  last is a slot register of `u_kdp`.
+  last is now a configuration register (`u_config.cfg[590]`).
 - Diodes go in at the repair stage, for the trial routes' antenna ratios, and
-  the reroute stage's full route then breaks the ratio on other nets (417 on
+  the reroute stage's full route then breaks the ratio on other nets (422 on
   the final routes). Repair on global routes, where the kit's notes place
   it, stopped with GRT-0183 or rerouted 16,380 nets for over 25 minutes
   (runs/route_r3.rst, runs/route_r5.rst), and the in-place antenna round
