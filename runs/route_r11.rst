@@ -222,3 +222,13 @@ global router must take, is what the net needs next; neither was tried.
 
 ``route_640ff5b.png`` is the final layout (met1 to met4, SRAMs grey,
 keep-outs hatched, the reroute stage's 30 violations red).
+
+Hand-off views
+==============
+
+``make -j4 views NUM_CORES=2`` wrote the views of both revisions from the
+final databases in about two minutes, each corner and mode in a session of
+its own. The first ``est_ready`` clock-to-output entry of the Liberty models
+reads 4.846, 2.697 and 1.805 ns at ss, tt and ff for ``hca`` (3.868, 2.147
+and 1.441 ns on the layout of 12567c6); the cause of the rise was not looked
+into.

@@ -197,12 +197,12 @@ eight threads on the earlier layout, and the ECO's about 18 minutes
 SDC of each mode, and a Liberty timing model and extracted SPEF for each of the
 three corners, each corner in a session of its own (integration notes, "Hand-off views"). The
 platform's extraction rules have a single RC corner, so the three SPEF files
-hold the same parasitics. The views of both revisions were last written at
-0763c10 from the final databases of the clean run of 12567c6 brought to
-775b6a8, by `flow/views.tcl` with the settings of the two make recipes, one
-session per corner and mode (runs/route_r9.rst); the make target itself
-was not run on that build. Both revisions fail sign-off, so the views serve
-integration trials only.
+hold the same parasitics. The views of both revisions were last written by
+`make -j4 views NUM_CORES=2` (about two minutes) from the final databases of
+the run of the corner keep-outs (runs/route_r11.rst), and each corner's model
+holds its own delays (the first `est_ready` clock-to-output entry reads 4.846,
+2.697 and 1.805 ns at ss, tt and ff). Both revisions fail sign-off, so the
+views serve integration trials only.
 
 ## Layout of the repository
 
