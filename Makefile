@@ -137,9 +137,10 @@ $(BUILD)/closed.odb: $(BUILD)/stamps/closure.md5
 	HCA_EXTRACT_DB=rerouted.odb HCA_EXTRACT_SPEF=closure_before.spef $(TIMED) $(OPENROAD) flow/closure_extract.tcl 2>&1 | tee $(BUILD)/logs/closure_extract.log
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/closure.tcl 2>&1 | tee $(BUILD)/logs/closure.log
 
-# The nets that the reroute stage's violation list names are routed again in place with every
-# other wire kept, with a bridge buffer for a net whose route cut a macro's corner
-# (flow/net_repair.tcl), through flow/route_round.sh for DRT-1231 stops.
+# The nets that the reroute stage's violation list names, routed again in place with every other
+# wire kept (flow/net_repair.tcl). On the routes of the corner keep-outs that list named one net,
+# which the router took through u_sram_b1's obstruction again (30 violations to 19,
+# runs/route_r11.rst), so the stage stays outside the build. 'make net-repair' runs it.
 .PHONY: net-repair
 net-repair: $(BUILD)/net_repaired.odb
 
@@ -196,8 +197,8 @@ $(BUILD)/antenna2.odb: $(BUILD)/stamps/antenna2.md5
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) HCA_ANTENNA_ROUND=2 HCA_ANTENNA_INPUT=timing_eco.odb \
 	  flow/route_round.sh antenna2 $(TIMED) $(OPENROAD) flow/antenna.tcl
 
-# The finish stage fills the final routes.
-$(BUILD)/stamps/finish.md5: flow/finish.tcl $(BUILD)/net_repaired.odb
+# The finish stage fills the reroute stage's routes.
+$(BUILD)/stamps/finish.md5: flow/finish.tcl $(BUILD)/rerouted.odb
 
 $(BUILD)/final.odb: $(BUILD)/stamps/finish.md5
 	$(TIMED) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log
