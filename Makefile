@@ -138,9 +138,10 @@ $(BUILD)/closed.odb: $(BUILD)/stamps/closure.md5
 	HCA_ROUTE_THREADS=$(ROUTE_CORES) $(TIMED) $(OPENROAD) flow/closure.tcl 2>&1 | tee $(BUILD)/logs/closure.log
 
 # The nets that the reroute stage's violation list names, routed again in place with every other
-# wire kept (flow/net_repair.tcl). On the routes of the corner keep-outs that list named one net,
-# which the router took through u_sram_b1's obstruction again (30 violations to 19,
-# runs/route_r11.rst), so the stage stays outside the build. 'make net-repair' runs it.
+# wire kept and with a bridge buffer for a net whose route cut a macro's corner (flow/net_repair.tcl).
+# On the keep-out layout it routed the last net clean, but the clock trunk's wires, put back after the
+# in-place route as in the ECO, then shorted two signal nets that the router had moved onto their
+# tracks (runs/route_r11.rst), so the stage stays outside the build. 'make net-repair' runs it.
 .PHONY: net-repair
 net-repair: $(BUILD)/net_repaired.odb
 

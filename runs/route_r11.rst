@@ -215,10 +215,30 @@ router's violations after passes 1 to 15 were::
     499  543  534  82  24  24  19  19  19  19  19  19  19  19  19
 
 all 19 again on ``bridge_repaired_net_16`` inside ``u_sram_b1`` (x 1,492 to
-1,496 um). The net's global route still crosses the macro's corner, so the
-stage stays outside the build (``make net-repair``). A bridge buffer in the
-junction of the table street and the east street, or a detour that the
-global router must take, is what the net needs next; neither was tried.
+1,496 um): the net's global route still crosses the macro's corner.
+
+The stage then put a ``buf_6`` bridge on the net at (1,650, 1,036) um, in the
+junction of the table street and the east street north of the corner's
+keep-out, legalized it with every other cell locked (it stood at (1,650.02,
+1,033.60) um), and routed the two halves again. At eight threads on the same
+copy, and again in the build at 38a0cdf at twelve, the router's violations
+were::
+
+    518  482  483  31  8  8  2  2  0
+
+in 516 s. But sign-off's routing check on that layout (``--only
+routing,lvs``, stopped after the routing group) found new faults at the
+clock trunk: shorts of ``_20699_`` to ``clk_core_table_west_0_out`` on met2
+at (281.29, 1,034.45) um and of ``host_cfg[93]`` to
+``clk_core_table_east_0_out`` on met1 at (1,545.37, 1,081.71) um, and
+spacing faults of ``_38247_`` and ``net5606`` to two other trunk nets. The
+in-place router moved those signal nets onto tracks of the trunk nets,
+whose wires the stage puts back afterwards from the DEF written at its
+start, as the ECO does; the ECO revision of the keep-out layout has the same
+shorts. So the stage went out of the build again (e2a70c1), the final layout
+stays the reroute stage's, and ``make net-repair`` keeps the bridge. The
+trunk nets must be held in place during an in-place route, not put back
+after it, before this stage or the ECO's route can leave them clean.
 
 ``route_640ff5b.png`` is the final layout (met1 to met4, SRAMs grey,
 keep-outs hatched, the reroute stage's 30 violations red).

@@ -28,8 +28,10 @@ repairs setup from -1.033 ns on the extracted trial routes to -0.244 ns by
 the resizer's estimate, and the reroute stage routes the repaired block from
 the start to 30 router violations (268 before), all on one net
 (`bridge_repaired_net_16`) that the router took through the obstruction over
-`u_sram_b1`. Those routes are the final ones. Routed again in place, that
-net kept 19 violations (`make net-repair`, outside the build). The antenna
+`u_sram_b1`. Those routes are the final ones. Routed again in place with a
+bridge buffer, that net routed clean, but putting the clock trunk's wires back
+after the in-place route shorted them to two signal nets, so that stage
+(`make net-repair`) stays outside the build. The antenna
 round and the timing ECO that change the routed block in place stay outside
 the build, as on the earlier layout (runs/route_r9.rst).
 
@@ -255,8 +257,12 @@ without a colon.
   east street beside `u_sram_b1`'s south-east corner to the table street and
   which the router took through the SRAM's obstruction. Routed again in place
   with every other wire kept (`make net-repair`, flow/net_repair.tcl), the net
-  took the same way and kept 19 violations, so the stage stays outside the
-  build (runs/route_r11.rst).
+  took the same way and kept 19 violations; split by a bridge buffer in the
+  junction of the table street and the east street, it routed clean, but the
+  clock trunk's wires, put back after the in-place route as the ECO does,
+  then shorted two signal nets that the router had moved onto their tracks.
+  The stage stays outside the build until the trunk is held in place during
+  such a route (runs/route_r11.rst).
 - Diode repair stopped in the tool's incremental global routing (GRT-0183,
   heap underflow in 3D maze routing) in every form tried with the clock
   tree's non-default rules on the nets (runs/route_r4.rst). With the rules
