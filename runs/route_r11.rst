@@ -194,6 +194,20 @@ first run's verdict was FAIL for that alone):
      - 42; 54; 49
      - 48; 4; 9
 
+The verdict lines of the two runs::
+
+    SIGNOFF OPEN hca (not signed off): 22 passed; open: routing, antenna, lvs, slack, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN hca_eco (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, electrical, goals; not applicable: lock, rebuilt, levels, faults, record
+
+and the project's own checks::
+
+    clock_tree: insertion delay 3.967 ns at u_config.cfg[590]$_DFF_P_/CLK (at most 3.5 ns)
+    clock_tree: skew 1.006 ns (at most 0.6 ns), latest minus earliest late arrival of the rising edge at ss_100C_1v60
+    utilization: starting 27.29% (45.5% to 46.5%), 53579 synthesized cells of 444877 um2 in build/hca/synth.v, 9 macros
+    SCAN FLUSH PASS: 8 chains, 1532 pattern bits each
+    RESET X PASS: 5 outputs known for 50 cycles after reset
+    eco_cells: total      48 against at most 200, build/hca_eco/final.odb against build/hca/final.odb
+
 The worst setup path now runs from ``u_zphi_bwd.corr_bank`` into
 ``u_classifier.g_address[1].addr0_q[0]``. The tree reaches its last sink,
 ``u_config.cfg[590]``, at 3.967 ns and its first at 2.961 ns. The ECO's route
